@@ -1,0 +1,5 @@
+.PHONY: all test
+
+all: test
+
+include $(sort $(wildcard mk/*.mk))
