@@ -1,0 +1,25 @@
+{
+  "top": "txs_bank",
+  "files": ["rtl/txs_pkg.sv", "rtl/bank/txs_bank_pkg.sv", "rtl/lib/txs_sram_128x64.sv", "rtl/lib/txs_clock_gate.sv", "rtl/bank/txs_bank*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "txs_tb",
+    "instance": "dut.u_bank_0",
+    "files": ["rtl/lib/txs_sync.sv", "rtl/lib/txs_reset_sync.sv", "rtl/top/*.sv",
+              "tb/txs_tb_pkg.sv", "tb/txs_scoreboard.sv", "tb/txs_fabric.sv", "tb/txs_config_master.sv", "tb/txs_record_monitor.sv", "tb/txs_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=smoke", "+test=conflict", "+test=bucket", "+test=window", "+test=errors", "+test=backpressure",
+                 "+test=resets", "+test=config", "+test=record_bus", "+test=round_trip", "+test=workload", "+test=random +seed=7"]
+  },
+  "spec": "doc/bank.rst",
+  "model": "model/txs_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/txs_bank/setup.tcl", "sdc": ["constraints/txs_bank/func.sdc", "constraints/txs_bank/shift.sdc"]},
+  "goal": {"figure": "bench_dispatches_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Design of an Addressable Memory Controller"]}
+}

@@ -1,0 +1,486 @@
+Plan
+====
+
+Kaolack-TXS (``txs_top``) is the transaction scheduler of the OLTP accelerator. It queues every
+declared key of a transaction on a lock list, in arrival order, and dispatches the transaction once it
+holds all of its keys. The lists live in eight banks of one hardened partition, ``txs_bank``, placed as
+``u_bank_0`` to ``u_bank_7`` in two rows of four. The shared logic (ingress, window, dispatch,
+completion, bank stops and configuration) lies in a spine between the rows. Both levels are ASAP7 and
+run on the engine clock ``clk`` at 1.111 ns (900 MHz).
+
+Ports, registers, ordering rules and latency figures are fixed in the interface specification, and
+the bank pipeline in the Bank chapter.
+
+Function
+--------
+
+The parser offers one transaction per cycle at most. The ingress merges duplicate keys, hashes each key
+to a bank and a bucket, assigns the next slot of a 128-entry ring, and sends one append per key over
+four append lanes that run from the west end of the spine past all eight banks. A bank appends the key
+to its lock list and grants it at once when the key is free, or when it is read-held with nobody
+waiting and the append is a read. Otherwise the transaction waits in the list as a node.
+
+Each bank returns at most one grant per cycle to the window at the east end of the spine. The window
+keeps a pending count per slot and presents the oldest ready slot on the dispatch port. It finds that
+slot, as a bank finds a way, by masked match with first-responder select ("Design of an Addressable
+Memory Controller", chapter I, section B). When the
+engine fabric returns a completion, the window checks it against the slot's state, generation and key
+mask, retires the slot and sends one release per key over four release lanes from the east end. A
+release decrements the holder count of its key. At zero, the bank grants the head of the list, and a
+group of consecutive readers when the head is a reader.
+
+The memory controllers' 512-bit record-read bus passes through the block from west to east with a
+fixed latency of 6 cycles. A register port on its own 100 MHz clock gives identity, control, status
+and counters.
+
+Pipeline
+--------
+
+The table lists the register edges of an uncontended transaction, counted from the ingress transfer,
+and of the release path, counted from the completion transfer. The release path is the round trip of
+the interface specification (Latency). The bank stages are those of the Bank chapter, where an
+operation is issued at edge I.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after ingress
+     - edge after completion
+     - unit
+     - registers loaded
+     - read and written
+   * - 0
+     -
+     - ``txs_ingress`` (west)
+     - skid buffer entry, ``ing_ready``
+     - ingress payload written
+   * - 1
+     -
+     - ``txs_ingress`` (west)
+     - issue register (keys, banks, buckets, merged mask and modes, slot), ring write register
+     - six 64-bit key compares, four key hashes, ring tail and head copy read, tail written
+   * - 2
+     -
+     - ``txs_ingress`` (west)
+     - append lanes
+     - append credits read and taken, one key per bank per edge
+   * - 2
+     -
+     - ``txs_window`` (east)
+     - ring write input register
+     - transport along the spine
+   * - 3
+     -
+     - ``txs_window`` (east)
+     - slot entry (tag, key mask, pending count, waiting), ring tail
+     - slot at the tail written
+   * -
+     - 0
+     - ``txs_completion`` (east)
+     - completion input register
+     - completion payload written
+   * -
+     - 1
+     - ``txs_completion`` (east)
+     - release lanes, slot state
+     - slot state, generation and key mask read (128-way select), four key hashes, release credits
+       read and taken, slot retired
+   * - 3
+     - 2
+     - ``txs_bank_stop``
+     - append or release request register at the bank pins
+     - lane select among four lanes, transport along the spine
+   * - 4
+     - 3
+     - ``txs_bank``, issue (I)
+     - bucket read address of the six bucket macros
+     - queue bypassed, forwarding selects
+   * - 5
+     - 4
+     - ``txs_bank``, match (I+1)
+     - update register, credit register
+     - bucket row, forwarding mux, four key compares, way select
+   * - 6
+     - 5
+     - ``txs_bank``, update (I+2)
+     - grant register (append), node read address (granting release)
+     - bucket and node writes of an append
+   * -
+     - 6
+     - ``txs_bank``, walk (I+3)
+     - grant register
+     - node read data (own slot, mode, next node and its mode), bucket row written
+   * - 7
+     - 7
+     - ``txs_window`` (east)
+     - grant input registers, one per bank
+     - transport along the spine
+   * - 8
+     - 8
+     - ``txs_window`` (east)
+     - pending count and ready bit of each slot
+     - up to four grants to one slot decoded and subtracted
+   * - 9
+     - 9
+     - ``txs_dispatch`` (east)
+     - dispatch register
+     - oldest ready slot from the ring head (masked match, first-responder select), slot marked
+       dispatched
+
+A transaction with idle keys is therefore loaded into the dispatch register 9 edges after its ingress
+transfer, and one without keys 4 edges after it, once its slot entry is written. Keys of one
+transaction that meet in one bank leave the west end on successive edges, and a transaction's appends
+all leave before the next transaction's first. The completion path meets the 9-edge goal exactly. The
+further cycles for same-bank releases and reader groups are those of the interface specification
+(Latency).
+
+Edges 2 and 7 of the release path are the long spine runs, each alone in its cycle with the stop's
+lane select. The check at edge 1 (a 128-way select of slot state, then the compare and the hash)
+cannot share a cycle with the run to a west bank, so it has its own register stage at the east end.
+
+The reference model (``python3 -m model.txs_model``) steps these edges cycle by cycle at the level of
+the ports. Where the interface specification leaves the timing open (ingress to slot assignment, ring
+write transport, credit return, re-issue of a blocked append, head advance, sweep length), the model
+takes it as a parameter, with the values above as its defaults.
+
+Memories
+--------
+
+Each bank holds eight ``fakeregfile_128x64`` macros (1R1W, 128 rows of 64 bits, bit write mask),
+64 in the design, each behind ``txs_sram_128x64``. A macro is 8.36 x 33.6 um with its signal pins on
+M4 along one long edge. The kit gives only a typical Liberty view (0.7 V, 25 C) with a flat
+218 ps clock-to-output, so every macro timing below is an estimate. The kit's simulation model has the
+wrong pins, and the project's own model returns unknown data for a read of the row written at the same
+edge, so that a missing forwarding path shows in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - row index
+     - row contents
+     - bits used
+   * - key
+     - 4
+     - bucket
+     - key of way w in key macro w
+     - 64 of 64
+   * - metadata
+     - 2
+     - bucket
+     - two ways of 32 bits: valid, mode, count (8), waiter, head (9), tail (9)
+     - 58 of 64 (29 of 32 per way)
+   * - link
+     - 1
+     - node[8:2]
+     - four nodes of 16 bits: next node (9), mode of the next node
+     - 40 of 64
+   * - own
+     - 1
+     - node[8:2]
+     - four nodes of 16 bits: slot (7), mode
+     - 32 of 64
+
+The field positions are given in the Bank chapter. The sizes follow from the window. The count needs
+8 bits because all 128 slots may hold one key for read. A bank needs 512 nodes because the window holds
+at most 128 transactions of four keys, all of which may wait in one bank, so the free map never runs
+out. Head and tail address all 512 nodes, which leaves no code for an empty list, hence the waiter bit.
+The link entry carries the mode of the next node rather than its slot, so that a reader walk learns one
+cycle ahead whether to go on, and the walk ends without a further node read.
+
+A bucket row spans the six bucket macros, 384 bits. Four ways take 4 x (64 + 29) = 372 bits. Five ways
+would take 465 bits, and would need a fifth key macro and a third metadata macro in each bank. Three
+ways deadlock. A transaction whose four keys hash to one empty bucket takes three ways and waits for a fourth,
+which only the release of one of those three keys can free, and those releases follow its own
+completion. Every later append of that bank then waits behind it in arrival order. With four ways, a
+transaction needs at most the four ways of one bucket, and ways held by older transactions are freed
+when those complete, so the oldest waiting transaction can always be granted. ``WAYS`` is therefore 4,
+and elaboration fails for any other value.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank outline follows from its cells and macros at the specification's 52% utilization and an
+aspect ratio of 2.5:1, long along the record bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - area
+   * - standard cells (estimate)
+     - 21,000 cells x 0.11 um2
+     - 2,310 um2
+   * - macros
+     - 8 x 8.36 um x 33.6 um
+     - 2,247 um2
+   * - outline
+     - 4,557 um2 / 0.52 = 8,764 um2, width sqrt(8,764 x 2.5)
+     - 148 x 59 um (8,732 um2, 52.2%)
+
+The macros stand in a row along the north edge in four facing pairs: key 0 and 1, key 2 and 3, the two
+metadata macros, and link and own. The west macro of each pair is placed MY, so that both pin edges of
+a pair face one channel, and the pair's key compares and forwarding muxes sit in that channel. The
+macros take 66.9 um of the 148 um edge, and the rest forms the pair channels and the gaps between
+pairs. The band between the macros and the south edge, 148 x 25.4 um, holds the queues, the match and
+update registers, the walk and the free map. The record lane's registers form a column near the west
+edge.
+
+The spine-side pins are on M5 at the middle of the south edge: the append request (80 pins), the
+release request (72), credits, grant, release error and ``swept`` (12), and clock, reset and test
+(8), 172 pins in all. At every second M5 track (0.096 um) they take 16.5 um of the edge. The record
+lane enters on the west edge and leaves on the east edge, 261 pins each on M6 over the macro band. At
+every second M6 track (0.128 um) they take 33.4 um of the band's 33.6 um, and the lane uses 261 of the
+525 M6 tracks across the band.
+
+Top
+~~~
+
+The upper row is placed R0 and the lower row MX, so that every bank's spine-side edge faces the spine
+and both rows carry the record bus at their macro band, the upper row at the top of the die and the
+lower row at the bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - value
+   * - width
+     - 8 um end strip + 4 banks x 148 um + 3 channels x 12 um + 8 um end strip
+     - 644 um
+   * - height
+     - 59 um bank + 45 um spine + 59 um bank
+     - 163 um
+   * - area
+     - 644 x 163 um
+     - 0.105 mm2
+
+The end strips hold the record bus ports and the edge registers at each row's bus height: 261
+registers per row at each end, 1,044 in all, about 95 um2 of scan flops in each 8 x 59 um strip. The
+spine runs the full width. West of its middle lie the ingress, merge, hashes and slot assignment, and
+east of it the completion, hashes, window, pending counts, pick and dispatch. The bank stops lie at
+each bank's pins. The configuration block sits at the middle, under the north pins. The top's own
+18,000 cells (1,980 um2, estimate) fill only about 7% of the spine, whose height is set by its
+wiring.
+
+.. list-table:: East-west wires at the busiest spine section (between bank columns 2 and 3)
+   :header-rows: 1
+
+   * - group
+     - wires
+   * - append lanes: 4 x (valid, bank 3, key 64, bucket 7, write), slot 7
+     - 311
+   * - release lanes: 4 x (valid, bank 3, key 64, bucket 7)
+     - 300
+   * - grant returns of the six banks west of the section, 8 each
+     - 48
+   * - credit returns crossing the section
+     - 8
+   * - ring write (valid, tag 15, key mask 4) and head copy (8)
+     - 28
+   * - release errors and ``swept`` to the configuration block
+     - 16
+   * - total
+     - 711
+
+The spine's east-west layers are M4 (0.048 um pitch) and M6 (0.064 um). A 45 um spine has 937 M4 and
+703 M6 tracks, 1,640 in all, and 1,230 after the stock global-route adjustment of 25%. The through
+wires take 58% of them, under the 60% aimed at, which leaves room for the stops' taps (8 stops x 611
+lane bits, about 4,900), repeaters, the clock trunk and the grid vias. A 32 um spine would offer 875
+tracks after adjustment, of which the through wires alone would take 81%.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+     - placement
+   * - west
+     - ``clk``, ``rst_n``, ingress
+     - 283
+     - spine height, M4, 27.2 um at every second track
+   * - west
+     - ``rb_in_*``
+     - 521
+     - each row's bus height on M6, 261 and 260 pins, valid with the upper row
+   * - east
+     - dispatch, completion
+     - 297
+     - spine height, M4, 28.5 um at every second track
+   * - east
+     - ``rb_out_*``
+     - 521
+     - each row's bus height on M6, as on the west
+   * - north
+     - configuration, test
+     - 115
+     - middle of the edge, reaching the configuration block on M5 and M7 down the middle channel of
+       the upper row (437 tracks in 12 um)
+
+Clocking
+--------
+
+``clk`` enters on the west edge at spine height and runs along the spine as a trunk, with one tap at
+each bank column. A tap feeds the clock pins of the column's two banks, which lie at the same place on
+each bank's spine-side edge, and the stops and spine registers of that column. The bank is hardened
+with its own tree, and the top's tree starts each bank pin early by the bank's insertion delay, read
+from the bank's timing view. The stops, the banks' port registers and the window registers are
+therefore balanced as one group. The paths that need this are the stop registers into the bank's
+first stage and the bank's output registers into the window and the credit counters, both short in
+wire and checked for hold at the fast corner.
+
+``cfg_clk`` has a local tree inside the configuration block. The register file itself is in the
+engine domain. Only the request synchronizer's destination, the acknowledge and the read data holding
+register are clocked by ``cfg_clk``. The request crosses into ``clk`` through two flops, and the
+acknowledge returns through two flops in ``cfg_clk``, so a transfer takes about four engine cycles and
+three configuration cycles (about 35 ns), within the 8 configuration cycles (80 ns) that the interface
+specification allows. Each side learns of the other's reset through a synchronizer.
+
+``rst_n`` is asserted asynchronously and released through ``txs_reset_sync`` (two flops), and each
+stop retimes the reset of its bank. After release each bank sweeps its 128 bucket rows, one per edge.
+With 2 synchronizer edges, 1 at the stop, 128 of sweep and about 3 register stages to the port
+registers, the ports open about 134 edges after release, within the specification's 140.
+
+In scan shift every clock runs at 10 ns. ``test_mode`` bypasses the reset synchronizers and holds the
+test enables of the clock gates (``txs_clock_gate``, ``ICGx1_ASAP7_75t_R``).
+
+Power
+-----
+
+A bank routes signals on M1 to M6 and ends its grid on M6: M1 and M2 rails, M5 and M6 straps, M5
+over the macros' M4 supply pins, and block pins on the M6 straps. The M6 strap pattern is symmetric
+about the bank's horizontal centre line, so R0 and MX copies meet the same top straps. The top routes
+signals to M7, drops M7 straps onto the bank pins, and feeds them from an M8 and M9 mesh at the chip's
+bump pitch.
+
+The specification's static IR limit of 3% per rail is split as 1.0% in the bank and 2.0% in the top,
+since the drops of the two levels add. At 0.7 V these are 7 mV and 14 mV. Each SRAM is taken at
+2 mW, 16 mW per bank and 128 mW for the 64 macros. The macros alone draw 23 mA from a bank's grid, so
+the bank grid between its pins and the macros' supply pins must stay under about 0.3 ohm before any
+logic current (estimate). The logic power comes from the activity of the workload run.
+
+Test
+----
+
+Scan is full: every flop except a synchronizer's is a scan flop. ASAP7's scan flop has no asynchronous
+reset, so the RTL resets synchronously, and only the reset synchronizers hold asynchronous flops. The
+top has 16 chains. Chain k passes through bank k/2 by that bank's chain k%2, and the top's own flops
+are stitched into the same 16 chains around the bank segments.
+
+A bank holds about 2,000 flops (estimate, from the planned queues, stage registers, free map and
+record lane), and the top about 8,000 (slot entries 3,200, stops 1,200, edge registers 1,044, ingress
+and completion registers 1,800, the rest in lanes, counters and the register file). Spread over 16
+chains, that is about 1,500 flops a chain, or 15 us per load at the 10 ns shift clock (estimate).
+
+Margins
+-------
+
+Round trip
+~~~~~~~~~~
+
+Completion to a dependent dispatch takes 9 edges against a goal of 9, so the plan has no cycle in
+hand. A cycle can be won back where it is shown safe, for example by a speculative bucket read whose
+update waits for the check, or by merging the count update into the pick. Each further release of the
+same completion in the dependent's bank adds 1 edge, or 3 when it grants from a list, and a reader
+group adds 1 edge per reader, as the interface specification states. These cases lie outside the goal.
+
+Macro path
+~~~~~~~~~~
+
+The match stage of a bank carries the SRAM read, one forwarding mux, four 64-bit key compares and the
+way select. The forwarding select is a register, decided a cycle early from the bucket index. The gate
+figures are from the ASAP7 RVT library at SS (0.63 V, 100 C) with 10 to 20 ps input slew and 1 to
+3 fF load.
+
+.. list-table:: Match stage at SS (estimate)
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - SRAM clock to output, 218 ps typical x 1.1
+     - 240
+   * - forwarding mux, one AO22
+     - 45
+   * - bit compare, XOR2
+     - 45
+   * - 64-bit AND, three levels of 4-input gates
+     - 165
+   * - way select, valid mask and first responder of four ways
+     - 90
+   * - select fan-out into the update register
+     - 80
+   * - wire within the pair channel
+     - 20
+   * - setup of the capturing scan flop
+     - 35
+   * - sum, and 5% OCV on the 480 ps of logic
+     - 744
+   * - available, 1,111 ps less 35 ps setup uncertainty
+     - 1,076
+
+The path keeps about 330 ps. The SRAM figure rests on the typical-only model. With a factor of 1.5
+instead of 1.1 the slack would still be about 240 ps.
+
+Spine runs
+~~~~~~~~~~
+
+The longest run is from the east end (x = 636 um) to the stop of ``u_bank_0`` (x = 82 um), about
+560 um. After the clock-to-output of the lane register (85 ps), the stop's lane select (two levels,
+90 ps), the capturing flop's setup (35 ps) and the setup uncertainty (35 ps), 866 ps remain for the
+repeated wire, about 1.5 ps per um (estimate). Flat timing across both levels decides it.
+
+Queues, credits and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request leaves the end of the spine at edge s, reaches the stop at s+1 and is issued at s+2. The
+bank's credit register is loaded at s+3, the end registers the returned pulse at s+4, and the credit
+can be spent again at s+5. The credit loop is therefore 5 cycles, and a queue of 5 entries lets a bank
+take one request of each class per cycle without waiting for credits. Appends and releases have
+separate queues and credits, so appends waiting on a full bucket never hold a release's credit.
+
+At one dispatch every two cycles with four uniform keys, each bank receives 0.25 appends and 0.25
+releases per cycle, half of its one operation per cycle. The ends of the spine send a transaction's
+keys to one bank one per edge, so each end needs on average as many edges per transaction as the
+largest number of its four keys in one bank. Over eight banks that is 6,752 / 4,096 = 1.65 edges, a
+limit of 607 transactions per thousand cycles at each end.
+
+.. list-table:: Reference model, four uniform keys, fabric execution 16 cycles, 20,000 cycles
+   :header-rows: 1
+
+   * - credit loop
+     - dispatches per kcycle
+   * - 4 cycles
+     - 593
+   * - 5 cycles (as planned)
+     - 584
+   * - 6 cycles
+     - 570
+   * - 7 cycles
+     - 550
+
+The figures were made with ``workload()`` of the reference model, varying ``credit_return_edges``.
+The target is 500.
+
+Window
+~~~~~~
+
+A slot is taken at edge 1 after the ingress transfer and can be reused about 4 edges after the
+completion transfer, once the head has passed it and the west end has seen the new head. At 500
+dispatches per thousand cycles, 128 slots allow each transaction 256 cycles from slot assignment to
+reuse, which leaves about 240 cycles for the fabric's execution. With an execution time of 200 cycles
+the reference model gives 514 dispatches per kcycle. A pending count of 3 bits holds 0 to 4, and the
+window decodes the eight grant inputs per slot every cycle, so all four notifications of a slot can
+arrive in one cycle.
+
+Record bus
+~~~~~~~~~~
+
+The bus is registered at the west edge, once in each of the four banks along its row, and at the east
+edge, 6 cycles on every lane against the limit of 7.
