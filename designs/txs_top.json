@@ -1,27 +1,112 @@
 {
   "top": "txs_top",
-  "files": ["rtl/txs_pkg.sv", "rtl/bank/txs_bank_pkg.sv", "rtl/lib/*.sv", "rtl/bank/txs_bank*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/txs_pkg.sv",
+    "rtl/bank/txs_bank_pkg.sv",
+    "rtl/lib/txs_sram_128x64.sv",
+    "rtl/lib/txs_clock_gate.sv",
+    "rtl/bank/txs_bank.sv",
+    "rtl/bank/txs_bank_free_map.sv",
+    "rtl/bank/txs_bank_issue.sv",
+    "rtl/bank/txs_bank_match.sv",
+    "rtl/bank/txs_bank_queue.sv",
+    "rtl/bank/txs_bank_record_lane.sv",
+    "rtl/bank/txs_bank_sweep.sv",
+    "rtl/bank/txs_bank_update.sv",
+    "rtl/bank/txs_bank_walk.sv",
+    "rtl/lib/txs_sync.sv",
+    "rtl/lib/txs_reset_sync.sv",
+    "rtl/top/txs_bank_stop.sv",
+    "rtl/top/txs_completion.sv",
+    "rtl/top/txs_config_engine.sv",
+    "rtl/top/txs_config_port.sv",
+    "rtl/top/txs_credit_counter.sv",
+    "rtl/top/txs_dispatch.sv",
+    "rtl/top/txs_ingress.sv",
+    "rtl/top/txs_key_hash.sv",
+    "rtl/top/txs_lane_issue.sv",
+    "rtl/top/txs_prefix_or.sv",
+    "rtl/top/txs_record_edge.sv",
+    "rtl/top/txs_register_file.sv",
+    "rtl/top/txs_rotate_first.sv",
+    "rtl/top/txs_top.sv",
+    "rtl/top/txs_window.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "txs_tb",
-    "files": ["tb/txs_tb_pkg.sv", "tb/txs_scoreboard.sv", "tb/txs_fabric.sv", "tb/txs_config_master.sv", "tb/txs_record_monitor.sv", "tb/txs_tb.sv"],
+    "files": [
+      "tb/txs_tb_pkg.sv",
+      "tb/txs_scoreboard.sv",
+      "tb/txs_fabric.sv",
+      "tb/txs_config_master.sv",
+      "tb/txs_record_monitor.sv",
+      "tb/txs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke", "+test=conflict", "+test=bucket", "+test=window", "+test=errors", "+test=backpressure",
-                 "+test=resets", "+test=config", "+test=record_bus", "+test=round_trip", "+test=workload", "+test=random +seed=7"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=conflict",
+      "+test=bucket",
+      "+test=window",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=config",
+      "+test=record_bus",
+      "+test=round_trip",
+      "+test=workload",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/txs_model.py",
-  "macros": ["fakeregfile_128x64", "txs_bank"],
+  "macros": [
+    "fakeregfile_128x64",
+    "txs_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/txs_top/setup.tcl", "sdc": ["constraints/txs_top/func.sdc", "constraints/txs_top/shift.sdc"]},
-  "goal": {"figure": "bench_round_trip_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design of an Addressable Memory Controller"]}
+  "flow": {
+    "config": "flow/txs_top/setup.tcl",
+    "sdc": [
+      "constraints/txs_top/func.sdc",
+      "constraints/txs_top/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_round_trip_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design of an Addressable Memory Controller"
+    ]
+  }
 }
