@@ -1,0 +1,22 @@
+module txs_bank_sweep (
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       sweeping,
+  output logic [6:0] row,
+  output logic       swept
+);
+
+  // every bucket row written invalid once after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row <= 7'd0;
+      swept <= 1'b0;
+    end else if (!swept) begin
+      row <= row + 7'd1;
+      swept <= row == 7'd127;
+    end
+  end
+
+  assign sweeping = ~swept;
+
+endmodule
