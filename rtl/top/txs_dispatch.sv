@@ -1,0 +1,74 @@
+module txs_dispatch
+  import txs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic                            dispatch_enable,
+  input  logic [SLOTS-1:0]                slot_ready,
+  input  logic [SLOTS-1:0][TAG_WIDTH-1:0] slot_tag,
+  input  logic [SLOTS-1:0]                head_mask,
+  input  logic                            head_generation,
+  output logic                            dispatch_load,
+  output logic [SLOTS-1:0]                dispatch_select,
+
+  output logic                  dsp_valid,
+  input  logic                  dsp_ready,
+  output logic [SLOT_WIDTH-1:0] dsp_slot,
+  output logic                  dsp_gen,
+  output logic [TAG_WIDTH-1:0]  dsp_tag,
+  output logic                  dispatch_transferred
+);
+
+  // oldest ready slot from the ring head
+  logic [SLOT_WIDTH-1:0] pick_index;
+  logic                  pick_found;
+  logic                  pick_wrapped;
+  logic [TAG_WIDTH-1:0]  pick_tag;
+  logic                  enable_copy;
+
+  txs_rotate_first #(
+    .WIDTH(SLOTS),
+    .INDEX_WIDTH(SLOT_WIDTH)
+  ) pick (
+    .request(slot_ready),
+    .origin_mask(head_mask),
+    .grant(dispatch_select),
+    .index(pick_index),
+    .found(pick_found),
+    .wrapped(pick_wrapped),
+    .at_or_after()
+  );
+
+  always_comb begin
+    pick_tag = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pick_tag = pick_tag | (slot_tag[slot] & {TAG_WIDTH{dispatch_select[slot]}});
+    end
+  end
+
+  // loaded when empty or when its content transfers; the payload holds otherwise
+  assign dispatch_load = pick_found & enable_copy & (~dsp_valid | dsp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dsp_valid <= 1'b0;
+      enable_copy <= 1'b0;
+      dispatch_transferred <= 1'b0;
+    end else begin
+      dsp_valid <= dispatch_load | (dsp_valid & ~dsp_ready);
+      enable_copy <= dispatch_enable;
+      dispatch_transferred <= dsp_valid & dsp_ready;
+    end
+  end
+
+  // a live slot below the head mask belongs to the next generation
+  always_ff @(posedge clk) begin
+    if (dispatch_load) begin
+      dsp_slot <= pick_index;
+      dsp_gen <= head_generation ^ pick_wrapped;
+      dsp_tag <= pick_tag;
+    end
+  end
+
+endmodule

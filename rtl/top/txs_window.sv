@@ -1,0 +1,205 @@
+module txs_window
+  import txs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic                 write_valid,
+  input  logic [TAG_WIDTH-1:0] write_tag,
+  input  logic [KEYS-1:0]      write_mask,
+
+  input  logic [BANKS-1:0]                 gnt_valid,
+  input  logic [BANKS-1:0][SLOT_WIDTH-1:0] gnt_slot,
+
+  output logic [SLOTS-1:0]                slot_ready,
+  output logic [SLOTS-1:0][TAG_WIDTH-1:0] slot_tag,
+  input  logic                            dispatch_load,
+  input  logic [SLOTS-1:0]                dispatch_select,
+
+  output logic [SLOTS-1:0]           slot_dispatched,
+  output logic [SLOTS-1:0][KEYS-1:0] slot_mask,
+  input  logic                       retire_valid,
+  input  logic [SLOT_WIDTH-1:0]      retire_slot,
+
+  output logic [SLOT_WIDTH:0] ring_head,
+  output logic [SLOTS-1:0]    head_mask,
+  output logic [SLOT_WIDTH:0] ring_tail
+);
+
+  localparam int COUNT_WIDTH = 3;
+
+  // window write input register, east end
+  logic                   fill_valid;
+  logic [TAG_WIDTH-1:0]   fill_tag;
+  logic [KEYS-1:0]        fill_mask;
+  logic [COUNT_WIDTH-1:0] fill_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= write_valid;
+    end
+  end
+
+  // the west end holds tag and mask between writes
+  always_ff @(posedge clk) begin
+    fill_tag <= write_tag;
+    fill_mask <= write_mask;
+  end
+
+  always_comb begin
+    fill_count = '0;
+    for (int position = 0; position < KEYS; position++) begin
+      fill_count = fill_count + COUNT_WIDTH'(fill_mask[position]);
+    end
+  end
+
+  // grant input registers
+  logic [BANKS-1:0]                 grant_valid;
+  logic [BANKS-1:0][SLOT_WIDTH-1:0] grant_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= '0;
+    end else begin
+      grant_valid <= gnt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_slot <= gnt_slot;
+  end
+
+  // slot state
+  logic [SLOTS-1:0]                  waiting;
+  logic [SLOTS-1:0]                  dispatched;
+  logic [SLOTS-1:0][COUNT_WIDTH-1:0] count;
+
+  assign slot_dispatched = dispatched;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_entry
+    logic [BANKS-1:0]       grant_hit;
+    logic [COUNT_WIDTH-1:0] grant_count;
+    logic                   fill_hit;
+    logic                   load_hit;
+    logic                   retire_hit;
+    logic                   entry_clk;
+    logic [KEYS-1:0]        entry_mask;
+    logic [TAG_WIDTH-1:0]   entry_tag;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : grant_decode
+      assign grant_hit[bank] = grant_valid[bank] & (grant_slot[bank] == SLOT_WIDTH'(slot));
+    end
+
+    // at most four grants, one for each key of the slot
+    always_comb begin
+      grant_count = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        grant_count = grant_count + COUNT_WIDTH'(grant_hit[bank]);
+      end
+    end
+
+    assign fill_hit = fill_valid & (ring_tail[SLOT_WIDTH-1:0] == SLOT_WIDTH'(slot));
+    assign load_hit = dispatch_load & dispatch_select[slot];
+    assign retire_hit = retire_valid & (retire_slot == SLOT_WIDTH'(slot));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[slot] <= 1'b0;
+        dispatched[slot] <= 1'b0;
+        slot_ready[slot] <= 1'b0;
+      end else begin
+        waiting[slot] <= fill_hit | (waiting[slot] & ~load_hit);
+        dispatched[slot] <= load_hit | (dispatched[slot] & ~retire_hit);
+        slot_ready[slot] <= fill_hit ? (fill_count == '0) : (waiting[slot] & ~load_hit & (count[slot] == grant_count));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      count[slot] <= fill_hit ? fill_count : count[slot] - grant_count;
+    end
+
+    txs_clock_gate entry_gate (
+      .clk(clk),
+      .enable(fill_hit),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_mask <= fill_mask;
+      entry_tag <= fill_tag;
+    end
+
+    assign slot_mask[slot] = entry_mask;
+    assign slot_tag[slot] = entry_tag;
+  end
+
+  // ring head passes retired slots up to the tail
+  logic [SLOTS-1:0]      live;
+  logic [SLOT_WIDTH-1:0] live_index;
+  logic                  live_found;
+  logic                  live_wrapped;
+  logic [SLOTS-1:0]      live_at_or_after;
+  logic [SLOTS-1:0]      tail_mask;
+
+  assign live = waiting | dispatched;
+
+  txs_rotate_first #(
+    .WIDTH(SLOTS),
+    .INDEX_WIDTH(SLOT_WIDTH)
+  ) head_search (
+    .request(live),
+    .origin_mask(head_mask),
+    .grant(),
+    .index(live_index),
+    .found(live_found),
+    .wrapped(live_wrapped),
+    .at_or_after(live_at_or_after)
+  );
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : tail_decode
+    assign tail_mask[slot] = SLOT_WIDTH'(slot) >= ring_tail[SLOT_WIDTH-1:0];
+  end
+
+  // the tail advances only with the write that fills its slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_head <= '0;
+      head_mask <= '1;
+      ring_tail <= '0;
+    end else begin
+      ring_head <= live_found ? {ring_head[SLOT_WIDTH] ^ live_wrapped, live_index} : ring_tail;
+      head_mask <= live_found ? live_at_or_after : tail_mask;
+      ring_tail <= ring_tail + (SLOT_WIDTH + 1)'(fill_valid);
+    end
+  end
+
+  // pending count check, independent of the decode above and counted without truncation
+  function automatic int grants_to(
+    input logic [SLOT_WIDTH-1:0]            slot,
+    input logic [BANKS-1:0]                 valid,
+    input logic [BANKS-1:0][SLOT_WIDTH-1:0] target
+  );
+    logic [BANKS-1:0] hits;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hits[bank] = valid[bank] && target[bank] == slot;
+    end
+    return $countones(hits);
+  endfunction
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : count_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !$past(rst_n) || !$past(waiting[slot]) ||
+      (int'(count[slot]) == int'($past(count[slot])) - grants_to(SLOT_WIDTH'(slot), $past(grant_valid), $past(grant_slot))));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      waiting[slot] || (grants_to(SLOT_WIDTH'(slot), grant_valid, grant_slot) == 0));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !waiting[slot] || (grants_to(SLOT_WIDTH'(slot), grant_valid, grant_slot) <= int'(count[slot])));
+  end
+
+endmodule
