@@ -274,7 +274,9 @@ Record bus
      - in, out
      - record data
 
-A word sampled on ``rb_in_*`` at edge t appears on ``rb_out_*`` after edge t+6, on every lane. While
+A word sampled on ``rb_in_*`` at edge t passes six registers (the west edge register, one in each bank of
+its row and the east edge register) and appears on ``rb_out_*`` after edge t+5, on every lane. The latency
+is therefore 6 cycles from the cycle in which the word is offered to the cycle in which it is presented. While
 ``rb_out_valid`` is low, ``rb_out_tag`` and ``rb_out_data`` hold the last valid word, or are unknown
 after reset. ``rb_out_valid`` is low while the engine is in reset and for the 6 cycles after, until words
 sampled after the release arrive.

@@ -1,0 +1,255 @@
+Verification
+============
+
+The top-level testbench ``txs_tb`` drives ``txs_top`` through its ports alone and judges it against
+the interface specification. It was written from that specification, without reference to the RTL
+beyond the port list, and it overrides no parameter, reaches into no instance and uses no DPI or file
+output. Verilator builds it with ``--binary --timing``. Every run starts from both resets asserted at
+time zero, runs one test chosen by ``+test=``, and ends with ``BENCH PASS`` when no check failed, or
+``BENCH FAIL`` with the number of failures. A cycle limit per run ends a hung test with ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``tb/txs_tb_pkg.sv``
+     - figures of the specification, register map, key hash and duplicate merge, random generator,
+       transaction and lock-list classes
+   * - ``tb/txs_tb.sv``
+     - clocks, resets, the ingress and record-bus drivers, the tests and the run control
+   * - ``tb/txs_scoreboard.sv``
+     - model of the ring, the lock lists and the counters, fed from the ports; every check on the
+       ingress, dispatch and completion ports
+   * - ``tb/txs_fabric.sv``
+     - engine fabric: takes dispatches under a ``dsp_ready`` policy and returns completions after a
+       delay, on request of a test, or with faults inserted
+   * - ``tb/txs_config_master.sv``
+     - four-phase master on ``cfg_clk`` and the checks of the configuration port
+   * - ``tb/txs_record_monitor.sv``
+     - checks of the record bus
+
+Clocks and drivers
+------------------
+
+``clk`` takes its period from ``+period_ns`` (1.111 ns in sign-off). ``cfg_clk`` runs at 10 ns with
+a phase drawn from the seed. Since 10 ns is close to nine engine periods, the phase between the two
+clocks drifts by about 1 ps per configuration cycle, and a long run sweeps the configuration port
+through every relative phase. The drivers decide at a rising edge and change their outputs 100 ps
+later, so that a combinational path from an input to a registered output shows as a change between
+edges. Data lines carry random values while their valid is low. Resets are asserted and released at
+random phases at least 150 ps away from any edge of either clock.
+
+Runs
+----
+
+Signing off uses these twelve runs, each one Verilator invocation with ``+period_ns=1.111`` added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - run
+     - what it checks
+     - covers
+     - figure
+   * - ``+test=smoke``
+     - register reset values, a few transactions with and without keys, a conflicting pair, a reader
+       pair, duplicate keys, counters and ``STATUS`` at the end
+     - basic operation
+     -
+   * - ``+test=conflict``
+     - 300 transactions over six hot keys (two in one bucket, three in one bank) with random modes
+       and duplicates; a reader group and a writer after readers; a release followed by a read append
+       on the same key, swept over 14 relative cycles; two buckets of one bank released on successive
+       cycles while appends arrive, swept over 7 cycles, with every transaction dispatched
+     - R1, R2, lock order
+     -
+   * - ``+test=bucket``
+     - four holders fill a bucket, ten appends to it wait, the holders' completions must be taken
+       within 60 cycles; four keys of one transaction in one bucket, with a second such transaction
+       and readers behind it; a full bucket with a release between two appends of one key, swept over
+       14 cycles, checking the grant order; a waiter list emptied and refilled, and an eight-deep list
+     - R4, R6, R12, R14
+     -
+   * - ``+test=window``
+     - 128 live transactions fill the ring, the next waits, completions in reverse order keep the
+       head at the oldest slot, the last one frees the whole ring; slot and generation through
+       several wraps with completions out of order and the ring full at times; ``STATUS``
+     - R15
+     -
+   * - ``+test=errors``
+     - completion for a waiting slot, with a mask bit missing, with the wrong generation, repeated
+       before and after the slot is reused; a duplicate key completed with both copies and a
+       duplicate merged to write completed with one; releases of keys nobody holds;
+       ``CMP_ERRORS``, ``RELEASE_ERRORS`` and the other counters read through the configuration
+       port; the waiters behind each faulty completion must not be dispatched
+     - R3
+     -
+   * - ``+test=backpressure``
+     - an older slot becomes ready while a younger one waits in the dispatch register with
+       ``dsp_ready`` low, and the exact order of the following dispatches; ready slots collected
+       under backpressure leave oldest first; random ``dsp_ready`` with conflicts
+     - R10
+     -
+   * - ``+test=resets``
+     - ``rst_n`` alone in mid-traffic (minimum and random lengths, a second reset inside the sweep,
+       dispatches outstanding and discarded by the fabric, a completion offered through the reset);
+       ``cfg_rst_n`` alone in mid-traffic; each reset alone and both together in each ``cfg_clk``
+       cycle of a write and of a read, with the outcome of the interrupted transfer (minimum lengths,
+       except that the combined case draws the engine reset's length so that either reset may be
+       released first);
+       both together from a random start in random order of release; an access on every port in the
+       first cycle after each reset ends
+     - R5
+     -
+   * - ``+test=config``
+     - every register and its reset value, writes to read-only and unmapped addresses (including
+       aliases above bit 9), ``CONTROL`` bits and their effect on ingress and dispatch, dispatch order
+       when ``DISPATCH_ENABLE`` rises, ``STATUS`` with a dispatch offered, every counter, clear on
+       write, counter reads under traffic
+     - configuration port, crossing
+     -
+   * - ``+test=record_bus``
+     - random words at several densities, a walking one and a walking zero over the 512 data and 8 tag
+       bits, engine resets with words in flight
+     - record bus
+     -
+   * - ``+test=round_trip``
+     - the Latency table of the interface specification: keys in distinct banks with the dependent in
+       every bank and key position, four grants to one slot in one cycle (one transaction holding
+       four keys in four banks, all freed by one completion), two and four keys in one bank, earlier
+       releases that grant from a list, reader groups
+     - R7, R11, four notifications in a cycle
+     - ``round_trip_cycles``
+   * - ``+test=workload``
+     - four uniform random keys a transaction, ``dsp_ready`` high, completions 4 cycles after each
+       dispatch; dispatches counted over 4,000 cycles after 600 of warm-up; the record bus carries
+       words at half density for its activity, and is judged by ``+test=record_bus`` alone
+     - R13, activity for power
+     - ``dispatches_per_kcycle``
+   * - ``+test=random +seed=7``
+     - six phases of random traffic (hot and cold keys, duplicates, empty transactions, gaps, random
+       ``dsp_ready``, completion delays, statuses and repeated completions), counter reads under
+       traffic, engine and configuration resets between phases
+     - mixed
+     -
+
+``+trace`` prints every transaction, dispatch, completion and configuration event of a run.
+
+Scoreboard
+----------
+
+The scoreboard watches the ports and rebuilds what the specification fixes, independent of the
+stimulus.
+
+*Ring.* Every ingress transfer gives a transaction the next sequence number, so its slot and
+generation follow in ring order from slot 0, generation 0 after each engine reset. A transaction
+enters the ring once the slot's previous occupant has retired and the head has passed it. Taken
+transactions that still wait for a slot (in the ingress buffers) may number at most 8, and
+``ing_ready`` must be low once the ring has held 128 live transactions for 16 cycles.
+
+*Locks.* Each key value has a list of the transactions that declared it, in arrival order, with the
+merged mode of each. A transaction holds a key when it is a writer at the head of the list, or a
+reader with only readers ahead of it. The appends of each bank wait in arrival order. An append whose
+bucket already has four keys with holders or waiters, and none of its own key, waits until a way frees,
+and the later appends of that bank wait behind it. A transaction is ready in the model when all its
+appends are placed and it holds every key.
+
+*Dispatch.* Loading is seen when ``dsp_valid`` rises or stays high after a transfer. The loaded slot
+must hold a waiting transaction of that generation and tag, and that transaction must be ready in the
+model. Because the lists keep arrival order, this one check gives exclusion (no two conflicting
+transactions live at once) and order (the older of two conflicting transactions first). While
+``dsp_valid`` is high and ``dsp_ready`` low, the payload must hold and valid must not fall. A ready
+transaction must be loaded within 1,000 cycles in which the dispatch register could take it, so a lost
+grant ends the run.
+
+*Completion.* A completion is accepted in the model when its slot was loaded, the generation matches
+and ``cmp_key_valid`` covers the key mask. It then retires the slot, counts its status and releases the
+key given in ``cmp_key`` at each mask position. A release of a key that nobody holds counts in
+``RELEASE_ERRORS``, and the transaction's own key stays held. Any other completion counts in
+``CMP_ERRORS``. The fabric raises an error when a completion waits 300 cycles for ``cmp_ready``.
+
+*Counters and status.* The model keeps every counter. A counter read on a quiet engine must equal the
+model. A read under traffic must lie between the model's value 31 cycles before the request and its
+value at the acknowledge. ``STATUS`` is compared on a quiet engine.
+
+*Resets.* From the fall of ``rst_n`` (5 ps after it) and at every edge while it is low, ``ing_ready``,
+``cmp_ready``, ``dsp_valid`` and ``rb_out_valid`` must be low. ``ing_ready`` and ``cmp_ready`` must
+rise within 150 cycles of the release. The engine reset clears the model and the fabric discards
+every dispatch it holds.
+
+*Configuration port.* ``cfg_ack`` may rise only while ``cfg_req`` is high, may fall with
+``cfg_req`` high only through a reset, must be low after any ``cfg_clk`` edge at which either reset is
+asserted, and changes only at a ``cfg_clk`` edge or with a reset. A transfer with no reset takes at
+most 8 ``cfg_clk`` cycles from the rise of ``cfg_req`` to the rise of ``cfg_ack``, and any transfer at
+most 120. For a transfer interrupted by a reset, the bench accepts these outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - reset
+     - write of ``CONTROL``
+     - read of ``CONTROL``
+   * - ``rst_n``
+     - reset value if acknowledged before the reset, else the written value; either when
+       acknowledged in the first ``cfg_clk`` cycle after the reset fell
+     - old value if acknowledged before the reset, else the reset value; either in the first cycle
+       after the fall
+   * - ``cfg_rst_n``
+     - old or written value (once or not at all); written value if acknowledged before the reset
+     - abandoned, or the old value
+   * - both
+     - reset value
+     - abandoned, or the old value
+
+*Record bus.* A word taken at edge t must appear after edge t+6 with its tag and data on every lane,
+and nothing else may appear. While ``rb_out_valid`` is low the output holds the last word. A word in
+flight across an engine reset must not appear. Words taken in the first three edges after the release
+of ``rst_n`` may be dropped, since the release passes a synchronizer, and must be correct when they
+appear.
+
+Exact cycle counts are checked only where the specification states a figure: the Latency table, the
+record-bus latency, the configuration transfer and the reset lengths. The other bounds above (1,000,
+300, 150, 120, 16, 8 and 3) are the bench's own, chosen well above the design's expected behaviour.
+
+Figures
+-------
+
+``+test=round_trip`` alone prints ``FIGURE round_trip_cycles N``, the worst latency over the cases
+with the completion's keys in distinct banks (including the four-grant case). It fails above 9, and
+every case of the Latency table fails when it differs from its stated figure. ``+test=workload``
+prints ``FIGURE dispatches_per_kcycle N`` and fails below 500.
+
+Building by hand
+----------------
+
+The sign-off tool builds the bench from the design description, with ``--x-initial unique
+--x-assign unique``, and runs it with ``+verilator+seed+1``. For a run outside it, every file under
+``rtl/`` (``txs_pkg.sv`` and ``txs_bank_pkg.sv`` first), the six bench files (package first) and a
+simulation model of ``ICGx1_ASAP7_75t_R`` are given to ``verilator --binary --timing --timescale
+1ns/1ps --top-module txs_tb -Wno-fatal`` with the same two options, so that unknown values resolve as
+in sign-off. The kit's Verilog model of that cell drives its clock path through timing-check
+notifiers that Verilator does not model, so a behavioural latch model takes its place. The twelve
+runs took 13.8 s together under the sign-off tool (its ``rtl_simulation_s``).
+
+What the bench does not check
+-----------------------------
+
+- The internal order of bank operations, the reader walk and the forwarding paths are judged only by
+  their effect at the ports. A fault that delays a grant without losing it passes unless it breaks a
+  Latency figure or the order of loading.
+- The order of loading among ready transactions that do not conflict is checked exactly only in
+  directed cases (``+test=backpressure``, ``+test=config``), since in random traffic the cycle at
+  which a transaction becomes ready inside the design is not known.
+- A release of a key that another transaction holds, and a release that finds a way with a count of
+  zero, are outside the model; no run makes them.
+- Counter wrap at 32 bits, the scan ports and ``test_mode`` (held at 0) are not exercised.
+- Only the typical-corner behavioural SRAM model is simulated, without timing.
+- A stale completion that comes back two generations later is accepted by the design as the
+  specification allows, and is not sent.
+- The sweep is checked against a bound of 150 cycles from the release of ``rst_n``, not against the
+  140 cycles of the specification alone, because the release synchronizer adds cycles that the
+  specification does not count.

@@ -1,0 +1,2121 @@
+module txs_tb;
+  import txs_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  real period_ns = 1.111;
+  real cfg_period_ns = 10.0;
+  realtime last_clk_rise = 0;
+  realtime last_cfg_rise = 0;
+
+  // ingress
+  logic ing_valid = 1'b0;
+  logic ing_ready;
+  logic [14:0] ing_tag = '0;
+  logic [3:0] ing_key_valid = '0;
+  logic [3:0] ing_key_write = '0;
+  logic [255:0] ing_key = '0;
+
+  // record bus
+  logic rb_in_valid = 1'b0;
+  logic [7:0] rb_in_tag = '0;
+  logic [511:0] rb_in_data = '0;
+  logic rb_out_valid;
+  logic [7:0] rb_out_tag;
+  logic [511:0] rb_out_data;
+
+  // dispatch and completion
+  logic dsp_valid;
+  logic dsp_ready;
+  logic [6:0] dsp_slot;
+  logic dsp_gen;
+  logic [14:0] dsp_tag;
+  logic cmp_valid;
+  logic cmp_ready;
+  logic [6:0] cmp_slot;
+  logic cmp_gen;
+  logic [3:0] cmp_key_valid;
+  logic [1:0] cmp_status;
+  logic [255:0] cmp_key;
+
+  // configuration
+  logic cfg_req;
+  logic cfg_ack;
+  logic cfg_write;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [31:0] cfg_rdata;
+
+  // test ports held in functional mode
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  txs_top dut (.*);
+
+  txs_scoreboard u_scoreboard (
+    .clk,
+    .rst_n,
+    .ing_valid,
+    .ing_ready,
+    .ing_tag,
+    .ing_key_valid,
+    .ing_key_write,
+    .ing_key,
+    .dsp_valid,
+    .dsp_ready,
+    .dsp_slot,
+    .dsp_gen,
+    .dsp_tag,
+    .cmp_valid,
+    .cmp_ready,
+    .cmp_slot,
+    .cmp_gen,
+    .cmp_key_valid,
+    .cmp_status,
+    .cmp_key
+  );
+
+  txs_fabric u_fabric (
+    .clk,
+    .rst_n,
+    .ing_valid,
+    .ing_ready,
+    .ing_tag,
+    .ing_key_valid,
+    .ing_key,
+    .dsp_valid,
+    .dsp_ready,
+    .dsp_slot,
+    .dsp_gen,
+    .dsp_tag,
+    .cmp_valid,
+    .cmp_ready,
+    .cmp_slot,
+    .cmp_gen,
+    .cmp_key_valid,
+    .cmp_status,
+    .cmp_key
+  );
+
+  txs_config_master u_config (
+    .cfg_clk,
+    .cfg_rst_n,
+    .rst_n,
+    .cfg_req,
+    .cfg_write,
+    .cfg_addr,
+    .cfg_wdata,
+    .cfg_ack,
+    .cfg_rdata
+  );
+
+  txs_record_monitor u_record (
+    .clk,
+    .rst_n,
+    .rb_in_valid,
+    .rb_in_tag,
+    .rb_in_data,
+    .rb_out_valid,
+    .rb_out_tag,
+    .rb_out_data
+  );
+
+  // run control
+  string test_name = "smoke";
+  longint unsigned seed = 1;
+  longint cycle = 0;
+  longint cycle_limit = 100000;
+  int next_tag = 0;
+
+  // ingress driver
+  ingress_t ingress_queue [$];
+  int ingress_gap_percent = 0;
+
+  // background traffic
+  bit traffic_on = 0;
+  int traffic_depth = 4;
+  int traffic_keys_min = 1;
+  int traffic_keys_max = 4;
+  int traffic_empty_percent = 5;
+  int traffic_write_percent = 50;
+  int traffic_hot_percent = 0;
+  int traffic_duplicate_percent = 0;
+  bit [63:0] hot_keys [$];
+
+  // record bus driver
+  typedef struct {
+    bit [7:0] tag;
+    bit [511:0] data;
+  } record_word_t;
+  record_word_t record_queue [$];
+  int record_percent = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // ingress handshake; the payload holds until it transfers
+  always @(posedge clk) begin
+    if (ing_valid && !ing_ready) begin
+      // hold
+    end
+    else begin
+      if (ing_valid && ing_ready) begin
+        void'(ingress_queue.pop_front());
+      end
+      if (ingress_queue.size() > 0 && !rng_percent(ingress_gap_percent)) begin
+        ing_valid <= #(DRIVE_DELAY) 1'b1;
+        ing_tag <= #(DRIVE_DELAY) ingress_queue[0].tag;
+        ing_key_valid <= #(DRIVE_DELAY) ingress_queue[0].key_valid;
+        ing_key_write <= #(DRIVE_DELAY) ingress_queue[0].key_write;
+        ing_key <= #(DRIVE_DELAY) ingress_queue[0].keys;
+      end
+      else begin
+        ing_valid <= #(DRIVE_DELAY) 1'b0;
+        ing_tag <= #(DRIVE_DELAY) 15'(rng64());
+        ing_key_valid <= #(DRIVE_DELAY) 4'(rng64());
+        ing_key_write <= #(DRIVE_DELAY) 4'(rng64());
+        ing_key <= #(DRIVE_DELAY) rng256();
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_queue.size() > 0) begin
+      rb_in_valid <= #(DRIVE_DELAY) 1'b1;
+      rb_in_tag <= #(DRIVE_DELAY) record_queue[0].tag;
+      rb_in_data <= #(DRIVE_DELAY) record_queue[0].data;
+      void'(record_queue.pop_front());
+    end
+    else begin
+      rb_in_valid <= #(DRIVE_DELAY) rng_percent(record_percent);
+      rb_in_tag <= #(DRIVE_DELAY) 8'(rng64());
+      rb_in_data <= #(DRIVE_DELAY) {rng256(), rng256()};
+    end
+  end
+
+  always @(negedge clk) begin
+    if (traffic_on) begin
+      while (ingress_queue.size() < traffic_depth) begin
+        void'(send_random());
+      end
+    end
+  end
+
+  // transactions
+  function automatic int send(bit [3:0] key_valid, bit [3:0] key_write, bit [63:0] key0,
+                              bit [63:0] key1 = 0, bit [63:0] key2 = 0, bit [63:0] key3 = 0);
+    ingress_t request;
+    bit [63:0] keys [KEYS];
+    next_tag = (next_tag + 1) % TAGS;
+    keys[0] = key0;
+    keys[1] = key1;
+    keys[2] = key2;
+    keys[3] = key3;
+    request.tag = 15'(next_tag);
+    request.key_valid = key_valid;
+    request.key_write = (key_write & key_valid) | (4'(rng64()) & ~key_valid);
+    for (int position = 0; position < KEYS; position++) begin
+      request.keys[64 * position +: 64] = key_valid[position] ? keys[position] : rng64();
+    end
+    ingress_queue.push_back(request);
+    return next_tag;
+  endfunction
+
+  function automatic int send_one(bit [63:0] key, bit write);
+    return send(4'b0001, {3'b0, write}, key);
+  endfunction
+
+  function automatic int send_empty();
+    return send(4'b0000, 4'b0000, 0);
+  endfunction
+
+  function automatic bit [63:0] traffic_key();
+    if (hot_keys.size() > 0 && rng_percent(traffic_hot_percent)) begin
+      return hot_keys[rng_below(hot_keys.size())];
+    end
+    return rng64();
+  endfunction
+
+  function automatic int send_random();
+    bit [3:0] key_valid;
+    bit [3:0] key_write;
+    bit [63:0] keys [KEYS];
+    int count;
+    key_valid = 4'b0;
+    count = rng_range(traffic_keys_min, traffic_keys_max);
+    if (rng_percent(traffic_empty_percent)) begin
+      count = 0;
+    end
+    while (ones(key_valid) < count) begin
+      key_valid[rng_below(KEYS)] = 1'b1;
+    end
+    for (int position = 0; position < KEYS; position++) begin
+      keys[position] = traffic_key();
+      key_write[position] = rng_percent(traffic_write_percent);
+    end
+    if (count > 1 && rng_percent(traffic_duplicate_percent)) begin
+      int first;
+      int second;
+      first = rng_below(KEYS);
+      second = rng_below(KEYS);
+      keys[second] = keys[first];
+    end
+    return send(key_valid, key_write, keys[0], keys[1], keys[2], keys[3]);
+  endfunction
+
+  // waits, sampled away from the active edge
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic txs_txn txn_of(int tag);
+    return u_scoreboard.find(tag);
+  endfunction
+
+  function automatic bit is_accepted(int tag);
+    txs_txn txn;
+    txn = txn_of(tag);
+    return txn != null && txn.state != TX_LOST;
+  endfunction
+
+  function automatic bit is_loaded(int tag);
+    txs_txn txn;
+    txn = txn_of(tag);
+    return txn != null && (txn.state == TX_LOADED || txn.state == TX_TRANSFERRED
+                           || txn.state == TX_RETIRED);
+  endfunction
+
+  function automatic bit is_transferred(int tag);
+    txs_txn txn;
+    txn = txn_of(tag);
+    return txn != null && (txn.state == TX_TRANSFERRED || txn.state == TX_RETIRED);
+  endfunction
+
+  function automatic bit is_retired(int tag);
+    txs_txn txn;
+    txn = txn_of(tag);
+    return txn != null && txn.state == TX_RETIRED;
+  endfunction
+
+  task automatic wait_accepted(int tag, int bound = 400);
+    for (int count = 0; count < bound; count++) begin
+      if (is_accepted(tag)) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("transaction tag %0d not accepted within %0d cycles", tag, bound));
+  endtask
+
+  task automatic wait_loaded(int tag, int bound = 400);
+    for (int count = 0; count < bound; count++) begin
+      if (is_loaded(tag)) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("transaction tag %0d not dispatched within %0d cycles", tag, bound));
+  endtask
+
+  task automatic wait_transferred(int tag, int bound = 400);
+    for (int count = 0; count < bound; count++) begin
+      if (is_transferred(tag)) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("transaction tag %0d not taken by the fabric within %0d cycles", tag, bound));
+  endtask
+
+  task automatic wait_retired(int tag, int bound = 400);
+    for (int count = 0; count < bound; count++) begin
+      if (is_retired(tag)) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("completion of tag %0d not accepted within %0d cycles", tag, bound));
+  endtask
+
+  task automatic wait_ingress_empty(int bound = 2000);
+    for (int count = 0; count < bound; count++) begin
+      if (ingress_queue.size() == 0 && !ing_valid) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("ingress queue still holds %0d transactions", ingress_queue.size()));
+  endtask
+
+  task automatic expect_waiting(int tag, string why);
+    if (is_loaded(tag)) begin
+      fail($sformatf("tag %0d dispatched although %s", tag, why));
+    end
+  endtask
+
+  function automatic void complete(int tag, bit [1:0] status = 2'b00);
+    if (!u_fabric.complete_tag(tag, status)) begin
+      fail($sformatf("bench: tag %0d is not outstanding at the fabric", tag));
+    end
+  endfunction
+
+  function automatic void push_completion(bit [6:0] slot, bit gen, bit [3:0] key_valid,
+                                          bit [255:0] keys, bit [1:0] status = 2'b00);
+    completion_t completion;
+    completion.slot = slot;
+    completion.gen = gen;
+    completion.key_valid = key_valid;
+    completion.keys = keys;
+    completion.status = status;
+    u_fabric.push(completion);
+  endfunction
+
+  function automatic bit [255:0] keys_of(txs_txn txn);
+    return {txn.key[3], txn.key[2], txn.key[1], txn.key[0]};
+  endfunction
+
+  // every transaction is dispatched and completed, and the ring empties
+  task automatic drain(int bound = 6000);
+    traffic_on = 0;
+    u_fabric.release_all();
+    u_fabric.auto_complete = 1;
+    u_fabric.ready_percent = 100;
+    for (int count = 0; count < bound; count++) begin
+      if (ingress_queue.size() == 0 && !ing_valid && u_scoreboard.live() == 0
+          && u_fabric.pending() == 0 && !cmp_valid && !dsp_valid) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("not drained after %0d cycles: %0d live, %0d waiting, %0d at the fabric, %0d to send",
+                   bound, u_scoreboard.live(), u_scoreboard.waiting_count(), u_fabric.pending(),
+                   ingress_queue.size()));
+    report_waiting();
+  endtask
+
+  function automatic void report_waiting();
+    int shown;
+    shown = 0;
+    for (int slot = 0; slot < SLOTS && shown < 6; slot++) begin
+      txs_txn txn;
+      txn = u_scoreboard.ring[slot];
+      if (txn != null && txn.state == TX_WAITING) begin
+        note($sformatf("waiting %s ready in model %0d: %s", txn.name(), txn.ready,
+                       u_scoreboard.blocker(txn)));
+        shown++;
+      end
+    end
+  endfunction
+
+  // resets away from clock edges, so that every edge sees a settled level
+  task automatic away_from_edges();
+    forever begin
+      realtime now;
+      realtime clk_phase;
+      realtime cfg_phase;
+      now = $realtime;
+      clk_phase = now - last_clk_rise;
+      cfg_phase = now - last_cfg_rise;
+      if (clk_phase > EDGE_MARGIN && clk_phase < period_ns - EDGE_MARGIN && cfg_phase > EDGE_MARGIN
+          && cfg_phase < cfg_period_ns - EDGE_MARGIN) begin
+        return;
+      end
+      #0.05;
+    end
+  endtask
+
+  task automatic engine_reset_pulse(real length_ns);
+    away_from_edges();
+    rst_n = 1'b0;
+    #(length_ns);
+    away_from_edges();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic config_reset_pulse(real length_ns);
+    away_from_edges();
+    cfg_rst_n = 1'b0;
+    #(length_ns);
+    away_from_edges();
+    cfg_rst_n = 1'b1;
+  endtask
+
+  function automatic real random_phase(real span_ns);
+    return span_ns * real'(rng_below(1000)) / 1000.0;
+  endfunction
+
+  task automatic wait_engine_ready(int bound = SWEEP_BOUND + 20);
+    for (int count = 0; count < bound; count++) begin
+      @(negedge clk);
+      if (rst_n && ing_ready && cmp_ready) begin
+        return;
+      end
+    end
+    fail("ports not ready after the reset");
+  endtask
+
+  // configuration access
+  task automatic config_read(bit [11:0] address, output bit [31:0] data);
+    bit ok;
+    u_config.access(1'b0, address, 32'b0, data, ok);
+    if (!ok) begin
+      fail($sformatf("read of 0x%03h abandoned", address));
+    end
+  endtask
+
+  task automatic config_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit ok;
+    u_config.access(1'b1, address, data, unused, ok);
+    if (!ok) begin
+      fail($sformatf("write of 0x%03h abandoned", address));
+    end
+  endtask
+
+  task automatic check_register(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    config_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+    end
+  endtask
+
+  function automatic string counter_name(int address);
+    case (address)
+      ADDR_TRANSACTIONS: return "TRANSACTIONS";
+      ADDR_DISPATCHES: return "DISPATCHES";
+      ADDR_COMMITS: return "COMMITS";
+      ADDR_ABORTS: return "ABORTS";
+      ADDR_FAULTS: return "FAULTS";
+      ADDR_CMP_ERRORS: return "CMP_ERRORS";
+      ADDR_RELEASE_ERRORS: return "RELEASE_ERRORS";
+      default: return "unmapped";
+    endcase
+  endfunction
+
+  // counters against the model; the engine must be quiet
+  task automatic check_counters(string where);
+    for (int address = COUNTER_FIRST; address <= COUNTER_LAST; address++) begin
+      bit [31:0] value;
+      bit [31:0] expected;
+      config_read(12'(address), value);
+      expected = 32'(u_scoreboard.counter[address]);
+      if (value !== expected) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(address), value,
+                       expected));
+      end
+    end
+  endtask
+
+  task automatic check_status(string where);
+    bit [31:0] value;
+    bit [31:0] expected;
+    config_read(ADDR_STATUS, value);
+    expected = u_scoreboard.expected_status(dsp_valid);
+    if (value !== expected) begin
+      fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h", where, value, expected));
+    end
+  endtask
+
+  task automatic set_control(bit [31:0] value);
+    config_write(ADDR_CONTROL, value);
+    u_scoreboard.dispatch_enabled = value[1];
+  endtask
+
+  task automatic settle_and_check(string where);
+    drain();
+    cycles(30);
+    check_counters(where);
+    check_status(where);
+  endtask
+
+  // smoke
+  task automatic test_smoke();
+    bit [63:0] key_a;
+    bit [63:0] key_b;
+    bit [63:0] key_c;
+    int tags [$];
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    check_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+    check_status("after reset");
+    check_counters("after reset");
+    key_a = make_key(1, 5);
+    key_b = make_key(2, 6);
+    key_c = make_key(1, 7);
+    u_fabric.delay_min = 5;
+    u_fabric.delay_max = 12;
+    tags.push_back(send_empty());
+    tags.push_back(send_one(key_a, 1'b1));
+    tags.push_back(send_one(key_a, 1'b0));
+    tags.push_back(send(4'b1111, 4'b0101, key_b, key_c, make_key(3, 1), make_key(4, 2)));
+    tags.push_back(send_one(key_a, 1'b0));
+    tags.push_back(send(4'b0011, 4'b0010, key_b, key_b));
+    tags.push_back(send(4'b1010, 4'b1000, 0, key_c, 0, key_a));
+    tags.push_back(send_empty());
+    foreach (tags[index]) begin
+      wait_retired(tags[index], 600);
+    end
+    for (int count = 0; count < 40; count++) begin
+      void'(send_random());
+    end
+    settle_and_check("smoke");
+  endtask
+
+  // round trip
+  task automatic round_trip_case(string label, bit [255:0] holder_keys, bit [3:0] holder_valid,
+                                 bit [255:0] dependent_keys [$], bit [3:0] dependent_valid [$],
+                                 bit [3:0] dependent_write [$], int expected [$],
+                                 output int worst);
+    int holder;
+    int dependents [$];
+    txs_txn holder_txn;
+    worst = 0;
+    holder = send(holder_valid, 4'b1111, holder_keys[63:0], holder_keys[127:64],
+                  holder_keys[191:128], holder_keys[255:192]);
+    u_fabric.hold(holder);
+    wait_transferred(holder);
+    foreach (dependent_keys[index]) begin
+      int tag;
+      tag = send(dependent_valid[index], dependent_write[index], dependent_keys[index][63:0],
+                 dependent_keys[index][127:64], dependent_keys[index][191:128],
+                 dependent_keys[index][255:192]);
+      u_fabric.hold(tag);
+      dependents.push_back(tag);
+    end
+    wait_ingress_empty();
+    cycles(40);
+    foreach (dependents[index]) begin
+      expect_waiting(dependents[index], "its holder is live");
+    end
+    complete(holder);
+    foreach (dependents[index]) begin
+      wait_loaded(dependents[index], 100);
+    end
+    holder_txn = txn_of(holder);
+    foreach (dependents[index]) begin
+      txs_txn txn;
+      int edges;
+      txn = txn_of(dependents[index]);
+      if (txn == null || holder_txn == null) begin
+        continue;
+      end
+      edges = int'(txn.load_cycle - holder_txn.retire_cycle);
+      if (edges > worst) begin
+        worst = edges;
+      end
+      $display("round trip %s, dependent %0d: %0d edges, specified %0d", label, index, edges,
+               expected[index]);
+      if (edges != expected[index]) begin
+        fail($sformatf("round trip %s, dependent %0d: %0d edges, specified %0d", label, index,
+                       edges, expected[index]));
+      end
+    end
+    foreach (dependents[index]) begin
+      wait_transferred(dependents[index], 100);
+      complete(dependents[index]);
+    end
+    foreach (dependents[index]) begin
+      wait_retired(dependents[index], 100);
+    end
+    cycles(20);
+  endtask
+
+  function automatic bit [255:0] pack_keys(bit [63:0] key0, bit [63:0] key1, bit [63:0] key2,
+                                           bit [63:0] key3);
+    return {key3, key2, key1, key0};
+  endfunction
+
+  task automatic test_round_trip();
+    int figure;
+    int worst;
+    bit [255:0] dependent_keys [$];
+    bit [3:0] dependent_valid [$];
+    bit [3:0] dependent_write [$];
+    int expected [$];
+    bit [63:0] keys [KEYS];
+    figure = 0;
+    u_fabric.auto_complete = 0;
+
+    // keys in distinct banks, dependent in every bank and every position
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int position;
+      position = bank % KEYS;
+      for (int index = 0; index < KEYS; index++) begin
+        keys[index] = make_key((bank + (index - position + KEYS) % KEYS) % BANKS,
+                               rng_below(BUCKETS));
+      end
+      dependent_keys = {pack_keys(keys[position], 0, 0, 0)};
+      dependent_valid = {4'b0001};
+      dependent_write = {4'b0001};
+      expected = {ROUND_TRIP_EDGES};
+      round_trip_case($sformatf("distinct banks, dependent in bank %0d position %0d", bank,
+                                position), pack_keys(keys[0], keys[1], keys[2], keys[3]),
+                      4'b1111, dependent_keys, dependent_valid, dependent_write, expected, worst);
+      if (worst > figure) begin
+        figure = worst;
+      end
+    end
+
+    // four grants to one slot in one cycle
+    for (int set = 0; set < 2; set++) begin
+      for (int index = 0; index < KEYS; index++) begin
+        keys[index] = make_key(set + 2 * index, rng_below(BUCKETS));
+      end
+      dependent_keys = {pack_keys(keys[3], keys[1], keys[2], keys[0])};
+      dependent_valid = {4'b1111};
+      dependent_write = {set == 0 ? 4'b1111 : 4'b0101};
+      expected = {ROUND_TRIP_EDGES};
+      round_trip_case($sformatf("four grants in one cycle, banks %0d %0d %0d %0d", set, set + 2,
+                                set + 4, set + 6), pack_keys(keys[0], keys[1], keys[2], keys[3]),
+                      4'b1111, dependent_keys, dependent_valid, dependent_write, expected, worst);
+      if (worst > figure) begin
+        figure = worst;
+      end
+    end
+
+    // same bank, earlier releases that grant nobody
+    for (int last = 0; last < KEYS; last++) begin
+      int bank;
+      bank = rng_below(BANKS);
+      for (int index = 0; index < KEYS; index++) begin
+        keys[index] = make_key(bank, 16 * index + rng_below(16));
+      end
+      dependent_keys = {pack_keys(keys[last], 0, 0, 0)};
+      dependent_valid = {4'b0001};
+      dependent_write = {4'b0001};
+      expected = {ROUND_TRIP_EDGES + last};
+      round_trip_case($sformatf("four keys in bank %0d, dependent on position %0d", bank, last),
+                      pack_keys(keys[0], keys[1], keys[2], keys[3]), 4'b1111, dependent_keys,
+                      dependent_valid, dependent_write, expected, worst);
+    end
+    begin
+      int bank;
+      bank = rng_below(BANKS);
+      keys[0] = make_key(bank, 33);
+      keys[1] = make_key(bank, 33);
+      keys[2] = make_key((bank + 1) % BANKS, 2);
+      keys[3] = make_key((bank + 3) % BANKS, 9);
+      dependent_keys = {pack_keys(keys[1], 0, 0, 0)};
+      dependent_valid = {4'b0001};
+      dependent_write = {4'b0001};
+      expected = {ROUND_TRIP_EDGES + 1};
+      round_trip_case($sformatf("two keys in one bucket of bank %0d", bank),
+                      pack_keys(keys[0], keys[1], keys[2], keys[3]), 4'b1111, dependent_keys,
+                      dependent_valid, dependent_write, expected, worst);
+    end
+
+    // same bank, earlier release that grants from a list
+    for (int readers = 0; readers < 4; readers++) begin
+      int bank;
+      bank = rng_below(BANKS);
+      keys[0] = make_key(bank, 20);
+      keys[1] = make_key(bank, 90);
+      keys[2] = make_key((bank + 2) % BANKS, 1);
+      keys[3] = make_key((bank + 5) % BANKS, 100);
+      dependent_keys = {};
+      dependent_valid = {};
+      dependent_write = {};
+      expected = {};
+      if (readers == 0) begin
+        dependent_keys.push_back(pack_keys(keys[0], 0, 0, 0));
+        dependent_valid.push_back(4'b0001);
+        dependent_write.push_back(4'b0001);
+        expected.push_back(ROUND_TRIP_EDGES);
+      end
+      for (int reader = 0; reader < readers; reader++) begin
+        dependent_keys.push_back(pack_keys(keys[0], 0, 0, 0));
+        dependent_valid.push_back(4'b0001);
+        dependent_write.push_back(4'b0000);
+        expected.push_back(ROUND_TRIP_EDGES + reader);
+      end
+      dependent_keys.push_back(pack_keys(keys[1], 0, 0, 0));
+      dependent_valid.push_back(4'b0001);
+      dependent_write.push_back(4'b0001);
+      expected.push_back(ROUND_TRIP_EDGES + 3 + (readers > 0 ? readers - 1 : 0));
+      round_trip_case($sformatf("granting release before the dependent, %0d readers", readers),
+                      pack_keys(keys[0], keys[1], keys[2], keys[3]), 4'b1111, dependent_keys,
+                      dependent_valid, dependent_write, expected, worst);
+    end
+    begin
+      int bank;
+      bank = rng_below(BANKS);
+      keys[0] = make_key(bank, 3);
+      keys[1] = make_key(bank, 50);
+      keys[2] = make_key(bank, 111);
+      keys[3] = make_key((bank + 4) % BANKS, 7);
+      dependent_keys = {pack_keys(keys[0], 0, 0, 0), pack_keys(keys[1], 0, 0, 0),
+                         pack_keys(keys[2], 0, 0, 0)};
+      dependent_valid = {4'b0001, 4'b0001, 4'b0001};
+      dependent_write = {4'b0001, 4'b0001, 4'b0001};
+      expected = {ROUND_TRIP_EDGES, ROUND_TRIP_EDGES + 3, ROUND_TRIP_EDGES + 6};
+      round_trip_case("two granting releases before the dependent",
+                      pack_keys(keys[0], keys[1], keys[2], keys[3]), 4'b1111, dependent_keys,
+                      dependent_valid, dependent_write, expected, worst);
+    end
+
+    // reader group granted by one release
+    for (int size = 2; size <= 4; size++) begin
+      int bank;
+      bank = rng_below(BANKS);
+      keys[0] = make_key(bank, rng_below(BUCKETS));
+      dependent_keys = {};
+      dependent_valid = {};
+      dependent_write = {};
+      expected = {};
+      for (int reader = 0; reader < size; reader++) begin
+        dependent_keys.push_back(pack_keys(keys[0], 0, 0, 0));
+        dependent_valid.push_back(4'b0001);
+        dependent_write.push_back(4'b0000);
+        expected.push_back(ROUND_TRIP_EDGES + reader);
+      end
+      round_trip_case($sformatf("group of %0d readers in bank %0d", size, bank),
+                      pack_keys(keys[0], 0, 0, 0), 4'b0001, dependent_keys, dependent_valid,
+                      dependent_write, expected, worst);
+    end
+
+    $display("FIGURE round_trip_cycles %0d", figure);
+    if (figure > ROUND_TRIP_EDGES) begin
+      fail($sformatf("round trip of %0d cycles over the limit of %0d", figure, ROUND_TRIP_EDGES));
+    end
+    settle_and_check("round trip");
+  endtask
+
+  // workload
+  task automatic test_workload();
+    longint start_count;
+    longint start_cycle;
+    int rate;
+    int warmup;
+    int window;
+    warmup = 600;
+    window = 4000;
+    u_fabric.auto_complete = 1;
+    u_fabric.delay_min = 4;
+    u_fabric.delay_max = 4;
+    u_fabric.ready_percent = 100;
+    traffic_keys_min = 4;
+    traffic_keys_max = 4;
+    traffic_empty_percent = 0;
+    traffic_write_percent = 50;
+    traffic_hot_percent = 0;
+    traffic_depth = 4;
+
+    // the record bus runs for its activity only; +test=record_bus judges it
+    u_record.checking = 0;
+    record_percent = 50;
+    traffic_on = 1;
+    cycles(warmup);
+    start_count = u_scoreboard.dispatch_transfers;
+    start_cycle = cycle;
+    cycles(window);
+    rate = int'((u_scoreboard.dispatch_transfers - start_count) * 1000 / (cycle - start_cycle));
+    traffic_on = 0;
+    record_percent = 0;
+    cycles(20);
+    u_record.checking = 1;
+    $display("FIGURE dispatches_per_kcycle %0d", rate);
+    if (rate < DISPATCH_FLOOR_PER_KCYCLE) begin
+      fail($sformatf("workload gives %0d dispatches per kcycle, below %0d", rate,
+                     DISPATCH_FLOOR_PER_KCYCLE));
+    end
+    settle_and_check("workload");
+  endtask
+
+  // conflicts
+  task automatic test_conflict();
+    int bank;
+    // hot keys, two of them sharing a bucket
+    bank = rng_below(BANKS);
+    hot_keys = {};
+    hot_keys.push_back(make_key(bank, 3));
+    hot_keys.push_back(make_key(bank, 3));
+    hot_keys.push_back(make_key(bank, 4));
+    hot_keys.push_back(make_key((bank + 1) % BANKS, 70));
+    hot_keys.push_back(make_key((bank + 4) % BANKS, 71));
+    hot_keys.push_back(make_key((bank + 4) % BANKS, 72));
+    traffic_hot_percent = 100;
+    traffic_keys_min = 1;
+    traffic_keys_max = 4;
+    traffic_write_percent = 35;
+    traffic_duplicate_percent = 10;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 24;
+    for (int count = 0; count < 300; count++) begin
+      void'(send_random());
+    end
+    drain();
+
+    // reader groups and a writer after readers
+    u_fabric.auto_complete = 0;
+    begin
+      bit [63:0] key;
+      int holder;
+      int readers [$];
+      int writer;
+      int late [$];
+      key = make_key(rng_below(BANKS), rng_below(BUCKETS));
+      holder = send_one(key, 1'b1);
+      for (int index = 0; index < 3; index++) begin
+        readers.push_back(send_one(key, 1'b0));
+      end
+      writer = send_one(key, 1'b1);
+      late.push_back(send_one(key, 1'b0));
+      late.push_back(send_one(key, 1'b0));
+      wait_transferred(holder);
+      cycles(40);
+      complete(holder);
+      foreach (readers[index]) begin
+        wait_transferred(readers[index], 100);
+      end
+      cycles(30);
+      expect_waiting(writer, "readers hold its key");
+      foreach (readers[index]) begin
+        complete(readers[index]);
+      end
+      wait_transferred(writer, 100);
+      cycles(30);
+      foreach (late[index]) begin
+        expect_waiting(late[index], "a writer ahead of it holds the key");
+      end
+      complete(writer);
+      foreach (late[index]) begin
+        wait_transferred(late[index], 100);
+      end
+      foreach (late[index]) begin
+        complete(late[index]);
+      end
+      drain();
+    end
+
+    // release followed by a read append on the same key, swept across the pipeline
+    u_fabric.auto_complete = 0;
+    for (int offset = -5; offset <= 8; offset++) begin
+      bit [63:0] key;
+      int holder;
+      int waiter;
+      int reader;
+      key = make_key(rng_below(BANKS), rng_below(BUCKETS));
+      holder = send_one(key, 1'b1);
+      wait_transferred(holder);
+      waiter = send_one(key, 1'b1);
+      wait_ingress_empty();
+      cycles(25);
+      if (offset < 0) begin
+        reader = send_one(key, 1'b0);
+        cycles(-offset);
+        complete(holder);
+      end
+      else begin
+        complete(holder);
+        cycles(offset);
+        reader = send_one(key, 1'b0);
+      end
+      wait_transferred(waiter, 100);
+      cycles(40);
+      expect_waiting(reader, "the writer granted before it is live");
+      complete(waiter);
+      wait_transferred(reader, 100);
+      complete(reader);
+      wait_retired(reader, 100);
+    end
+    drain();
+
+    // reader walk in one bucket and a release in another bucket of the same bank
+    u_fabric.auto_complete = 0;
+    for (int offset = 0; offset <= 6; offset++) begin
+      bit [63:0] key_read;
+      bit [63:0] key_write;
+      int holder;
+      int second_holder;
+      int tags [$];
+      int extra [$];
+      bank = rng_below(BANKS);
+      key_read = make_key(bank, 10);
+      key_write = make_key(bank, 40);
+      tags = {};
+      extra = {};
+      if (offset % 2 == 0) begin
+        holder = send(4'b0011, 4'b0011, key_read, key_write);
+        second_holder = -1;
+      end
+      else begin
+        holder = send_one(key_read, 1'b1);
+        second_holder = send_one(key_write, 1'b1);
+      end
+      wait_transferred(holder);
+      if (second_holder >= 0) begin
+        wait_transferred(second_holder);
+      end
+      tags.push_back(send_one(key_read, 1'b0));
+      tags.push_back(send_one(key_read, 1'b0));
+      tags.push_back(send_one(key_write, 1'b1));
+      wait_ingress_empty();
+      cycles(25);
+      complete(holder);
+      if (second_holder >= 0) begin
+        cycles(1);
+        complete(second_holder);
+      end
+      cycles(offset);
+      extra.push_back(send_one(make_key(bank, 10), 1'b1));
+      extra.push_back(send_one(key_read, 1'b0));
+      extra.push_back(send_one(make_key(bank, 41), 1'b0));
+      extra.push_back(send_one(key_write, 1'b0));
+      foreach (tags[index]) begin
+        wait_transferred(tags[index], 150);
+      end
+      foreach (tags[index]) begin
+        complete(tags[index]);
+      end
+      foreach (extra[index]) begin
+        wait_transferred(extra[index], 150);
+      end
+      foreach (extra[index]) begin
+        complete(extra[index]);
+      end
+      drain();
+      u_fabric.auto_complete = 0;
+    end
+    settle_and_check("conflict");
+  endtask
+
+  // buckets
+  task automatic fill_bucket(int bank, int bucket, output int holders [$], output bit [63:0] keys [$]);
+    holders = {};
+    keys = {};
+    for (int way = 0; way < WAYS; way++) begin
+      keys.push_back(make_key(bank, bucket));
+      holders.push_back(send_one(keys[way], 1'b1));
+    end
+    foreach (holders[index]) begin
+      wait_transferred(holders[index]);
+    end
+  endtask
+
+  task automatic test_bucket();
+    int holders [$];
+    bit [63:0] keys [$];
+    int bank;
+    int bucket;
+
+    // four holders fill a bucket, more appends than the queue holds, then releases
+    u_fabric.auto_complete = 0;
+    bank = rng_below(BANKS);
+    bucket = rng_below(BUCKETS);
+    fill_bucket(bank, bucket, holders, keys);
+    begin
+      int blocked [$];
+      for (int index = 0; index < 10; index++) begin
+        blocked.push_back(send_one(make_key(bank, bucket), index % 3 == 0));
+      end
+      blocked.push_back(send_one(make_key(bank, (bucket + 1) % BUCKETS), 1'b1));
+      blocked.push_back(send_one(make_key((bank + 1) % BANKS, bucket), 1'b1));
+      cycles(150);
+      for (int index = 0; index < 11; index++) begin
+        expect_waiting(blocked[index], "its bank waits for a way in a full bucket");
+      end
+      foreach (holders[index]) begin
+        complete(holders[index]);
+      end
+      foreach (holders[index]) begin
+        wait_retired(holders[index], 60);
+      end
+      u_fabric.auto_complete = 1;
+      u_fabric.delay_min = 2;
+      u_fabric.delay_max = 10;
+      foreach (blocked[index]) begin
+        wait_retired(blocked[index], 800);
+      end
+    end
+    drain();
+
+    // four keys of one transaction in one bucket
+    u_fabric.auto_complete = 0;
+    begin
+      int first;
+      int second;
+      int readers;
+      bit [63:0] own [KEYS];
+      bit [63:0] other [KEYS];
+      bank = rng_below(BANKS);
+      bucket = rng_below(BUCKETS);
+      for (int index = 0; index < KEYS; index++) begin
+        own[index] = make_key(bank, bucket);
+        other[index] = make_key(bank, bucket);
+      end
+      first = send(4'b1111, 4'b1001, own[0], own[1], own[2], own[3]);
+      wait_transferred(first, 200);
+      second = send(4'b1111, 4'b1111, other[0], other[1], other[2], other[3]);
+      readers = send(4'b1111, 4'b0000, own[2], own[3], own[0], own[1]);
+      cycles(60);
+      expect_waiting(second, "the bucket holds four other keys");
+      expect_waiting(readers, "it follows a waiting append in its bank");
+      complete(first);
+      wait_transferred(second, 200);
+      cycles(30);
+      expect_waiting(readers, "its keys have no way while the bucket is full");
+      complete(second);
+      wait_transferred(readers, 200);
+      complete(readers);
+      wait_retired(readers, 100);
+    end
+    drain();
+
+    // full bucket, a release between two appends of one key
+    for (int offset = -3; offset <= 10; offset++) begin
+      bit [63:0] key;
+      int older;
+      int younger;
+      u_fabric.auto_complete = 0;
+      bank = rng_below(BANKS);
+      bucket = rng_below(BUCKETS);
+      fill_bucket(bank, bucket, holders, keys);
+      key = make_key(bank, bucket);
+      wait_ingress_empty();
+      cycles(20);
+      if (offset < 0) begin
+        complete(holders[0]);
+        cycles(-offset);
+        older = send_one(key, 1'b1);
+        younger = send_one(key, 1'b1);
+      end
+      else begin
+        older = send_one(key, 1'b1);
+        younger = send_one(key, 1'b1);
+        cycles(offset);
+        complete(holders[0]);
+      end
+      wait_transferred(older, 200);
+      cycles(40);
+      expect_waiting(younger, "the older writer of its key is live");
+      complete(older);
+      wait_transferred(younger, 200);
+      complete(younger);
+      for (int index = 1; index < WAYS; index++) begin
+        complete(holders[index]);
+      end
+      drain();
+    end
+
+    // empty and refill a waiter list
+    u_fabric.auto_complete = 0;
+    for (int round = 0; round < 4; round++) begin
+      bit [63:0] key;
+      int holder;
+      int first;
+      int second;
+      int third;
+      key = make_key(rng_below(BANKS), rng_below(BUCKETS));
+      holder = send_one(key, round % 2 == 0);
+      wait_transferred(holder);
+      first = send_one(key, 1'b1);
+      wait_ingress_empty();
+      cycles(25);
+      complete(holder);
+      wait_transferred(first, 100);
+      cycles(20);
+      second = send_one(key, 1'b0);
+      third = send_one(key, 1'b0);
+      wait_ingress_empty();
+      cycles(30);
+      expect_waiting(second, "the list was refilled behind a writer");
+      complete(first);
+      wait_transferred(second, 100);
+      wait_transferred(third, 100);
+      complete(second);
+      complete(third);
+      wait_retired(third, 100);
+      cycles(20);
+      holder = send_one(key, 1'b1);
+      wait_transferred(holder, 100);
+      complete(holder);
+      wait_retired(holder, 100);
+    end
+    begin
+      bit [63:0] key;
+      int chain [$];
+      key = make_key(rng_below(BANKS), rng_below(BUCKETS));
+      for (int index = 0; index < 8; index++) begin
+        chain.push_back(send_one(key, index % 3 != 1));
+      end
+      foreach (chain[index]) begin
+        wait_transferred(chain[index], 200);
+        complete(chain[index]);
+      end
+    end
+    settle_and_check("bucket");
+  endtask
+
+  // window
+  task automatic test_window();
+    int tags [$];
+    int extra;
+    for (int round = 0; round < 2; round++) begin
+      u_fabric.auto_complete = 0;
+      tags = {};
+      for (int index = 0; index < SLOTS; index++) begin
+        if (index % 3 == 0) begin
+          tags.push_back(send_empty());
+        end
+        else begin
+          tags.push_back(send(4'b0011, 4'b0001, rng64(), rng64()));
+        end
+      end
+      extra = send_one(rng64(), 1'b1);
+      foreach (tags[index]) begin
+        wait_transferred(tags[index], 600);
+      end
+      cycles(80);
+      if (is_loaded(extra)) begin
+        fail("a transaction beyond a full ring was dispatched");
+      end
+      if (u_scoreboard.live() != SLOTS) begin
+        fail($sformatf("bench: %0d live transactions instead of a full ring", u_scoreboard.live()));
+      end
+      check_status("window full");
+
+      // completions in reverse order; the head stays until the oldest retires
+      for (int index = SLOTS - 1; index >= 1; index--) begin
+        complete(tags[index]);
+        cycles(1 + rng_below(3));
+      end
+      foreach (tags[index]) begin
+        if (index > 0) begin
+          wait_retired(tags[index], 200);
+        end
+      end
+      cycles(40);
+      if (is_loaded(extra)) begin
+        fail("a transaction beyond a full ring was dispatched while the oldest of 128 was live");
+      end
+      check_status("window full behind its head");
+      complete(tags[0]);
+      wait_accepted(extra, 100);
+      wait_transferred(extra, 100);
+      complete(extra);
+      wait_retired(extra, 100);
+      cycles(30);
+      check_status("window after wrap");
+
+      // churn with completions out of order, so the ring wraps while full at times
+      u_fabric.auto_complete = 1;
+      u_fabric.delay_min = 20;
+      u_fabric.delay_max = 260;
+      traffic_keys_min = 0;
+      traffic_keys_max = 2;
+      traffic_hot_percent = 0;
+      u_scoreboard.live_peak = 0;
+      for (int index = 0; index < 300 + 57 * round; index++) begin
+        void'(send_random());
+      end
+      drain(8000);
+      if (u_scoreboard.live_peak < SLOTS) begin
+        fail($sformatf("bench: the churn filled the ring to %0d slots only", u_scoreboard.live_peak));
+      end
+      cycles(20);
+      check_status("window after churn");
+    end
+    settle_and_check("window");
+  endtask
+
+  // errors
+  task automatic test_errors();
+    bit [63:0] key_one;
+    bit [63:0] key_two;
+    int holder;
+    int first;
+    int second;
+    txs_txn holder_txn;
+    bit [31:0] value;
+    u_fabric.auto_complete = 0;
+    key_one = make_key(2, 20);
+    key_two = make_key(5, 33);
+
+    // completion for a waiting slot, missing mask bit, wrong generation
+    holder = send(4'b0011, 4'b0011, key_one, key_two);
+    wait_transferred(holder);
+    first = send_one(key_one, 1'b1);
+    wait_accepted(first);
+    cycles(20);
+    holder_txn = txn_of(holder);
+    begin
+      txs_txn waiting;
+      waiting = txn_of(first);
+      push_completion(waiting.slot, waiting.gen, 4'b0001, keys_of(waiting));
+    end
+    push_completion(holder_txn.slot, holder_txn.gen, 4'b0001, keys_of(holder_txn));
+    push_completion(holder_txn.slot, !holder_txn.gen, 4'b0011, keys_of(holder_txn));
+    push_completion(holder_txn.slot, holder_txn.gen, 4'b1110, keys_of(holder_txn), 2'b01);
+    cycles(80);
+    expect_waiting(first, "only dropped completions were sent for its holder");
+    check_register(ADDR_CMP_ERRORS, 32'd4, "CMP_ERRORS");
+    check_register(ADDR_RELEASE_ERRORS, 32'd0, "RELEASE_ERRORS");
+
+    // accepted completion, then repeated before the slot is reused
+    complete(holder);
+    wait_transferred(first, 100);
+    second = send_one(key_one, 1'b1);
+    wait_accepted(second);
+    cycles(20);
+    push_completion(holder_txn.slot, holder_txn.gen, 4'b0011, keys_of(holder_txn));
+    cycles(80);
+    expect_waiting(second, "a repeated completion must release nothing");
+    check_register(ADDR_CMP_ERRORS, 32'd5, "CMP_ERRORS");
+    check_register(ADDR_COMMITS, 32'd1, "COMMITS");
+    complete(first, 2'b01);
+    wait_transferred(second, 100);
+    complete(second, 2'b10);
+    wait_retired(second, 100);
+
+    // a duplicate key completed with both copies releases once
+    begin
+      bit [63:0] key;
+      int duplicate;
+      int reader;
+      int writer;
+      key = make_key(6, 90);
+      duplicate = send(4'b0101, 4'b0000, key, rng64(), key);
+      reader = send_one(key, 1'b0);
+      writer = send_one(key, 1'b1);
+      wait_transferred(duplicate, 100);
+      wait_transferred(reader, 100);
+      cycles(30);
+      complete(duplicate);
+      wait_retired(duplicate, 100);
+      cycles(60);
+      expect_waiting(writer, "a reader still holds its key");
+      complete(reader, 2'b11);
+      wait_transferred(writer, 100);
+      complete(writer);
+      wait_retired(writer, 100);
+    end
+
+    // a duplicate merged to write, completed with the lower copy only
+    begin
+      bit [63:0] key;
+      int duplicate;
+      int reader;
+      txs_txn txn;
+      key = make_key(1, 60);
+      duplicate = send(4'b1001, 4'b1000, key, 0, 0, key);
+      wait_transferred(duplicate, 100);
+      reader = send_one(key, 1'b0);
+      wait_accepted(reader);
+      cycles(60);
+      expect_waiting(reader, "the merged copy is taken for write");
+      txn = txn_of(duplicate);
+      void'(u_fabric.forget(duplicate));
+      push_completion(txn.slot, txn.gen, 4'b0001, keys_of(txn));
+      wait_retired(duplicate, 100);
+      wait_transferred(reader, 100);
+      complete(reader);
+      wait_retired(reader, 100);
+    end
+    cycles(30);
+    check_counters("errors, first part");
+
+    // repeated completion after the slot is reused by the next generation
+    begin
+      txs_txn old;
+      txs_txn reuse;
+      int user;
+      int waiter;
+      bit [63:0] key;
+      old = txn_of(first);
+      key = make_key(4, 4);
+      u_fabric.auto_complete = 1;
+      u_fabric.delay_min = 1;
+      u_fabric.delay_max = 6;
+      while (u_scoreboard.tail_sequence % SLOTS != old.slot) begin
+        int tag;
+        tag = send_empty();
+        wait_accepted(tag);
+      end
+      user = send_one(key, 1'b1);
+      u_fabric.hold(user);
+      wait_transferred(user, 200);
+      reuse = txn_of(user);
+      if (reuse.slot != old.slot || reuse.gen == old.gen) begin
+        fail("bench: slot reuse not reached");
+      end
+      waiter = send_one(key, 1'b1);
+      wait_accepted(waiter);
+      cycles(20);
+      push_completion(old.slot, old.gen, 4'b0001, keys_of(old));
+      cycles(80);
+      expect_waiting(waiter, "a stale completion of the slot must release nothing");
+      complete(user);
+      wait_retired(waiter, 200);
+      drain();
+    end
+    cycles(30);
+    check_counters("errors, slot reuse");
+
+    // releases of keys that nobody holds
+    begin
+      int owner;
+      int waiter;
+      txs_txn txn;
+      bit [63:0] stray_one;
+      bit [63:0] stray_two;
+      u_fabric.auto_complete = 0;
+      owner = send(4'b0011, 4'b0011, make_key(1, 77), make_key(6, 78));
+      wait_transferred(owner, 100);
+      txn = txn_of(owner);
+      waiter = send_one(txn.key[0], 1'b1);
+      wait_accepted(waiter);
+      cycles(20);
+      stray_one = make_key(1, 77);
+      stray_two = make_key(3, 5);
+      void'(u_fabric.forget(owner));
+      push_completion(txn.slot, txn.gen, 4'b0011, pack_keys(stray_one, stray_two, 0, 0));
+      wait_retired(owner, 100);
+      cycles(100);
+      expect_waiting(waiter, "releases of other keys must not free its key");
+      check_register(ADDR_RELEASE_ERRORS, 32'd2, "RELEASE_ERRORS");
+      check_counters("errors, stray releases");
+    end
+
+    // the held key stays held until an engine reset
+    cycles(10);
+    engine_reset_pulse(period_ns * RESET_CYCLES);
+    wait_engine_ready();
+    config_read(ADDR_RELEASE_ERRORS, value);
+    if (value != 0) begin
+      fail("RELEASE_ERRORS not cleared by the engine reset");
+    end
+    u_fabric.auto_complete = 1;
+    for (int count = 0; count < 30; count++) begin
+      void'(send_random());
+    end
+    settle_and_check("errors");
+  endtask
+
+  // backpressure
+  task automatic test_backpressure();
+    bit [63:0] key;
+    int holder;
+    int older;
+    int loaded;
+    int younger [$];
+    int order [$];
+    int expected [$];
+    int start;
+    u_fabric.auto_complete = 0;
+    key = make_key(3, 30);
+    holder = send_one(key, 1'b1);
+    wait_transferred(holder);
+    u_fabric.ready_percent = 0;
+    cycles(2);
+    older = send_one(key, 1'b1);
+    loaded = send_one(make_key(4, 31), 1'b1);
+    wait_loaded(loaded, 100);
+    younger.push_back(send_empty());
+    younger.push_back(send_one(make_key(5, 32), 1'b0));
+    wait_ingress_empty();
+    cycles(20);
+    complete(holder);
+    cycles(50);
+    if (!dsp_valid || dsp_tag != 15'(loaded)) begin
+      fail("the loaded dispatch did not hold under backpressure");
+    end
+    start = u_scoreboard.transfer_log.size();
+    u_fabric.ready_percent = 100;
+    wait_transferred(older, 100);
+    foreach (younger[index]) begin
+      wait_transferred(younger[index], 100);
+    end
+    expected = {loaded, older, younger[0], younger[1]};
+    for (int index = start; index < u_scoreboard.transfer_log.size(); index++) begin
+      order.push_back(int'(u_scoreboard.transfer_log[index].tag));
+    end
+    if (order.size() != expected.size()) begin
+      fail($sformatf("%0d dispatches after backpressure, expected %0d", order.size(),
+                     expected.size()));
+    end
+    else begin
+      foreach (expected[index]) begin
+        if (order[index] != expected[index]) begin
+          fail($sformatf("dispatch %0d after backpressure is tag %0d, expected tag %0d", index,
+                         order[index], expected[index]));
+        end
+      end
+    end
+    drain();
+
+    // ready slots collected under backpressure leave oldest first
+    u_fabric.auto_complete = 0;
+    begin
+      int blockers [$];
+      int waiting [$];
+      int first;
+      bit [63:0] keys [$];
+      for (int index = 0; index < 4; index++) begin
+        keys.push_back(make_key(index, 40 + index));
+        blockers.push_back(send_one(keys[index], 1'b1));
+      end
+      foreach (blockers[index]) begin
+        wait_transferred(blockers[index]);
+      end
+      u_fabric.ready_percent = 0;
+      cycles(2);
+      first = send_empty();
+      wait_loaded(first, 100);
+      for (int index = 0; index < 4; index++) begin
+        waiting.push_back(send_one(keys[index], 1'b0));
+      end
+      wait_ingress_empty();
+      cycles(20);
+      for (int index = 3; index >= 0; index--) begin
+        complete(blockers[index]);
+        cycles(15);
+      end
+      cycles(30);
+      start = u_scoreboard.transfer_log.size();
+      u_fabric.ready_percent = 100;
+      foreach (waiting[index]) begin
+        wait_transferred(waiting[index], 100);
+      end
+      expected = {first, waiting[0], waiting[1], waiting[2], waiting[3]};
+      order = {};
+      for (int index = start; index < u_scoreboard.transfer_log.size(); index++) begin
+        order.push_back(int'(u_scoreboard.transfer_log[index].tag));
+      end
+      foreach (expected[index]) begin
+        if (index >= order.size() || order[index] != expected[index]) begin
+          fail($sformatf("dispatch %0d after backpressure is not tag %0d", index,
+                         expected[index]));
+        end
+      end
+    end
+    drain();
+
+    // random backpressure with conflicts
+    hot_keys = {};
+    for (int index = 0; index < 10; index++) begin
+      hot_keys.push_back(make_key(rng_below(BANKS), rng_below(BUCKETS)));
+    end
+    traffic_hot_percent = 60;
+    traffic_write_percent = 40;
+    u_fabric.auto_complete = 1;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 30;
+    for (int count = 0; count < 400; count++) begin
+      void'(send_random());
+    end
+    for (int count = 0; count < 1500; count++) begin
+      @(negedge clk);
+      u_fabric.ready_percent = (count / 100) % 2 == 0 ? 20 : 70;
+    end
+    settle_and_check("backpressure");
+  endtask
+
+  // record bus
+  task automatic test_record_bus();
+    record_word_t word;
+    longint words;
+    record_percent = 100;
+    cycles(300);
+    record_percent = 50;
+    cycles(300);
+    record_percent = 0;
+    for (int bit_index = 0; bit_index < 520; bit_index++) begin
+      word.tag = 8'b0;
+      word.data = 512'b0;
+      if (bit_index < 512) begin
+        word.data[bit_index] = 1'b1;
+      end
+      else begin
+        word.tag[bit_index - 512] = 1'b1;
+      end
+      record_queue.push_back(word);
+      word.tag = ~word.tag;
+      word.data = ~word.data;
+      record_queue.push_back(word);
+    end
+    while (record_queue.size() > 0) begin
+      cycles(1);
+    end
+    cycles(20);
+
+    // resets with words in flight
+    for (int round = 0; round < 4; round++) begin
+      record_percent = 90;
+      cycles(10 + rng_below(20));
+      #(random_phase(period_ns));
+      engine_reset_pulse(period_ns * (RESET_CYCLES + (round == 0 ? 0 : rng_below(8))));
+      cycles(200);
+    end
+    record_percent = 10;
+    cycles(200);
+    words = u_record.words_out;
+    if (words < 2000) begin
+      fail($sformatf("only %0d record words checked", words));
+    end
+    note($sformatf("record bus: %0d words checked, earliest arrival after a reset from edge %0d after release",
+                   words, u_record.earliest_after_reset));
+    settle_and_check("record bus");
+  endtask
+
+  // configuration
+  task automatic test_config();
+    bit [31:0] value;
+    bit [11:0] unmapped [$];
+
+    // reset values
+    check_register(ADDR_ID, ID_VALUE, "ID");
+    check_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+    check_register(ADDR_STATUS, 32'h01000000, "STATUS");
+    check_register(12'h003, 32'h0, "address 0x003");
+    for (int address = COUNTER_FIRST; address <= COUNTER_LAST; address++) begin
+      check_register(12'(address), 32'h0, counter_name(address));
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    unmapped = {12'h003, 12'h00B, 12'h00C, 12'h00F, 12'h010, 12'h011, 12'h012, 12'h020, 12'h040,
+                 12'h080, 12'h100, 12'h200, 12'h400, 12'h401, 12'h402, 12'h800, 12'h804,
+                 12'h80A, 12'hFFF, 12'hFFE};
+    for (int index = 0; index < 6; index++) begin
+      unmapped.push_back(12'(12'h00B + rng_below(12'hFF4)));
+    end
+    foreach (unmapped[index]) begin
+      config_write(unmapped[index], 32'(rng64()) | 32'h1);
+      check_register(unmapped[index], 32'h0, $sformatf("unmapped address 0x%03h", unmapped[index]));
+    end
+    config_write(ADDR_ID, 32'hFFFFFFFF);
+    config_write(ADDR_STATUS, 32'hFFFFFFFF);
+    check_register(ADDR_ID, ID_VALUE, "ID after a write");
+    check_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after writes elsewhere");
+    check_status("after writes to read-only registers");
+
+    // control bits
+    config_write(ADDR_CONTROL, 32'hFFFFFFFF);
+    check_register(ADDR_CONTROL, 32'h3, "CONTROL, other bits");
+    config_write(ADDR_CONTROL, 32'hFFFFFFFC);
+    u_scoreboard.dispatch_enabled = 0;
+    check_register(ADDR_CONTROL, 32'h0, "CONTROL cleared");
+    begin
+      int tags [$];
+      int first;
+      int order [$];
+      int start;
+      tags.push_back(send_empty());
+      cycles(100);
+      if (is_accepted(tags[0]) || ing_ready) begin
+        fail("ingress accepts with INGRESS_ENABLE at 0");
+      end
+      set_control(32'h1);
+      for (int index = 0; index < 12; index++) begin
+        tags.push_back(index % 2 == 0 ? send_empty() : send(4'b0011, 4'b0011, rng64(), rng64()));
+      end
+      wait_ingress_empty();
+      cycles(100);
+      foreach (tags[index]) begin
+        expect_waiting(tags[index], "DISPATCH_ENABLE is 0");
+      end
+      check_status("dispatch disabled");
+      start = u_scoreboard.transfer_log.size();
+      set_control(32'h3);
+      foreach (tags[index]) begin
+        wait_transferred(tags[index], 200);
+      end
+      for (int index = start; index < u_scoreboard.transfer_log.size(); index++) begin
+        order.push_back(int'(u_scoreboard.transfer_log[index].tag));
+      end
+      foreach (tags[index]) begin
+        if (index >= order.size() || order[index] != tags[index]) begin
+          fail($sformatf("dispatch %0d after DISPATCH_ENABLE rose is not the oldest ready slot",
+                         index));
+        end
+      end
+      drain();
+    end
+
+    // STATUS with a dispatch waiting for dsp_ready
+    begin
+      int tag;
+      u_fabric.ready_percent = 0;
+      tag = send_empty();
+      wait_loaded(tag, 100);
+      cycles(10);
+      check_status("dispatch offered");
+      u_fabric.ready_percent = 100;
+      drain();
+    end
+
+    // counters of every kind
+    begin
+      bit [63:0] key;
+      int owner;
+      txs_txn txn;
+      u_fabric.auto_complete = 1;
+      u_fabric.delay_min = 1;
+      u_fabric.delay_max = 20;
+      u_fabric.abort_percent = 30;
+      u_fabric.fault_percent = 30;
+      u_fabric.repeat_percent = 10;
+      for (int count = 0; count < 150; count++) begin
+        void'(send_random());
+      end
+      drain();
+      u_fabric.abort_percent = 0;
+      u_fabric.fault_percent = 0;
+      u_fabric.repeat_percent = 0;
+      u_fabric.auto_complete = 0;
+      key = make_key(2, 2);
+      owner = send_one(key, 1'b1);
+      wait_transferred(owner, 100);
+      txn = txn_of(owner);
+      void'(u_fabric.forget(owner));
+      push_completion(txn.slot, txn.gen, 4'b0001, pack_keys(make_key(2, 3), 0, 0, 0));
+      wait_retired(owner, 100);
+      cycles(40);
+      check_counters("counters");
+      for (int address = COUNTER_FIRST; address <= COUNTER_LAST; address++) begin
+        config_write(12'(address), 32'(rng64()));
+        u_scoreboard.counter[address] = 0;
+        cycles(5);
+        check_counters($sformatf("after clearing %s", counter_name(address)));
+      end
+    end
+
+    // reads under traffic lie between the counts before and after the transfer
+    u_fabric.auto_complete = 1;
+    traffic_keys_min = 1;
+    traffic_keys_max = 4;
+    traffic_on = 1;
+    for (int count = 0; count < 30; count++) begin
+      int address;
+      longint low;
+      longint high;
+      address = COUNTER_FIRST + rng_below(2);
+      low = u_scoreboard.counter_floor(address, 31);
+      #(random_phase(cfg_period_ns));
+      config_read(12'(address), value);
+      high = u_scoreboard.counter[address];
+      if (longint'(value) < low || longint'(value) > high) begin
+        fail($sformatf("%s reads %0d under traffic, outside %0d to %0d", counter_name(address),
+                       value, low, high));
+      end
+    end
+    traffic_on = 0;
+    note($sformatf("configuration: worst transfer %0d cfg_clk cycles", u_config.worst_latency));
+    settle_and_check("config");
+  endtask
+
+  // resets
+  task automatic reset_with_access(int kind, bit write, int offset);
+    bit [31:0] value;
+    bit [31:0] read_data;
+    bit ok;
+    bit engine;
+    bit config_side;
+    realtime fall;
+    bit [31:0] allowed [$];
+    bit [31:0] written;
+    realtime ack_time;
+    engine = kind != 1;
+    config_side = kind != 0;
+    written = 32'h1;
+
+    // known value first
+    config_write(ADDR_CONTROL, write ? 32'h2 : 32'h1);
+    fall = 0;
+    fork
+      begin
+        u_config.access(write, ADDR_CONTROL, written, read_data, ok);
+        ack_time = u_config.last_ack_time;
+      end
+      begin
+        @(posedge cfg_clk);
+        repeat (offset) @(posedge cfg_clk);
+        #(0.2 + random_phase(cfg_period_ns - 0.4));
+        away_from_edges();
+        fall = $realtime;
+        if (engine && config_side) begin
+          fork
+            engine_reset_pulse(rng_percent(50) ? period_ns * RESET_CYCLES
+                                               : random_phase(70.0) + period_ns * RESET_CYCLES);
+            config_reset_pulse(cfg_period_ns * CONFIG_RESET_CYCLES);
+          join
+        end
+        else if (engine) begin
+          engine_reset_pulse(period_ns * RESET_CYCLES);
+        end
+        else begin
+          config_reset_pulse(cfg_period_ns * CONFIG_RESET_CYCLES);
+        end
+      end
+    join
+
+    // first access after the reset ends
+    if (config_side || !ok) begin
+      bit ok_after;
+      u_config.access(1'b0, ADDR_ID, 32'b0, value, ok_after);
+      if (ok_after && value !== ID_VALUE) begin
+        fail($sformatf("first read after reset kind %0d at %0.3f ns, in cycle %0d of a %s, reads 0x%08h",
+                       kind, fall, offset, write ? "write" : "read", value));
+      end
+    end
+
+    // outcome of the interrupted access
+    allowed = {};
+    if (write) begin
+      if (ok && ack_time < fall) begin
+        allowed.push_back(engine ? CONTROL_RESET : written);
+      end
+      else if (engine && config_side) begin
+        allowed.push_back(CONTROL_RESET);
+      end
+      else if (engine) begin
+        allowed.push_back(written);
+        if (ok && ack_time < fall + cfg_period_ns) begin
+          allowed.push_back(CONTROL_RESET);
+        end
+      end
+      else begin
+        allowed.push_back(32'h2);
+        allowed.push_back(written);
+      end
+    end
+    else begin
+      if (ok) begin
+        bit good;
+        bit [31:0] read_allowed [$];
+        if (ack_time < fall + cfg_period_ns) begin
+          read_allowed.push_back(32'h1);
+        end
+        if (engine && ack_time > fall) begin
+          read_allowed.push_back(CONTROL_RESET);
+        end
+        good = 0;
+        foreach (read_allowed[index]) begin
+          if (read_data == read_allowed[index]) begin
+            good = 1;
+          end
+        end
+        if (!good) begin
+          fail($sformatf("read interrupted by reset kind %0d in cycle %0d returns 0x%08h",
+                         kind, offset, read_data));
+        end
+      end
+      else if (!config_side) begin
+        fail($sformatf("read interrupted by an engine reset in cycle %0d was not completed",
+                       offset));
+      end
+      allowed.push_back(engine ? CONTROL_RESET : 32'h1);
+    end
+    if (engine) begin
+      wait_engine_ready();
+    end
+    config_read(ADDR_CONTROL, value);
+    begin
+      bit good;
+      good = 0;
+      foreach (allowed[index]) begin
+        if (value == allowed[index]) begin
+          good = 1;
+        end
+      end
+      if (!good) begin
+        fail($sformatf("%s interrupted by reset kind %0d in cycle %0d leaves CONTROL 0x%08h",
+                       write ? "write" : "read", kind, offset, value));
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+
+    // engine reset alone in mid-traffic, with dispatches outstanding
+    hot_keys = {};
+    for (int index = 0; index < 12; index++) begin
+      hot_keys.push_back(make_key(rng_below(BANKS), rng_below(BUCKETS)));
+    end
+    traffic_hot_percent = 40;
+    u_fabric.auto_complete = 1;
+    for (int round = 0; round < 5; round++) begin
+      int bogus;
+      u_fabric.delay_min = 10;
+      u_fabric.delay_max = 80;
+      u_fabric.ready_percent = 80;
+      traffic_on = 1;
+      if (round == 3) begin
+        cycles(40 + rng_below(80));
+      end
+      else begin
+        cycles(150 + rng_below(300));
+      end
+      #(random_phase(period_ns));
+      away_from_edges();
+      rst_n = 1'b0;
+      #0.01;
+      // a completion offered through the reset transfers in the first ready cycle
+      push_completion(7'(rng64()), 1'(rng64()), 4'b1111, rng256());
+      #(period_ns * (round < 2 ? RESET_CYCLES : RESET_CYCLES + rng_below(30)) - 0.01);
+      away_from_edges();
+      rst_n = 1'b1;
+      fork
+        begin
+          bit ok;
+          u_config.access(1'b0, ADDR_CONTROL, 32'b0, value, ok);
+          if (!ok || value !== CONTROL_RESET) begin
+            fail($sformatf("CONTROL reads 0x%08h in the first access after an engine reset", value));
+          end
+        end
+        begin
+          if (round == 2) begin
+            // a second reset inside the sweep
+            cycles(20 + rng_below(100));
+            #(random_phase(period_ns));
+            engine_reset_pulse(period_ns * RESET_CYCLES);
+          end
+          wait_engine_ready();
+        end
+      join
+      cycles(200);
+      traffic_on = 0;
+      drain();
+      cycles(30);
+      check_counters($sformatf("engine reset %0d", round));
+    end
+
+    // configuration reset alone in mid-traffic
+    for (int round = 0; round < 3; round++) begin
+      longint dispatched_before;
+      longint floor;
+      bit ok;
+      traffic_on = 1;
+      cycles(100);
+      fork
+        begin
+          u_config.access(1'b0, ADDR_TRANSACTIONS, 32'b0, value, ok);
+        end
+        begin
+          repeat (1 + rng_below(6)) @(posedge cfg_clk);
+          #(random_phase(cfg_period_ns));
+          dispatched_before = u_scoreboard.dispatch_transfers;
+          config_reset_pulse(cfg_period_ns * (CONFIG_RESET_CYCLES + (round == 0 ? 0 : rng_below(6))));
+          if (u_scoreboard.dispatch_transfers == dispatched_before) begin
+            fail("engine traffic stopped during a configuration reset");
+          end
+        end
+      join
+      floor = u_scoreboard.counter_floor(ADDR_TRANSACTIONS, 31);
+      u_config.access(1'b0, ADDR_TRANSACTIONS, 32'b0, value, ok);
+      if (ok && (longint'(value) < floor || longint'(value) > u_scoreboard.counter[ADDR_TRANSACTIONS])) begin
+        fail($sformatf("TRANSACTIONS reads %0d after a configuration reset, expected %0d to %0d",
+                       value, floor, u_scoreboard.counter[ADDR_TRANSACTIONS]));
+      end
+      traffic_on = 0;
+      drain();
+      cycles(30);
+      check_counters($sformatf("configuration reset %0d", round));
+    end
+
+    // minimum-length resets in each configuration clock cycle of a write and a read
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset <= CONFIG_TRANSFER_CYCLES; offset++) begin
+          reset_with_access(kind, write[0], offset);
+        end
+      end
+    end
+    config_write(ADDR_CONTROL, CONTROL_RESET);
+    note($sformatf("resets: worst sweep %0d cycles after release", u_scoreboard.sweep_worst));
+
+    // both together from a random start, each order of release
+    for (int round = 0; round < 3; round++) begin
+      traffic_on = 1;
+      cycles(100 + rng_below(200));
+      traffic_on = 0;
+      #(random_phase(period_ns));
+      fork
+        engine_reset_pulse(period_ns * RESET_CYCLES + random_phase(80.0));
+        config_reset_pulse(cfg_period_ns * CONFIG_RESET_CYCLES + random_phase(20.0));
+      join
+      wait_engine_ready();
+      check_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after both resets");
+      settle_and_check($sformatf("both resets %0d", round));
+    end
+    settle_and_check("resets");
+  endtask
+
+  // random traffic with resets
+  task automatic test_random();
+    bit [31:0] value;
+    hot_keys = {};
+    for (int index = 0; index < 16; index++) begin
+      hot_keys.push_back(make_key(rng_below(BANKS), index * 8 + rng_below(8)));
+    end
+    traffic_hot_percent = 35;
+    traffic_keys_min = 0;
+    traffic_keys_max = 4;
+    traffic_duplicate_percent = 8;
+    traffic_write_percent = 45;
+    u_fabric.auto_complete = 1;
+    for (int phase = 0; phase < 6; phase++) begin
+      u_fabric.delay_min = rng_range(1, 10);
+      u_fabric.delay_max = u_fabric.delay_min + rng_below(60);
+      u_fabric.ready_percent = rng_range(40, 100);
+      u_fabric.gap_percent = rng_below(30);
+      u_fabric.abort_percent = rng_below(20);
+      u_fabric.fault_percent = rng_below(10);
+      u_fabric.repeat_percent = rng_below(5);
+      ingress_gap_percent = rng_below(40);
+      traffic_on = 1;
+      for (int step = 0; step < 8; step++) begin
+        longint low;
+        int address;
+        bit ok;
+        address = COUNTER_FIRST + rng_below(COUNTER_LAST - COUNTER_FIRST + 1);
+        low = u_scoreboard.counter_floor(address, 31);
+        u_config.access(1'b0, 12'(address), 32'b0, value, ok);
+        if (ok && (longint'(value) < low || longint'(value) > u_scoreboard.counter[address])) begin
+          fail($sformatf("%s reads %0d under traffic, outside %0d to %0d", counter_name(address),
+                         value, low, u_scoreboard.counter[address]));
+        end
+        cycles(rng_below(60));
+      end
+      case (rng_below(3))
+        0: begin
+          #(random_phase(period_ns));
+          engine_reset_pulse(period_ns * (RESET_CYCLES + rng_below(10)));
+          wait_engine_ready();
+        end
+        1: begin
+          #(random_phase(period_ns));
+          config_reset_pulse(cfg_period_ns * (CONFIG_RESET_CYCLES + rng_below(4)));
+        end
+        default: begin
+          cycles(100);
+        end
+      endcase
+    end
+    traffic_on = 0;
+    ingress_gap_percent = 0;
+    u_fabric.gap_percent = 0;
+    u_fabric.repeat_percent = 0;
+    settle_and_check("random");
+  endtask
+
+  // clocks
+  task automatic run_engine_clock();
+    real high;
+    real low;
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low = period_ns - high;
+    forever begin
+      #(low);
+      clk = 1'b1;
+      last_clk_rise = $realtime;
+      #(high);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_config_clock(real phase);
+    #(phase);
+    forever begin
+      cfg_clk = 1'b1;
+      last_cfg_rise = $realtime;
+      #(cfg_period_ns / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period_ns / 2.0);
+    end
+  endtask
+
+  function automatic longint unsigned name_hash(string text);
+    longint unsigned value;
+    value = 64'hcbf29ce484222325;
+    for (int index = 0; index < text.len(); index++) begin
+      value = (value ^ longint'(text[index])) * 64'h100000001b3;
+    end
+    return value;
+  endfunction
+
+  initial begin
+    longint limit;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    rng_seed(seed ^ name_hash(test_name));
+    u_scoreboard.trace = $test$plusargs("trace");
+    u_config.trace = $test$plusargs("trace");
+    case (test_name)
+      "resets": cycle_limit = 150000;
+      "window": cycle_limit = 60000;
+      default: cycle_limit = 40000;
+    endcase
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      run_engine_clock();
+      run_config_clock(random_phase(cfg_period_ns));
+    join_none
+
+    // both resets from time zero, released apart
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    u_scoreboard.checking = 1;
+    u_record.checking = 1;
+    repeat (3) @(posedge cfg_clk);
+    u_config.checking = 1;
+    repeat (3) @(posedge cfg_clk);
+    #(random_phase(period_ns));
+    config_reset_pulse(0.0);
+    cycles(rng_below(20));
+    #(random_phase(period_ns));
+    away_from_edges();
+    rst_n = 1'b1;
+    wait_engine_ready();
+
+    case (test_name)
+      "smoke": test_smoke();
+      "conflict": test_conflict();
+      "bucket": test_bucket();
+      "window": test_window();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "config": test_config();
+      "record_bus": test_record_bus();
+      "round_trip": test_round_trip();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("test %s: %0d transactions, %0d dispatches, %0d completions taken, %0d dropped, %0d record words, %0d cycles",
+             test_name, u_scoreboard.ingress_transfers, u_scoreboard.dispatch_transfers,
+             u_scoreboard.completions_taken, u_scoreboard.completions_dropped, u_record.words_out,
+             cycle);
+    u_record.summarize();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
