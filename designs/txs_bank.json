@@ -43,6 +43,7 @@
       "rtl/top/txs_ingress.sv",
       "rtl/top/txs_key_hash.sv",
       "rtl/top/txs_lane_issue.sv",
+      "rtl/top/txs_lane_sent.sv",
       "rtl/top/txs_prefix_or.sv",
       "rtl/top/txs_record_edge.sv",
       "rtl/top/txs_register_file.sv",
@@ -83,8 +84,7 @@
   "flow": {
     "config": "flow/txs_bank/setup.tcl",
     "sdc": [
-      "constraints/txs_bank/func.sdc",
-      "constraints/txs_bank/shift.sdc"
+      "constraints/txs_bank/func.sdc"
     ]
   },
   "goal": {

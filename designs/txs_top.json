@@ -25,6 +25,7 @@
     "rtl/top/txs_ingress.sv",
     "rtl/top/txs_key_hash.sv",
     "rtl/top/txs_lane_issue.sv",
+    "rtl/top/txs_lane_sent.sv",
     "rtl/top/txs_prefix_or.sv",
     "rtl/top/txs_record_edge.sv",
     "rtl/top/txs_register_file.sv",
@@ -95,8 +96,7 @@
   "flow": {
     "config": "flow/txs_top/setup.tcl",
     "sdc": [
-      "constraints/txs_top/func.sdc",
-      "constraints/txs_top/shift.sdc"
+      "constraints/txs_top/func.sdc"
     ]
   },
   "goal": {

@@ -15,3 +15,9 @@ test-model:
 test-function:
 	signoff run signoff/txs_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/function/txs_bank
 	signoff run signoff/txs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/function/txs_top
+
+test-flow:
+	$(MAKE) ci-flow
+
+test-early: test-flow
+	signoff run signoff/txs_bank.toml -j $(SIGNOFF_CORES) --early build/txs_bank/global_place.odb --out build/ci/early/txs_bank

@@ -2,8 +2,8 @@ include = "signoff/txs_bank.limits.toml"
 design = "designs/txs_bank.json"
 
 [files]
-synth = "build/txs_bank/1_synth.v"
-odb = "build/txs_bank/3_place.odb"
+synth = "build/txs_bank/synth.v"
+odb = "build/txs_bank/detail_place.odb"
 
 [[mode]]
 name = "func"
@@ -15,4 +15,58 @@ sdc = ["constraints/txs_bank/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# port budgets of the partition, the same in all eight places of the top
+
+# shift: 40% of the 10 ns scan clock at every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# func: every spine input leaves a stop register beside the pins (clock-to-output, a buffer, 20 um of wire,
+# skew); every output is left 444 ps, 40% of the cycle, unless tightened below
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# the record lane input runs from the neighbour's lane registers across its outline and the channel
+[[timing.port]]
+name = "rb_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# the record lane output crosses the channel to the next bank's lane registers, or to the top's east edge registers
+[[timing.port]]
+name = "rb_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+# scan data is checked in every mode, with 40% of the cycle in func
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
+# credits, grants, errors and sweep status travel up to 560 um along the spine to the ingress, the completion
+# block or the window: repeated M6 wire takes about 400 ps at SS, and the first load in the top is up to 40 um away
+[[timing.port]]
+name = ["app_credit", "rel_credit", "gnt_valid", "gnt_slot*", "rel_error", "swept"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+load_ff = 10
+
+# the scan chain ends meet the top's chain segments near the south edge pins
+[[timing.port]]
+name = "scan_out*"
+load_ff = 10

@@ -1,0 +1,295 @@
+Physical flow
+=============
+
+The bank partition ``txs_bank`` is built by a small Tcl flow over Yosys and OpenROAD, driven by make. Each stage
+is a plain sequence of tool commands in ``flow/lib/``, reads the bank's settings from ``flow/txs_bank/setup.tcl``,
+loads the database that the previous stage wrote under ``build/txs_bank/`` and saves its own. The same library
+will take the bank through the clock tree, routing and the final views, so the stage scripts hold nothing that is
+particular to the bank: the outline rule, macro row, pins and power grid are in the bank's own files.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+     - work
+   * - synthesis
+     - ``synth.tcl`` (Yosys)
+     - ``synth.v``
+     - reads the RTL with ``read_slang``, synthesizes it flat, maps the flops to ``DFFHQNx1`` and maps the logic with
+       ABC for delay at the 1,111 ps period against the slow Liberty
+   * - scan
+     - ``scan.tcl``
+     - ``scan.odb``
+     - rebuilds every ``DFFHQNxN`` as the scan flop ``SDFHxN`` of the same threshold voltage and joins its scan
+       enable to ``scan_en``
+   * - floorplan
+     - ``floorplan.tcl``
+     - ``floorplan.odb``
+     - sets the outline, then sources the bank's ``floorplan.tcl`` (macros, record lane column, pins), gives the macros
+       their halos, cuts the rows around them and inserts taps
+   * - power grid
+     - ``pdn.tcl``
+     - ``pdn.odb``
+     - sources the bank's ``pdn.tcl``, builds the grid and checks that every shape of each net is connected
+   * - global placement
+     - ``global_place.tcl``
+     - ``global_place.odb``
+     - removes the mapper's buffers, places timing- and routability-driven, stitches the scan chains by location and
+       repairs slew, capacitance and fanout
+   * - detailed placement
+     - ``detail_place.tcl``
+     - ``detail_place.odb``, ``detail_place.png``
+     - repairs setup at the placed wire lengths, sources the bank's ``eco.tcl``, legalizes, reports timing, estimates
+       congestion with a global route that is not kept, and draws the placed bank
+
+``flow/lib/openroad.tcl`` is sourced first by every OpenROAD stage. It loads the settings, pins the session to four
+threads and holds the few procedures that every stage repeats: reading the views of one corner, reading a constraint
+file, setting the parasitic model, saving a stage and drawing the layout. ``flow/lib/kit.tcl`` names the ASAP7 views
+where the platform keeps them, for Yosys and OpenROAD alike. Nothing of the platform is copied into the repository.
+
+Each OpenROAD session loads the Liberty of one corner only, the slow one (SS, 0.63 V, 100 C) up to placement, so that
+no view or figure mixes corners.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``bank-synth``, ``bank-scan``, ``bank-floorplan``, ``bank-pdn``, ``bank-global-place``, ``bank-place``
+     - the stage's database (or netlist) and everything before it
+   * - ``bank-cells``
+     - cell counts of the netlist by kind and threshold voltage, against the planned size
+   * - ``bank-timing``
+     - the worst placed paths and the congestion estimate
+   * - ``ci-flow``
+     - the bank through global placement, held to its constraints and floorplan (see Checks)
+
+A stage reruns only when the content of its inputs changes, never on file dates alone, since the checkout is laid
+anew for each session while ``build/`` is kept. ``flow/scripts/stamp.py`` hashes the stage's scripts, the settings,
+the constraint files, the stamp of the stage before it and the tool versions, and compares the hash with the stage's
+``.stamp`` file. A stage with a matching stamp and existing outputs is skipped. The RTL file list comes from the
+``files`` entry of ``designs/txs_bank.json``, with globs expanded in order. ``TXS_BANK_FILES=...`` on the make command
+line replaces it.
+
+On this machine, with four threads, a run from synthesis to detailed placement took about four minutes: synthesis
+30 s, scan 7 s, floorplan 7 s, power grid 22 s, global placement 100 s and detailed placement 40 s, the checks of
+``ci-flow`` about 40 s more.
+
+Every run is pinned to four threads: ``set_thread_count 4`` in OpenROAD, ``--threads 4`` for ``read_slang`` and
+``YOSYS_MAX_THREADS=4`` for Yosys. ABC runs single-threaded.
+
+Synthesis
+---------
+
+The flops are mapped to ``DFFHQNx1`` of the first threshold voltage. ``DFFHQx4`` is barred, since it has no scan twin,
+and so are the scan flops and clock gates themselves, which only the RTL's wrappers and the scan stage place. The
+platform's weak and fractional-drive cells (``*x1p*``, ``*xp*``) stay barred as in the platform. ABC maps for delay at
+the clock period with a BUFx2 driver and a 4 fF load at every output, so that it sizes the drivers of high-fanout
+nets. No adder map is used.
+
+LVT and RVT are both given to the mapper and the resizer. LVT comes first and so gives the flops. SLVT is not used,
+which keeps it well under the specification's 25% of cells.
+
+Scan
+----
+
+OpenROAD's ``scan_replace`` crashes on this kit, so the scan stage swaps the flops itself: each ``DFFHQNxN`` is
+destroyed and an ``SDFHxN`` of the same name and threshold voltage takes its clock, data and output nets. Both store D
+and drive QN, so the function is unchanged. The scan enable pins join ``scan_en`` at once. The scan inputs stay open
+until global placement, which stitches the chains by location: the scan flops are split at the median x into one chain
+a side (``scan_in[0]`` to ``scan_out[0]`` in the west half, ``scan_in[1]`` to ``scan_out[1]`` in the east half), and
+each chain runs as a serpentine of 10 um columns. The chains invert at every link, as ``SDFH`` has only QN. The
+``scan_out`` ports, tied low in the RTL, are moved onto the last QN of their chains.
+
+Floorplan
+---------
+
+The outline was set once, from the first synthesis of the bank RTL: 1,935 um2 of standard cells after the scan swap
+and 2,247 um2 for the eight macros (each 8.36 x 33.6 um) give a core of 8,042 um2 at 52% utilization, 141.8 x 56.7 um
+at 2.5:1. The core is rounded to whole sites and rows (141.804 x 56.700 um) and surrounded by a 1.08 um margin. The
+die is then 143.964 x 58.912 um. Its height is stretched to an M6 pitch plus twice the track offset, so that a copy
+mirrored about x (the lower row of banks) still has its M6 pins on track. The core size is fixed in ``setup.tcl``, so
+that the top's floorplan can rely on it while the RTL settles.
+
+The eight macros stand in a row along the north edge of the core, their tops flush with it and their bottoms on the M4
+pitch so that every macro pin lies on an M4 track. They form four facing pairs, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - west macro (MY)
+     - east macro (R0)
+   * - keys 0 and 1
+     - ``g_key[0].u_key.u_macro``
+     - ``g_key[1].u_key.u_macro``
+   * - keys 2 and 3
+     - ``g_key[2].u_key.u_macro``
+     - ``g_key[3].u_key.u_macro``
+   * - metadata
+     - ``g_meta[0].u_meta.u_macro``
+     - ``g_meta[1].u_meta.u_macro``
+   * - nodes
+     - ``u_link.u_macro``
+     - ``u_own.u_macro``
+
+The macro's pins are all on its west edge, on M4, so the west macro of each pair is mirrored about y and both pin
+edges face the pair's channel. The placer puts the key compares and forwarding muxes of each pair there: in the placed
+bank, the first cells on every macro's read data lie in that macro's channel. The pairs
+stand back to back, and the four channels share the width that is left once the lane column and the macros are
+placed: 16.69 um each. Each macro has a 1.08 um halo, both as an instance halo for global placement and as rows cut
+away around it.
+
+The record lane registers form a column in the west 7 um of the core, across the macro band. Their input and output
+pins lie at one height on opposite edges, so wire length alone would leave the registers anywhere along the bank.
+An exclusive region keeps them, and the clock gate that clocks them, in the column. They are found by query: the
+registers that the lane's data and tag inputs reach through buffers and inverters alone.
+
+Pins are found by name and placed by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - placement
+   * - ``app_*``, ``rel_*``, ``gnt_*``, ``swept``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - south, middle
+     - M5
+     - every fourth track (0.192 um), appends to the west, clock, reset and test in the middle, releases and grants to
+       the east, skipping the tracks under the M5 straps
+   * - ``rb_in_*``
+     - west
+     - M6
+     - spread evenly over the free M6 tracks of the macro band, valid at the top, then tag and data
+   * - ``rb_out_*``
+     - east
+     - M6
+     - at the same height as the ``rb_in_*`` bit of the same name, so that the lane runs straight through the bank and
+       across the channel to the next
+
+Power grid
+----------
+
+The grid ends on M6: M1 and M2 rails on the cell rows, M5 straps in VDD and VSS pairs (0.12 um wide, 5.4 um pitch),
+and M6 straps (0.288 um wide) with VDD and VSS alternating every 2.7 um. The M6 pattern is symmetric about the die's
+horizontal centre line: a VDD strap lies on the line, the nets alternate outward, and VDD is outermost on both sides.
+A copy placed MX therefore meets the same top straps as one placed R0. The block's supply pins are the M6 straps. The
+macros' supply pins are M4 bars across their width, and the M5 straps that cross them are joined to them by a macro
+grid. The M5 to M6 cuts stand on a 0.078 um pitch, 54 nm apart, well past the 33 nm rule.
+
+Clock
+-----
+
+``flow/txs_bank/clock.tcl`` is sourced with the parasitic model at every stage from placement on. It estimates the
+clock wires with M5's resistance (19 ohm/um), since the tree is routed on M5 and M6, rather than the platform's figure
+of 51 ohm/um. It also holds the tree's settings for the clock tree stage: strong buffers of the first threshold
+voltage, and the macros' ``rclk`` and ``wclk`` pins left out while the tree is built and hung on the register tree
+after it, so that they are not clocked early on a branch of their own.
+
+Constraints
+-----------
+
+``constraints/txs_bank/func.sdc`` and ``shift.sdc`` are written in ps and fF, arranged by clock and interface, and count
+every port budget from the mean clock arrival at the bank's registers (``at_mean_arrival clk``). Both modes derate
+cells and nets by 5% early and late, and the register-file macro, which has only a typical view, by 10%. The budgets
+must hold in all eight places of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ps)
+     - output delay (ps)
+     - load (fF)
+     - reason
+   * - ``rst_n``, ``app_*``, ``rel_valid``, ``rel_key``, ``rel_bucket``
+     - 0 to 200
+     -
+     -
+     - each leaves a register of the bank stop beside the pins
+   * - ``app_credit``, ``rel_credit``, ``gnt_*``, ``rel_error``, ``swept``
+     -
+     - 0 to 750
+     - 10
+     - the ingress, completion, window and configuration registers are up to 560 um away along the spine
+   * - ``rb_in_*``
+     - 0 to 500
+     -
+     -
+     - the previous bank's lane registers are 140 um and a channel away
+   * - ``rb_out_*``
+     -
+     - 0 to 600
+     - 4
+     - the next bank's lane registers (or the top's edge registers) are a channel and a few um away
+   * - ``scan_in``, ``scan_out``
+     - 0 to 444
+     - 0 to 444
+     - 10 (out)
+     - 40% of the cycle, as at the top
+
+The two record lane budgets add to 1,100 ps, more than the cycle less uncertainty (1,076 ps), so that a lane that meets
+its output budget in one bank meets its input budget in the next. Every input is driven by ``BUFx2_ASAP7_75t_R``.
+Functional mode holds ``scan_en`` and ``test_mode`` at 0 by case analysis. Shift mode runs the clock at 10 ns, holds
+both at 1, and gives every port 40% of the cycle.
+
+The test controls are constants in both modes, which would leave their nets unbuffered, yet they switch between shift
+and capture. Global placement therefore lifts their case analysis for its electrical repair alone.
+
+Checks
+------
+
+``make ci-flow`` takes the bank through global placement and fails on any of the following:
+
+- a warning while a constraint file is read, such as a name that matches nothing
+- ``check_setup`` findings in either mode: unconstrained endpoints, unclocked registers, several clocks on a
+  register, combinational loops, generated clocks
+- a macro that is not fixed, lies outside the core or overlaps another
+- a supply pin that is not on a net of its kind, or a grid net whose shapes are not all connected
+- a miss of the floorplan and scan targets, found by ``flow/scripts/check_floorplan.py``: utilization, aspect ratio,
+  the macro row's order and orientation and its place on the north edge, keep-outs, the side and layer of every pin,
+  the record lane heights, the supply pin layer, the routing layers, and the scan chains (their number, their ends,
+  every scan flop on exactly one, lengths within one flop).
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift check the
+``test_mode`` constant is lifted and the port timed from the clock instead. Otherwise the record lane registers would
+show as unclocked. Keep-outs are measured after the cells are legalized in the check's own session.
+
+Both checks are seen to fail on every run: ``check-floorplan-bad`` runs the floorplan check on
+``tests/cases/check_floorplan_bad.json``, a report with a macro in the wrong orientation, a spine pin on the east
+edge and a chain that misses a flop. ``check-flow-bad`` builds a copy of the placed bank with two macros overlapping
+and a flop's ground pin cut off (``tests/cases/check_flow_bad.tcl``) and checks it against
+``tests/cases/check_flow_bad.sdc``, in which a misspelt port leaves the grant slot outputs unconstrained. Each target
+passes only if every planted fault is reported.
+
+Analysis
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - reads
+     - gives
+   * - ``flow/scripts/cells.py``
+     - a netlist
+     - cells by kind and threshold voltage, and the count without buffers, ties and taps against the plan
+   * - ``flow/scripts/timing.py``
+     - a stage's ``.timing.rpt``
+     - the worst setup paths with start, end, logic depth and arrival
+   * - ``flow/scripts/congestion.py``
+     - a stage log with a global route
+     - usage and overflow by layer
+   * - ``flow/scripts/check_floorplan.py``
+     - ``STAGE.floorplan.json`` from ``flow/lib/check.tcl``
+     - the misses of the floorplan and scan targets
