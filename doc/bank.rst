@@ -56,7 +56,8 @@ forwarding.
      - 1 when the holders hold for write
    * - [9:2]
      - count
-     - number of holders, 1 to 128 in a valid way
+     - number of holders, at least 1 in a valid way; at most 128 plus the releases still queued or in
+       flight, since a retired slot can be granted again before its release arrives
    * - [10]
      - waiter
      - the list holds at least one node
@@ -270,8 +271,12 @@ or two operations behind. The match stage takes, in this order of priority:
 2. the row written at edge J, kept in the last-write register, when it has the same bucket;
 3. the macro outputs.
 
-The metadata row is forwarded whole. A key is forwarded for the one way whose key is written, and the
-other three come from the key macros. The bucket comparisons are made at the issue edge against the
+The metadata row is forwarded whole. Keys are forwarded way by way, with the same priority: key w
+comes from the update stage when that operation writes key w, else from the last-write register when
+the write at J wrote key w, else from key macro w. Two operations in a row can each write a different
+key of one bucket, so a key written at J must still be taken from the last-write register while the
+row comes from the update stage; otherwise the macro's unknown read of that row would be compared. The
+bucket comparisons are made at the issue edge against the
 operation in the match stage and against the writer of edge J (the update stage, or the walk when
 it ends at J), so the selects are registers and the macro outputs pass through one 2:1 mux. The
 last-write register is loaded with every bucket write, including the final write of a walk, so the

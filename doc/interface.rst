@@ -222,8 +222,10 @@ A completion is accepted when its slot is dispatched, its generation equals the 
 position in the key mask (with the key given on ``cmp_key`` at that position), and the ring head moves
 past every retired slot up to the tail. Every status releases the keys. Any other completion is
 counted in ``CMP_ERRORS`` and dropped, so a repeated completion, a completion for a waiting slot or a
-completion of an older generation releases nothing. A release that finds no way of its key, or a key
-held by nobody, is counted in ``RELEASE_ERRORS`` and dropped by its bank.
+completion of the previous generation releases nothing. The generation is one bit, so the check cannot
+tell a completion from two ring wraps earlier: the fabric must send a repeated completion, if it ever
+repeats one, before the slot is dispatched again with the same generation. A release that finds no way
+of its key, or a key held by nobody, is counted in ``RELEASE_ERRORS`` and dropped by its bank.
 
 ``cmp_ready`` is low while the engine is in reset or sweeping, and while the releases of the previous
 completion have not all been sent. Releases to one bank go one per cycle, in key position order.
