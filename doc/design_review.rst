@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. Each fault below was
-shown with a failing case and fixed in the plan. The last two rows were found later and were handled
-the same way. Bench runs are named by their plusargs.
+shown with a failing case and fixed in the plan. Rows R17 and later were found after the review and were
+handled the same way. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ the same way. Bench runs are named by their plusargs.
      - minor
      - The project's own model of the 1R1W macro returns unknown data for a read of the row written
        at the same edge.
-     - every bench run on that model, a forwarding mutant caught
+     - every bench run on that model; the pipeline model's runs without forwarding fail
    * - R17
      - The engine is reset with dispatches outstanding. After the reset the same slot and generation are
        dispatched again, and a completion of the old transaction retires the new one.
@@ -145,3 +145,26 @@ the same way. Bench runs are named by their plusargs.
        until the row is written. The interface specification gives +3 cycles for each such earlier
        release.
      - +test=round_trip, murphi/bank_pipeline.m
+   * - R19
+     - Two appends to one bucket issue back to back, the first taking a free way and writing its key,
+       the second joining readers and writing the row without a key. A release issued next takes the
+       row from the second and reads the first key from its macro at the edge it is written, so it
+       compares an unknown key.
+     - serious
+     - Keys are forwarded way by way: from the update stage, else from the last-write register, else
+       from the macro. The bank chapter states it.
+     - murphi/bank_pipeline.m (its run with row forwarding fails), +test=conflict
+   * - R20
+     - The generation is one bit. A completion repeated two ring wraps later, after its slot has been
+       dispatched again with the same generation, passes the check and retires the running
+       transaction.
+     - minor
+     - The interface specification makes it the fabric's rule to send a repeat, if ever, before the
+       slot is dispatched again with the same generation.
+     - murphi/messages.m (its run with late repeats fails), +test=errors
+   * - R21
+     - The interface gave the record-bus output one edge later than the six registers of the plan
+       deliver.
+     - minor
+     - The interface states that a word sampled at edge t leaves after edge t+5, through six registers.
+     - +test=record_bus

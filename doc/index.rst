@@ -17,4 +17,5 @@ east.
    verification
    design_review
    integration
+   floorplan
    flow

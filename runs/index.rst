@@ -1,0 +1,28 @@
+Runs
+====
+
+Every flow run that decided something, failed ones too. Setup is at SS and hold at FF, with 5% OCV,
+10% on the typical-only SRAM model and 35/8 ps uncertainty; before the clock tree, clocks are ideal,
+and every figure is an estimate. Overflow is the global
+router's estimate on the placed database. No run has reached detailed routing, so there is no DRC
+count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`bank_place`
+     - detailed placement
+     - +46.7
+     - 0
+     - -9.2 at FF (ideal clocks)
+     - 0
+     - not routed
+     - 4,271 um2 cells and macros, 53% of the core
