@@ -63,20 +63,36 @@ Signing off uses these twelve runs, each one Verilator invocation with ``+period
      - 300 transactions over six hot keys (two in one bucket, three in one bank) with random modes
        and duplicates; a reader group and a writer after readers; a release followed by a read append
        on the same key, swept over 14 relative cycles; two buckets of one bank released on successive
-       cycles while appends arrive, swept over 7 cycles, with every transaction dispatched
-     - R1, R2, lock order
+       cycles while appends arrive, swept over 7 cycles, with every transaction dispatched; in every
+       bank a reader joining read holders with nobody waiting (dispatched while they are live) and a
+       reader behind a waiting writer; a release of a write-held key in its match stage behind a
+       read append that takes a free way of the bucket and a second read append that joins it, swept
+       over 17 relative cycles and three gaps between the appends, after which the key is taken
+       again and ``RELEASE_ERRORS`` is unchanged
+     - R1, R2, lock order, first and fourth Murphi counterexamples
      -
    * - ``+test=bucket``
      - four holders fill a bucket, ten appends to it wait, the holders' completions must be taken
        within 60 cycles; four keys of one transaction in one bucket, with a second such transaction
        and readers behind it; a full bucket with a release between two appends of one key, swept over
-       14 cycles, checking the grant order; a waiter list emptied and refilled, and an eight-deep list
-     - R4, R6, R12, R14
+       14 cycles, checking the grant order; a waiter list emptied and refilled, and an eight-deep list;
+       in every bank, three times, a blocked append with a later append of its bank held behind it
+       and one of another bank passing, a release in another bucket of the bank that must not
+       release it, and the freeing completion swept over three cycles, with the blocked transaction
+       loaded no earlier than 11 edges after it; one transaction holding all four ways of a bucket in
+       both modes with nine appends waiting behind it; in every bank a writer holding four keys of
+       one bucket with 127 transactions queued on all four (508 list nodes linked at once), then 256
+       more transactions on the same keys while the lists drain, so that freed nodes are taken again
+     - R4, R6, R12, R14, second Murphi counterexample
      -
    * - ``+test=window``
      - 128 live transactions fill the ring, the next waits, completions in reverse order keep the
        head at the oldest slot, the last one frees the whole ring; slot and generation through
-       several wraps with completions out of order and the ring full at times; ``STATUS``
+       several wraps with completions out of order and the ring full at times; ``STATUS``; the
+       oldest ready slot in the wrapped part of the ring (at slot 3 and at a random slot of 0 to 7)
+       while every slot from the head to it waits; ``STATUS`` read while the ring head passes slot
+       127, with the completion that moves it swept over 24 cycles around the read, each read
+       matching the status before or after the move and both seen
      - R15
      -
    * - ``+test=errors``
@@ -84,14 +100,17 @@ Signing off uses these twelve runs, each one Verilator invocation with ``+period
        before and after the slot is reused; a duplicate key completed with both copies and a
        duplicate merged to write completed with one; releases of keys nobody holds;
        ``CMP_ERRORS``, ``RELEASE_ERRORS`` and the other counters read through the configuration
-       port; the waiters behind each faulty completion must not be dispatched
-     - R3
+       port; the waiters behind each faulty completion must not be dispatched; a repeated completion
+       sent two ring wraps later, while its slot holds a waiting transaction of the same generation
+     - R3, third Murphi counterexample
      -
    * - ``+test=backpressure``
      - an older slot becomes ready while a younger one waits in the dispatch register with
        ``dsp_ready`` low, and the exact order of the following dispatches; ready slots collected
-       under backpressure leave oldest first; random ``dsp_ready`` with conflicts
-     - R10
+       under backpressure leave oldest first; random ``dsp_ready`` with conflicts; in every bank six
+       completions of four keys each, taken back to back, whose 24 releases each grant a pair of
+       readers, so that the release queue fills and the release credits run out
+     - R10, R13
      -
    * - ``+test=resets``
      - ``rst_n`` alone in mid-traffic (minimum and random lengths, a second reset inside the sweep,
@@ -101,7 +120,10 @@ Signing off uses these twelve runs, each one Verilator invocation with ``+period
        except that the combined case draws the engine reset's length so that either reset may be
        released first);
        both together from a random start in random order of release; an access on every port in the
-       first cycle after each reset ends
+       first cycle after each reset ends; a ``STATUS`` read started as an engine reset ends, which
+       must read 0 (``READY`` low, ring empty) when acknowledged within the 128-row sweep; an engine
+       reset while an append waits in a full bucket of every bank, after which every bank grants
+       appends; both resets and the configuration port with ``test_mode`` at 1 and ``scan_en`` at 0
      - R5
      -
    * - ``+test=config``
@@ -148,7 +170,10 @@ stimulus.
 generation follow in ring order from slot 0, generation 0 after each engine reset. A transaction
 enters the ring once the slot's previous occupant has retired and the head has passed it. Taken
 transactions that still wait for a slot (in the ingress buffers) may number at most 8, and
-``ing_ready`` must be low once the ring has held 128 live transactions for 16 cycles.
+``ing_ready`` must be low once the ring has held 128 live transactions for 16 cycles with no
+completion accepted. The last rule is left out in the 508-node case of ``+test=bucket``, where reader
+walks hold the bank's issue for up to a ring of grants, so that the appends of the last transaction
+taken, and with them its entry into the ring, can wait longer than that.
 
 *Locks.* Each key value has a list of the transactions that declared it, in arrival order, with the
 merged mode of each. A transaction holds a key when it is a writer at the head of the list, or a
@@ -177,7 +202,8 @@ value at the acknowledge. ``STATUS`` is compared on a quiet engine.
 
 *Resets.* From the fall of ``rst_n`` (5 ps after it) and at every edge while it is low, ``ing_ready``,
 ``cmp_ready``, ``dsp_valid`` and ``rb_out_valid`` must be low. ``ing_ready`` and ``cmp_ready`` must
-rise within 150 cycles of the release. The engine reset clears the model and the fabric discards
+stay low at the first 128 edges after the release, since every bank writes one row of its sweep per
+edge from the first edge at which its reset is high, and must rise within 150 cycles of the release. The engine reset clears the model and the fabric discards
 every dispatch it holds.
 
 *Configuration port.* ``cfg_ack`` may rise only while ``cfg_req`` is high, may fall with
@@ -212,7 +238,11 @@ of ``rst_n`` may be dropped, since the release passes a synchronizer, and must b
 appear.
 
 Exact cycle counts are checked only where the specification states a figure: the Latency table, the
-record-bus latency, the configuration transfer and the reset lengths. The other bounds above (1,000,
+record-bus latency, the configuration transfer and the reset lengths. Two bounds come from the
+:doc:`bank` chapter: the 128 edges of the sweep, and the 11 edges from a completion whose release
+frees a way in a full bucket to the loading of the append that waited there (release issued at edge
+3, the blocked append issued again 3 edges later at the earliest, granted 2 edges after that, and
+loaded 3 edges after the grant). The other bounds above (1,000,
 300, 150, 120, 16, 8 and 3) are the bench's own, chosen well above the design's expected behaviour.
 
 Figures
@@ -233,7 +263,8 @@ simulation model of ``ICGx1_ASAP7_75t_R`` are given to ``verilator --binary --ti
 1ns/1ps --top-module txs_tb -Wno-fatal`` with the same two options, so that unknown values resolve as
 in sign-off. The kit's Verilog model of that cell drives its clock path through timing-check
 notifiers that Verilator does not model, so a behavioural latch model takes its place. The twelve
-runs took 13.8 s together under the sign-off tool (its ``rtl_simulation_s``).
+runs took 25.8 s together under the sign-off tool (its ``rtl_simulation_s``), ``+test=bucket`` the
+longest.
 
 What the bench does not check
 -----------------------------
@@ -246,7 +277,10 @@ What the bench does not check
   which a transaction becomes ready inside the design is not known.
 - A release of a key that another transaction holds, and a release that finds a way with a count of
   zero, are outside the model; no run makes them.
-- Counter wrap at 32 bits, the scan ports and ``test_mode`` (held at 0) are not exercised.
+- Counter wrap at 32 bits and the scan ports are not exercised. ``test_mode`` is set to 1 only in
+  ``+test=resets``, with ``scan_en`` at 0 and no traffic: the clock gates are then held open, which
+  the specification leaves unspecified at the ports, so only the resets, the readiness of the ports
+  and the ``ID`` register are judged, and the record bus is not.
 - Only the typical-corner behavioural SRAM model is simulated, without timing.
 - A stale completion that comes back two generations later is accepted by the design as the
   specification allows, and is not sent.

@@ -25,6 +25,7 @@ module txs_scoreboard
 
   // controls from the tests
   bit checking = 0;
+  bit full_ring_check = 1;
   bit dispatch_enabled = 1;
   bit trace = 0;
 
@@ -69,6 +70,7 @@ module txs_scoreboard
   // reset tracking
   longint release_cycle = 0;
   bit awaiting_ready = 0;
+  bit sweep_reported = 0;
   int sweep_worst = 0;
 
   initial begin
@@ -365,6 +367,7 @@ module txs_scoreboard
       return;
     end
     completions_taken++;
+    full_cycles = 0;
     txn.state = TX_RETIRED;
     txn.retire_cycle = cycle;
     if (cmp_status == 2'b00) begin
@@ -448,6 +451,7 @@ module txs_scoreboard
   always @(posedge rst_n) begin
     release_cycle = cycle;
     awaiting_ready = 1;
+    sweep_reported = 0;
   end
 
   // outputs that are registers change only at a clock edge or with the reset
@@ -484,6 +488,14 @@ module txs_scoreboard
       previous_transfer = 0;
     end
     else begin
+      // the banks sweep one row per edge after the release, and the ports stay closed meanwhile
+      if (checking && edge_index - release_cycle < SWEEP_ROWS && (ing_ready || cmp_ready)
+          && !sweep_reported) begin
+        sweep_reported = 1;
+        fail($sformatf("ing_ready %b cmp_ready %b at edge %0d after reset release, inside the sweep of %0d rows",
+                       ing_ready, cmp_ready, edge_index - release_cycle + 1, SWEEP_ROWS));
+      end
+
       // sweep bound after reset
       if (awaiting_ready) begin
         if (ing_ready && cmp_ready) begin
@@ -553,7 +565,8 @@ module txs_scoreboard
         full_cycles = 0;
         full_reported = 0;
       end
-      if (checking && full_cycles > RING_FULL_SETTLE && ing_ready && !full_reported) begin
+      if (checking && full_ring_check && full_cycles > RING_FULL_SETTLE && ing_ready
+          && !full_reported) begin
         fail($sformatf("ing_ready high with 128 live transactions for %0d cycles", full_cycles));
         full_reported = 1;
       end

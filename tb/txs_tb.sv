@@ -832,6 +832,105 @@ module txs_tb;
     settle_and_check("workload");
   endtask
 
+  // in every bank: a reader joins read holders with nobody waiting at once, and a reader that
+  // arrives behind a waiting writer waits for it
+  task automatic readers_in_every_bank();
+    u_fabric.auto_complete = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit [63:0] key;
+      int first;
+      int second;
+      int writer;
+      int late;
+      key = make_key(bank, rng_below(BUCKETS));
+      first = send_one(key, 1'b0);
+      wait_transferred(first);
+      second = send_one(key, 1'b0);
+      wait_transferred(second, 100);
+      writer = send_one(key, 1'b1);
+      late = send_one(key, 1'b0);
+      wait_ingress_empty();
+      cycles(40);
+      expect_waiting(writer, "two readers hold its key");
+      expect_waiting(late, "a writer waits ahead of it");
+      complete(first);
+      cycles(30);
+      expect_waiting(writer, "a reader still holds its key");
+      complete(second);
+      wait_transferred(writer, 100);
+      cycles(30);
+      expect_waiting(late, "the writer ahead of it is live");
+      complete(writer);
+      wait_transferred(late, 100);
+      complete(late);
+      wait_retired(late, 100);
+    end
+  endtask
+
+  // a release in the match stage behind an append that takes a free way and a read append that
+  // joins its readers, all in one bucket; the release must find and free its own way
+  task automatic release_behind_new_way();
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    u_fabric.auto_complete = 0;
+    config_read(ADDR_RELEASE_ERRORS, errors_before);
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int offset = -6; offset <= 10; offset++) begin
+        bit [63:0] held_key;
+        bit [63:0] read_key;
+        int bank;
+        int bucket;
+        int holder;
+        int first;
+        int second;
+        int next;
+        int low;
+        int high;
+        bank = rng_below(BANKS);
+        bucket = rng_below(BUCKETS);
+        held_key = make_key(bank, bucket);
+        read_key = make_key(bank, bucket);
+        holder = send_one(held_key, 1'b1);
+        wait_transferred(holder);
+        wait_ingress_empty();
+        cycles(20);
+
+        // the two read appends are offered at steps 0 and gap, the completion at step offset
+        low = offset < 0 ? offset : 0;
+        high = offset > gap ? offset : gap;
+        for (int step = low; step <= high; step++) begin
+          if (step == offset) begin
+            complete(holder);
+          end
+          if (step == 0) begin
+            first = send_one(read_key, 1'b0);
+          end
+          if (step == gap) begin
+            second = send_one(read_key, 1'b0);
+          end
+          if (step < high) begin
+            cycles(1);
+          end
+        end
+        wait_transferred(first, 100);
+        wait_transferred(second, 100);
+        next = send_one(held_key, 1'b1);
+        wait_transferred(next, 100);
+        complete(first);
+        complete(second);
+        complete(next);
+        wait_retired(next, 100);
+        wait_retired(second, 100);
+      end
+    end
+    cycles(20);
+    config_read(ADDR_RELEASE_ERRORS, errors_after);
+    if (errors_after != errors_before) begin
+      fail($sformatf("RELEASE_ERRORS went from %0d to %0d over releases behind a new way",
+                     errors_before, errors_after));
+    end
+  endtask
+
   // conflicts
   task automatic test_conflict();
     int bank;
@@ -987,6 +1086,8 @@ module txs_tb;
       drain();
       u_fabric.auto_complete = 0;
     end
+    readers_in_every_bank();
+    release_behind_new_way();
     settle_and_check("conflict");
   endtask
 
@@ -1001,6 +1102,160 @@ module txs_tb;
     foreach (holders[index]) begin
       wait_transferred(holders[index]);
     end
+  endtask
+
+  // in every bank: an append that finds its bucket full holds back the later appends of its bank
+  // and of no other bank, a release that frees a way in another bucket leaves it waiting, and a
+  // release that frees a way in its bucket lets it go, no earlier than the bank chapter allows;
+  // the freeing completion is swept over three successive cycles
+  task automatic blocked_append_in_every_bank();
+    int fastest;
+    int slowest;
+    fastest = 1000;
+    slowest = 0;
+    u_fabric.auto_complete = 0;
+    for (int round = 0; round < 3 * BANKS; round++) begin
+      int bank;
+      int holders [$];
+      bit [63:0] keys [$];
+      int bucket;
+      int freed;
+      int other;
+      int blocked;
+      int behind;
+      int elsewhere;
+      int edges;
+      bank = round / 3;
+      bucket = rng_below(BUCKETS);
+      other = send_one(make_key(bank, (bucket + 1 + rng_below(BUCKETS - 1)) % BUCKETS), 1'b1);
+      wait_transferred(other);
+      fill_bucket(bank, bucket, holders, keys);
+      blocked = send_one(make_key(bank, bucket), 1'b1);
+      behind = send_one(make_key(bank, (bucket + 1 + rng_below(BUCKETS - 1)) % BUCKETS), 1'b0);
+      elsewhere = send_one(make_key((bank + 1 + rng_below(BANKS - 1)) % BANKS, bucket), 1'b1);
+      wait_transferred(elsewhere, 100);
+      cycles(40);
+      expect_waiting(blocked, "its bucket is full");
+      expect_waiting(behind, "an older append of its bank waits for a way");
+      complete(other);
+      wait_retired(other, 100);
+      cycles(20);
+      expect_waiting(blocked, "its bucket is still full");
+      expect_waiting(behind, "an older append of its bank still waits for a way");
+      freed = rng_below(WAYS);
+      cycles(round % 3);
+      complete(holders[freed]);
+      wait_transferred(blocked, 100);
+      wait_transferred(behind, 100);
+      edges = int'(txn_of(blocked).load_cycle - txn_of(holders[freed]).retire_cycle);
+      fastest = edges < fastest ? edges : fastest;
+      slowest = edges > slowest ? edges : slowest;
+      if (edges < UNBLOCK_EDGES_MIN) begin
+        fail($sformatf("append blocked in bank %0d loaded %0d edges after the completion that frees its way, at least %0d specified",
+                       bank, edges, UNBLOCK_EDGES_MIN));
+      end
+      foreach (holders[index]) begin
+        if (index != freed) begin
+          complete(holders[index]);
+        end
+      end
+      complete(blocked);
+      complete(behind);
+      complete(elsewhere);
+      wait_retired(behind, 100);
+      wait_retired(blocked, 100);
+    end
+    note($sformatf("blocked appends loaded %0d to %0d edges after the completion that frees a way",
+                   fastest, slowest));
+  endtask
+
+  // one transaction holds all four ways of a bucket in both modes, and more appends to that
+  // bucket wait than the append queue holds; its releases must still pass
+  task automatic one_holder_fills_bucket();
+    bit [63:0] own [KEYS];
+    int holder;
+    int blocked [$];
+    int elsewhere;
+    int bank;
+    int bucket;
+    u_fabric.auto_complete = 0;
+    bank = rng_below(BANKS);
+    bucket = rng_below(BUCKETS);
+    for (int index = 0; index < KEYS; index++) begin
+      own[index] = make_key(bank, bucket);
+    end
+    holder = send(4'b1111, 4'b1010, own[0], own[1], own[2], own[3]);
+    elsewhere = send_one(make_key((bank + 3) % BANKS, bucket), 1'b1);
+    wait_transferred(holder);
+    wait_transferred(elsewhere);
+    for (int index = 0; index < 8; index++) begin
+      blocked.push_back(send_one(make_key(bank, bucket), index % 2 == 0));
+    end
+    blocked.push_back(send_one(own[0], 1'b0));
+    cycles(100);
+    foreach (blocked[index]) begin
+      expect_waiting(blocked[index], "the bucket is full and its bank keeps arrival order");
+    end
+    complete(holder);
+    wait_retired(holder, 60);
+    u_fabric.auto_complete = 1;
+    u_fabric.delay_min = 2;
+    u_fabric.delay_max = 10;
+    foreach (blocked[index]) begin
+      wait_retired(blocked[index], 400);
+    end
+    drain();
+  endtask
+
+  // a writer holds four keys of one bucket and a full ring of transactions queues on all four, so
+  // that 508 list nodes of the bank are linked at once; the lists then drain while later
+  // transactions take the freed nodes again in another order
+  function automatic int pool_send(bit [63:0] keys [KEYS], int index);
+    bit [3:0] write;
+    bit [63:0] placed [KEYS];
+    case (index % 16)
+      0: write = 4'b1111;
+      5: write = 4'b0100;
+      11: write = 4'b0011;
+      default: write = 4'b0000;
+    endcase
+    for (int position = 0; position < KEYS; position++) begin
+      placed[position] = keys[(position + index) % KEYS];
+    end
+    return send(4'b1111, write, placed[0], placed[1], placed[2], placed[3]);
+  endfunction
+
+  task automatic node_pool(int bank);
+    bit [63:0] keys [KEYS];
+    int holder;
+    int bucket;
+    u_fabric.auto_complete = 0;
+    bucket = rng_below(BUCKETS);
+    for (int position = 0; position < KEYS; position++) begin
+      keys[position] = make_key(bank, bucket);
+    end
+    holder = send(4'b1111, 4'b1111, keys[0], keys[1], keys[2], keys[3]);
+    wait_transferred(holder);
+    for (int index = 1; index < SLOTS; index++) begin
+      void'(pool_send(keys, index));
+    end
+    wait_ingress_empty(3000);
+    cycles(30);
+    if (u_scoreboard.live() != SLOTS || u_scoreboard.waiting_count() != SLOTS - 1) begin
+      fail($sformatf("bench: node pool of bank %0d has %0d live and %0d waiting transactions",
+                     bank, u_scoreboard.live(), u_scoreboard.waiting_count()));
+    end
+    // reader walks hold the bank's issue for up to a ring of grants, so the appends of the last
+    // transaction taken may wait that long and keep it out of a full ring with ing_ready high
+    u_scoreboard.full_ring_check = 0;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 12;
+    u_fabric.auto_complete = 1;
+    for (int index = 0; index < 2 * SLOTS; index++) begin
+      void'(pool_send(keys, index + 3));
+    end
+    drain(20000);
+    u_scoreboard.full_ring_check = 1;
   endtask
 
   task automatic test_bucket();
@@ -1154,7 +1409,118 @@ module txs_tb;
         complete(chain[index]);
       end
     end
+    drain();
+    blocked_append_in_every_bank();
+    one_holder_fills_bucket();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      node_pool(bank);
+    end
     settle_and_check("bucket");
+  endtask
+
+  // empty transactions, completed at once, until the next ingress transfer takes the given slot
+  task automatic advance_tail(int slot);
+    int count;
+    u_fabric.auto_complete = 1;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 3;
+    count = (slot - u_scoreboard.accepted_sequence % SLOTS + SLOTS) % SLOTS;
+    for (int index = 0; index < count; index++) begin
+      void'(send_empty());
+    end
+    wait_ingress_empty();
+  endtask
+
+  task automatic wait_head(int slot, int bound = 2000);
+    for (int count = 0; count < bound; count++) begin
+      if (u_scoreboard.head_sequence % SLOTS == slot) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("bench: ring head not at slot %0d within %0d cycles", slot, bound));
+  endtask
+
+  // the oldest ready slot lies past the end of the ring from the head: every live transaction
+  // from the head to the end of the ring and beyond waits on one key, except an empty one at
+  // the given slot of the next generation
+  task automatic pick_across_wrap(int ready_slot);
+    bit [63:0] key;
+    int holder;
+    int target;
+    int waiters [$];
+    drain();
+    advance_tail(SLOTS - 8);
+    key = make_key(rng_below(BANKS), rng_below(BUCKETS));
+    holder = send_one(key, 1'b1);
+    u_fabric.hold(holder);
+    wait_transferred(holder, 100);
+    wait_head(SLOTS - 8);
+    for (int slot = SLOTS - 7; slot < SLOTS + ready_slot; slot++) begin
+      waiters.push_back(send_one(key, rng_percent(50)));
+    end
+    target = send_empty();
+    waiters.push_back(send_one(key, 1'b1));
+    wait_transferred(target, 100);
+    cycles(30);
+    foreach (waiters[index]) begin
+      expect_waiting(waiters[index], "the key's first holder is live");
+    end
+    drain();
+  endtask
+
+  // STATUS read while the ring head passes the end of the ring, with the move of the head swept
+  // over the engine cycles around the read, so that some read samples the first cycle after it
+  task automatic status_across_wrap();
+    int seen_old;
+    int seen_new;
+    seen_old = 0;
+    seen_new = 0;
+    for (int step = 0; step < 24; step++) begin
+      int last;
+      int first;
+      bit [31:0] status_old;
+      bit [31:0] status_new;
+      bit [31:0] value;
+      drain();
+      advance_tail(SLOTS - 1);
+      last = send_empty();
+      first = send_empty();
+      u_fabric.hold(last);
+      u_fabric.hold(first);
+      wait_transferred(last, 100);
+      wait_transferred(first, 100);
+      wait_head(SLOTS - 1);
+      cycles(30);
+      status_old = u_scoreboard.expected_status(1'b0);
+      @(posedge cfg_clk);
+      #(EDGE_MARGIN);
+      fork
+        config_read(ADDR_STATUS, value);
+        begin
+          cycles(step);
+          complete(last);
+        end
+      join
+      wait_retired(last, 100);
+      status_new = u_scoreboard.expected_status(1'b0);
+      if (value == status_old) begin
+        seen_old++;
+      end
+      else if (value == status_new) begin
+        seen_new++;
+      end
+      else begin
+        fail($sformatf("STATUS reads 0x%08h while the ring head passes the end of the ring, expected 0x%08h or 0x%08h",
+                       value, status_old, status_new));
+      end
+      complete(first);
+    end
+    if (seen_old == 0 || seen_new == 0) begin
+      fail($sformatf("bench: STATUS reads around the move of the ring head saw the old head %0d times and the new one %0d times",
+                     seen_old, seen_new));
+    end
+    drain();
   endtask
 
   // window
@@ -1226,6 +1592,9 @@ module txs_tb;
       cycles(20);
       check_status("window after churn");
     end
+    pick_across_wrap(3);
+    pick_across_wrap(rng_below(8));
+    status_across_wrap();
     settle_and_check("window");
   endtask
 
@@ -1362,6 +1731,49 @@ module txs_tb;
     cycles(30);
     check_counters("errors, slot reuse");
 
+    // repeated completion after two wraps of the ring, while the slot holds a transaction of the
+    // same generation that still waits, so that it has not been dispatched again
+    begin
+      txs_txn old;
+      txs_txn again;
+      int original;
+      int blocker;
+      int user;
+      int position;
+      int count;
+      bit [63:0] key;
+      u_fabric.auto_complete = 1;
+      u_fabric.delay_min = 1;
+      u_fabric.delay_max = 4;
+      original = send_one(make_key(3, 12), 1'b1);
+      wait_retired(original, 200);
+      old = txn_of(original);
+      position = int'(old.slot) + SLOTS * int'(old.gen);
+      count = (position - 1 - u_scoreboard.accepted_sequence % (2 * SLOTS) + 2 * SLOTS) % (2 * SLOTS);
+      for (int index = 0; index < count; index++) begin
+        void'(send_empty());
+      end
+      key = make_key(5, 70);
+      blocker = send_one(key, 1'b1);
+      u_fabric.hold(blocker);
+      user = send_one(key, 1'b1);
+      wait_transferred(blocker, 800);
+      wait_accepted(user);
+      again = txn_of(user);
+      if (again.slot != old.slot || again.gen != old.gen) begin
+        fail("bench: the slot did not come round in the same generation");
+      end
+      cycles(20);
+      push_completion(old.slot, old.gen, 4'b0001, keys_of(old));
+      cycles(80);
+      expect_waiting(user, "its key is held");
+      complete(blocker);
+      wait_retired(user, 200);
+      drain();
+    end
+    cycles(30);
+    check_counters("errors, repeat after two wraps");
+
     // releases of keys that nobody holds
     begin
       int owner;
@@ -1400,6 +1812,47 @@ module txs_tb;
       void'(send_random());
     end
     settle_and_check("errors");
+  endtask
+
+  // completions whose releases all go to one bank and each grant a pair of readers, taken back
+  // to back, so that the bank's release queue fills and the release credits run out
+  task automatic release_burst(int bank);
+    int holders [$];
+    int readers [$];
+    int start;
+    u_fabric.auto_complete = 0;
+    start = rng_below(BUCKETS);
+    for (int index = 0; index < 6; index++) begin
+      bit [63:0] keys [KEYS];
+      for (int position = 0; position < KEYS; position++) begin
+        keys[position] = make_key(bank, (start + KEYS * index + position) % BUCKETS);
+      end
+      holders.push_back(send(4'b1111, 4'b1111, keys[0], keys[1], keys[2], keys[3]));
+      for (int position = 0; position < KEYS; position++) begin
+        readers.push_back(send_one(keys[position], 1'b0));
+        readers.push_back(send_one(keys[position], 1'b0));
+      end
+    end
+    foreach (holders[index]) begin
+      wait_transferred(holders[index], 200);
+    end
+    wait_ingress_empty();
+    cycles(30);
+    foreach (readers[index]) begin
+      expect_waiting(readers[index], "a writer holds its key");
+    end
+    foreach (holders[index]) begin
+      complete(holders[index]);
+    end
+    foreach (readers[index]) begin
+      wait_transferred(readers[index], 400);
+    end
+    foreach (readers[index]) begin
+      complete(readers[index]);
+    end
+    foreach (readers[index]) begin
+      wait_retired(readers[index], 400);
+    end
   endtask
 
   // backpressure
@@ -1517,6 +1970,12 @@ module txs_tb;
     for (int count = 0; count < 1500; count++) begin
       @(negedge clk);
       u_fabric.ready_percent = (count / 100) % 2 == 0 ? 20 : 70;
+    end
+    drain();
+
+    // release queues and credits run out in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      release_burst(bank);
     end
     settle_and_check("backpressure");
   endtask
@@ -1835,6 +2294,92 @@ module txs_tb;
     end
   endtask
 
+  // a STATUS read started as an engine reset ends is acknowledged within the transfer time of the
+  // configuration port, well inside the sweep, so it finds READY at 0 and the ring empty
+  task automatic status_inside_sweep();
+    for (int round = 0; round < 3; round++) begin
+      bit [31:0] value;
+      realtime released;
+      cycles(5 + rng_below(20));
+      #(random_phase(period_ns));
+      engine_reset_pulse(period_ns * RESET_CYCLES);
+      released = $realtime;
+      config_read(ADDR_STATUS, value);
+      if (u_config.last_ack_time - released >= period_ns * SWEEP_ROWS) begin
+        fail($sformatf("bench: STATUS read after an engine reset acknowledged %0.3f ns after the release, after the sweep",
+                       u_config.last_ack_time - released));
+      end
+      else if (value !== 32'h0) begin
+        fail($sformatf("STATUS reads 0x%08h %0.3f ns after an engine reset, inside the sweep",
+                       value, u_config.last_ack_time - released));
+      end
+      wait_engine_ready();
+    end
+  endtask
+
+  // test_mode changes while both resets are asserted
+  task automatic enter_mode(bit scan);
+    away_from_edges();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(cfg_period_ns * CONFIG_RESET_CYCLES);
+    test_mode = scan;
+    #(cfg_period_ns);
+    away_from_edges();
+    cfg_rst_n = 1'b1;
+    cycles(3);
+    away_from_edges();
+    rst_n = 1'b1;
+    wait_engine_ready();
+  endtask
+
+  // test_mode at 1 with scan_en at 0 bypasses the reset synchronizers, so each reset must still
+  // clear its domain and let it run; the clock gates are held open, so the record bus does not
+  // hold its last word, and only the ports' readiness and the identity are judged
+  task automatic resets_in_test_mode();
+    u_record.checking = 0;
+    enter_mode(1'b1);
+    check_register(ADDR_ID, ID_VALUE, "ID with test_mode at 1");
+    engine_reset_pulse(period_ns * RESET_CYCLES);
+    wait_engine_ready();
+    check_register(ADDR_ID, ID_VALUE, "ID after an engine reset with test_mode at 1");
+    config_reset_pulse(cfg_period_ns * CONFIG_RESET_CYCLES);
+    check_register(ADDR_ID, ID_VALUE, "ID after a configuration reset with test_mode at 1");
+    enter_mode(1'b0);
+    u_record.checking = 1;
+  endtask
+
+  // an engine reset while an append waits for a way in a full bucket of every bank; the reset
+  // clears the banks, so every bank grants appends after it, in those buckets too
+  task automatic reset_with_full_buckets();
+    int buckets [BANKS];
+    int tags [$];
+    u_fabric.auto_complete = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int holders [$];
+      bit [63:0] keys [$];
+      buckets[bank] = rng_below(BUCKETS);
+      fill_bucket(bank, buckets[bank], holders, keys);
+      void'(send_one(make_key(bank, buckets[bank]), 1'b1));
+    end
+    wait_ingress_empty();
+    cycles(40);
+    #(random_phase(period_ns));
+    engine_reset_pulse(period_ns * RESET_CYCLES);
+    wait_engine_ready();
+    u_fabric.auto_complete = 1;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 8;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tags.push_back(send_one(make_key(bank, buckets[bank]), 1'b1));
+      tags.push_back(send_one(make_key(bank, (buckets[bank] + 7) % BUCKETS), 1'b0));
+    end
+    foreach (tags[index]) begin
+      wait_retired(tags[index], 300);
+    end
+    drain();
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
 
@@ -1949,6 +2494,9 @@ module txs_tb;
       check_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after both resets");
       settle_and_check($sformatf("both resets %0d", round));
     end
+    status_inside_sweep();
+    reset_with_full_buckets();
+    resets_in_test_mode();
     settle_and_check("resets");
   endtask
 
@@ -2061,6 +2609,7 @@ module txs_tb;
     u_config.trace = $test$plusargs("trace");
     case (test_name)
       "resets": cycle_limit = 150000;
+      "bucket": cycle_limit = 150000;
       "window": cycle_limit = 60000;
       default: cycle_limit = 40000;
     endcase

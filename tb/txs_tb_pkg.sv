@@ -17,6 +17,12 @@ package txs_tb_pkg;
   localparam int CONFIG_RESET_CYCLES = 4;
   localparam int DISPATCH_FLOOR_PER_KCYCLE = 500;
 
+  // figures of the bank chapter: one row of the sweep per edge, and a release that frees a way
+  // issued at edge 3 after its completion, the blocked append of that bucket issued again 3 edges
+  // later at the earliest, granted 2 edges after that and loaded 3 edges after the grant
+  localparam int SWEEP_ROWS = 128;
+  localparam int UNBLOCK_EDGES_MIN = 11;
+
   // bench bounds, not figures of the specification
   localparam int SWEEP_BOUND = SWEEP_CYCLES + 10;
   localparam int RECORD_GRACE = 3;
