@@ -93,7 +93,7 @@ class Timing:
     credit_return_edges: int = 2
     retry_edges: int = 2
     head_step: int = SLOTS
-    head_copy_edges: int = 1
+    head_copy_edges: int = 3
     sweep_edges: int = 134
 
 

@@ -40,12 +40,15 @@ dfflibmap -liberty $sequential {*}$dont_use_args
 opt
 setundef -zero
 
-# mapping for delay at the period
+# mapping for delay at the period, or at a tighter target that leaves room for wires
+if {![info exists synth_delay_target]} {
+  set synth_delay_target $clock_period
+}
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell [kit_cell BUFx2]"
 puts $constraints "set_load $synth_abc_load"
 close $constraints
-abc -D $clock_period -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
+abc -D $synth_delay_target -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -8,6 +8,8 @@ module txs_reset_sync (
   logic stage_1;
   logic stage_2;
 
+  // kept: copies on one clock and reset are identical and would merge into one
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_1 <= 1'b0;

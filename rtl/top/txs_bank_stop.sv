@@ -79,7 +79,8 @@ module txs_bank_stop
     rel_bucket <= release_bucket_select;
   end
 
-  // bank reset retimed at the stop
+  // bank reset retimed at the stop; kept, since the eight stops' copies are identical and would merge into one
+  (* keep *)
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_n;
   end

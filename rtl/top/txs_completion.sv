@@ -16,8 +16,7 @@ module txs_completion
   input  logic                       banks_ready,
   input  logic [SLOTS-1:0]           slot_dispatched,
   input  logic [SLOTS-1:0][KEYS-1:0] slot_mask,
-  input  logic [SLOTS-1:0]           head_mask,
-  input  logic                       head_generation,
+  input  logic [SLOTS-1:0]           slot_generation,
   output logic                       retire_valid,
   output logic [SLOT_WIDTH-1:0]      retire_slot,
 
@@ -82,7 +81,7 @@ module txs_completion
   assign check = held_valid & rest_empty;
   assign slot_is_dispatched = slot_dispatched[held_slot] & ~(retire_valid & (retire_slot == held_slot));
   assign mask = slot_mask[held_slot];
-  assign generation = head_mask[held_slot] ? head_generation : ~head_generation;
+  assign generation = slot_generation[held_slot];
   assign accept = check & slot_is_dispatched & (generation == held_gen) & ~|(mask & ~held_key_valid);
 
 

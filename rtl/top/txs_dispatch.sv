@@ -3,12 +3,15 @@ module txs_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
+  input  logic port_rst_n,
+  output logic gate_rst_n,
 
   input  logic                            dispatch_enable,
   input  logic [SLOTS-1:0]                slot_ready,
   input  logic [SLOTS-1:0][TAG_WIDTH-1:0] slot_tag,
+  input  logic [SLOTS-1:0]                slot_generation,
   input  logic [SLOTS-1:0]                head_mask,
-  input  logic                            head_generation,
   output logic                            dispatch_load,
   output logic [SLOTS-1:0]                dispatch_select,
 
@@ -20,11 +23,19 @@ module txs_dispatch
   output logic                  dispatch_transferred
 );
 
+  // reset for the east port gates, synchronized beside the ports
+  txs_reset_sync gate_reset_sync (
+    .clk(clk),
+    .rst_n(port_rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(gate_rst_n)
+  );
+
   // oldest ready slot from the ring head
   logic [SLOT_WIDTH-1:0] pick_index;
   logic                  pick_found;
-  logic                  pick_wrapped;
   logic [TAG_WIDTH-1:0]  pick_tag;
+  logic                  pick_generation;
   logic                  enable_copy;
 
   txs_rotate_first #(
@@ -36,7 +47,7 @@ module txs_dispatch
     .grant(dispatch_select),
     .index(pick_index),
     .found(pick_found),
-    .wrapped(pick_wrapped),
+    .wrapped(),
     .at_or_after()
   );
 
@@ -46,6 +57,8 @@ module txs_dispatch
       pick_tag = pick_tag | (slot_tag[slot] & {TAG_WIDTH{dispatch_select[slot]}});
     end
   end
+
+  assign pick_generation = |(slot_generation & dispatch_select);
 
   // loaded when empty or when its content transfers; the payload holds otherwise
   assign dispatch_load = pick_found & enable_copy & (~dsp_valid | dsp_ready);
@@ -62,11 +75,10 @@ module txs_dispatch
     end
   end
 
-  // a live slot below the head mask belongs to the next generation
   always_ff @(posedge clk) begin
     if (dispatch_load) begin
       dsp_slot <= pick_index;
-      dsp_gen <= head_generation ^ pick_wrapped;
+      dsp_gen <= pick_generation;
       dsp_tag <= pick_tag;
     end
   end

@@ -4,6 +4,8 @@ module txs_ingress
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic port_rst_n,
+  output logic gate_rst_n,
 
   input  logic                         ing_valid,
   output logic                         ing_ready,
@@ -32,6 +34,14 @@ module txs_ingress
 
   localparam int POINTER_WIDTH = SLOT_WIDTH + 1;
   localparam logic [POINTER_WIDTH-1:0] RING_FULL = POINTER_WIDTH'(SLOTS);
+
+  // reset for the west port gate, synchronized beside the port
+  txs_reset_sync gate_reset_sync (
+    .clk(clk),
+    .rst_n(port_rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(gate_rst_n)
+  );
 
   // skid buffer: the head register feeds the merge directly, the spare takes a word while the head waits
   logic                           head_valid;

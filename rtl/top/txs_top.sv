@@ -91,9 +91,9 @@ module txs_top
   logic                          completion_abort;
   logic                          completion_fault;
   logic                          completion_rejected;
-  logic [SLOT_WIDTH:0]           ring_head;
   logic [SLOT_WIDTH:0]           ring_tail;
   logic [SLOTS-1:0]              head_mask;
+  logic [SLOT_WIDTH:0]           head_copy;
   logic                          write_valid;
   logic [TAG_WIDTH-1:0]          write_tag;
   logic [KEYS-1:0]               write_mask;
@@ -101,6 +101,7 @@ module txs_top
   logic [SLOTS-1:0][TAG_WIDTH-1:0] slot_tag;
   logic [SLOTS-1:0]              slot_dispatched;
   logic [SLOTS-1:0][KEYS-1:0]    slot_mask;
+  logic [SLOTS-1:0]              slot_generation;
   logic                          dispatch_load;
   logic [SLOTS-1:0]              dispatch_select;
   logic                          retire_valid;
@@ -108,6 +109,8 @@ module txs_top
   logic                          ingress_ready;
   logic                          completion_ready;
   logic                          dispatch_valid;
+  logic                          west_rst_n;
+  logic                          east_rst_n;
 
   logic [KEYS-1:0]                   append_valid;
   logic [KEYS-1:0][BANK_WIDTH-1:0]   append_bank;
@@ -145,6 +148,8 @@ module txs_top
     .clk(clk),
     .rst_n(engine_rst_n),
     .test_mode(test_mode),
+    .port_rst_n(rst_n),
+    .gate_rst_n(west_rst_n),
     .ing_valid(ing_valid),
     .ing_ready(ingress_ready),
     .ing_tag(ing_tag),
@@ -153,7 +158,7 @@ module txs_top
     .ing_key(ing_key),
     .ingress_enable(ingress_enable),
     .banks_ready(banks_ready),
-    .ring_head(ring_head),
+    .ring_head(head_copy),
     .transaction_accepted(transaction_accepted),
     .write_valid(write_valid),
     .write_tag(write_tag),
@@ -183,21 +188,25 @@ module txs_top
     .dispatch_select(dispatch_select),
     .slot_dispatched(slot_dispatched),
     .slot_mask(slot_mask),
+    .slot_generation(slot_generation),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
-    .ring_head(ring_head),
     .head_mask(head_mask),
+    .head_copy(head_copy),
     .ring_tail(ring_tail)
   );
 
   txs_dispatch dispatch (
     .clk(clk),
     .rst_n(engine_rst_n),
+    .test_mode(test_mode),
+    .port_rst_n(rst_n),
+    .gate_rst_n(east_rst_n),
     .dispatch_enable(dispatch_enable),
     .slot_ready(slot_ready),
     .slot_tag(slot_tag),
+    .slot_generation(slot_generation),
     .head_mask(head_mask),
-    .head_generation(ring_head[SLOT_WIDTH]),
     .dispatch_load(dispatch_load),
     .dispatch_select(dispatch_select),
     .dsp_valid(dispatch_valid),
@@ -222,8 +231,7 @@ module txs_top
     .banks_ready(banks_ready),
     .slot_dispatched(slot_dispatched),
     .slot_mask(slot_mask),
-    .head_mask(head_mask),
-    .head_generation(ring_head[SLOT_WIDTH]),
+    .slot_generation(slot_generation),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
     .release_valid(release_valid),
@@ -310,7 +318,7 @@ module txs_top
     .completion_fault(completion_fault),
     .completion_rejected(completion_rejected),
     .rel_error(rel_error),
-    .ring_head(ring_head),
+    .ring_head(head_copy),
     .ring_tail(ring_tail),
     .dispatch_valid(dispatch_valid),
     .swept(swept),
@@ -610,11 +618,12 @@ module txs_top
     .rb_out_data(record_data[7])
   );
 
-  // port gates: nothing transfers while the logic behind a port is in reset
-  assign ing_ready = ingress_ready & engine_rst_n;
-  assign cmp_ready = completion_ready & engine_rst_n;
-  assign dsp_valid = dispatch_valid & engine_rst_n;
-  assign rb_out_valid = upper_east_valid & lower_east_valid & engine_rst_n;
+  // port gates: nothing transfers while the logic behind a port is in reset; each end's gate reset is
+  // synchronized in that end's unit
+  assign ing_ready = ingress_ready & west_rst_n;
+  assign cmp_ready = completion_ready & east_rst_n;
+  assign dsp_valid = dispatch_valid & east_rst_n;
+  assign rb_out_valid = upper_east_valid & lower_east_valid & east_rst_n;
   assign cfg_ack = config_ack & config_rst_n & engine_rst_config_n;
 
 endmodule

@@ -19,11 +19,12 @@ module txs_window
 
   output logic [SLOTS-1:0]           slot_dispatched,
   output logic [SLOTS-1:0][KEYS-1:0] slot_mask,
+  output logic [SLOTS-1:0]           slot_generation,
   input  logic                       retire_valid,
   input  logic [SLOT_WIDTH-1:0]      retire_slot,
 
-  output logic [SLOT_WIDTH:0] ring_head,
   output logic [SLOTS-1:0]    head_mask,
+  output logic [SLOT_WIDTH:0] head_copy,
   output logic [SLOT_WIDTH:0] ring_tail
 );
 
@@ -88,6 +89,7 @@ module txs_window
     logic                   entry_clk;
     logic [KEYS-1:0]        entry_mask;
     logic [TAG_WIDTH-1:0]   entry_tag;
+    logic                   entry_generation;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : grant_decode
       assign grant_hit[bank] = grant_valid[bank] & (grant_slot[bank] == SLOT_WIDTH'(slot));
@@ -131,48 +133,142 @@ module txs_window
     always_ff @(posedge entry_clk) begin
       entry_mask <= fill_mask;
       entry_tag <= fill_tag;
+      entry_generation <= ring_tail[SLOT_WIDTH];
     end
 
     assign slot_mask[slot] = entry_mask;
     assign slot_tag[slot] = entry_tag;
+    assign slot_generation[slot] = entry_generation;
   end
 
-  // ring head passes retired slots up to the tail
-  logic [SLOTS-1:0]      live;
-  logic [SLOT_WIDTH-1:0] live_index;
-  logic                  live_found;
-  logic                  live_wrapped;
-  logic [SLOTS-1:0]      live_at_or_after;
-  logic [SLOTS-1:0]      tail_mask;
+  // ring head passes retired slots up to the tail, two edges behind the slot state
+  // the search runs on a snapshot of one cycle: every slot from the snapshot's head up to the oldest live
+  // slot is retired and stays so, since the ingress takes a slot only behind an older copy of the head, so
+  // the result is the oldest live slot of the snapshot, or its tail, whatever the head's lag
+  localparam int GROUP = 8;
+  localparam int GROUPS = SLOTS / GROUP;
+
+  logic [SLOT_WIDTH:0] ring_head;
+  logic [SLOTS-1:0] live;
+  logic [SLOTS-1:0] upper_live;
+  logic [SLOTS-1:0] upper_local;
+  logic [SLOTS-1:0] all_local;
+  logic [SLOTS-1:0] tail_mask;
 
   assign live = waiting | dispatched;
+  assign upper_live = live & head_mask;
 
-  txs_rotate_first #(
-    .WIDTH(SLOTS),
-    .INDEX_WIDTH(SLOT_WIDTH)
-  ) head_search (
-    .request(live),
-    .origin_mask(head_mask),
-    .grant(),
-    .index(live_index),
-    .found(live_found),
-    .wrapped(live_wrapped),
-    .at_or_after(live_at_or_after)
-  );
+  // prefix within each group of eight slots before the snapshot, across the groups after it
+  for (genvar group = 0; group < GROUPS; group++) begin : group_prefix
+    txs_prefix_or #(
+      .WIDTH(GROUP)
+    ) upper_prefix (
+      .request(upper_live[group*GROUP +: GROUP]),
+      .covered(upper_local[group*GROUP +: GROUP])
+    );
+
+    txs_prefix_or #(
+      .WIDTH(GROUP)
+    ) all_prefix (
+      .request(live[group*GROUP +: GROUP]),
+      .covered(all_local[group*GROUP +: GROUP])
+    );
+  end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : tail_decode
     assign tail_mask[slot] = SLOT_WIDTH'(slot) >= ring_tail[SLOT_WIDTH-1:0];
   end
 
-  // the tail advances only with the write that fills its slot
+  // snapshot register
+  logic [SLOTS-1:0]    snapshot_upper_local;
+  logic [SLOTS-1:0]    snapshot_all_local;
+  logic                snapshot_generation;
+  logic [SLOT_WIDTH:0] snapshot_tail;
+  logic [SLOTS-1:0]    snapshot_tail_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_upper_local <= '0;
+      snapshot_all_local <= '0;
+      snapshot_generation <= 1'b0;
+      snapshot_tail <= '0;
+      snapshot_tail_mask <= '1;
+    end else begin
+      snapshot_upper_local <= upper_local;
+      snapshot_all_local <= all_local;
+      snapshot_generation <= ring_head[SLOT_WIDTH];
+      snapshot_tail <= ring_tail;
+      snapshot_tail_mask <= tail_mask;
+    end
+  end
+
+  logic [GROUPS-1:0] upper_group;
+  logic [GROUPS-1:0] all_group;
+  logic [GROUPS-1:0] upper_group_covered;
+  logic [GROUPS-1:0] all_group_covered;
+  logic [SLOTS-1:0]  snapshot_upper;
+  logic [SLOTS-1:0]  snapshot_all;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : group_total
+    assign upper_group[group] = snapshot_upper_local[group*GROUP + GROUP - 1];
+    assign all_group[group] = snapshot_all_local[group*GROUP + GROUP - 1];
+  end
+
+  txs_prefix_or #(
+    .WIDTH(GROUPS)
+  ) upper_group_prefix (
+    .request(upper_group),
+    .covered(upper_group_covered)
+  );
+
+  txs_prefix_or #(
+    .WIDTH(GROUPS)
+  ) all_group_prefix (
+    .request(all_group),
+    .covered(all_group_covered)
+  );
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : combine
+    if (slot < GROUP) begin : first_group
+      assign snapshot_upper[slot] = snapshot_upper_local[slot];
+      assign snapshot_all[slot] = snapshot_all_local[slot];
+    end else begin : later_group
+      assign snapshot_upper[slot] = snapshot_upper_local[slot] | upper_group_covered[slot/GROUP - 1];
+      assign snapshot_all[slot] = snapshot_all_local[slot] | all_group_covered[slot/GROUP - 1];
+    end
+  end
+
+  // oldest live slot of the snapshot
+  logic                  upper_found;
+  logic                  live_found;
+  logic [SLOTS-1:0]      at_or_after;
+  logic [SLOTS-1:0]      first_live;
+  logic [SLOT_WIDTH-1:0] live_index;
+
+  assign upper_found = upper_group_covered[GROUPS-1];
+  assign live_found = all_group_covered[GROUPS-1];
+  assign at_or_after = upper_found ? snapshot_upper : snapshot_all;
+  assign first_live = at_or_after & ~{at_or_after[SLOTS-2:0], 1'b0};
+
+  for (genvar index_bit = 0; index_bit < SLOT_WIDTH; index_bit++) begin : encode
+    logic [SLOTS-1:0] positions;
+    for (genvar position = 0; position < SLOTS; position++) begin : select
+      assign positions[position] = ((position >> index_bit) & 1) == 1;
+    end
+    assign live_index[index_bit] = |(first_live & positions);
+  end
+
+  // the tail advances only with the write that fills its slot; the head leaves the east end through a copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_head <= '0;
       head_mask <= '1;
+      head_copy <= '0;
       ring_tail <= '0;
     end else begin
-      ring_head <= live_found ? {ring_head[SLOT_WIDTH] ^ live_wrapped, live_index} : ring_tail;
-      head_mask <= live_found ? live_at_or_after : tail_mask;
+      ring_head <= live_found ? {snapshot_generation ^ ~upper_found, live_index} : snapshot_tail;
+      head_mask <= live_found ? at_or_after : snapshot_tail_mask;
+      head_copy <= ring_head;
       ring_tail <= ring_tail + (SLOT_WIDTH + 1)'(fill_valid);
     end
   end

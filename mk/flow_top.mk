@@ -1,0 +1,82 @@
+# the top's physical flow, stage by stage, on the stage runner of mk/flow.mk; the banks enter as the abstract of
+# the placed bank, so the top's synthesis reads every file of the design but the bank's own
+TOP := txs_top
+TOP_OUT := build/$(TOP)
+TOP_VIEWS := $(TOP_OUT)/bank
+TXS_TOP_FILES ?= $(filter-out rtl/bank/%,$(shell python3 flow/scripts/design_files.py $(TOP)))
+
+TOP_SETTINGS := flow/lib/kit.tcl flow/$(TOP)/setup.tcl
+TOP_OPENROAD_LIB := flow/lib/openroad.tcl $(TOP_SETTINGS)
+TOP_RUN = env BLOCK=$(TOP) OUT=$(TOP_OUT) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
+TOP_VIEW_FILES := $(TOP_VIEWS)/txs_bank.lef $(TOP_VIEWS)/txs_bank_SS.lib $(TOP_VIEWS)/txs_bank_TT.lib \
+	$(TOP_VIEWS)/txs_bank_FF.lib
+BANK_VIEW_INPUTS := flow/$(TOP)/bank_views.tcl flow/lib/openroad.tcl flow/lib/kit.tcl flow/$(BANK)/setup.tcl \
+	flow/$(BANK)/clock.tcl constraints/$(BANK)/func.sdc $(BANK_OUT)/detail_place.odb
+
+.PHONY: top-views top-synth top-scan top-floorplan top-pdn top-global-place top-place top-cells top-timing
+
+top-views: $(TOP_VIEW_FILES)
+top-synth: $(TOP_OUT)/synth.v
+top-scan: $(TOP_OUT)/scan.odb
+top-floorplan: $(TOP_OUT)/floorplan.odb
+top-pdn: $(TOP_OUT)/pdn.odb
+top-global-place: $(TOP_OUT)/global_place.odb
+top-place: $(TOP_OUT)/detail_place.odb
+
+# bank abstract, one corner a session; the LEF comes with the slow corner
+$(TOP_VIEWS)/txs_bank.lef: $(TOP_VIEWS)/txs_bank_SS.lib
+
+$(TOP_VIEWS)/txs_bank_%.lib: $(BANK_OUT)/detail_place.odb FORCE
+	@$(STAMP) $(TOP_VIEWS)/views_$*.stamp --log $(TOP_VIEWS)/views_$*.log \
+		--inputs $(BANK_VIEW_INPUTS) --settings "$(TOOL_VERSIONS)" \
+		--outputs $@ $(if $(filter SS,$*),$(TOP_VIEWS)/txs_bank.lef) \
+		-- env BLOCK=$(BANK) OUT=$(BANK_OUT) FLOW_HOME=$(FLOW_HOME) VIEWS=$(TOP_VIEWS) \
+		CORNER=$(word 2,$(subst :, ,$(filter $*:%,SS:slow TT:typical FF:fast))) \
+		openroad -no_init -exit flow/$(TOP)/bank_views.tcl
+
+$(TOP_OUT)/synth_files.txt: FORCE
+	@mkdir -p $(TOP_OUT)
+	@printf '%s\n' $(TXS_TOP_FILES) | cmp -s - $@ || printf '%s\n' $(TXS_TOP_FILES) > $@
+
+$(TOP_OUT)/synth.v: $(TOP_OUT)/synth_files.txt $(TOP_VIEWS)/txs_bank_SS.lib FORCE
+	@$(STAMP) $(TOP_OUT)/synth.stamp --log $(TOP_OUT)/synth.log \
+		--inputs flow/lib/synth.tcl $(TOP_SETTINGS) $< $(TXS_TOP_FILES) $(TOP_VIEWS)/txs_bank_SS.lib \
+		--settings "$(TOOL_VERSIONS)" \
+		--outputs $@ -- env BLOCK=$(TOP) OUT=$(TOP_OUT) FLOW_HOME=$(FLOW_HOME) yosys -c flow/lib/synth.tcl
+
+$(TOP_OUT)/scan.odb: $(TOP_OUT)/synth.v $(TOP_VIEW_FILES) FORCE
+	@$(STAMP) $(TOP_OUT)/scan.stamp --log $(TOP_OUT)/scan.log \
+		--inputs flow/$(TOP)/scan.tcl $(TOP_OPENROAD_LIB) $< $(TOP_VIEW_FILES) --settings "$(TOOL_VERSIONS)" \
+		--outputs $@ -- $(TOP_RUN) flow/$(TOP)/scan.tcl
+
+$(TOP_OUT)/floorplan.odb: $(TOP_OUT)/scan.odb FORCE
+	@$(STAMP) $(TOP_OUT)/floorplan.stamp --log $(TOP_OUT)/floorplan.log \
+		--inputs flow/lib/floorplan.tcl flow/$(TOP)/floorplan.tcl constraints/$(TOP)/func.sdc $(TOP_OPENROAD_LIB) \
+		$(TOP_OUT)/scan.stamp --settings "$(TOOL_VERSIONS)" \
+		--outputs $@ -- $(TOP_RUN) flow/lib/floorplan.tcl
+
+$(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb FORCE
+	@$(STAMP) $(TOP_OUT)/pdn.stamp --log $(TOP_OUT)/pdn.log \
+		--inputs flow/lib/pdn.tcl flow/$(TOP)/pdn.tcl $(TOP_OPENROAD_LIB) $(TOP_OUT)/floorplan.stamp \
+		--settings "$(TOOL_VERSIONS)" --outputs $@ -- $(TOP_RUN) flow/lib/pdn.tcl
+
+$(TOP_OUT)/global_place.odb: $(TOP_OUT)/pdn.odb FORCE
+	@$(STAMP) $(TOP_OUT)/global_place.stamp --log $(TOP_OUT)/global_place.log \
+		--inputs flow/$(TOP)/global_place.tcl flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc $(TOP_OPENROAD_LIB) \
+		$(TOP_OUT)/pdn.stamp --settings "$(TOOL_VERSIONS)" \
+		--outputs $@ -- $(TOP_RUN) flow/$(TOP)/global_place.tcl
+
+$(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb FORCE
+	@$(STAMP) $(TOP_OUT)/detail_place.stamp --log $(TOP_OUT)/detail_place.log \
+		--inputs flow/lib/detail_place.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/eco.tcl constraints/$(TOP)/func.sdc \
+		$(TOP_OPENROAD_LIB) $(TOP_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
+		--outputs $@ $(TOP_OUT)/detail_place.png -- $(TOP_RUN) flow/lib/detail_place.tcl
+
+# analysis
+top-cells: $(TOP_OUT)/scan.odb
+	python3 flow/scripts/cells.py $(TOP_OUT)/synth.v --plan 18000
+
+top-timing: $(TOP_OUT)/detail_place.odb
+	python3 flow/scripts/timing.py $(TOP_OUT)/detail_place.timing.rpt
+	python3 flow/scripts/congestion.py $(TOP_OUT)/detail_place.log
+	python3 flow/scripts/top_spine_tracks.py --out $(TOP_OUT)
