@@ -1,10 +1,14 @@
 # the README's test command: make test
 PYTEST ?= /usr/bin/python3 -m pytest
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 5
 
-.PHONY: test test-lock test-model test-function test-flow test-early
+.PHONY: test test-lock test-model test-function test-function-bank test-function-top test-flow test-early \
+	test-early-bank test-early-top
 
-test: test-lock test-model test-function test-flow test-early
+# the two levels' function checks and the bank's flow run side by side
+test: test-lock test-model
+	$(MAKE) -j 3 test-function-bank test-function-top test-flow
+	$(MAKE) test-early
 
 test-lock:
 	signoff lock
@@ -12,12 +16,23 @@ test-lock:
 test-model:
 	$(PYTEST) -q -p no:cacheprovider tests
 
-test-function:
-	signoff run signoff/txs_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/function/txs_bank
-	signoff run signoff/txs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/function/txs_top
+test-function: test-function-bank test-function-top
+
+test-function-bank:
+	signoff run signoff/txs_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/function/txs_bank
+
+test-function-top:
+	signoff run signoff/txs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/function/txs_top
 
 test-flow:
 	$(MAKE) ci-flow
 
-test-early: test-flow
+test-early: test-early-bank test-early-top
+
+test-early-bank:
 	signoff run signoff/txs_bank.toml -j $(SIGNOFF_CORES) --early build/txs_bank/global_place.odb --out build/ci/early/txs_bank
+
+# the top is not placed in CI: its early run reads the synthesized netlist, which needs the bank's views
+test-early-top:
+	$(MAKE) top-synth
+	signoff run signoff/txs_top.toml -j $(SIGNOFF_CORES) --early build/txs_top/synth.v --out build/ci/early/txs_top

@@ -1,0 +1,77 @@
+# times in ps, loads in fF
+
+# clocks, both at the tester's shift period
+# the tester drives both from its one shift clock, so that a chain may pass from one clock's flops to the
+# other's; paths between them are timed as synchronous here, hold included
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift mode: reset synchronizers bypassed, clock-gate test enables held
+set_case_analysis 1 [get_ports test_mode]
+# scan shift mode: scan flops take their chain inputs
+set_case_analysis 1 [get_ports scan_en]
+
+# ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set engine [at_mean_arrival clk]
+set configuration [at_mean_arrival cfg_clk]
+
+# clk: ingress, west
+set ingress_in [get_ports {ing_valid ing_tag[*] ing_key_valid[*] ing_key_write[*] ing_key[*]}]
+set_input_delay {*}$engine -max 4000 $ingress_in
+set_input_delay {*}$engine -min 0 $ingress_in
+set_output_delay {*}$engine -max 4000 [get_ports ing_ready]
+set_output_delay {*}$engine -min 0 [get_ports ing_ready]
+
+# clk: dispatch, east
+set dispatch_out [get_ports {dsp_valid dsp_slot[*] dsp_gen dsp_tag[*]}]
+set_input_delay {*}$engine -max 4000 [get_ports dsp_ready]
+set_input_delay {*}$engine -min 0 [get_ports dsp_ready]
+set_output_delay {*}$engine -max 4000 $dispatch_out
+set_output_delay {*}$engine -min 0 $dispatch_out
+
+# clk: completion, east
+set completion_in [get_ports {cmp_valid cmp_slot[*] cmp_gen cmp_key_valid[*] cmp_status[*] cmp_key[*]}]
+set_input_delay {*}$engine -max 4000 $completion_in
+set_input_delay {*}$engine -min 0 $completion_in
+set_output_delay {*}$engine -max 4000 [get_ports cmp_ready]
+set_output_delay {*}$engine -min 0 [get_ports cmp_ready]
+
+# clk: record bus, in west and out east
+set record_in [get_ports {rb_in_valid rb_in_tag[*] rb_in_data[*]}]
+set record_out [get_ports {rb_out_valid rb_out_tag[*] rb_out_data[*]}]
+set_input_delay {*}$engine -max 4000 $record_in
+set_input_delay {*}$engine -min 0 $record_in
+set_output_delay {*}$engine -max 4000 $record_out
+set_output_delay {*}$engine -min 0 $record_out
+
+# clk: test ports, north
+set test_in [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$engine -max 4000 $test_in
+set_input_delay {*}$engine -min 0 $test_in
+set_output_delay {*}$engine -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$engine -min 0 [get_ports {scan_out[*]}]
+
+# clk: engine reset, west
+# test_mode routes rst_n around its synchronizers to every register, so it is a timed input here
+set_input_delay {*}$engine -max 4000 [get_ports rst_n]
+set_input_delay {*}$engine -min 0 [get_ports rst_n]
+
+# cfg_clk: configuration port and reset, north
+set configuration_in [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set configuration_out [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$configuration -max 4000 $configuration_in
+set_input_delay {*}$configuration -min 0 $configuration_in
+set_output_delay {*}$configuration -max 4000 $configuration_out
+set_output_delay {*}$configuration -min 0 $configuration_out

@@ -1,0 +1,32 @@
+# the bank's abstract for the top, written from the bank's placed database: a LEF and one Liberty file of the
+# corner named in CORNER; run with BLOCK=txs_bank, OUT at the bank's build folder and VIEWS where the views go
+source flow/lib/openroad.tcl
+
+# one corner a session: with several loaded, every view takes the slow corner's clock-to-output
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+file mkdir $views
+open_stage $out/detail_place.odb $corner
+
+# the bank's constraints without set_driving_cell, since the model would count the port's driver into every arc
+set handle [open $sdc_func]
+set lines [split [read $handle] \n]
+close $handle
+set handle [open $views/txs_bank_views.sdc w]
+foreach line $lines {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $handle $line
+  }
+}
+close $handle
+read_constraints $views/txs_bank_views.sdc
+set_parasitics_model
+estimate_parasitics -placement
+
+# the model counts the clock's own source latency into its arcs
+set_clock_latency -source 0 [all_clocks]
+set tag [dict get $kit_corner_tag $corner]
+write_timing_model -library_name txs_bank_$tag $views/txs_bank_$tag.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/txs_bank.lef
+}

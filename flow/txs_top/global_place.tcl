@@ -1,0 +1,112 @@
+# global placement of the top, run in place of the library's stage: that stage makes each block's chains port to
+# port, while every chain of the top passes through a bank, and the top's own flops join the chains behind them
+source flow/lib/openroad.tcl
+
+open_stage $out/pdn.odb $place_corner
+read_constraints $sdc_func
+set_parasitics_model
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# the mapper's buffers are placed and sized again by the resizer
+remove_buffers
+
+# wirelength-driven only: with the regions, the timing- and routability-driven modes did not converge (overflow
+# still 0.34 after 2,860 iterations, at seven times the wirelength of the plain run), so timing is left to
+# the repair of the detailed placement stage
+global_placement -density $place_density
+
+# scan chains, stitched by location
+# the scan flops form one serpentine of columns from west to east, cut into as many equal segments as there are
+# chains; the chains are taken in the order of their banks' columns, and segment k follows the bank in chain k,
+# from the bank's scan output to the chain's output port
+set top [ord::get_db_block]
+set dbu [$top getDbUnitsPerMicron]
+set column_width [expr {round($scan_column_width * $dbu)}]
+set columns {}
+foreach inst [$top getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend columns [expr {$x / $column_width}] [list $x $y $inst]
+  }
+}
+set serpentine {}
+set upward 1
+foreach column [lsort -integer [dict keys $columns]] {
+  set members [lsort -integer -index 1 [dict get $columns $column]]
+  if {!$upward} {
+    set members [lreverse $members]
+  }
+  lappend serpentine {*}$members
+  set upward [expr {!$upward}]
+}
+
+# the bank pin that drives a net, looking back through buffers
+proc bank_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      return $iterm
+    }
+    if {[string match BUF* [$master getName]]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          return [bank_driver [$input getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# chains in the order of their bank's x, each with the bank pin that ends its pass through the bank
+set chains {}
+foreach scan_out $scan_out_ports {
+  set port [$top findBTerm $scan_out]
+  set bank_pin [bank_driver [$port getNet]]
+  if {$bank_pin eq ""} {
+    error "scan: $scan_out is not driven by a bank"
+  }
+  lappend chains [list [lindex [[$bank_pin getInst] getLocation] 0] $scan_out $bank_pin]
+}
+set chains [lsort -integer -index 0 $chains]
+
+set count [llength $chains]
+set total [llength $serpentine]
+set first 0
+foreach chain $chains {
+  lassign $chain - scan_out bank_pin
+  set index [lsearch -exact $chains $chain]
+  set last [expr {($index + 1) * $total / $count - 1}]
+  set previous [$bank_pin getNet]
+  foreach flop [lrange $serpentine $first $last] {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set port [$top findBTerm $scan_out]
+  $port disconnect
+  $port connect $previous
+  puts "scan: $scan_out after [[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName], [expr {$last - $first + 1}] flops"
+  set first [expr {$last + 1}]
+}
+
+# the regions have placed their units; they are released now, since repair buffers join no group and the
+# legalizer finds no place for them inside a region (1,297 cells failed when the regions were kept)
+foreach group [$top getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$top getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# electrical repair at the placed wire lengths
+estimate_parasitics -placement
+repair_design
+
+report_stage_timing global_place
+save_stage global_place
