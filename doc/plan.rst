@@ -198,6 +198,37 @@ transaction needs at most the four ways of one bucket, and ways held by older tr
 when those complete, so the oldest waiting transaction can always be granted. ``WAYS`` is therefore 4,
 and elaboration fails for any other value.
 
+Size at first synthesis
+-----------------------
+
+The first synthesis of each level from the complete RTL corrects the planned sizes. Counts leave out
+buffers and tie cells; ``WAYS`` is 4 in both, so the difference is not in the ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - flops
+     - cause of the difference
+   * - ``txs_bank``
+     - 21,000
+     - 13,338 (-36%)
+     - 2,238
+     - the flops are as planned; the mapper packs the logic into compound AO and OA cells (38% of the
+       cells, 0.121 um2 on average against 0.11), so by area the bank is 23% under the plan
+   * - ``txs_top`` without the banks
+     - 18,000
+     - 29,786 (+65%)
+     - 8,694
+     - the window's 128 slot entries with their tags, and a pending-count update per slot that decodes
+       all eight grant ports (about 12,000 cells), were underestimated
+
+The planned total of about 186,000 cells is therefore about 137,000 at synthesis (8 x 13,338 + 29,786),
+before clock trees and repair buffers. The bank outline below was sized from the synthesized bank; the
+table keeps the planned figures that the outline was first derived from.
+
 Floorplan
 ---------
 

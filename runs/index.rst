@@ -26,3 +26,11 @@ count yet.
      - 0
      - not routed
      - 4,271 um2 cells and macros, 53% of the core
+   * - :doc:`top_place_1`
+     - global placement
+     - -1663.2
+     - -150,550
+     - not run
+     - not run
+     - not routed
+     - 5,560 um2 of the top's cells, banks as abstracts

@@ -3,8 +3,8 @@ design = "designs/txs_top.json"
 patience = 4
 
 [files]
-synth = "build/txs_top/1_synth.v"
-odb = "build/txs_top/3_place.odb"
+synth = "build/txs_top/synth.v"
+odb = "build/txs_top/detail_place.odb"
 
 [[mode]]
 name = "func"
@@ -20,5 +20,5 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "txs_bank"
-lef = "build/txs_bank/views/txs_bank.lef"
-lib = { slow = "build/txs_bank/views/txs_bank_SS.lib", typical = "build/txs_bank/views/txs_bank_TT.lib", fast = "build/txs_bank/views/txs_bank_FF.lib" }
+lef = "build/txs_top/bank/txs_bank.lef"
+lib = { slow = "build/txs_top/bank/txs_bank_SS.lib", typical = "build/txs_top/bank/txs_bank_TT.lib", fast = "build/txs_top/bank/txs_bank_FF.lib" }
