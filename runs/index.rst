@@ -34,3 +34,11 @@ count yet.
      - not run
      - not routed
      - 5,560 um2 of the top's cells, banks as abstracts
+   * - :doc:`top_place_2`
+     - global placement
+     - -1035.2
+     - -167,906
+     - not run
+     - not run
+     - not routed
+     - 32,752 top cells at synthesis, banks as abstracts
