@@ -27,11 +27,11 @@ count yet.
      - not routed
      - 4,271 um2 cells and macros, 53% of the core
    * - :doc:`top_place_1`
-     - global placement
-     - -1663.2
-     - -150,550
+     - detailed placement
+     - -516.1 (-1663.2 before repair)
+     - -3,232
      - not run
-     - not run
+     - 0
      - not routed
      - 5,560 um2 of the top's cells, banks as abstracts
    * - :doc:`top_place_2`

@@ -36,3 +36,16 @@ registered copy of the head, every port side and every bank stop got its own res
 top's synthesis maps for 800 ps instead of the full period, since the mapper had stretched every path
 to about 1.1 ns. A full timing repair of this placement had not ended its first pass after 25
 minutes, so the repair at detailed placement is limited to the worst fifth of the failing endpoints.
+
+The same placement was then taken through timing repair and detailed placement (the full repair, 5,300
+iterations). The head search still bounded it, but repair brought the rest close:
+
+.. code-block:: text
+
+   final | removed 160 | resized 3760 | inserted 720 | cloned 30 | WNS -516.337 | TNS -3278.9 | 30 endpoints
+   detail_place: worst setup slack -516.1 ps, total -3231.5 ps
+
+A global route of that database had no overflow (M2 50.3%, M4 45.5%, M6 39.6% of their resources), and
+the spine's own use of M4 and M6, counted across each bank column and channel by
+``flow/scripts/top_spine_tracks.py``, peaked at 56.8% in the channel between columns 2 and 3, under
+the 85% that review finding R8 allows.
