@@ -333,7 +333,9 @@ Registers
 ---------
 
 Addresses count 32-bit words. A read of an address not listed returns 0, and a write to it or to a
-read-only register is ignored. Counters are 32 bits, wrap, and are cleared by a write of any value to
+read-only register is ignored. A ``STATUS`` read returns values at most two engine cycles old, a counter counts
+an event within three engine cycles of it, and a ``CONTROL`` write takes effect at the ingress and the
+dispatch register within three engine cycles of the access. Counters are 32 bits, wrap, and are cleared by a write of any value to
 their address. The engine reset clears every register to its reset value.
 
 .. list-table::

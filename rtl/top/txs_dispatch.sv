@@ -37,6 +37,7 @@ module txs_dispatch
   logic [TAG_WIDTH-1:0]  pick_tag;
   logic                  pick_generation;
   logic                  enable_copy;
+  logic                  enable_stage;
 
   txs_rotate_first #(
     .WIDTH(SLOTS),
@@ -66,11 +67,13 @@ module txs_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsp_valid <= 1'b0;
+      enable_stage <= 1'b0;
       enable_copy <= 1'b0;
       dispatch_transferred <= 1'b0;
     end else begin
       dsp_valid <= dispatch_load | (dsp_valid & ~dsp_ready);
-      enable_copy <= dispatch_enable;
+      enable_stage <= dispatch_enable;
+      enable_copy <= enable_stage;
       dispatch_transferred <= dsp_valid & dsp_ready;
     end
   end

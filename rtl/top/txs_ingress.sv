@@ -150,6 +150,7 @@ module txs_ingress
   logic [POINTER_WIDTH-1:0] live_next;
   logic                     slot_free;
   logic                     enable_copy;
+  logic                     enable_stage;
   logic                     banks_ready_copy;
 
   assign slot_free = (ring_tail - head_copy) != RING_FULL;
@@ -163,6 +164,7 @@ module txs_ingress
       ready <= 1'b0;
       ring_tail <= '0;
       head_copy <= '0;
+      enable_stage <= 1'b0;
       enable_copy <= 1'b0;
       banks_ready_copy <= 1'b0;
       transaction_accepted <= 1'b0;
@@ -174,7 +176,8 @@ module txs_ingress
       ready <= ~spare_valid_next & (live_next != RING_FULL) & enable_copy & banks_ready_copy;
       ring_tail <= ring_tail + POINTER_WIDTH'(load);
       head_copy <= ring_head;
-      enable_copy <= ingress_enable;
+      enable_stage <= ingress_enable;
+      enable_copy <= enable_stage;
       banks_ready_copy <= banks_ready;
       transaction_accepted <= push;
       issue_pending <= load ? merged_mask : issue_pending & ~send;

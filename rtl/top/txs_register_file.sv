@@ -72,16 +72,37 @@ module txs_register_file
 
   assign live = tail_copy - head_copy;
 
+  // status fields registered once more, so a read takes them two cycles late
+  logic [31:0] status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else begin
+      status <= {6'b0, dispatch_valid_copy, banks_ready, tail_copy, head_copy, live};
+    end
+  end
+
   // counters: transactions, dispatches, commits, aborts, faults, completion errors, release errors
-  logic [COUNTERS-1:0][31:0] counter;
-  logic [COUNTERS-1:0][31:0] increment;
-  logic [COUNTERS-1:0]       clear;
+  logic [COUNTERS-1:0][31:0]                  counter;
+  logic [COUNTERS-1:0][ERROR_COUNT_WIDTH-1:0] increment;
+  logic [COUNTERS-1:0][ERROR_COUNT_WIDTH-1:0] increment_held;
+  logic [COUNTERS-1:0]                        clear;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : event_counter
     if (index < COUNTERS - 1) begin : single
-      assign increment[index] = 32'(event_pulse[index]);
+      assign increment[index] = ERROR_COUNT_WIDTH'(event_pulse[index]);
     end else begin : banks
-      assign increment[index] = 32'(rel_error_count);
+      assign increment[index] = rel_error_count;
+    end
+
+    // increment registered at the counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        increment_held[index] <= '0;
+      end else begin
+        increment_held[index] <= increment[index];
+      end
     end
 
     assign clear[index] = access & write & (address == ADDRESS_FIRST_COUNTER + 12'(index));
@@ -90,7 +111,7 @@ module txs_register_file
       if (!rst_n || clear[index]) begin
         counter[index] <= '0;
       end else begin
-        counter[index] <= counter[index] + increment[index];
+        counter[index] <= counter[index] + 32'(increment_held[index]);
       end
     end
   end
@@ -107,10 +128,6 @@ module txs_register_file
   end
 
   // read
-  logic [31:0] status;
-
-  assign status = {6'b0, dispatch_valid_copy, banks_ready, tail_copy, head_copy, live};
-
   always_comb begin
     read_data = '0;
     if (address == ADDRESS_ID) begin
