@@ -35,10 +35,10 @@ count yet.
      - not routed
      - 5,560 um2 of the top's cells, banks as abstracts
    * - :doc:`top_place_2`
-     - global placement
-     - -1035.2
-     - -167,906
+     - detailed placement
+     - -386.6 (-1035.2 before repair)
+     - -6,243
      - not run
-     - not run
+     - 0
      - not routed
      - 32,752 top cells at synthesis, banks as abstracts

@@ -35,3 +35,30 @@ counters cross half the die in the same way and need a register at their destina
 and ``dsp_slot`` leave registers with no logic after them, so their registers are placed too far
 from the east pins; a placement guide for the dispatch register at the east edge is the next flow
 change.
+
+Timing repair at detailed placement, limited to the worst fifth of the failing endpoints, took 15
+minutes and left:
+
+.. code-block:: text
+
+   final | removed 10 | resized 2567 | inserted 163 | cloned 16 | WNS -389.032 | 128 endpoints
+   detail_place: worst setup slack -386.6 ps, total -6243.2 ps
+
+   endpoint group                   worst (ps)  endpoints
+   config_engine.read_data_held        -386.61          4
+   completion.cmp_ready                -227.11          1
+   window.snapshot_tail_mask           -211.77         13
+   completion.completion_commit        -206.25          1
+   completion.rest_pending             -172.38          4
+   completion.lane_sent.lane_valid     -156.26          4
+   ingress.ing_ready                   -131.69          1
+   window.ring_head                     -98.93          2
+   dsp_tag                              -92.37         15
+   dispatch.pick.all_prefix             -50.61         35
+
+A global route of the database had no overflow, and the spine's use of M4 and M6 peaked at 52.9%
+(``flow/scripts/top_spine_tracks.py``), under the 85% of review finding R8. The STATUS read stayed the
+worst path; the completion unit's ready and retire logic and the first stage of the head search come
+next, each about 200 ps short. The STATUS fields, the counter events and the CONTROL bits were
+registered at their destinations after this run (commit "Register STATUS, counter events and CONTROL
+bits").
