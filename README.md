@@ -18,8 +18,9 @@ the bank is placed within its timing target, and the top is placed on its design
 misses timing by 387 ps on paths that the next RTL and floorplan changes address
 ([top, second placement](runs/top_place_2.rst)). Clock trees, routing, GDS and the full sign-off run
 are the next work. Placed timing uses ideal clocks and the typical-only SRAM model with a 10% derate,
-so every placed figure is an estimate. The bench figures and the top's placement come from the RTL of
-commit 5da5e97, the bank's placement from commit d53168f (its RTL and flow are unchanged since).
+so every placed figure is an estimate. The bench figures hold on the RTL of commit bcfbeba, the top's
+placement comes from the RTL of commit 5da5e97 (bcfbeba registers the STATUS path that bounds it), and
+the bank's placement from commit d53168f (the bank's RTL and flow settings are unchanged since).
 
 | target | limit | measured | run |
 |---|---|---|---|
