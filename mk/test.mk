@@ -34,5 +34,5 @@ test-early-bank:
 
 # the top is not placed in CI: its early run reads the synthesized netlist, which needs the bank's views
 test-early-top:
-	$(MAKE) top-synth
+	$(MAKE) top-views top-synth
 	signoff run signoff/txs_top.toml -j $(SIGNOFF_CORES) --early build/txs_top/synth.v --out build/ci/early/txs_top

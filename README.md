@@ -66,7 +66,7 @@ of OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench` at both levels, the bank's flow through global placement with its checks, and `signoff run --early` |
 | `make model` | the Murphi models, each under five minutes (not in CI) |
 | `make bank-place`, `make top-place` | each level through detailed placement; a stage reruns only when the content of its inputs changes |
-| `signoff run signoff/txs_bank.toml`, `signoff run signoff/txs_top.toml` | the sign-off of each level |
+| `signoff run signoff/txs_bank.toml`, `signoff run signoff/txs_top.toml` | the sign-off of each level (the full run needs the routed layout, which is not built yet) |
 
 `build/` holds every result; it may be a link to a cache folder, and `make` rebuilds everything in it
 from the committed files.
