@@ -36,8 +36,8 @@ the x axis, so that the mirrored copies in the lower row keep their record bus p
      - core with 1.08 um margins, height on the mirrored M6 pitch
      - 143.964 x 58.912 um
 
-The cell area is that of the bank's current netlist, below the 21,000 cells (2,310 um2) of the plan, so the
-outline is expected to grow towards the planned 148 x 59 um. Every size of the top follows it.
+The cell area is that of the synthesized bank, which is below the 21,000 cells (2,310 um2) of the
+plan, so the outline is smaller than the planned 148 x 59 um. Every size of the top follows it.
 
 The eight macros stand in a row along the north edge in four facing pairs (key 0 and 1, key 2 and 3,
 metadata 0 and 1, link and own), the west macro of each pair placed MY so that both pin edges face the pair's
@@ -193,3 +193,55 @@ The review's target is a global route with no overflow and at most about 85% use
 M6 tracks. ``flow/scripts/top_spine_tracks.py`` routes the placed top globally, counts the wires that the
 router puts on M4 and M6 across the spine at each bank column and channel, and sets them against the
 tracks that the spine offers there, supply straps taken out.
+
+On the placed top of the current RTL (global route after detailed placement, 25% layer adjustment, no
+overflow on any layer), the use was as follows. The figures rest on the bank's abstract and are estimates.
+
+.. list-table:: Spine M4 and M6 use, placed top
+   :header-rows: 1
+
+   * - cut
+     - x (um)
+     - M4 used / tracks
+     - M6 used / tracks
+     - use
+   * - bank column 0
+     - 80.6
+     - 300 / 934
+     - 108 / 664
+     - 25.5%
+   * - channel 0
+     - 158.4
+     - 351 / 934
+     - 122 / 664
+     - 29.6%
+   * - bank column 1
+     - 236.1
+     - 314 / 934
+     - 137 / 664
+     - 28.2%
+   * - channel 1
+     - 313.9
+     - 458 / 934
+     - 185 / 664
+     - 40.2%
+   * - bank column 2
+     - 391.7
+     - 369 / 934
+     - 196 / 664
+     - 35.4%
+   * - channel 2
+     - 469.4
+     - 497 / 934
+     - 349 / 664
+     - 52.9%
+   * - bank column 3
+     - 547.2
+     - 486 / 934
+     - 254 / 664
+     - 46.3%
+
+The busiest section lies between bank columns 2 and 3, as the plan's cross-section expects, at 52.9% of
+the tracks that the supply straps leave. Over the whole die the global route used 49.0% of M2, 44.6% of M4,
+36.6% of M6 and 0.6% of M7.
+

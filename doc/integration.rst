@@ -103,7 +103,8 @@ Test
 Scan is full, with 16 chains. Chain k enters at ``scan_in[k]``, passes the spine's own flops and then
 the two-chain pair of bank ``k/2`` (its chain ``k%2``), and leaves at ``scan_out[k]``. In every scan
 mode ``test_mode`` is 1: it bypasses the reset synchronizers and holds the clock-gate test enables.
-``scan_en`` selects shift. The shift clock is 10 ns on both clock pins.
+``scan_en`` selects shift. In shift mode both clock pins carry one tester clock of 10 ns and are
+timed together, since the chains pass flops of both clock domains.
 
 Views
 -----

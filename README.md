@@ -35,6 +35,7 @@ the bank's placement from commit d53168f (the bank's RTL and flow settings are u
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
 | SLVT share | at most 25% | 0% in the placed bank | [bank placement](runs/bank_place.rst) |
 | static IR drop | 1.0% bank, 2.0% top | not yet run | |
+| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 53.1% placed; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um; spine M4 and M6 use at most 52.9% | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119 scan flops; top: 16 chains through the banks, stitched by location | [flow](doc/flow.rst) |
 
 ## Closed and open
