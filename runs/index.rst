@@ -42,3 +42,11 @@ count yet.
      - 0
      - not routed
      - 32,752 top cells at synthesis, banks as abstracts
+   * - :doc:`top_place_3`
+     - detailed placement
+     - -82.6 (-852.1 before repair)
+     - -1,434
+     - not run
+     - not read
+     - not routed
+     - banks as abstracts

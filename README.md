@@ -15,17 +15,17 @@ The bank alone, placed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_pla
 
 The design is not signed off. The RTL, testbench, models and constraints of both levels are complete,
 the bank is placed within its timing target, and the top is placed on its designed floorplan but
-misses timing by 387 ps on paths that the next RTL and floorplan changes address
-([top, second placement](runs/top_place_2.rst)). Clock trees, routing, GDS and the full sign-off run
+misses its placed-timing target by 27.6 ps (-82.6 ps against -55 ps,
+[top, third placement](runs/top_place_3.rst)). Clock trees, routing, GDS and the full sign-off run
 are the next work. Placed timing uses ideal clocks and the typical-only SRAM model with a 10% derate,
 so every placed figure is an estimate. The bench figures hold on the RTL of commit bcfbeba, the top's
-placement comes from the RTL of commit 5da5e97 (bcfbeba registers the STATUS path that bounds it), and
+placement comes from the RTL of commit bcfbeba as well, and
 the bank's placement from commit d53168f (the bank's RTL and flow settings are unchanged since).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps, WNS within -55 ps at placement | WNS +46.7 ps, TNS 0 | [bank placement](runs/bank_place.rst) |
-| engine clock at SS, top | as above | WNS -386.6 ps, TNS -6,243 ps after detailed placement (a miss, listed in signoff/pending) | [top, second placement](runs/top_place_2.rst) |
+| engine clock at SS, top | as above | WNS -82.6 ps, TNS -1,434 ps after detailed placement (27.6 ps short, listed in signoff/pending) | [top, third placement](runs/top_place_3.rst) |
 | hold at FF, 8 ps uncertainty | no negative slack | -9.2 ps before the clock tree (bank) | [bank placement](runs/bank_place.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 580 | bench `+test=workload` |
