@@ -63,6 +63,54 @@ $(BANK_OUT)/detail_place.odb: $(BANK_OUT)/global_place.odb FORCE
 		$(OPENROAD_LIB) $(BANK_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(BANK_OUT)/detail_place.png -- $(OPENROAD_RUN) flow/lib/detail_place.tcl
 
+# from the clock tree to the stream, alike at both levels: $(1) block, $(2) build folder, $(3) the level's settings,
+# $(4) LEF and $(5) GDS of its macros, $(6) the cells that may have no layout
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+
+define late_stages
+$(2)/clock_tree.odb: $(2)/detail_place.odb FORCE
+	@$$(STAMP) $(2)/clock_tree.stamp --log $(2)/clock_tree.log \
+		--inputs flow/lib/clock_tree.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/detail_place.stamp \
+		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
+		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/clock_tree.tcl
+
+$(2)/global_route.odb: $(2)/clock_tree.odb FORCE
+	@$$(STAMP) $(2)/global_route.stamp --log $(2)/global_route.log \
+		--inputs flow/lib/global_route.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_tree.stamp \
+		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
+		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/global_route.tcl
+
+$(2)/detail_route.odb: $(2)/global_route.odb FORCE
+	@$$(STAMP) $(2)/detail_route.stamp --log $(2)/detail_route.log \
+		--inputs flow/lib/detail_route.tcl $(3) $(2)/global_route.stamp \
+		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
+		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/detail_route.tcl
+
+$(2)/final.odb: $(2)/detail_route.odb FORCE
+	@$$(STAMP) $(2)/final.stamp --log $(2)/final.log \
+		--inputs flow/lib/final.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/detail_route.stamp \
+		--settings "$$(TOOL_VERSIONS)" --outputs $$@ $(2)/final.def $(2)/final.v $(2)/final.spef \
+		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/final.tcl
+
+$(2)/final.gds: $(2)/final.odb $(5) FORCE
+	@$$(STAMP) $(2)/gds.stamp --log $(2)/gds.log \
+		--inputs flow/scripts/stream_gds.py $(2)/final.stamp $(5) --settings "$$(shell klayout -v)" --outputs $$@ \
+		-- python3 flow/scripts/stream_gds.py --def $(2)/final.def --design $(1) --out $$@ \
+		--lef $$(KIT_LEFS) $(4) --gds $$(KIT_GDS) $(5) --allow-empty '$(6)'
+endef
+
+$(eval $(call late_stages,$(BANK),$(BANK_OUT),$(OPENROAD_LIB),$(KIT)/lef/fakeregfile_128x64.lef,,fakeregfile_128x64))
+
+.PHONY: bank-clock-tree bank-global-route bank-detail-route bank-final bank-gds
+bank-clock-tree: $(BANK_OUT)/clock_tree.odb
+bank-global-route: $(BANK_OUT)/global_route.odb
+bank-detail-route: $(BANK_OUT)/detail_route.odb
+bank-final: $(BANK_OUT)/final.odb
+bank-gds: $(BANK_OUT)/final.gds
+
 # analysis
 bank-cells: $(BANK_OUT)/synth.v
 	python3 flow/scripts/cells.py $(BANK_OUT)/synth.v --plan 21000

@@ -10,8 +10,11 @@ TOP_OPENROAD_LIB := flow/lib/openroad.tcl $(TOP_SETTINGS)
 TOP_RUN = env BLOCK=$(TOP) OUT=$(TOP_OUT) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 TOP_VIEW_FILES := $(TOP_VIEWS)/txs_bank.lef $(TOP_VIEWS)/txs_bank_SS.lib $(TOP_VIEWS)/txs_bank_TT.lib \
 	$(TOP_VIEWS)/txs_bank_FF.lib
+# the views come from the routed bank; BANK_VIEW_STAGE=detail_place takes them from the placed bank instead, so that
+# the top can start before the bank is routed
+BANK_VIEW_STAGE ?= final
 BANK_VIEW_INPUTS := flow/$(TOP)/bank_views.tcl flow/lib/openroad.tcl flow/lib/kit.tcl flow/$(BANK)/setup.tcl \
-	flow/$(BANK)/clock.tcl constraints/$(BANK)/func.sdc $(BANK_OUT)/detail_place.odb
+	flow/$(BANK)/clock.tcl constraints/$(BANK)/func.sdc $(BANK_OUT)/$(BANK_VIEW_STAGE).stamp
 
 .PHONY: top-views top-synth top-scan top-floorplan top-pdn top-global-place top-place top-cells top-timing
 
@@ -26,11 +29,11 @@ top-place: $(TOP_OUT)/detail_place.odb
 # bank abstract, one corner a session; the LEF comes with the slow corner
 $(TOP_VIEWS)/txs_bank.lef: $(TOP_VIEWS)/txs_bank_SS.lib
 
-$(TOP_VIEWS)/txs_bank_%.lib: $(BANK_OUT)/detail_place.odb FORCE
+$(TOP_VIEWS)/txs_bank_%.lib: $(BANK_OUT)/$(BANK_VIEW_STAGE).odb FORCE
 	@$(STAMP) $(TOP_VIEWS)/views_$*.stamp --log $(TOP_VIEWS)/views_$*.log \
 		--inputs $(BANK_VIEW_INPUTS) --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(if $(filter SS,$*),$(TOP_VIEWS)/txs_bank.lef) \
-		-- env BLOCK=$(BANK) OUT=$(BANK_OUT) FLOW_HOME=$(FLOW_HOME) VIEWS=$(TOP_VIEWS) \
+		-- env BLOCK=$(BANK) OUT=$(BANK_OUT) FLOW_HOME=$(FLOW_HOME) VIEWS=$(TOP_VIEWS) STAGE=$(BANK_VIEW_STAGE) \
 		CORNER=$(word 2,$(subst :, ,$(filter $*:%,SS:slow TT:typical FF:fast))) \
 		openroad -no_init -exit flow/$(TOP)/bank_views.tcl
 
@@ -71,6 +74,15 @@ $(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb FORCE
 		--inputs flow/lib/detail_place.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/eco.tcl constraints/$(TOP)/func.sdc \
 		$(TOP_OPENROAD_LIB) $(TOP_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(TOP_OUT)/detail_place.png -- $(TOP_RUN) flow/lib/detail_place.tcl
+
+$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,))
+
+.PHONY: top-clock-tree top-global-route top-detail-route top-final top-gds
+top-clock-tree: $(TOP_OUT)/clock_tree.odb
+top-global-route: $(TOP_OUT)/global_route.odb
+top-detail-route: $(TOP_OUT)/detail_route.odb
+top-final: $(TOP_OUT)/final.odb
+top-gds: $(TOP_OUT)/final.gds
 
 # analysis
 top-cells: $(TOP_OUT)/scan.odb

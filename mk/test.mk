@@ -32,7 +32,7 @@ test-early: test-early-bank test-early-top
 test-early-bank:
 	signoff run signoff/txs_bank.toml -j $(SIGNOFF_CORES) --early build/txs_bank/global_place.odb --out build/ci/early/txs_bank
 
-# the top is not placed in CI: its early run reads the synthesized netlist, which needs the bank's views
+# the top is not placed in CI: its early run reads the synthesized netlist, which needs the views of the placed bank
 test-early-top:
-	$(MAKE) top-views top-synth
+	$(MAKE) top-views top-synth BANK_VIEW_STAGE=detail_place
 	signoff run signoff/txs_top.toml -j $(SIGNOFF_CORES) --early build/txs_top/synth.v --out build/ci/early/txs_top

@@ -1,9 +1,10 @@
-include = "signoff/txs_bank.limits.toml"
+include = ["signoff/txs_bank.limits.toml", "signoff/txs_bank.coverage.toml"]
 design = "designs/txs_bank.json"
 
 [files]
 synth = "build/txs_bank/synth.v"
-odb = "build/txs_bank/detail_place.odb"
+odb = "build/txs_bank/final.odb"
+gds = "build/txs_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,11 +32,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # func: every spine input leaves a stop register beside the pins (clock-to-output, a buffer, 20 um of wire,
-# skew); every output is left 444 ps, 40% of the cycle, unless tightened below
+# skew); the earliest input is a record lane bit, launched by the neighbour's lane registers on the same gated
+# branch as this bank's; every output is left 444 ps, 40% of the cycle, unless tightened below
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.05, 0.2]
 output_ns = [0.0, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -44,7 +46,13 @@ load_ff = 4
 [[timing.port]]
 name = "rb_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.05, 0.5]
+
+# a spine input leaves a stop register at the earliest by its clock-to-output at FF
+[[timing.port]]
+name = ["rst_n", "app_valid", "app_key*", "app_bucket*", "app_slot*", "app_write", "rel_valid", "rel_key*", "rel_bucket*"]
+modes = ["func"]
+input_ns = [0.02, 0.2]
 
 # the record lane output crosses the channel to the next bank's lane registers, or to the top's east edge registers
 [[timing.port]]

@@ -1,10 +1,11 @@
-include = "signoff/txs_top.limits.toml"
+include = ["signoff/txs_top.limits.toml", "signoff/txs_top.coverage.toml"]
 design = "designs/txs_top.json"
 patience = 4
 
 [files]
 synth = "build/txs_top/synth.v"
-odb = "build/txs_top/detail_place.odb"
+odb = "build/txs_top/final.odb"
+gds = "build/txs_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,4 +22,5 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "txs_bank"
 lef = "build/txs_top/bank/txs_bank.lef"
+gds = "build/txs_bank/final.gds"
 lib = { slow = "build/txs_top/bank/txs_bank_SS.lib", typical = "build/txs_top/bank/txs_bank_TT.lib", fast = "build/txs_top/bank/txs_bank_FF.lib" }

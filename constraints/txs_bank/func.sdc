@@ -30,10 +30,11 @@ source /opt/signoff/sdc.tcl
 set engine [at_mean_arrival clk]
 
 # clk: spine inputs, south edge
-# every one leaves a register of the bank stop beside the pins: clock-to-output, its buffer, 20 um of wire and 30 ps of skew
+# every one leaves a register of the bank stop beside the pins: clock-to-output, its buffer, 20 um of wire and 30 ps of
+# skew late; at least the stop register's clock-to-output (over 25 ps at FF) early
 set spine_in [get_ports {rst_n app_valid app_key[*] app_bucket[*] app_slot[*] app_write rel_valid rel_key[*] rel_bucket[*]}]
 set_input_delay {*}$engine -max 200 $spine_in
-set_input_delay {*}$engine -min 0 $spine_in
+set_input_delay {*}$engine -min 20 $spine_in
 
 # clk: spine outputs, south edge
 # the ingress (app_credit), completion (rel_credit), window (gnt_*) and configuration block (rel_error, swept) are up to
@@ -45,10 +46,12 @@ set_output_delay {*}$engine -min 0 $spine_out
 # clk: record lane, in west and out east
 # a lane crosses from a bank's lane registers near its west edge to the next bank's, so the two budgets add to more
 # than the cycle less uncertainty; the output keeps the 140 um run across this bank, the input the short run to the registers
+# early, the neighbour's lane registers launch from the same gated branch as these, which the tree clocks about 25 ps
+# after the mean arrival at FF, and their clock-to-output adds over 25 ps more
 set record_in [get_ports {rb_in_valid rb_in_tag[*] rb_in_data[*]}]
 set record_out [get_ports {rb_out_valid rb_out_tag[*] rb_out_data[*]}]
 set_input_delay {*}$engine -max 500 $record_in
-set_input_delay {*}$engine -min 0 $record_in
+set_input_delay {*}$engine -min 50 $record_in
 set_output_delay {*}$engine -max 600 $record_out
 set_output_delay {*}$engine -min 0 $record_out
 

@@ -8,9 +8,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # setup repair at the placed wire lengths, then legal rows
 estimate_parasitics -placement
-if {![info exists repair_timing_limits]} {
-  set repair_timing_limits {}
-}
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
 source flow/$block_name/eco.tcl
 detailed_placement

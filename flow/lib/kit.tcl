@@ -47,3 +47,8 @@ proc kit_cell {kind} {
   global kit_vt_suffix vt_list
   return ${kind}_ASAP7_75t_[dict get $kit_vt_suffix [lindex $vt_list 0]]
 }
+
+# fill: the plain fillers, which hold only the rails, so that no decap metal comes near a routed wire
+proc kit_filler_cells {} {
+  return [list [kit_cell FILLER] [kit_cell FILLERxp5]]
+}

@@ -3,6 +3,10 @@ set out $::env(OUT)
 source flow/lib/kit.tcl
 source flow/$block_name/setup.tcl
 set_thread_count 4
+# a block may limit setup repair to part of its failing endpoints
+if {![info exists repair_timing_limits]} {
+  set repair_timing_limits {}
+}
 
 proc read_views {} {
   foreach lef [kit_lefs] {
@@ -22,6 +26,33 @@ proc read_timing {corner} {
 proc open_stage {database corner} {
   read_timing $corner
   read_db $database
+}
+
+# slow and fast corners in one session, for the repairs of setup and hold together; every view and report that
+# a later level reads is written with one corner alone
+proc open_stage_corners {database corners} {
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [kit_cell_liberty $corner] [kit_macro_liberty]] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $database
+}
+
+# the test controls are constants in each mode's constraints; released, they let one repair serve the data paths
+# of the functional mode and the scan paths of shift mode, whose hold checks the two modes split between them
+proc release_test_controls {} {
+  global test_control_ports
+  unset_case_analysis [get_ports $test_control_ports]
+}
+
+# constraints as read once the tree is built: clocks propagated, port budgets from the registers' mean arrival
+proc read_constraints_built {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # a warning while the SDC is read (a name that matches nothing, say) stops the stage
@@ -65,6 +96,7 @@ proc report_stage_timing {name} {
   report_wns -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
+  puts "$name: worst hold slack [format %.1f [worst_slack -min]] ps, total [format %.1f [total_negative_slack -min]] ps"
 }
 
 # picture of the placed block: cells, macros and pins, without the supply grid

@@ -14,5 +14,6 @@ set clock_sink_cluster_diameter 30
 # the builder does not give them a branch of their own clocked early against the flops
 set clock_macro_pins {rclk wclk}
 
-# hold repair keeps this much beyond every check, the macros' 50 ps input hold among them
-set hold_margin 10
+# hold repair keeps this much beyond every check, the macros' 50 ps input hold among them; flat timing reads hold
+# inside a partition a few ps worse than the partition's own run does
+set hold_margin 5

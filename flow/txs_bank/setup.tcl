@@ -80,3 +80,8 @@ set clock_layers {M4 M6}
 set setup_margin 40
 # the platform's share of each layer held back from global routing
 set route_layer_adjustment 0.25
+
+# clock tree and routing: setup and hold repaired together at the slow and fast corners
+set repair_corners {slow fast}
+set route_setup_margin 10
+set route_threads 8

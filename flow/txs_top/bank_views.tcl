@@ -1,12 +1,15 @@
-# the bank's abstract for the top, written from the bank's placed database: a LEF and one Liberty file of the
-# corner named in CORNER; run with BLOCK=txs_bank, OUT at the bank's build folder and VIEWS where the views go
+# the bank's abstract for the top, written from the bank's database of the stage named in STAGE: a LEF and one
+# Liberty file of the corner named in CORNER; run with BLOCK=txs_bank, OUT at the bank's build folder and VIEWS
+# where the views go. The final stage gives views with the built tree and extracted wires; the placed stage
+# (ideal clocks, estimated wires) lets the top start early.
 source flow/lib/openroad.tcl
 
 # one corner a session: with several loaded, every view takes the slow corner's clock-to-output
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 file mkdir $views
-open_stage $out/detail_place.odb $corner
+set stage $::env(STAGE)
+open_stage $out/$stage.odb $corner
 
 # the bank's constraints without set_driving_cell, since the model would count the port's driver into every arc
 set handle [open $sdc_func]
@@ -19,9 +22,14 @@ foreach line $lines {
   }
 }
 close $handle
-read_constraints $views/txs_bank_views.sdc
 set_parasitics_model
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_constraints_built $views/txs_bank_views.sdc
+  read_spef $out/final.spef
+} else {
+  read_constraints $views/txs_bank_views.sdc
+  estimate_parasitics -placement
+}
 
 # the model counts the clock's own source latency into its arcs
 set_clock_latency -source 0 [all_clocks]

@@ -7,9 +7,9 @@ set macro_cells {}
 # LVT first, as in the bank, so that both levels' flops and clock buffers match
 set vt_list {LVT RVT}
 
-# bank abstract: LEF and one Liberty file a corner, written from the placed bank
+# bank abstract: LEF and one Liberty file a corner, written from the bank into the build folder
 set bank_cell txs_bank
-set bank_views build/txs_top/bank
+set bank_views $out/bank
 set bank_instances {u_bank_0 u_bank_1 u_bank_2 u_bank_3 u_bank_4 u_bank_5 u_bank_6 u_bank_7}
 
 # synthesis
@@ -29,6 +29,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_out_ports "scan_out\[$chain\]"
 }
 set scan_enable_port scan_en
+set test_control_ports {scan_en test_mode}
 set scan_column_width 10
 
 # floorplan: two rows of four banks about the spine
@@ -91,3 +92,8 @@ proc kit_cell_liberty {corner} {
   set tag [dict get $kit_corner_tag $corner]
   return [concat [kit_cell_liberty_of_kit $corner] [list $bank_views/${bank_cell}_$tag.lib]]
 }
+
+# clock tree and routing: setup and hold repaired together at the slow and fast corners
+set repair_corners {slow fast}
+set route_setup_margin 10
+set route_threads 8

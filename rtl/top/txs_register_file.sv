@@ -50,17 +50,22 @@ module txs_register_file
       event_pulse <= '0;
       rel_error_pulse <= '0;
       banks_ready <= 1'b0;
-      head_copy <= '0;
-      tail_copy <= '0;
       dispatch_valid_copy <= 1'b0;
     end else begin
       event_pulse <= {completion_rejected, completion_fault, completion_abort, completion_commit, dispatch_transferred, transaction_accepted};
       rel_error_pulse <= rel_error;
       banks_ready <= &swept;
-      head_copy <= ring_head;
-      tail_copy <= ring_tail;
       dispatch_valid_copy <= dispatch_valid;
     end
+  end
+
+  // ring pointers copied beside the register file, without a reset of their own, since both sources reset and
+  // a reset lasts more than one cycle; kept, since the ingress registers the same head and synthesis would merge
+  // the two into one copy at the west end
+  (* keep *)
+  always_ff @(posedge clk) begin
+    head_copy <= ring_head;
+    tail_copy <= ring_tail;
   end
 
   always_comb begin

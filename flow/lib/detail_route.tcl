@@ -1,0 +1,17 @@
+source flow/lib/openroad.tcl
+
+# the router is the longest step: it takes more threads, pinned so that the result repeats
+set_thread_count $route_threads
+open_stage $out/global_route.odb $place_corner
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# the kit's technology file states no antenna rules, so the repair and the check find nothing to do here; they
+# stay in the stage for a technology file that does
+repair_antennas
+detailed_route -output_drc $out/detail_route.drc.rpt -output_maze $out/detail_route.maze.log -verbose 1
+check_antennas -report_file $out/detail_route.antenna.rpt
+
+# every row filled, the taps kept
+filler_placement [kit_filler_cells]
+check_placement -verbose
+save_stage detail_route

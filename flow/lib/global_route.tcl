@@ -1,0 +1,27 @@
+source flow/lib/openroad.tcl
+
+open_stage_corners $out/clock_tree.odb $repair_corners
+read_constraints_built $sdc_func
+release_test_controls
+set_parasitics_model
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+
+# an overflow stops the stage
+global_route -verbose -congestion_report_file $out/global_route.congestion.rpt
+
+# repair at the routed wire lengths, rerouting only what the repairs touch
+estimate_parasitics -global_routing
+report_stage_timing global_route_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/global_route.incremental.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+report_design_area
+save_stage global_route

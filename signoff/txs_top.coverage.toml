@@ -1,0 +1,1 @@
+# coverage exclusions of txs_top, each with the reason that no run can reach the code
