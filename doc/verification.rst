@@ -287,3 +287,210 @@ What the bench does not check
 - The sweep is checked against a bound of 150 cycles from the release of ``rst_n``, not against the
   140 cycles of the specification alone, because the release synchronizer adds cycles that the
   specification does not count.
+
+Coverage
+--------
+
+The sign-off tool's coverage check builds the bench with Verilator line coverage, runs the twelve runs
+above and needs 90% of the RTL's lines and 90% of its branches at each level, all runs together. The
+bank is judged at ``dut.u_bank_0`` of the top-level bench, so its figures rest on the traffic that the
+runs send to bank 0. ``make coverage`` runs the check at both levels (``signoff run signoff/LEVEL.toml
+--only coverage``, output in ``build/ci/coverage/LEVEL``) and fails unless the verdict of each is
+``PARTIAL`` or ``PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``txs_top``
+     - 532 of 532 (100%)
+     - 188 of 188 (100%)
+   * - ``txs_bank``
+     - 208 of 208 (100%)
+     - 89 of 89 (100%)
+
+The figures come from ``signoff run signoff/LEVEL.toml -j 4 --only coverage`` on the present RTL, each
+level in two to three minutes. No line or branch is left, so neither coverage file holds an exclusion.
+Constant functions are not counted (the level count of ``txs_prefix_or``, two points), nor is the
+bench. Coverage shows that code ran, not that its effect was judged. The mutant runs measure that.
+
+The check was seen to fail with the bench cut to ``+test=record_bus`` alone (a copy of the top-level
+configuration under ``build/``): 84.8% of lines and 74.5% of branches, ``SIGNOFF FAIL``, and
+``make coverage-txs_top`` stopped with an error.
+
+X check
+-------
+
+``make xcheck`` simulates the RTL of both levels in Icarus Verilog (``iverilog -g2012``), four-state
+and without delays, and fails when a control output is unknown (x or z) in any cycle after its reset
+is released. Each level is built from the file list of its design description, the project's macro
+model ``fakeregfile_128x64``, which returns x for a read of the row written at the same edge, and the
+kit's Verilog models of the sequential cells for ``ICGx1_ASAP7_75t_R``, read where the platform keeps
+them. ``tb/xcheck/xcheck.py`` builds and runs the benches ``tb/xcheck/txs_xcheck_top.sv`` and
+``tb/xcheck/txs_xcheck_bank.sv``, both levels side by side, in about 30 s together. The RTL's
+concurrent assertions are left out (``-gsupported-assertions``), since the Verilator runs check them.
+
+Every input is driven to a known value from time zero. Both resets are asserted at time zero and held
+for the minimum of the interface specification, ``rst_n`` for 4 ``clk`` cycles and ``cfg_rst_n`` for 4
+``cfg_clk`` cycles, and each is released a quarter period after its last edge. The outputs are
+sampled at the falling edge of their clock in every cycle from the first one after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - level
+     - known in every cycle
+     - known while qualified
+   * - ``txs_top``
+     - ``ing_ready``, ``cmp_ready``, ``dsp_valid``, ``rb_out_valid``, ``scan_out`` (engine cycles);
+       ``cfg_ack`` (configuration cycles)
+     - ``dsp_slot``, ``dsp_gen``, ``dsp_tag`` while ``dsp_valid`` is high; ``rb_out_tag``,
+       ``rb_out_data`` while ``rb_out_valid`` is high; ``cfg_rdata`` while ``cfg_ack`` is high after a
+       read
+   * - ``txs_bank``
+     - ``app_credit``, ``rel_credit``, ``gnt_valid``, ``rel_error``, ``swept``, ``rb_out_valid``,
+       ``scan_out``
+     - ``gnt_slot`` from the first grant on; ``rb_out_tag``, ``rb_out_data`` from the first valid word on
+
+The top has no credit, error or interrupt output of its own, so its control outputs are the four
+handshake signals, the configuration acknowledge and the read data. ``gnt_slot`` and the bank's
+record-lane payload are registers without reset that load only with their valid, so they are unknown
+until the first one. The interface specification allows this for the record lane, and ``gnt_slot`` is
+read only with ``gnt_valid``.
+
+The top-level run idles for 250 engine cycles through the sweep, offers transactions in 90% of the
+next 30 cycles and then drains for 60. Keys come from 17 hot keys (six in one bucket of bank 1, more
+than its four ways, three in another bucket of that bank, one in each bank) and from random values,
+with duplicates and empty transactions. The fabric takes dispatches with ``dsp_ready`` high in 85% of
+cycles and completes each one 2 to 13 cycles later with a random status. The record bus carries random
+words in half the cycles of traffic. The configuration master reads every register and two unmapped
+addresses, and writes ``CONTROL``, a counter and an unmapped address, in turn, until it has made every
+access once. The bank-level run idles for 200 cycles, sends traffic for 2,000 and drains for 300. A
+model of the bank stop keeps both credit counts, appends one key for each of 128 slots, mostly from 11
+hot keys in three buckets (six in one), releases each granted key 1 to 24 cycles after its grant, and
+in 2% of cycles releases a key that nobody holds. The record lane carries words in half the cycles.
+
+A level fails with a line for each signal at its first unknown cycle, for example ``XCHECK FAIL
+txs_bank: swept is unknown at cycle 1 after the release of rst_n (4.448 ns)``. It also fails when it
+saw too little traffic, which is fewer than 15 dispatches or 12 reads at the top and fewer than 200
+grants, 5 release errors or no record word in the bank. A check that cannot run fails too, whether for
+a missing tool, file or ``FLOW_HOME``, a compile error, or a simulation that crashes, ends without a
+verdict or runs past 120 s. Icarus 12 leaves
+the delayed signals of the kit's timing checks undriven, so every gated register reads x, and the
+script refuses it. ``make xcheck-bad`` builds the bank with ``tests/cases/xcheck_bad_sweep.sv`` in
+place of its sweep unit, whose done flag is left out of the reset, and passes only when the check fails
+with ``swept is unknown at cycle 1 after the release of rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - run
+     - result
+     - time
+   * - ``make xcheck``, ``txs_top``
+     - pass; 1,052 engine and 114 configuration cycles, 13 reads, 19 transactions dispatched and
+       completed
+     - 26 to 30 s
+   * - ``make xcheck``, ``txs_bank``
+     - pass; 2,501 cycles, 756 appends, 756 grants, 43 release errors
+     - 5 s
+   * - ``make xcheck-bad``
+     - the bank fails as required: ``swept`` unknown at cycle 1, then ``app_credit``, ``rel_credit``,
+       ``gnt_valid`` and ``rel_error`` from cycle 203, when traffic starts
+     - 2 s
+
+Icarus spends 0.1 to 0.3 s on each engine cycle in which the window's ready slots or ring head change.
+The stage vector of each prefix network (``txs_prefix_or``) is driven one bit at a time, and Icarus
+passes the whole vector on for every bit (a trial build with a behavioural prefix network ran the same
+top-level case in 3 s instead of 27 s). The top-level run is therefore kept to about 20 transactions,
+and the bank-level run carries the long traffic. The check covers only
+what reaches the listed outputs in the cycles run, in functional mode (``test_mode`` and ``scan_en`` at
+0), on RTL without delays. Netlists are left to the sign-off tool's gate-level runs.
+
+Scan shift
+----------
+
+The scan-shift simulation shifts a pattern through every scan chain of the gate-level netlists and
+fails on any chain that does not deliver it. ``make scan-flush-bank`` runs it on the bank netlist alone
+(two chains), and ``make scan-flush`` on the top netlist with the bank netlist in each of its eight
+places (sixteen chains). The netlists are set by ``BANK_NETLIST`` and ``TOP_NETLIST``, which default to
+``build/txs_bank/final.v`` and ``build/txs_top/final.v``. A missing netlist fails the run.
+
+``flow/scripts/scan_trace.py`` first traces each chain in the netlist, from its ``scan_out`` bit back to
+a ``scan_in`` bit, through buffers, inverters and scan flops (``QN`` to ``SI``), and at the top through
+the bank chain that ends at the instance's scan output. The trace gives each chain's length and its
+number of inversions, one for each scan flop (the ASAP7 scan flop drives only ``QN``) and one for each
+inverter. It fails on:
+
+- a net on the way that is undriven, tied or driven more than once, or a cell on the way other than a
+  buffer, an inverter, a scan flop or a bank
+- a scan flop on no chain, or passed twice
+- a chain that does not start at the ``scan_in`` bit of its own index, or a top chain k that does not
+  pass ``u_bank_<k/2>`` by its chain k%2, as the interface specification fixes
+- a chain whose last flop is the first stage (``stage_1``) of a ``txs_sync`` or ``txs_reset_sync``
+
+For each chain it also prints the clock of its flops, traced back through buffers and clock gates to a
+clock port, the number of flops behind clock gates and the number of clock changes along the chain.
+
+The testbench in ``tb/scan/`` holds ``test_mode`` and ``scan_en`` at 1, both resets released and every
+functional input at 0, and drives ``clk`` and ``cfg_clk`` from one 10 ns shift clock. Each chain gets
+its own pseudo-random pattern of runs of 1 to 5 equal bits, with an occasional run of 16. For a chain of
+L flops, the bench compares ``scan_out`` after edge e with the bit driven before edge e - L + 1,
+inverted when the chain inverts an odd number of times. It compares from edge L to 256 edges past the
+longest chain, so a chain one flop short or long, a lost inversion, a flop that does not shift and a
+clock gate that stays closed all show as mismatches.
+
+The cell models are made at run time from the kit's Liberty files by ``flow/scripts/scan_cells.py``.
+Yosys ``read_liberty`` gives the combinational cells and flops, and the script writes a latch model of
+each clock gate from its state table, which ``read_liberty`` leaves out. The SRAM takes the project's
+own model. Verilator builds the bench, with the bank built once for its eight copies. Verilator has two
+states only, so every state element and undriven net starts at a random value drawn from the seed, and
+each flush runs with two seeds. A value that the pattern does not set therefore shows as mismatches.
+
+``make scan-flush-bad`` shows that the flush fails. ``flow/scripts/scan_break.py`` copies the bank
+netlist, swaps the scan inputs of two flops so that each chain goes on in the other, and gives the last
+flop of chain 1 a synchronizer's first-stage name, as ``tests/cases/scan_flush_bad.json`` describes.
+The target passes only when the flush of the copy fails in the trace with the three faults of the
+case, and when the bench, run on the copy against the chain figures of the intact netlist, reports
+``SCAN FLUSH FAIL: 2 of 2 chains deliver a wrong sequence``.
+
+.. list-table:: Runs on the placed netlists, four threads
+   :header-rows: 1
+   :widths: 30 24 30 16
+
+   * - netlists
+     - chain lengths (flops)
+     - result
+     - time
+   * - bank
+     - 1,119 and 1,119
+     - pass, both seeds
+     - 35 s (build 29 s)
+   * - top with its eight banks
+     - not traced
+     - fails in the trace: every ``scan_out`` bit has two drivers
+     - 7 s
+   * - the same, with the sixteen bank output nets renamed in a copy
+     - 1,663 (5 chains) and 1,664 (11 chains), each 1,119 in the bank and 544 or 545 in the top
+     - pass, both seeds
+     - 138 s (build 127 s)
+   * - ``make scan-flush-bad``
+     - 1,679 and 559 in the copy
+     - both failures reported as required
+     - 30 s
+
+In the placed top netlist, the net from each bank's scan output to the first of the top's own flops
+keeps the name of the top's ``scan_out`` bit, which the stitching moved to the last flop of the chain.
+In Verilog that name is the port bit itself, so each bank's scan output is joined to the chain's output,
+which the last flop drives as well. With those nets renamed in a copy, all sixteen chains trace and
+shift.
+
+Every chain is on ``clk`` except chain 2, which holds the 33 flops on ``cfg_clk`` (``cfg_rdata`` and
+the acknowledge register) among the top's flops on ``clk``. The clock changes 10 times along it, with
+no lockup latch. The simulation drives both clocks from one source without delays, so these links rest
+on hold closure in the shift mode, whose constraints time the two clocks as synchronous. The flush
+checks shifting alone. Capture, timing and the reset synchronizers' bypass are not simulated.

@@ -1,14 +1,18 @@
 # the README's test command: make test
 PYTEST ?= /usr/bin/python3 -m pytest
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 4
 
-.PHONY: test test-lock test-model test-function test-function-bank test-function-top test-flow test-early \
+.PHONY: test test-verif test-lock test-model test-function test-function-bank test-function-top test-flow test-early \
 	test-early-bank test-early-top
 
-# the two levels' function checks and the bank's flow run side by side
+# the two levels' function checks, coverage, the X check and the bank's flow run side by side
 test: test-lock test-model
-	$(MAKE) -j 3 test-function-bank test-function-top test-flow
+	$(MAKE) -j 4 test-function-bank test-function-top test-flow test-verif
 	$(MAKE) test-early
+
+test-verif:
+	$(MAKE) xcheck xcheck-bad
+	$(MAKE) coverage
 
 test-lock:
 	signoff lock
