@@ -67,6 +67,83 @@ foreach held $held_pins {
 read_constraints_built $sdc_func
 release_test_controls
 estimate_parasitics -placement
+
+# the builder hangs each clock gate on a leaf of the register tree and balances the branch below it only coarsely,
+# so a gated branch comes late; each gate moves up the tree to the net that brings its registers' mean arrival
+# nearest the other registers', at the slow and fast corners together
+proc clock_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    return ""
+  }
+  foreach term [[$driver getInst] getITerms] {
+    if {[$term isInputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return ""
+}
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend sinks {*}[clock_sinks_below [[$inst getFirstOutput] getNet]]
+    } else {
+      # the database escapes the brackets of flattened names, the timer's names do not
+      lappend sinks [string map {\\ ""} [$inst getName]]
+    }
+  }
+  return $sinks
+}
+proc gated_lateness {gated} {
+  set inside {}
+  set outside {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set sum 0.0
+    dict for {corner seconds} $corners {
+      set sum [expr {$sum + $seconds}]
+    }
+    if {[dict exists $gated [get_name [$pin instance]]]} {
+      lappend inside $sum
+    } else {
+      lappend outside $sum
+    }
+  }
+  set mean_inside [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+  set mean_outside [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
+  return [expr {($mean_inside - $mean_outside) / 2 * 1e12}]
+}
+foreach gate [$top getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set clock_pin [$gate findITerm CLK]
+  set gated {}
+  foreach name [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
+    dict set gated $name 1
+  }
+  set best_net [$clock_pin getNet]
+  set best [gated_lateness $gated]
+  puts "clock: [$gate getName] on [$best_net getName], [llength [dict keys $gated]] registers [format %+.1f $best] ps from the mean"
+  set net [clock_parent $best_net]
+  while {$net ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set lateness [gated_lateness $gated]
+    puts "clock: [$gate getName] on [$net getName], [format %+.1f $lateness] ps"
+    if {abs($lateness) >= abs($best)} {
+      break
+    }
+    set best $lateness
+    set best_net $net
+    set net [clock_parent $net]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  estimate_parasitics -placement
+}
+
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement

@@ -20,7 +20,9 @@ report_design_area
 save_stage detail_place
 
 # congestion estimate from a global route that is not kept
-set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $out/detail_place.congestion.rpt
 
 save_layout_image detail_place

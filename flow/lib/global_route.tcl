@@ -6,7 +6,9 @@ release_test_controls
 set_parasitics_model
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # an overflow stops the stage
 global_route -verbose -congestion_report_file $out/global_route.congestion.rpt

@@ -18,7 +18,9 @@ open_stage $out/{stage}.odb $place_corner
 read_constraints $sdc_func
 set_parasitics_model
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion
 
 set top [ord::get_db_block]

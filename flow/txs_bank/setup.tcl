@@ -78,8 +78,10 @@ set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 # setup repair aims this far past zero, since the clock tree and extracted wires take some slack back
 set setup_margin 40
-# the platform's share of each layer held back from global routing
-set route_layer_adjustment 0.25
+# the platform's share of each layer held back from global routing; less on M5 and M6, which cross the macros
+# with no cells or pins beneath, and on which the record lane's 261 wires pass every macro, M6 being the only
+# horizontal layer that the macros leave free
+set route_layer_adjustments {M2-M4 0.25 M5-M6 0.10}
 
 # clock tree and routing: setup and hold repaired together at the slow and fast corners
 set repair_corners {slow fast}

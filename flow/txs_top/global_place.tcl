@@ -60,6 +60,16 @@ proc bank_driver {net} {
   return ""
 }
 
+# the clock port behind a flop, looking back through clock gates and buffers
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set net [[$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # chains in the order of their bank's x, each with the bank pin that ends its pass through the bank
 set chains {}
 foreach scan_out $scan_out_ports {
@@ -79,16 +89,33 @@ foreach chain $chains {
   lassign $chain - scan_out bank_pin
   set index [lsearch -exact $chains $chain]
   set last [expr {($index + 1) * $total / $count - 1}]
-  set previous [$bank_pin getNet]
+  # the configuration block's flops close their chain, so that it changes clock once, from clk to cfg_clk, whose
+  # small tree clocks them before the engine's registers: shift hold holds across the change with no lockup latch
+  set engine_flops {}
+  set configuration_flops {}
   foreach flop [lrange $serpentine $first $last] {
+    if {[clock_port [lindex $flop 2]] eq "cfg_clk"} {
+      lappend configuration_flops $flop
+    } else {
+      lappend engine_flops $flop
+    }
+  }
+  set previous [$bank_pin getNet]
+  foreach flop [concat $engine_flops $configuration_flops] {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  # the net that the port leaves keeps the port's name, which the written netlist would tie back to the port
   set port [$top findBTerm $scan_out]
+  set port_net [$port getNet]
   $port disconnect
   $port connect $previous
-  puts "scan: $scan_out after [[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName], [expr {$last - $first + 1}] flops"
+  if {[$port_net getName] eq $scan_out} {
+    $port_net rename "bank_$scan_out"
+  }
+  puts "scan: $scan_out after [[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName], [expr {$last - $first + 1}] flops,\
+    [llength $configuration_flops] on cfg_clk"
   set first [expr {$last + 1}]
 }
 

@@ -66,7 +66,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set setup_margin 10
-set route_layer_adjustment 0.25
+# the platform's share of each layer held back from global routing
+set route_layer_adjustments {M2-M7 0.25}
 
 # power grid: M5 and M6 straps in the top's own rows, M7 straps over the whole die that also land on the banks'
 # M6 pins, M8 and M9 as the mesh
