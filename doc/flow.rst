@@ -47,13 +47,47 @@ Stages
      - repairs setup at the placed wire lengths, sources the bank's ``eco.tcl``, legalizes, reports timing, estimates
        congestion with a global route that is not kept, and draws the placed bank
 
+   * - clock tree
+     - ``clock_tree.tcl``
+     - ``clock_tree.odb``
+     - builds the tree (see Clock), reads the constraints again with the tree built, and repairs setup at SS and
+       hold at FF in one session
+   * - global route
+     - ``global_route.tcl``
+     - ``global_route.odb``
+     - routes globally (an overflow stops the stage), then repairs design rules, setup and hold at the routed wire
+       lengths and reroutes what the repairs touched
+   * - detailed route
+     - ``detail_route.tcl``
+     - ``detail_route.odb``
+     - repairs antennas, routes in detail on eight threads and checks antennas
+   * - final
+     - ``final.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - fills every row with plain fillers, writes the database, DEF and netlist before extraction, extracts the
+       wires with the platform's rules,
+       reports timing at SS on them and draws the layout
+   * - stream
+     - ``flow/scripts/stream_gds.py`` (KLayout)
+     - ``final.gds``
+     - merges the kit's cell layouts into the DEF by the flow's ``def2stream.py``
+
+The stages from the clock tree on are the same at both levels (``late_stages`` in ``mk/flow.mk``); the top adds the
+bank's LEF and GDS to the stream.
+
 ``flow/lib/openroad.tcl`` is sourced first by every OpenROAD stage. It loads the settings, pins the session to four
 threads and holds the few procedures that every stage repeats: reading the views of one corner, reading a constraint
 file, setting the parasitic model, saving a stage and drawing the layout. ``flow/lib/kit.tcl`` names the ASAP7 views
 where the platform keeps them, for Yosys and OpenROAD alike. Nothing of the platform is copied into the repository.
 
-Each OpenROAD session loads the Liberty of one corner only, the slow one (SS, 0.63 V, 100 C) up to placement, so that
-no view or figure mixes corners.
+Up to placement each OpenROAD session loads the Liberty of one corner only, the slow one (SS, 0.63 V, 100 C). The
+clock tree and global route stages load the slow and fast corners together, so that setup and hold are repaired in
+one session; every view and figure that a later level or a record reads is written from a session with one corner.
+
+The test controls ``scan_en`` and ``test_mode`` are constants in each mode's constraints. The repairs after the
+clock tree release them, so that one repair serves the data paths of the functional mode and the scan paths of
+shift mode; otherwise the functional constraints, which hold ``scan_en`` at 0, would leave every scan link's hold
+unrepaired.
 
 Make targets
 ------------
@@ -195,6 +229,30 @@ clock wires with M5's resistance (19 ohm/um), since the tree is routed on M5 and
 of 51 ohm/um. It also holds the tree's settings for the clock tree stage: strong buffers of the first threshold
 voltage, and the macros' ``rclk`` and ``wclk`` pins left out while the tree is built and hung on the register tree
 after it, so that they are not clocked early on a branch of their own.
+
+The clock tree stage then moves each clock gate up the tree. The tree builder hangs a gate on a leaf of the register
+tree and balances the branch below it only coarsely, so the record lane's 261 registers came about 45 ps after the
+other registers at SS. That is a hold problem on every lane input and a port-skew problem in sign-off, since the lane
+registers sit on port paths. The stage tries the gate's clock pin on each net from its leaf up to the root, timing
+the gated registers' mean arrival against the others' at SS and FF, and keeps the net that brings the two nearest.
+
+Routing
+-------
+
+Global routing holds back 25% of M2 to M4 and 10% of M5 and M6. The macros block M1 to M4, so M6 is the only
+horizontal layer over them, and the record lane's 261 wires pass every macro on it; with 25% held back on M6 as well,
+global routing of the bank did not converge (1,437 overflows after five rounds on a trial, all over and beside the
+westmost macro). Over the macros there are no cells or pins, so the detailed router needs less room there.
+
+The kit's technology file states no antenna rules, so ``repair_antennas`` and ``check_antennas`` find nothing; they
+stay in the stage for a technology file that does. No metal fill is added: the kit has no density rules, and
+sign-off's decks run without them. Every row is filled with ``FILLER`` and ``FILLERxp5`` cells, which hold only the
+rails, so that no decap metal comes near a routed wire.
+
+The stream writes a KLayout technology file with absolute LEF paths beside the GDS, since the platform's template
+names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias with warnings only. The
+register-file macros have no layout in the kit and are allowed to stay empty; the merge fails on any other empty
+cell.
 
 Constraints
 -----------

@@ -67,8 +67,9 @@ $(BANK_OUT)/detail_place.odb: $(BANK_OUT)/global_place.odb FORCE
 # $(4) LEF and $(5) GDS of its macros, $(6) the cells that may have no layout
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+	$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 define late_stages
 $(2)/clock_tree.odb: $(2)/detail_place.odb FORCE

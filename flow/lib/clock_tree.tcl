@@ -64,6 +64,27 @@ foreach held $held_pins {
     [format %.1f [expr {double($best_distance) / [$top getDbUnitsPerMicron]}]] um from its driver"
 }
 
+# a gate fenced with its registers takes the buffers of its branch into the fence, which the legalizer would
+# otherwise push out of it, away from the sinks
+proc clock_buffers_below {net} {
+  set buffers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match clkbuf* [$inst getName]]} {
+      lappend buffers $inst {*}[clock_buffers_below [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $buffers
+}
+foreach gate [$top getInsts] {
+  set group [$gate getGroup]
+  if {![string match ICG* [[$gate getMaster] getName]] || $group eq "NULL"} continue
+  foreach buffer [clock_buffers_below [[$gate findITerm GCLK] getNet]] {
+    $group addInst $buffer
+  }
+}
+detailed_placement
+
 read_constraints_built $sdc_func
 release_test_controls
 estimate_parasitics -placement

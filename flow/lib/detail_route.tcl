@@ -10,8 +10,4 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 repair_antennas
 detailed_route -output_drc $out/detail_route.drc.rpt -output_maze $out/detail_route.maze.log -verbose 1
 check_antennas -report_file $out/detail_route.antenna.rpt
-
-# every row filled, the taps kept
-filler_placement [kit_filler_cells]
-check_placement -verbose
 save_stage detail_route

@@ -3,6 +3,17 @@ source flow/lib/openroad.tcl
 open_stage $out/detail_route.odb $place_corner
 read_constraints_built $sdc_func
 
+# every row filled, the taps kept: the plain fillers of every threshold voltage in use, since the placer fills each
+# gap with the implant of its neighbours; they hold only the rails, so that no decap metal comes near a routed wire
+set fillers {}
+foreach vt $vt_list {
+  set suffix [dict get $kit_vt_suffix $vt]
+  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
 # the database and the DEF come before extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def

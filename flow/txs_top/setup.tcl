@@ -4,8 +4,9 @@ set sdc_shift constraints/txs_top/shift.sdc
 # the SRAMs sit inside the banks, so the top reads no kit macro
 set macro_cells {}
 
-# LVT first, as in the bank, so that both levels' flops and clock buffers match
-set vt_list {LVT RVT}
+# LVT first, as in the bank, so that both levels' flops and clock buffers match; SLVT is given to the resizer
+# alone, for the spine's long paths, and barred from synthesis, which would spend it everywhere
+set vt_list {LVT RVT SLVT}
 
 # bank abstract: LEF and one Liberty file a corner, written from the bank into the build folder
 set bank_cell txs_bank
@@ -17,7 +18,7 @@ set clock_period 1111
 # the mapper fills whatever delay it is given; the spine's long runs need about 300 ps of it after placement
 set synth_delay_target 800
 set synth_corner slow
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL*}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* *_ASAP7_75t_SL}
 set synth_abc_load 4.0
 
 # scan: the top's own flops join the chains that pass through the banks
