@@ -87,12 +87,18 @@ $(2)/global_route.odb: $(2)/clock_tree.odb FORCE
 $(2)/detail_route.odb: $(2)/global_route.odb FORCE
 	@$$(STAMP) $(2)/detail_route.stamp --log $(2)/detail_route.log \
 		--inputs flow/lib/detail_route.tcl $(3) $(2)/global_route.stamp \
-		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
+		--settings "$$(TOOL_VERSIONS)" --outputs $$@ $(2)/detail_route.spef \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/detail_route.tcl
 
-$(2)/final.odb: $(2)/detail_route.odb FORCE
+$(2)/route_eco.odb: $(2)/detail_route.odb FORCE
+	@$$(STAMP) $(2)/route_eco.stamp --log $(2)/route_eco.log \
+		--inputs flow/lib/route_eco.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/detail_route.stamp \
+		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
+		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/route_eco.tcl
+
+$(2)/final.odb: $(2)/route_eco.odb FORCE
 	@$$(STAMP) $(2)/final.stamp --log $(2)/final.log \
-		--inputs flow/lib/final.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/detail_route.stamp \
+		--inputs flow/lib/final.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/route_eco.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ $(2)/final.def $(2)/final.v $(2)/final.spef \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/final.tcl
 

@@ -6,6 +6,13 @@ synth = "build/txs_bank/synth.v"
 odb = "build/txs_bank/final.odb"
 gds = "build/txs_bank/final.gds"
 
+# scan flops are swapped in and chained after synthesis; the functional comparison holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txs_bank/func.sdc"]
@@ -22,14 +29,24 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # port budgets of the partition, the same in all eight places of the top
 
-# shift: 40% of the 10 ns scan clock at every port
+# shift: 40% of the 10 ns scan clock at every port; early, each input leaves its launch register as in func
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.05, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = ["rst_n", "app_valid", "app_key*", "app_bucket*", "app_slot*", "app_write", "rel_valid", "rel_key*", "rel_bucket*"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 # func: every spine input leaves a stop register beside the pins (clock-to-output, a buffer, 20 um of wire,
 # skew); the earliest input is a record lane bit, launched by the neighbour's lane registers on the same gated

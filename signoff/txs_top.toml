@@ -7,6 +7,13 @@ synth = "build/txs_top/synth.v"
 odb = "build/txs_top/final.odb"
 gds = "build/txs_top/final.gds"
 
+# scan flops are swapped in and chained after synthesis; the functional comparison holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txs_top/func.sdc"]

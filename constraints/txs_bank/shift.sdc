@@ -31,9 +31,14 @@ set engine [at_mean_arrival clk]
 
 # clk: every port at 40% of the shift cycle
 # shift runs from the top's test ports at 10 ns, so each side of the boundary gets 4 ns
+# early, each input leaves its launch register as in the functional mode: a stop register (over 25 ps of
+# clock-to-output at FF) for the spine, the neighbour's lane registers (on the same gated branch, about 25 ps after
+# the mean, plus their clock-to-output) for the record lane, and the top's chain flops or the neighbour's for scan
 set shift_in [get_ports {rst_n app_valid app_key[*] app_bucket[*] app_slot[*] app_write rel_valid rel_key[*] rel_bucket[*] rb_in_valid rb_in_tag[*] rb_in_data[*] scan_in[*]}]
 set shift_out [get_ports {app_credit rel_credit gnt_valid gnt_slot[*] rel_error swept rb_out_valid rb_out_tag[*] rb_out_data[*] scan_out[*]}]
 set_input_delay {*}$engine -max 4000 $shift_in
-set_input_delay {*}$engine -min 0 $shift_in
+set_input_delay {*}$engine -min 20 [get_ports {rst_n app_valid app_key[*] app_bucket[*] app_slot[*] app_write rel_valid rel_key[*] rel_bucket[*]}]
+set_input_delay {*}$engine -min 50 [get_ports {rb_in_valid rb_in_tag[*] rb_in_data[*]}]
+set_input_delay {*}$engine -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$engine -max 4000 $shift_out
 set_output_delay {*}$engine -min 0 $shift_out

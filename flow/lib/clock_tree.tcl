@@ -23,7 +23,9 @@ foreach inst [$top getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
 
-# each held pin joins the nearest leaf of the tree that grew from its own net
+# each macro's held pins get a buffer of their own beside them, fed from the net that feeds the nearest leaf buffer of
+# the tree that grew from their net: the macro is then clocked with the flops, and no leaf carries the macro's
+# large clock pins (hung on leaves, they took the leaves' slew to 125 ps at TT)
 proc tree_leaves {net} {
   set leaves {}
   set below 0
@@ -43,13 +45,18 @@ proc tree_leaves {net} {
   }
   return $leaves
 }
+set macro_pins {}
 foreach held $held_pins {
   lassign $held pin root_name
-  set root [$top findNet $root_name]
+  dict lappend macro_pins [[$pin getInst] getName] [list $pin $root_name]
+}
+set macro_buffer_master [[ord::get_db] findMaster $clock_macro_buffer]
+dict for {macro pins} $macro_pins {
+  lassign [lindex $pins 0] pin root_name
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf [tree_leaves $root] {
+  foreach leaf [tree_leaves [$top findNet $root_name]] {
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL"} continue
     set box [[$driver getInst] getBBox]
@@ -59,9 +66,20 @@ foreach held $held_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName],\
-    [format %.1f [expr {double($best_distance) / [$top getDbUnitsPerMicron]}]] um from its driver"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set index [lsearch -exact [dict keys $macro_pins] $macro]
+  set buffer [odb::dbInst_create $top $macro_buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $top clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach held $pins {
+    [lindex $held 0] connect $net
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock: $macro on its own buffer, fed from [$feed getName] beside [$leaf_buffer getName]"
 }
 
 # a gate fenced with its registers takes the buffers of its branch into the fence, which the legalizer would

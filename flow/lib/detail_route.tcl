@@ -11,3 +11,9 @@ repair_antennas
 detailed_route -output_drc $out/detail_route.drc.rpt -output_maze $out/detail_route.maze.log -verbose 1
 check_antennas -report_file $out/detail_route.antenna.rpt
 save_stage detail_route
+
+# the routed wires extracted for the routing ECO, after the database is saved, since extraction drops the router's
+# patches; one set of extraction rules serves every corner of the kit
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/detail_route.spef

@@ -1,6 +1,6 @@
 source flow/lib/openroad.tcl
 
-open_stage $out/detail_route.odb $place_corner
+open_stage $out/route_eco.odb $place_corner
 read_constraints_built $sdc_func
 
 # every row filled, the taps kept: the plain fillers of every threshold voltage in use, since the placer fills each

@@ -66,6 +66,8 @@ set test_controls [get_ports -quiet [expr {[info exists test_control_ports] ? $t
 if {[llength $test_controls]} {
   unset_case_analysis $test_controls
 }
+# every port that switches meets a buffer first, so that its load and drive are the buffer's alone
+buffer_ports
 repair_design
 if {[llength $test_controls]} {
   set_case_analysis 0 $test_controls

@@ -17,7 +17,8 @@ global_route -verbose -congestion_report_file $out/global_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 global_route -start_incremental
-repair_design
+# slew and load with a margin, since routed wires come out longer than the global route's
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

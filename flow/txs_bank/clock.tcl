@@ -11,8 +11,10 @@ set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
 
 # the macros' read and write clock pins leave the tree while it is built and join the register tree afterwards, so that
-# the builder does not give them a branch of their own clocked early against the flops
+# the builder does not give them a branch of their own clocked early against the flops; each macro's two pins
+# (25 fF each) then get a buffer of their own
 set clock_macro_pins {rclk wclk}
+set clock_macro_buffer [kit_cell BUFx8]
 
 # hold repair keeps this much beyond every check, the macros' 50 ps input hold among them; flat timing reads hold
 # inside a partition a few ps worse than the partition's own run does

@@ -13,6 +13,7 @@ set clock_sink_cluster_diameter 30
 # the banks' clock pins stay on the tree: the builder starts each one early by the insertion delay that the bank's
 # timing view gives for its own tree
 set clock_macro_pins {}
+set clock_macro_buffer [kit_cell BUFx8]
 
 # hold repair keeps this much beyond every check; flat timing reads hold inside a partition a few ps worse than
 # its own view does

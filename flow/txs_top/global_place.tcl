@@ -131,9 +131,15 @@ foreach region [$top getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# electrical repair at the placed wire lengths
+# electrical repair at the placed wire lengths, every port that switches meeting a buffer first; the test controls
+# are constants in every mode's constraints, which would leave their nets unbuffered, yet they switch between
+# shift and capture
 estimate_parasitics -placement
+set test_controls [get_ports $test_control_ports]
+unset_case_analysis $test_controls
+buffer_ports
 repair_design
+set_case_analysis 0 $test_controls
 
 report_stage_timing global_place
 save_stage global_place
