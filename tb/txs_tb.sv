@@ -4,8 +4,16 @@ module txs_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  // both resets fall just after time zero: simulators model a synchronizer's asynchronous reset by its edge, so a
+  // reset low from the start would leave registers that power up high uncleared until the first clock edge, where
+  // the level-sensitive cell clears them at once
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
   real period_ns = 1.111;
   real cfg_period_ns = 10.0;
   realtime last_clk_rise = 0;
