@@ -4,8 +4,8 @@ Runs
 Every flow run that decided something, failed ones too. Setup is at SS and hold at FF, with 5% OCV,
 10% on the typical-only SRAM model and 35/8 ps uncertainty; before the clock tree, clocks are ideal,
 and every figure is an estimate. Overflow is the global
-router's estimate on the placed database. No run has reached detailed routing, so there is no DRC
-count yet.
+router's count. DRC is sign-off's count in the judged rules; the SRAM model is typical only, so
+every figure that touches it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +50,11 @@ count yet.
      - not read
      - not routed
      - banks as abstracts
+   * - :doc:`bank_route_1`
+     - GDS and full sign-off
+     - +16.0 (sign-off: SS func)
+     - 0
+     - -49.8 (shift, SS; 315 endpoints)
+     - 0
+     - 0 (router and deck)
+     - 2,030 um2 of cells and 2,247 um2 of macros, 53.8% of the core
