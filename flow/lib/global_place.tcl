@@ -66,8 +66,33 @@ set test_controls [get_ports -quiet [expr {[info exists test_control_ports] ? $t
 if {[llength $test_controls]} {
   unset_case_analysis $test_controls
 }
-# every port that switches meets a buffer first, so that its load and drive are the buffer's alone
+# every port that switches meets a buffer first, so that its load and drive are the buffer's alone; an input port's
+# buffer whose loads lie in a fenced group joins the group, since the legalizer keeps other cells out of a fence and
+# would push the buffers of the record lane's 261 input pins far from them
+set before {}
+foreach inst [$top getInsts] {
+  dict set before [$inst getName] 1
+}
 buffer_ports
+foreach inst [$top getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set input_net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  if {[llength [$input_net getBTerms]] == 0} continue
+  set groups {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] ne $inst && $group ne "NULL"} {
+        dict set groups [$group getName] $group
+      }
+    }
+  }
+  if {[dict size $groups] == 1} {
+    [lindex [dict values $groups] 0] addInst $inst
+  }
+}
 repair_design
 if {[llength $test_controls]} {
   set_case_analysis 0 $test_controls

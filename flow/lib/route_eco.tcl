@@ -50,17 +50,61 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the wires of every net on a changed cell are routed again; the rest keep theirs
-set rerouted 0
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# the wires of every net on a changed cell, or on a cell beside one, are routed again, since a new neighbour can
+# take a pin's access point; the rest keep theirs
+set reach [expr {round(1.0 * [$top getDbUnitsPerMicron])}]
+set bin_width [expr {10 * $reach}]
+set bins {}
+foreach inst [$top getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    dict lappend bins [list [$box yMin] $bin] $inst
   }
 }
-puts "route_eco: [llength $changed] new or resized cells, $rerouted nets to route again"
+set touched {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
+    set key [list [$box yMin] $bin]
+    if {![dict exists $bins $key]} continue
+    foreach near [dict get $bins $key] {
+      set near_box [$near getBBox]
+      if {[$near_box xMin] < $x1 && [$near_box xMax] > $x0} {
+        dict set touched [$near getName] $near
+      }
+    }
+  }
+}
+proc destroy_net_wire {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+set rerouted 0
+dict for {name inst} $touched {
+  foreach term [$inst getITerms] {
+    incr rerouted [destroy_net_wire [$term getNet]]
+  }
+}
+puts "route_eco: [llength $changed] new or resized cells, [dict size $touched] cells beside them, $rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1
+
+# a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too
+set attempts 0
+while {[catch {detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1} message]} {
+  if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set pin [$top findITerm [string map {\\ ""} $pin_name]]
+  if {$pin eq "NULL"} {
+    error "route_eco: $pin_name not found after: $message"
+  }
+  puts "route_eco: $pin_name has no access point, its net is routed again"
+  destroy_net_wire [$pin getNet]
+}
 save_stage route_eco

@@ -13,61 +13,65 @@ The bank alone, placed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_pla
 
 ## Status
 
-The design is not signed off. The RTL, testbench, models and constraints of both levels are complete,
-the bank is placed within its timing target, and the top is placed on its designed floorplan but
-misses its placed-timing target by 27.6 ps (-82.6 ps against -55 ps,
-[top, third placement](runs/top_place_3.rst)). Clock trees, routing, GDS and the full sign-off run
-are the next work. Placed timing uses ideal clocks and the typical-only SRAM model with a 10% derate,
-so every placed figure is an estimate. The bench figures hold on the RTL of commit bcfbeba, the top's
-placement comes from the RTL of commit bcfbeba as well, and
-the bank's placement from commit d53168f (the bank's RTL and flow settings are unchanged since).
+The design is not signed off. Both levels now run from RTL to GDS with the project's flow: the bank
+reached GDS with no router or deck violations, +16 ps of setup slack at SS and a static drop of 0.93%
+against 1.0% ([bank, first route](runs/bank_route_1.rst), commit c93078a), and its first full sign-off
+run failed on the items listed there, each with the change it led to (commit 91d5dd2). The top's
+first route and the second bank run are recorded in [runs/](runs/index.rst) as they finish. Placed
+figures use ideal clocks; every figure that touches the register-file macros rests on their
+typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps, WNS within -55 ps at placement | WNS +46.7 ps, TNS 0 | [bank placement](runs/bank_place.rst) |
-| engine clock at SS, top | as above | WNS -82.6 ps, TNS -1,434 ps after detailed placement (27.6 ps short, listed in signoff/pending) | [top, third placement](runs/top_place_3.rst) |
-| hold at FF, 8 ps uncertainty | no negative slack | -9.2 ps before the clock tree (bank) | [bank placement](runs/bank_place.rst) |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +16.0 ps in sign-off (func, SS) | [bank, first route](runs/bank_route_1.rst) |
+| engine clock at SS, top | 1,111 ps | -82.6 ps after detailed placement with limited repair | [top, third placement](runs/top_place_3.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank: -15 ps in func (one endpoint), -50 ps in shift (315 endpoints at SS) | [bank, first route](runs/bank_route_1.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 580 | bench `+test=workload` |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
-| cells, bank | planned 21,000 | 13,338 at first synthesis, buffers and ties aside | [bank placement](runs/bank_place.rst) |
+| cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 14,941 placed | [bank, first route](runs/bank_route_1.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | 0% in the placed bank | [bank placement](runs/bank_place.rst) |
-| static IR drop | 1.0% bank, 2.0% top | not yet run | |
-| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 53.1% placed; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um; spine M4 and M6 use at most 52.9% | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
-| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119 scan flops; top: 16 chains through the banks, stitched by location | [flow](doc/flow.rst) |
+| SLVT share | at most 25% | bank 0%; the top may use SLVT in repair only | [bank, first route](runs/bank_route_1.rst) |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate) | [bank, first route](runs/bank_route_1.rst) |
+| power, bank | none stated | 61.1 mW, 55.8 of it the macros (estimate) | [bank, first route](runs/bank_route_1.rst) |
+| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 53.8% of the core; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
+| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119, flushed at gate level; top: 16 chains of 1,663 or 1,664 through the banks | [verification](doc/verification.rst), scan shift |
+| coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
 
 ## Closed and open
 
 Closed: interface specification, plan, bank chapter and review table (doc/); Python reference model
 (model/, 52 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
-outside CI); RTL of both levels; the twelve-run self-checking bench; constraints in func and shift
-at both levels; synthesis, scan flop swap, floorplan, power grid and placement of both levels.
+outside CI); RTL of both levels; the self-checking bench (16 runs); constraints in func and shift at
+both levels; the flow from synthesis to GDS at both levels; coverage, the four-state X check and the
+gate-level scan flush.
 
-Mutants: the top's bench catches 30 of 30 mutants and 18 of 20 in control logic; at the bank level
-24 of 30 (bar 26) and 17 of 20. The six bank survivors that no test derived from the specification
+Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control logic; at the bank
+level 24 of 30 (bar 26) and 17 of 20. The bank survivors that no test derived from the specification
 can reach are listed with their reasons in signoff/pending.
 
-Open: the top's placed timing, clock trees, routing, GDS and views, flat timing, power and IR drop,
-coverage, the scan-shift simulation and the full sign-off. Each open item with its figure stands in
-signoff/pending.
+Open, each with its figure in signoff/pending: the top's timing, the first full sign-off of the top,
+the bank's second run with the fixes of commit 91d5dd2, flat timing and the rebudget of the bank's
+ports, `make signoff` from a clean checkout, and the RTL freeze.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it signs a
 level off. It also uses Yosys (with its built-in `read_slang`), OpenROAD and OpenSTA, Verilator,
-Icarus Verilog, Python 3 with pytest, rumur and a C compiler for the models, and the ASAP7 platform
+Icarus Verilog (13, the one on PATH), KLayout for the stream, Python 3 with pytest, rumur and a C compiler
+for the models, and the ASAP7 platform
 of OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench` at both levels, the bank's flow through global placement with its checks, and `signoff run --early` |
+| `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench,mutants` and coverage at both levels, the four-state X check, the bank's flow through global placement with its checks, and `signoff run --early` |
 | `make model` | the Murphi models, each under five minutes (not in CI) |
-| `make bank-place`, `make top-place` | each level through detailed placement; a stage reruns only when the content of its inputs changes |
-| `signoff run signoff/txs_bank.toml`, `signoff run signoff/txs_top.toml` | the sign-off of each level (the full run needs the routed layout, which is not built yet) |
+| `make bank-gds`, `make top-gds` | each level to GDS (`bank-place`, `bank-clock-tree`, `bank-global-route`, `bank-detail-route`, `bank-final` and the `top-` ones stop earlier); a stage reruns only when the content of its inputs changes |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks: scan flush, flat timing, utilization, SLVT share, clock tree and the summed IR drop, each also seen to fail on a planted input |
+| `make scan-flush`, `make xcheck`, `make coverage` | the gate-level scan flush, the four-state X check and the coverage run alone |
 
 `build/` holds every result; it may be a link to a cache folder, and `make` rebuilds everything in it
 from the committed files.
