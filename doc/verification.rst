@@ -41,6 +41,13 @@ later, so that a combinational path from an input to a registered output shows a
 edges. Data lines carry random values while their valid is low. Resets are asserted and released at
 random phases at least 150 ps away from any edge of either clock.
 
+Both resets start high and fall 1 ps after time zero. Simulators model a synchronizer's asynchronous
+clear by the reset's falling edge, so a reset that is low from time zero clears nothing until the first
+clock edge, while the cell clears at once on the level. Gate-level runs start from random register
+states, and with the resets low from time zero the first bank sign-off run failed every one of them at
+the first clock edge: a synchronizer that powered up high left the window's assertions enabled while a
+bank's random state granted slot 0 (runs/bank_route_1.rst).
+
 Runs
 ----
 
