@@ -108,19 +108,26 @@ release_test_controls
 estimate_parasitics -placement
 
 # the builder hangs each clock gate on a leaf of the register tree and balances the branch below it only coarsely,
-# so a gated branch comes late; each gate moves up the tree to the net that brings its registers' mean arrival
-# nearest the other registers', at the slow and fast corners together
-proc clock_parent {net} {
+# so a gated branch comes late or early; each gate moves to the net of the tree whose arrival brings its registers'
+# mean arrival nearest the other registers', at the slow and fast corners together
+proc clock_net_arrival {net clock} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL"} {
     return ""
   }
-  foreach term [[$driver getInst] getITerms] {
-    if {[$term isInputSignal]} {
-      return [$term getNet]
-    }
+  set pin [get_pins -quiet "[string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    return ""
   }
-  return ""
+  set arrivals [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
+  if {![dict exists $arrivals $clock]} {
+    return ""
+  }
+  set sum 0.0
+  dict for {corner seconds} [dict get $arrivals $clock] {
+    set sum [expr {$sum + $seconds}]
+  }
+  return [expr {$sum / [dict size [dict get $arrivals $clock]] * 1e12}]
 }
 proc clock_sinks_below {net} {
   set sinks {}
@@ -154,6 +161,12 @@ proc gated_lateness {gated} {
   set mean_outside [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
   return [expr {($mean_inside - $mean_outside) / 2 * 1e12}]
 }
+set tree_nets {}
+foreach inst [$top getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+    lappend tree_nets [[$inst getFirstOutput] getNet]
+  }
+}
 foreach gate [$top getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set clock_pin [$gate findITerm CLK]
@@ -161,26 +174,43 @@ foreach gate [$top getInsts] {
   foreach name [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
     dict set gated $name 1
   }
-  set best_net [$clock_pin getNet]
-  set best [gated_lateness $gated]
-  puts "clock: [$gate getName] on [$best_net getName], [llength [dict keys $gated]] registers [format %+.1f $best] ps from the mean"
-  set net [clock_parent $best_net]
-  while {$net ne ""} {
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    set lateness [gated_lateness $gated]
-    puts "clock: [$gate getName] on [$net getName], [format %+.1f $lateness] ps"
-    if {abs($lateness) >= abs($best)} {
-      break
+  if {[dict size $gated] == 0} continue
+  set start_net [$clock_pin getNet]
+  set lateness [gated_lateness $gated]
+  puts "clock: [$gate getName] on [$start_net getName], [dict size $gated] registers [format %+.1f $lateness] ps from the mean"
+  set clock_pin_timer [get_pins "[string map {\\ ""} [$gate getName]]/CLK"]
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$clock_pin_timer vertices] 0] rise]] 0]
+  set start_arrival [clock_net_arrival $start_net $clock]
+  if {$start_arrival eq ""} continue
+  # the net whose arrival is nearest the target, a fifth of a ps per um of distance counted against it
+  set target [expr {$start_arrival - $lateness}]
+  lassign [$clock_pin getAvgXY] found x y
+  set dbu [$top getDbUnitsPerMicron]
+  set best_net $start_net
+  set best_cost [expr {abs($lateness)}]
+  foreach net $tree_nets {
+    set arrival [clock_net_arrival $net $clock]
+    if {$arrival eq ""} continue
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $net
     }
-    set best $lateness
-    set best_net $net
-    set net [clock_parent $net]
   }
+  if {$best_net eq $start_net} continue
   $clock_pin disconnect
   $clock_pin connect $best_net
   estimate_parasitics -placement
+  set moved [gated_lateness $gated]
+  puts "clock: [$gate getName] on [$best_net getName], [format %+.1f $moved] ps"
+  if {abs($moved) >= abs($lateness)} {
+    $clock_pin disconnect
+    $clock_pin connect $start_net
+    estimate_parasitics -placement
+    puts "clock: [$gate getName] back on [$start_net getName]"
+  }
 }
 
 repair_clock_nets
