@@ -92,7 +92,8 @@ $(2)/detail_route.odb: $(2)/global_route.odb FORCE
 
 $(2)/route_eco.odb: $(2)/detail_route.odb FORCE
 	@$$(STAMP) $(2)/route_eco.stamp --log $(2)/route_eco.log \
-		--inputs flow/lib/route_eco.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/detail_route.stamp \
+		--inputs flow/lib/route_eco.tcl $$(wildcard flow/$(1)/route_eco.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc \
+		$(3) $(2)/detail_route.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/route_eco.tcl
 

@@ -161,10 +161,24 @@ proc gated_lateness {gated} {
   set mean_outside [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
   return [expr {($mean_inside - $mean_outside) / 2 * 1e12}]
 }
+# the candidates are the nets of each clock's ungated tree: a gate hung below another gate would pass no edge
+# while the other is shut
+proc ungated_nets {net} {
+  set nets [list $net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend nets {*}[ungated_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
 set tree_nets {}
-foreach inst [$top getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
-    lappend tree_nets [[$inst getFirstOutput] getNet]
+foreach port [$top getBTerms] {
+  if {[$port getSigType] eq "CLOCK" || [get_clocks -quiet [$port getName]] ne ""} {
+    lappend tree_nets {*}[ungated_nets [$port getNet]]
   }
 }
 foreach gate [$top getInsts] {

@@ -4,6 +4,16 @@ source flow/lib/openroad.tcl
 # session, then only the nets that they touched are routed again
 set_thread_count $route_threads
 open_stage_corners $out/detail_route.odb $repair_corners
+
+# a level may pass its routed database on unchanged, with its reason in its own route_eco.tcl
+set route_eco_repairs 1
+if {[file exists flow/$block_name/route_eco.tcl]} {
+  source flow/$block_name/route_eco.tcl
+}
+if {!$route_eco_repairs} {
+  save_stage route_eco
+  exit
+}
 read_constraints_built $sdc_func
 release_test_controls
 set_parasitics_model
