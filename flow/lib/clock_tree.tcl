@@ -134,8 +134,11 @@ proc clock_sinks_below {net} {
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
-    if {[string match clkbuf* [$inst getName]]} {
-      lappend sinks {*}[clock_sinks_below [[$inst getFirstOutput] getNet]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks_below [$output getNet]]
+      }
     } else {
       # the database escapes the brackets of flattened names, the timer's names do not
       lappend sinks [string map {\\ ""} [$inst getName]]
@@ -143,23 +146,42 @@ proc clock_sinks_below {net} {
   }
   return $sinks
 }
-proc gated_lateness {gated} {
-  set inside {}
-  set outside {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set sum 0.0
-    dict for {corner seconds} $corners {
-      set sum [expr {$sum + $seconds}]
+# each register's arrival, the mean over the corners, with its clock
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set sum 0.0
+      dict for {corner seconds} $corners {
+        set sum [expr {$sum + $seconds}]
+      }
+      dict set arrivals [get_name [$pin instance]] [list $clock [expr {$sum / [dict size $corners] * 1e12}]]
     }
-    if {[dict exists $gated [get_name [$pin instance]]]} {
-      lappend inside $sum
-    } else {
-      lappend outside $sum
+  }
+  return $arrivals
+}
+# a gate's registers' mean arrival less that of the other registers of their clock, and the clock
+proc gate_lateness {arrivals gated} {
+  set clock ""
+  set inside {}
+  dict for {name entry} $arrivals {
+    if {[dict exists $gated $name]} {
+      lassign $entry clock arrival
+      lappend inside $arrival
+    }
+  }
+  if {![llength $inside]} {
+    return {}
+  }
+  set outside {}
+  dict for {name entry} $arrivals {
+    if {![dict exists $gated $name] && [lindex $entry 0] eq $clock} {
+      lappend outside [lindex $entry 1]
     }
   }
   set mean_inside [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
   set mean_outside [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
-  return [expr {($mean_inside - $mean_outside) / 2 * 1e12}]
+  return [list [expr {$mean_inside - $mean_outside}] $clock]
 }
 # the candidates are the nets of each clock's ungated tree: a gate hung below another gate would pass no edge
 # while the other is shut
@@ -181,30 +203,40 @@ foreach port [$top getBTerms] {
     lappend tree_nets {*}[ungated_nets [$port getNet]]
   }
 }
+
+# every gate is moved at once on the arrivals of the tree as built, then timed again; a gate whose registers came
+# no nearer the mean goes back
+set arrivals [register_arrivals]
+set net_arrivals {}
+foreach net $tree_nets {
+  foreach clock [lsort -unique [lmap entry [dict values $arrivals] {lindex $entry 0}]] {
+    set arrival [clock_net_arrival $net $clock]
+    if {$arrival ne ""} {
+      dict set net_arrivals $clock [$net getName] [list $net $arrival]
+    }
+  }
+}
+set dbu [$top getDbUnitsPerMicron]
+set moves {}
 foreach gate [$top getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set clock_pin [$gate findITerm CLK]
   set gated {}
   foreach name [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
     dict set gated $name 1
   }
-  if {[dict size $gated] == 0} continue
+  set measured [gate_lateness $arrivals $gated]
+  if {![llength $measured]} continue
+  lassign $measured lateness clock
+  set clock_pin [$gate findITerm CLK]
   set start_net [$clock_pin getNet]
-  set lateness [gated_lateness $gated]
-  puts "clock: [$gate getName] on [$start_net getName], [dict size $gated] registers [format %+.1f $lateness] ps from the mean"
-  set clock_pin_timer [get_pins "[string map {\\ ""} [$gate getName]]/CLK"]
-  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$clock_pin_timer vertices] 0] rise]] 0]
-  set start_arrival [clock_net_arrival $start_net $clock]
-  if {$start_arrival eq ""} continue
+  if {![dict exists $net_arrivals $clock [$start_net getName]]} continue
   # the net whose arrival is nearest the target, a fifth of a ps per um of distance counted against it
-  set target [expr {$start_arrival - $lateness}]
+  set target [expr {[lindex [dict get $net_arrivals $clock [$start_net getName]] 1] - $lateness}]
   lassign [$clock_pin getAvgXY] found x y
-  set dbu [$top getDbUnitsPerMicron]
   set best_net $start_net
   set best_cost [expr {abs($lateness)}]
-  foreach net $tree_nets {
-    set arrival [clock_net_arrival $net $clock]
-    if {$arrival eq ""} continue
+  dict for {name entry} [dict get $net_arrivals $clock] {
+    lassign $entry net arrival
     set box [[[$net getFirstOutput] getInst] getBBox]
     set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
     set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
@@ -213,18 +245,30 @@ foreach gate [$top getInsts] {
       set best_net $net
     }
   }
-  if {$best_net eq $start_net} continue
-  $clock_pin disconnect
-  $clock_pin connect $best_net
-  estimate_parasitics -placement
-  set moved [gated_lateness $gated]
-  puts "clock: [$gate getName] on [$best_net getName], [format %+.1f $moved] ps"
+  if {$best_net ne $start_net} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    lappend moves [list $gate $gated $start_net $lateness]
+  }
+}
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set reverted 0
+foreach move $moves {
+  lassign $move gate gated start_net lateness
+  set moved [lindex [gate_lateness $arrivals $gated] 0]
+  set clock_pin [$gate findITerm CLK]
+  puts "clock: [$gate getName], [dict size $gated] registers, [format %+.1f $lateness] ps from the mean on\
+    [$start_net getName], [format %+.1f $moved] ps on [[$clock_pin getNet] getName]"
   if {abs($moved) >= abs($lateness)} {
     $clock_pin disconnect
     $clock_pin connect $start_net
-    estimate_parasitics -placement
-    puts "clock: [$gate getName] back on [$start_net getName]"
+    incr reverted
   }
+}
+puts "clock: [llength $moves] gates moved, $reverted of them back"
+if {$reverted} {
+  estimate_parasitics -placement
 }
 
 repair_clock_nets

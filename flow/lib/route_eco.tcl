@@ -41,7 +41,8 @@ foreach inst [$top getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 {*}$repair_timing_limits
-repair_timing -hold -hold_margin $hold_margin
+# only the misses themselves: every repair here costs a reroute of the whole die's markers
+repair_timing -hold -hold_margin 0
 
 # only the new and resized cells move while the rows are legalized
 set changed {}
@@ -103,6 +104,10 @@ dict for {name inst} $touched {
 }
 puts "route_eco: [llength $changed] new or resized cells, [dict size $touched] cells beside them, $rerouted nets to route again"
 global_route -end_incremental
+if {[llength $changed] == 0} {
+  save_stage route_eco
+  exit
+}
 
 # a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too
 set attempts 0
