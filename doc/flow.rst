@@ -59,8 +59,13 @@ Stages
        lengths and reroutes what the repairs touched
    * - detailed route
      - ``detail_route.tcl``
-     - ``detail_route.odb``
-     - repairs antennas, routes in detail on eight threads and checks antennas
+     - ``detail_route.odb``, ``detail_route.spef``
+     - repairs antennas, routes in detail on eight threads, checks antennas, saves the database and then extracts
+       its wires for the routing ECO
+   * - routing ECO
+     - ``route_eco.tcl``
+     - ``route_eco.odb``
+     - repairs the last misses against the extracted wires and routes again what the repairs touched (see Routing ECO)
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -230,11 +235,19 @@ of 51 ohm/um. It also holds the tree's settings for the clock tree stage: strong
 voltage, and the macros' ``rclk`` and ``wclk`` pins left out while the tree is built and hung on the register tree
 after it, so that they are not clocked early on a branch of their own.
 
-The clock tree stage then moves each clock gate up the tree. The tree builder hangs a gate on a leaf of the register
-tree and balances the branch below it only coarsely, so the record lane's 261 registers came about 45 ps after the
-other registers at SS. That is a hold problem on every lane input and a port-skew problem in sign-off, since the lane
-registers sit on port paths. The stage tries the gate's clock pin on each net from its leaf up to the root, timing
-the gated registers' mean arrival against the others' at SS and FF, and keeps the net that brings the two nearest.
+Each macro's two clock pins (25 fF each) then get a buffer of their own beside the pins, fed from the net that
+feeds the nearest leaf buffer, so that the macro is clocked with the flops. Hung on the leaves directly, they took
+those leaves' slew to 125 ps at TT against sign-off's 60 ps (runs/bank_route_1.rst).
+
+The stage then moves the clock gates. The tree builder hangs each gate on a leaf of the register tree and balances
+the branch below it only coarsely: the bank's record lane came about 45 ps after the other registers at SS in an
+early run, and the top's gated branches from 323 ps early (behind the builder's delay chains) to 120 ps late. The
+stage times every register's arrival at SS and FF once, and moves each gate to the net of its clock's ungated tree
+whose arrival is nearest the one that would centre the gate's registers on the other registers' mean, counting a
+fifth of a ps per um of distance against a net. All gates move at once, are timed together, and a gate whose
+registers came no nearer the mean goes back. A net below another gate is never a candidate, since a gate hung
+there would pass no edge while the other is shut. A fenced gate takes the buffers of its branch into its fence
+before the move, since the legalizer would push them out, away from the sinks.
 
 Routing
 -------
@@ -248,6 +261,18 @@ The kit's technology file states no antenna rules, so ``repair_antennas`` and ``
 stay in the stage for a technology file that does. No metal fill is added: the kit has no density rules, and
 sign-off's decks run without them. Every row is filled with ``FILLER`` and ``FILLERxp5`` cells, which hold only the
 rails, so that no decap metal comes near a routed wire.
+
+Routing ECO
+-----------
+
+``flow/lib/route_eco.tcl`` mends the last misses on the routed database. It reads the SPEF that the detailed
+routing stage extracted after saving its database (extraction in the ECO's own session drops the router's patches,
+and a trial reroute then broke down with over 200,000 markers), repairs slew, setup to zero and hold to zero at SS
+and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
+the cells beside it in its row, since a new neighbour can take a pin's access point. A pin that still loses its
+access point (DRT-1231) has its net routed again, up to three times. With nothing changed the reroute is skipped.
+A level may pass its database on unchanged, with its reason in its own ``route_eco.tcl``; the top does so for now,
+since a trial on the bank rerouted 376 nets in over 40 minutes and stood at 33 markers.
 
 The stream writes a KLayout technology file with absolute LEF paths beside the GDS, since the platform's template
 names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias with warnings only. The
