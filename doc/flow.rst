@@ -134,8 +134,10 @@ platform's weak and fractional-drive cells (``*x1p*``, ``*xp*``) stay barred as 
 the clock period with a BUFx2 driver and a 4 fF load at every output, so that it sizes the drivers of high-fanout
 nets. No adder map is used.
 
-LVT and RVT are both given to the mapper and the resizer. LVT comes first and so gives the flops. SLVT is not used,
-which keeps it well under the specification's 25% of cells.
+LVT and RVT are both given to the mapper and the resizer. LVT comes first and so gives the flops. The bank uses no
+SLVT. The top gives SLVT to the resizer alone and bars it from synthesis, which would spend it everywhere: with
+SLVT open to repair, the top's detailed placement went from -82.6 ps (third placement) to -6.2 ps of worst slack
+on the RTL of commit 531ab02. The SLVT share is checked against the specification's 25% by ``check-vt-share``.
 
 Scan
 ----
