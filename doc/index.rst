@@ -19,3 +19,4 @@ east.
    integration
    floorplan
    flow
+   checks

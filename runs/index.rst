@@ -58,3 +58,19 @@ every figure that touches it is an estimate.
      - 0
      - 0 (router and deck)
      - 2,030 um2 of cells and 2,247 um2 of macros, 53.8% of the core
+   * - :doc:`bank_route_2`
+     - GDS and full sign-off
+     - +36.2 (sign-off: SS func)
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,046 um2 of cells and 2,247 um2 of macros, 54.0% of the core
+   * - :doc:`top_route_1`
+     - clock tree, stopped
+     - -6.2 at detailed placement; -3,632 with the tree built
+     - -6.2 at detailed placement
+     - not read
+     - 0 (placement estimate)
+     - not routed
+     - 39,596 top cells placed, banks as abstracts
