@@ -90,7 +90,7 @@ clock tree and global route stages load the slow and fast corners together, so t
 one session; every view and figure that a later level or a record reads is written from a session with one corner.
 
 The test controls ``scan_en`` and ``test_mode`` are constants in each mode's constraints. The repairs after the
-clock tree release them, so that one repair serves the data paths of the functional mode and the scan paths of
+clock tree release them (the top's ``scan_en`` alone, see The top's tree), so that one repair serves the data paths of the functional mode and the scan paths of
 shift mode; otherwise the functional constraints, which hold ``scan_en`` at 0, would leave every scan link's hold
 unrepaired.
 
@@ -250,6 +250,32 @@ fifth of a ps per um of distance against a net. All gates move at once, are time
 registers came no nearer the mean goes back. A net below another gate is never a candidate, since a gate hung
 there would pass no edge while the other is shut. A fenced gate takes the buffers of its branch into its fence
 before the move, since the legalizer would push them out, away from the sinks.
+
+The top's tree
+~~~~~~~~~~~~~~
+
+``flow/txs_top/clock.tcl`` estimates the top's clock wires with M6's resistance, since the clock runs along the
+spine, east to west. The tree is the builder's, not a trunk of the project's own: the builder's H-tree over the
+spine's registers serves as the trunk, and each bank's clock pin is tapped from it as below. Two settings set it
+apart from the bank's, each from a trial clock tree on the placed top with the first bank views (commit 2439b56's
+placement, trial databases not kept):
+
+- The clock gates, which the builder treats as macro sinks, are clustered as the registers are (20 sinks within
+  30 um). With the builder's default clusters of four gates up to 290 um apart, the gates' tree had 600 um of wire
+  a sink; the builder's latency balancing then put 295 delay buffers on the register branches and took the
+  registers' mean arrival to 940 ps, with the banks' pins spread from 480 to 1,130 ps at SS. Clustered, the
+  balancing put in 39 delay buffers and the registers arrived at 430 to 550 ps (mean of SS and FF).
+- The banks' clock pins leave the tree while it is built, as the bank's SRAM pins do, and each gets a buffer of its
+  own. The buffer then moves to the ungated tree net whose arrival, with the buffer's own delay, comes nearest the
+  top registers' mean arrival less the bank's own insertion delay, at SS and FF together (a fifth of a ps per um of
+  distance counted against a net). The bank's insertion delay is the mean arrival of its registers behind its
+  clock pin, which ``bank_views.tcl`` writes with each corner's timing view (``txs_bank_clock_SS.tcl`` and the
+  like). The stage logs each bank's registers' offset from the top's mean that results.
+
+The repairs at the top release ``scan_en`` alone. Released, ``test_mode`` opens the reset synchronizers' scan bypass,
+and the functional constraints' one-cycle bound from ``rst_n`` then falls on ``cfg_ack``'s 4000 ps output budget: the
+trial tree showed -3,632 ps there, a path that only the scan modes have, which ``shift.sdc`` times. ``test_mode`` still
+gets its port buffer at placement.
 
 Routing
 -------

@@ -9,7 +9,8 @@ TOP_SETTINGS := flow/lib/kit.tcl flow/$(TOP)/setup.tcl
 TOP_OPENROAD_LIB := flow/lib/openroad.tcl $(TOP_SETTINGS)
 TOP_RUN = env BLOCK=$(TOP) OUT=$(TOP_OUT) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 TOP_VIEW_FILES := $(TOP_VIEWS)/txs_bank.lef $(TOP_VIEWS)/txs_bank_SS.lib $(TOP_VIEWS)/txs_bank_TT.lib \
-	$(TOP_VIEWS)/txs_bank_FF.lib
+	$(TOP_VIEWS)/txs_bank_FF.lib $(TOP_VIEWS)/txs_bank_clock_SS.tcl $(TOP_VIEWS)/txs_bank_clock_TT.tcl \
+	$(TOP_VIEWS)/txs_bank_clock_FF.tcl
 # the views come from the routed bank; BANK_VIEW_STAGE=detail_place takes them from the placed bank instead, so that
 # the top can start before the bank is routed
 BANK_VIEW_STAGE ?= final
@@ -26,13 +27,15 @@ top-pdn: $(TOP_OUT)/pdn.odb
 top-global-place: $(TOP_OUT)/global_place.odb
 top-place: $(TOP_OUT)/detail_place.odb
 
-# bank abstract, one corner a session; the LEF comes with the slow corner
+# bank abstract, one corner a session; the LEF comes with the slow corner, and each corner's mean register arrival
+# with its Liberty file
 $(TOP_VIEWS)/txs_bank.lef: $(TOP_VIEWS)/txs_bank_SS.lib
+$(TOP_VIEWS)/txs_bank_clock_%.tcl: $(TOP_VIEWS)/txs_bank_%.lib
 
 $(TOP_VIEWS)/txs_bank_%.lib: $(BANK_OUT)/$(BANK_VIEW_STAGE).odb FORCE
 	@$(STAMP) $(TOP_VIEWS)/views_$*.stamp --log $(TOP_VIEWS)/views_$*.log \
 		--inputs $(BANK_VIEW_INPUTS) --settings "$(TOOL_VERSIONS)" \
-		--outputs $@ $(if $(filter SS,$*),$(TOP_VIEWS)/txs_bank.lef) \
+		--outputs $@ $(TOP_VIEWS)/txs_bank_clock_$*.tcl $(if $(filter SS,$*),$(TOP_VIEWS)/txs_bank.lef) \
 		-- env BLOCK=$(BANK) OUT=$(BANK_OUT) FLOW_HOME=$(FLOW_HOME) VIEWS=$(TOP_VIEWS) STAGE=$(BANK_VIEW_STAGE) \
 		CORNER=$(word 2,$(subst :, ,$(filter $*:%,SS:slow TT:typical FF:fast))) \
 		openroad -no_init -exit flow/$(TOP)/bank_views.tcl

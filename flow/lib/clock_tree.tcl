@@ -20,8 +20,15 @@ foreach inst [$top getInsts] {
   }
 }
 
+# a level may cluster the builder's macro sinks (clock gates among them) as it clusters registers
+set macro_clustering {}
+if {[info exists clock_macro_cluster_size]} {
+  set macro_clustering [list -macro_clustering_size $clock_macro_cluster_size \
+    -macro_clustering_max_diameter $clock_macro_cluster_diameter]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter
+  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+  {*}$macro_clustering
 
 # each macro's held pins get a buffer of their own beside them, fed from the net that feeds the nearest leaf buffer of
 # the tree that grew from their net: the macro is then clocked with the flops, and no leaf carries the macro's
@@ -149,7 +156,7 @@ proc clock_sinks_below {net} {
 # each register's arrival, the mean over the corners, with its clock
 proc register_arrivals {} {
   set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       set sum 0.0
       dict for {corner seconds} $corners {
@@ -269,6 +276,112 @@ foreach move $moves {
 puts "clock: [llength $moves] gates moved, $reverted of them back"
 if {$reverted} {
   estimate_parasitics -placement
+}
+
+# a macro with a clock tree of its own (a hardened partition) starts early by that tree's insertion delay, which
+# the level gives per corner in clock_macro_insertion: its buffer moves to the ungated tree net whose arrival,
+# with the buffer's own delay, comes nearest the registers' mean arrival less that delay at each corner
+proc clock_net_corner_arrivals {net clock} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set pin [get_pins -quiet "[string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    return {}
+  }
+  return [clock_pin_corner_arrivals [lindex $pin 0] $clock]
+}
+proc clock_pin_corner_arrivals {pin clock} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $arrivals $clock] {expr {$seconds * 1e12}}]
+}
+if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
+  # each clock's mean register arrival at each corner, in ps
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + $seconds * 1e12}]
+      }
+    }
+    dict set means $clock [dict map {corner sum} $sums {expr {$sum / [dict size $pins]}}]
+  }
+  set index 0
+  dict for {macro pins} $macro_pins {
+    set buffer [$top findInst clkbuf_macro_$index]
+    incr index
+    # arrivals as the tree now stands, the earlier macros' moves included
+    sta::worst_slack_cmd max
+    set pin [get_pins "[string map {\\ ""} $macro]/[[[lindex $pins 0 0] getMTerm] getName]"]
+    set at_pin {}
+    set clock ""
+    foreach candidate [dict keys $means] {
+      set at_pin [clock_pin_corner_arrivals [lindex $pin 0] $candidate]
+      if {[dict size $at_pin]} {
+        set clock $candidate
+        break
+      }
+    }
+    set feed [[$buffer findITerm A] getNet]
+    set at_feed [clock_net_corner_arrivals $feed $clock]
+    if {$clock eq "" || ![dict size $at_feed]} {
+      error "clock: no arrival at the clock pin of $macro"
+    }
+    # the buffer and its wire, as they stand, and the arrival that each corner asks of the feed net
+    set want {}
+    dict for {corner arrival} $at_pin {
+      set mean [dict get $means $clock $corner]
+      set delay [expr {$arrival - [dict get $at_feed $corner]}]
+      dict set want $corner [expr {$mean - [dict get $clock_macro_insertion $corner] - $delay}]
+    }
+    lassign [[lindex $pins 0 0] getAvgXY] found x y
+    set best_net $feed
+    set best_cost ""
+    foreach net $tree_nets {
+      # a net that a cell drives, never a macro buffer's own net nor another macro's
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+      set arrivals [clock_net_corner_arrivals $net $clock]
+      if {![dict size $arrivals]} continue
+      set box [[$driver getInst] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+      set cost [expr {0.2 * $distance}]
+      dict for {corner target} $want {
+        set cost [expr {$cost + abs([dict get $arrivals $corner] - $target) / [dict size $want]}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_net $net
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best_net
+    puts "clock: $macro starts early from [$best_net getName], aiming at\
+      [join [dict values [dict map {corner target} $want {format "%s %.1f ps" $corner $target}]] {, }]\
+      on the feed net (cost [format %.1f $best_cost] ps)"
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach held [dict values $macro_pins] {
+    lassign [lindex $held 0] pin
+    set timer_pin [get_pins "[string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"]
+    dict for {clock corners} $means {
+      set at_pin [clock_pin_corner_arrivals [lindex $timer_pin 0] $clock]
+      if {![dict size $at_pin]} continue
+      set report {}
+      dict for {corner arrival} $at_pin {
+        set mean [dict get $corners $corner]
+        lappend report "$corner [format %+.1f [expr {$arrival + [dict get $clock_macro_insertion $corner] - $mean}]] ps"
+      }
+      puts "clock: [[$pin getInst] getName] registers from the mean, by its insertion delay: [join $report {, }]"
+    }
+  }
 }
 
 repair_clock_nets

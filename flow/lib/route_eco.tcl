@@ -5,8 +5,15 @@ source flow/lib/openroad.tcl
 set_thread_count $route_threads
 open_stage_corners $out/detail_route.odb $repair_corners
 
-# a level may pass its routed database on unchanged, with its reason in its own route_eco.tcl
+read_constraints_built $sdc_func
+release_test_controls
+set_parasitics_model
+
+# after the clock settings, a level may pass its routed database on unchanged, or keep margins here, with its reason
+# in its own route_eco.tcl
 set route_eco_repairs 1
+set route_eco_slew_margin 0
+set route_eco_hold_margin 0
 if {[file exists flow/$block_name/route_eco.tcl]} {
   source flow/$block_name/route_eco.tcl
 }
@@ -14,9 +21,6 @@ if {!$route_eco_repairs} {
   save_stage route_eco
   exit
 }
-read_constraints_built $sdc_func
-release_test_controls
-set_parasitics_model
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layers adjustment} $route_layer_adjustments {
@@ -39,10 +43,10 @@ foreach inst [$top getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_eco_slew_margin
 repair_timing -setup -setup_margin 0 {*}$repair_timing_limits
-# only the misses themselves: every repair here costs a reroute of the whole die's markers
-repair_timing -hold -hold_margin 0
+# only the misses themselves, or the level's margin: every repair here costs a reroute of the whole die's markers
+repair_timing -hold -hold_margin $route_eco_hold_margin
 
 # only the new and resized cells move while the rows are legalized
 set changed {}

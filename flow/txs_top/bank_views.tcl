@@ -34,6 +34,25 @@ if {$stage eq "final"} {
 # the model counts the clock's own source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 set tag [dict get $kit_corner_tag $corner]
+
+# the mean arrival of the bank's registers behind its clock pin, by which the top's tree starts each bank early;
+# none before the bank's tree is built
+set insertion 0.0
+set registers 0
+if {$stage eq "final"} {
+  # one corner is loaded, under the timer's default name
+  lassign [::clock_arrival::measure clk] name pins means
+  if {[dict size $means] != 1} {
+    error "bank views: no single mean register arrival on clk at the $corner corner: $means"
+  }
+  set insertion [expr {[lindex [dict values $means] 0] * 1e12}]
+  set registers [dict size $pins]
+}
+set handle [open $views/txs_bank_clock_$tag.tcl w]
+puts $handle "# written by flow/txs_top/bank_views.tcl from the bank's $stage database: the mean arrival of the\
+  $registers registers of clk behind the bank's clock pin at the $corner corner, in ps"
+puts $handle "dict set clock_macro_insertion $corner [format %.1f $insertion]"
+close $handle
 write_timing_model -library_name txs_bank_$tag $views/txs_bank_$tag.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/txs_bank.lef

@@ -135,7 +135,7 @@ foreach region [$top getRegions] {
 # are constants in every mode's constraints, which would leave their nets unbuffered, yet they switch between
 # shift and capture
 estimate_parasitics -placement
-set test_controls [get_ports $test_control_ports]
+set test_controls [get_ports $test_control_buffered]
 unset_case_analysis $test_controls
 buffer_ports
 repair_design

@@ -30,7 +30,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_out_ports "scan_out\[$chain\]"
 }
 set scan_enable_port scan_en
-set test_control_ports {scan_en test_mode}
+# the test controls that the clock-tree, routing and ECO repairs release, so that one repair serves functional and
+# shift paths: scan_en alone at the top. Released, test_mode opens the reset synchronizers' scan bypass, and the
+# functional constraints' one-cycle bound from rst_n then falls on cfg_ack's 4000 ps output budget (-3,632 ps at the
+# first clock tree, a miss that no repair can mend): that path exists only in the scan modes, which shift.sdc times
+set test_control_ports {scan_en}
+# both controls switch between shift and capture, so each meets a port buffer
+set test_control_buffered {scan_en test_mode}
 set scan_column_width 10
 
 # floorplan: two rows of four banks about the spine
