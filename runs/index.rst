@@ -74,3 +74,11 @@ every figure that touches it is an estimate.
      - 0 (placement estimate)
      - not routed
      - 39,596 top cells placed, banks as abstracts
+   * - :doc:`bank_route_3`
+     - GDS and full sign-off
+     - +36.3 (sign-off: SS func)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,049 um2 of cells and 2,247 um2 of macros, 54.0% of the core

@@ -100,10 +100,20 @@ proc destroy_net_wire {net} {
   odb::dbWire_destroy [$net getWire]
   return 1
 }
+# a clock net keeps its wires unless a changed cell is on it: the third routed bank's ECO routed the clock nets of
+# the new cells' neighbours again, and four register clock pins came out at 63 ps of slew at TT against the 60 ps
+# limit, where the second bank, routed alike before such an ECO, had 49.5 ps at most; a clock pin that loses its
+# access point is routed again by the retry below
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
 set rerouted 0
 dict for {name inst} $touched {
   foreach term [$inst getITerms] {
-    incr rerouted [destroy_net_wire [$term getNet]]
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![dict exists $changed_names $name]} continue
+    incr rerouted [destroy_net_wire $net]
   }
 }
 puts "route_eco: [llength $changed] new or resized cells, [dict size $touched] cells beside them, $rerouted nets to route again"
