@@ -266,11 +266,15 @@ placement, trial databases not kept):
   registers' mean arrival to 940 ps, with the banks' pins spread from 480 to 1,130 ps at SS. Clustered, the
   balancing put in 39 delay buffers and the registers arrived at 430 to 550 ps (mean of SS and FF).
 - The banks' clock pins leave the tree while it is built, as the bank's SRAM pins do, and each gets a buffer of its
-  own. The buffer then moves to the ungated tree net whose arrival, with the buffer's own delay, comes nearest the
-  top registers' mean arrival less the bank's own insertion delay, at SS and FF together (a fifth of a ps per um of
+  own. The buffer then moves to the ungated tree net whose arrival, with the delay from that net to the pin, brings
+  the bank's registers nearest the top registers' mean arrival, at SS and FF together (a fifth of a ps per um of
   distance counted against a net). The bank's insertion delay is the mean arrival of its registers behind its
   clock pin, which ``bank_views.tcl`` writes with each corner's timing view (``txs_bank_clock_SS.tcl`` and the
-  like). The stage logs each bank's registers' offset from the top's mean that results.
+  like). The delay from the net to the pin is read on the present feed, long wire included, so a move to a nearer
+  net leaves the bank early: in one pass on the trial tree the banks' registers came 5 to 131 ps early at SS. The
+  moves therefore go in up to six rounds, each on the arrivals as they then stand, for every bank still more than
+  10 ps off; on the trial tree four rounds left them from -21 to +27 ps at SS and -14 to +7 ps at FF. The stage
+  logs each round's moves and each bank's final offset.
 
 The repairs at the top release ``scan_en`` alone. Released, ``test_mode`` opens the reset synchronizers' scan bypass,
 and the functional constraints' one-cycle bound from ``rst_n`` then falls on ``cfg_ack``'s 4000 ps output budget: the

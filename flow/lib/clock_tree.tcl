@@ -280,7 +280,8 @@ if {$reverted} {
 
 # a macro with a clock tree of its own (a hardened partition) starts early by that tree's insertion delay, which
 # the level gives per corner in clock_macro_insertion: its buffer moves to the ungated tree net whose arrival,
-# with the buffer's own delay, comes nearest the registers' mean arrival less that delay at each corner
+# with the delay from there to the pin, brings the macro's registers nearest the other registers' mean arrival at
+# SS and FF together, a fifth of a ps per um of distance counted against a net
 proc clock_net_corner_arrivals {net clock} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -299,8 +300,8 @@ proc clock_pin_corner_arrivals {pin clock} {
   }
   return [dict map {corner seconds} [dict get $arrivals $clock] {expr {$seconds * 1e12}}]
 }
-if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
-  # each clock's mean register arrival at each corner, in ps
+# each clock's mean register arrival at each corner, in ps
+proc register_means {} {
   set means {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set sums {}
@@ -312,75 +313,89 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
     }
     dict set means $clock [dict map {corner sum} $sums {expr {$sum / [dict size $pins]}}]
   }
-  set index 0
-  dict for {macro pins} $macro_pins {
-    set buffer [$top findInst clkbuf_macro_$index]
-    incr index
-    # arrivals as the tree now stands, the earlier macros' moves included
-    sta::worst_slack_cmd max
-    set pin [get_pins "[string map {\\ ""} $macro]/[[[lindex $pins 0 0] getMTerm] getName]"]
-    set at_pin {}
-    set clock ""
-    foreach candidate [dict keys $means] {
-      set at_pin [clock_pin_corner_arrivals [lindex $pin 0] $candidate]
-      if {[dict size $at_pin]} {
-        set clock $candidate
-        break
-      }
+  return $means
+}
+# a held macro's clock pin in the timer, its clock and its arrival at each corner
+proc macro_clock_arrivals {pin means} {
+  set timer_pin [lindex [get_pins "[string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"] 0]
+  foreach clock [dict keys $means] {
+    set arrivals [clock_pin_corner_arrivals $timer_pin $clock]
+    if {[dict size $arrivals]} {
+      return [list $clock $arrivals]
     }
-    set feed [[$buffer findITerm A] getNet]
-    set at_feed [clock_net_corner_arrivals $feed $clock]
-    if {$clock eq "" || ![dict size $at_feed]} {
-      error "clock: no arrival at the clock pin of $macro"
-    }
-    # the buffer and its wire, as they stand, and the arrival that each corner asks of the feed net
-    set want {}
-    dict for {corner arrival} $at_pin {
-      set mean [dict get $means $clock $corner]
-      set delay [expr {$arrival - [dict get $at_feed $corner]}]
-      dict set want $corner [expr {$mean - [dict get $clock_macro_insertion $corner] - $delay}]
-    }
-    lassign [[lindex $pins 0 0] getAvgXY] found x y
-    set best_net $feed
-    set best_cost ""
-    foreach net $tree_nets {
-      # a net that a cell drives, never a macro buffer's own net nor another macro's
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
-      set arrivals [clock_net_corner_arrivals $net $clock]
-      if {![dict size $arrivals]} continue
-      set box [[$driver getInst] getBBox]
-      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-      set cost [expr {0.2 * $distance}]
-      dict for {corner target} $want {
-        set cost [expr {$cost + abs([dict get $arrivals $corner] - $target) / [dict size $want]}]
-      }
-      if {$best_cost eq "" || $cost < $best_cost} {
-        set best_cost $cost
-        set best_net $net
-      }
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best_net
-    puts "clock: $macro starts early from [$best_net getName], aiming at\
-      [join [dict values [dict map {corner target} $want {format "%s %.1f ps" $corner $target}]] {, }]\
-      on the feed net (cost [format %.1f $best_cost] ps)"
   }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  foreach held [dict values $macro_pins] {
-    lassign [lindex $held 0] pin
-    set timer_pin [get_pins "[string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"]
-    dict for {clock corners} $means {
-      set at_pin [clock_pin_corner_arrivals [lindex $timer_pin 0] $clock]
-      if {![dict size $at_pin]} continue
-      set report {}
-      dict for {corner arrival} $at_pin {
-        set mean [dict get $corners $corner]
-        lappend report "$corner [format %+.1f [expr {$arrival + [dict get $clock_macro_insertion $corner] - $mean}]] ps"
+  error "clock: no arrival at [[$pin getInst] getName]"
+}
+# in rounds: each macro whose registers stand more than the tolerance off the mean moves on to the net that the
+# arrivals as they now stand point to. The delay from the feed net's driver to the pin, wire included, is taken as it
+# stands on the present feed, so a round corrects the wire that the last move changed
+set macro_tolerance 10.0
+if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
+  for {set round 1} {$round <= 6} {incr round} {
+    sta::worst_slack_cmd max
+    set means [register_means]
+    set moved 0
+    set index -1
+    dict for {macro pins} $macro_pins {
+      set buffer [$top findInst clkbuf_macro_[incr index]]
+      set pin [lindex $pins 0 0]
+      lassign [macro_clock_arrivals $pin $means] clock at_pin
+      set feed [[$buffer findITerm A] getNet]
+      set at_feed [clock_net_corner_arrivals $feed $clock]
+      if {![dict size $at_feed]} {
+        error "clock: no arrival on [$feed getName], which feeds $macro"
       }
-      puts "clock: [[$pin getInst] getName] registers from the mean, by its insertion delay: [join $report {, }]"
+      # the registers' offset from the mean, and the arrival that each corner asks of the feed net
+      set want {}
+      set worst 0.0
+      dict for {corner arrival} $at_pin {
+        set mean [dict get $means $clock $corner]
+        set offset [expr {$arrival + [dict get $clock_macro_insertion $corner] - $mean}]
+        set worst [expr {max($worst, abs($offset))}]
+        dict set want $corner [expr {[dict get $at_feed $corner] - $offset}]
+      }
+      if {$round > 1 && $worst <= $macro_tolerance} continue
+      lassign [$pin getAvgXY] found x y
+      set best_net $feed
+      set best_cost ""
+      foreach net $tree_nets {
+        # a net that a cell drives, never a macro buffer's own net nor another macro's
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        set arrivals [clock_net_corner_arrivals $net $clock]
+        if {![dict size $arrivals]} continue
+        set box [[$driver getInst] getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        set cost [expr {0.2 * $distance}]
+        dict for {corner target} $want {
+          set cost [expr {$cost + abs([dict get $arrivals $corner] - $target) / [dict size $want]}]
+        }
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best_cost $cost
+          set best_net $net
+        }
+      }
+      if {$best_net eq $feed} continue
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best_net
+      incr moved
+      puts "clock: round $round, $macro [format %.1f $worst] ps off the mean, moves from [$feed getName] to\
+        [$best_net getName] (cost [format %.1f $best_cost] ps)"
     }
+    estimate_parasitics -placement
+    if {!$moved} break
+  }
+  sta::worst_slack_cmd max
+  set means [register_means]
+  foreach held [dict values $macro_pins] {
+    set pin [lindex $held 0 0]
+    lassign [macro_clock_arrivals $pin $means] clock at_pin
+    set report {}
+    dict for {corner arrival} $at_pin {
+      set offset [expr {$arrival + [dict get $clock_macro_insertion $corner] - [dict get $means $clock $corner]}]
+      lappend report "$corner [format %+.1f $offset] ps"
+    }
+    puts "clock: [[$pin getInst] getName] registers from the mean, by its insertion delay: [join $report {, }]"
   }
 }
 
