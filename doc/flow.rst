@@ -50,8 +50,14 @@ Stages
    * - clock tree
      - ``clock_tree.tcl``
      - ``clock_tree.odb``
-     - builds the tree (see Clock), reads the constraints again with the tree built, and repairs setup at SS and
-       hold at FF in one session
+     - builds the tree, reads the constraints with the tree built, moves the clock gates and the hardened
+       macros' clock buffers on it (see Clock) and repairs long clock wires
+   * - clock repair
+     - ``clock_repair.tcl``
+     - ``clock_repair.odb``
+     - reads the constraints afresh, so that the port budgets count from a register at the mean arrival of the
+       tree as it now stands, and repairs setup and hold at SS and FF in one session; a level's own
+       ``clock_repair.tcl`` may raise hold repair's buffer share (the top allows 40% of its cells)
    * - global route
      - ``global_route.tcl``
      - ``global_route.odb``

@@ -378,6 +378,11 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
       if {$best_net eq $feed} continue
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $best_net
+      # the buffer stands beside the net's driver and drives the long wire to the macro itself: hung at the far
+      # end of that wire, it slowed every other sink of the net (a gate's 276 registers came 127 ps late at SS)
+      set box [[[$best_net getFirstOutput] getInst] getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
       incr moved
       puts "clock: round $round, $macro [format %.1f $worst] ps off the mean, moves from [$feed getName] to\
         [$best_net getName] (cost [format %.1f $best_cost] ps)"
@@ -405,14 +410,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $out/clock_tree.latency.rpt
 
-# timing repair against the built tree, setup at the slow corner and hold at the fast one
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
+# the timing repairs follow in a session of their own (clock_repair.tcl): the port budgets' reference registers are
+# chosen when the constraints are read, which here came before the gates and macros moved, and the timer cannot
+# read them again in one session
 estimate_parasitics -placement
 report_stage_timing clock_tree
-report_design_area
 save_stage clock_tree

@@ -1,6 +1,6 @@
 source flow/lib/openroad.tcl
 
-open_stage_corners $out/clock_tree.odb $repair_corners
+open_stage_corners $out/clock_repair.odb $repair_corners
 read_constraints_built $sdc_func
 release_test_controls
 set_parasitics_model
