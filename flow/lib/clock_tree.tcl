@@ -378,11 +378,6 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
       if {$best_net eq $feed} continue
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $best_net
-      # the buffer stands beside the net's driver and drives the long wire to the macro itself: hung at the far
-      # end of that wire, it slowed every other sink of the net (a gate's 276 registers came 127 ps late at SS)
-      set box [[[$best_net getFirstOutput] getInst] getBBox]
-      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $buffer setPlacementStatus PLACED
       incr moved
       puts "clock: round $round, $macro [format %.1f $worst] ps off the mean, moves from [$feed getName] to\
         [$best_net getName] (cost [format %.1f $best_cost] ps)"
