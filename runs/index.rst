@@ -82,3 +82,11 @@ every figure that touches it is an estimate.
      - 0
      - 0 (router and deck)
      - 2,049 um2 of cells and 2,247 um2 of macros, 54.0% of the core
+   * - :doc:`top_route_2`
+     - clock tree and its repair
+     - -105.5 with the tree built, before repair (estimated)
+     - -5,154 before repair
+     - -117.9 before repair (5,352 endpoints)
+     - not yet routed
+     - not routed
+     - banks as abstracts of the third routed bank

@@ -1,0 +1,50 @@
+Top, second clock tree
+======================
+
+The top of commit f75bdc8 to c4d84dc (flow), on the views of the third routed bank
+(runs/bank_route_3.rst), from synthesis on. It follows the first clock tree run
+(runs/top_route_1.rst), which stopped in setup repair at -3,632 ps on ``cfg_ack``.
+
+Trial trees
+-----------
+
+Each trial built the tree on the top's placed database of commit 2439b56 and stopped before the
+repairs, to read the registers' arrivals (mean of SS and FF) and the worst paths. The trial databases
+are not kept.
+
+.. code-block:: text
+
+   builder as in the first run:        295 delay buffers; registers 399 to 1,032 ps, median 939;
+                                       banks' pins 480 to 1,130 ps at SS
+   banks held off, gates as registers: 39 delay buffers; registers 229 to 527 ps (p10 473, p90 502)
+     (clusters of 20 within 30 um)
+   banks started early, one pass:      banks' registers 5 to 131 ps early at SS
+   banks started early, in rounds:     banks' registers -21 to +27 ps at SS, -14 to +7 ps at FF
+
+The -3,632 ps at ``cfg_ack`` was a path from ``rst_n`` through the reset synchronizers' scan bypass,
+which the flow had opened by releasing ``test_mode`` for its repairs; the functional constraints bound
+``rst_n`` to one cycle and ``cfg_ack`` has a 4000 ps output budget. The top's repairs now release
+``scan_en`` alone.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   clock_tree:   39 delay buffers; 54 gates moved, 50 of them back; banks moved in 5 rounds
+                 banks' registers from the top's mean: SS -18.1 to +30.3 ps, FF -12.3 to +9.5 ps
+                 estimated before repair: setup -105.5 ps, hold -117.9 ps (5,352 endpoints)
+
+The first attempt of this run repaired in the clock tree stage itself and stopped with RSZ-0060
+(resizer's buffer limit) after 9,476 hold buffers, at -31.5 ps of hold. Two causes were read from a
+trial database: the port budgets counted from a reference register chosen when the constraints were
+read, before the gates and banks moved, which then stood 40 ps before the mean at SS; and the gated
+branches spread widely (a register behind the completion block's gate about 87 ps after the mean at SS),
+so that input ports with a zero early budget and scan links between branches miss hold. The repairs
+now run in a stage of their own that reads the constraints afresh, and the top allows hold repair
+40% of its cells. On the trial database this repaired setup to +4.3 ps and hold to +7.2 ps
+(estimated) with 9,463 hold buffers (+1.5% of area).
+
+The gated branches' spread stays open: the builder balances the branches below the clock gates only
+coarsely, and the gate move brings the branch means near the overall mean but not the registers
+within a branch.

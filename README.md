@@ -13,20 +13,21 @@ The bank alone, placed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_pla
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS and its full sign-off run passes 25
-checks, setup and hold in both modes at every corner, gate-level runs, clocks, DRC and LVS among them;
-it fails on two record-lane pins 9 and 4 ps over the slew limit, and its mutant score stands open
-([bank, second route](runs/bank_route_2.rst), flow of commit e9480fc). The top is placed at -6.2 ps
-of worst slack; its first clock tree run stopped in setup repair at -3,632 ps on the configuration
-port's `cfg_ack` ([top, first clock tree](runs/top_route_1.rst)), so the top has no routed layout,
-sign-off run or flat timing yet. Every figure that touches the register-file macros rests on their
-typical-only model and is an estimate.
+The design is not signed off. The bank partition is routed to GDS and signed off in full three
+times; its third run ([bank, third route](runs/bank_route_3.rst)) passes setup and hold in both modes
+at every corner (+36.3 ps at SS, +4.6 ps at FF), electrical, gate-level runs, DRC and LVS, and fails
+clock slew at TT (4 of 2,238 register clock pins at up to 63.4 ps against 60 ps, left by the routing
+ECO, which now keeps clock wires) and its mutant score stays open. The top's clock tree now starts
+each bank early by its own registers' mean arrival and clusters the clock gates
+([top, second clock tree](runs/top_route_2.rst)); the top has no routed layout, sign-off run or flat
+timing yet, and `make signoff` has not yet run through from a clean checkout. Every figure that
+touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +36.2 ps in sign-off (func, SS) | [bank, second route](runs/bank_route_2.rst) |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +36.3 ps in sign-off (func, SS) | [bank, third route](runs/bank_route_3.rst) |
 | engine clock at SS, top | 1,111 ps | -6.2 ps after detailed placement (ideal clocks); -3,632 ps with the first tree | [top, first clock tree](runs/top_route_1.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +0.2 ps (FF) | [bank, second route](runs/bank_route_2.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.6 ps (FF) | [bank, third route](runs/bank_route_3.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 580 | bench `+test=workload` |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -36,7 +37,7 @@ typical-only model and is an estimate.
 | SLVT share | at most 25% | bank 0%, placed top 1.9%, whole design 0.5% of 161,892 cells | `make check-vt-share` on the routed bank and the placed top |
 | static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top not run | [bank, second route](runs/bank_route_2.rst) |
 | power, bank | none stated | 61.3 mW, 55.8 of it the macros (estimate) | [bank, second route](runs/bank_route_2.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 49.5 ps; 24.0 ps; insertion 214 ps, skew 33 ps | [bank, second route](runs/bank_route_2.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 63.4 ps (fails, 4 pins); 29.9 ps; insertion 219 ps, skew 38 ps | [bank, third route](runs/bank_route_3.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.0% of the core; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119, flushed at gate level; top: 16 chains of 1,663 or 1,664 through the banks | [verification](doc/verification.rst), scan shift |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
@@ -53,9 +54,10 @@ Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control 
 level 24 of 30 (bar 26) and 17 of 20. The bank survivors that no test derived from the specification
 can reach are listed with their reasons in signoff/pending.
 
-Open, each with its figure in signoff/pending: the top's clock tree (the -3.6 ns path at `cfg_ack`),
-routing, GDS and first full sign-off; the bank's two slew pins; flat timing of the whole design and
-the rebudget of the bank's ports; `make signoff` from a clean checkout; and the RTL freeze.
+Open, each with its figure in signoff/pending: the top's routing, GDS and first full sign-off; the
+bank's clock slew at TT; flat timing of the whole design and the rebudget of the bank's ports;
+`make signoff` from a clean checkout (the first attempt stopped in the top's clock tree, see
+[top, second clock tree](runs/top_route_2.rst)); and the RTL freeze, which waits for all of these.
 
 ## Tools
 
