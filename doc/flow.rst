@@ -295,6 +295,16 @@ horizontal layer over them, and the record lane's 261 wires pass every macro on 
 global routing of the bank did not converge (1,437 overflows after five rounds on a trial, all over and beside the
 westmost macro). Over the macros there are no cells or pins, so the detailed router needs less room there.
 
+At the top, the banks leave no horizontal layer free above them (their abstracts block M1 to M6, and M7 is
+vertical), so every horizontal top-level wire runs in the spine or the end strips. An overflow stops the global route
+stage at the bank; the top's ``flow/txs_top/global_route.tcl`` lets it pass for now, with ten rounds, because nearly
+all of it (about 1,010 of 1,049 gcells on a trial) lies on the two nets that lead ``scan_out[0]`` and
+``scan_out[14]`` from record-lane registers in the end strips to their ports on the north edge, which placement's
+repair buffered in a straight line through the channels between the upper banks. The detailed router routes them
+round or leaves them open, and sign-off reports it; ports or chain ends that meet in the spine are the cure. The same
+file takes the tree builder's non-default rules off the top's clock nets, since with overflow left the global router
+removed them one net at a time with rounds of its own after each.
+
 The kit's technology file states no antenna rules, so ``repair_antennas`` and ``check_antennas`` find nothing; they
 stay in the stage for a technology file that does. No metal fill is added: the kit has no density rules, and
 sign-off's decks run without them. Every row is filled with ``FILLER`` and ``FILLERxp5`` cells, which hold only the

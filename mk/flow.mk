@@ -86,7 +86,7 @@ $(2)/clock_repair.odb: $(2)/clock_tree.odb FORCE
 
 $(2)/global_route.odb: $(2)/clock_repair.odb FORCE
 	@$$(STAMP) $(2)/global_route.stamp --log $(2)/global_route.log \
-		--inputs flow/lib/global_route.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_repair.stamp \
+		--inputs flow/lib/global_route.tcl $$(wildcard flow/$(1)/global_route.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_repair.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/global_route.tcl
 

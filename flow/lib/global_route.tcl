@@ -10,8 +10,12 @@ foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# an overflow stops the stage
-global_route -verbose -congestion_report_file $out/global_route.congestion.rpt
+# an overflow stops the stage, unless the level's own global_route.tcl, with its reason, lets it pass
+set global_route_options {}
+if {[file exists flow/$block_name/global_route.tcl]} {
+  source flow/$block_name/global_route.tcl
+}
+global_route -verbose -congestion_report_file $out/global_route.congestion.rpt {*}$global_route_options
 
 # repair at the routed wire lengths, rerouting only what the repairs touch
 estimate_parasitics -global_routing
@@ -22,7 +26,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/global_route.incremental.rpt
+global_route -end_incremental -congestion_report_file $out/global_route.incremental.rpt {*}$global_route_options
 
 estimate_parasitics -global_routing
 report_stage_timing global_route
