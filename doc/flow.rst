@@ -303,7 +303,10 @@ all of it (about 1,010 of 1,049 gcells on a trial) lies on the two nets that lea
 repair buffered in a straight line through the channels between the upper banks. The detailed router routes them
 round or leaves them open, and sign-off reports it; ports or chain ends that meet in the spine are the cure. The same
 file takes the tree builder's non-default rules off the top's clock nets, since with overflow left the global router
-removed them one net at a time with rounds of its own after each.
+removed them one net at a time with rounds of its own after each. The top also skips the repairs at the routed
+wire lengths for this pass: with the overflow left, the resizer routed each net that it buffered again in the
+congested global route, and ``repair_design`` had not finished its first round after 25 minutes. The misses that the
+routed wires add stand in the sign-off report.
 
 The kit's technology file states no antenna rules, so ``repair_antennas`` and ``check_antennas`` find nothing; they
 stay in the stage for a technology file that does. No metal fill is added: the kit has no density rules, and

@@ -10,8 +10,11 @@ foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# an overflow stops the stage, unless the level's own global_route.tcl, with its reason, lets it pass
+# an overflow stops the stage, unless the level's own global_route.tcl, with its reason, lets it pass; there a level
+# may also route again in full after the repairs rather than rerouting each repaired net as the repairs go
 set global_route_options {}
+set global_route_incremental 1
+set global_route_repairs 1
 if {[file exists flow/$block_name/global_route.tcl]} {
   source flow/$block_name/global_route.tcl
 }
@@ -20,13 +23,21 @@ global_route -verbose -congestion_report_file $out/global_route.congestion.rpt {
 # repair at the routed wire lengths, rerouting only what the repairs touch
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
-global_route -start_incremental
-# slew and load with a margin, since routed wires come out longer than the global route's
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/global_route.incremental.rpt {*}$global_route_options
+if {$global_route_repairs} {
+  if {$global_route_incremental} {
+    global_route -start_incremental
+  }
+  # slew and load with a margin, since routed wires come out longer than the global route's
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  if {$global_route_incremental} {
+    global_route -end_incremental -congestion_report_file $out/global_route.incremental.rpt {*}$global_route_options
+  } else {
+    global_route -verbose -congestion_report_file $out/global_route.incremental.rpt {*}$global_route_options
+  }
+}
 
 estimate_parasitics -global_routing
 report_stage_timing global_route

@@ -20,3 +20,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global_route: non-default rules taken off $rules_removed clock nets"
+
+# no repairs at the routed wire lengths for this pass: with the overflow left, the resizer routed each net that it
+# buffered again in the congested global route, and repair_design had not finished its first round after 25
+# minutes, whether the repaired nets were rerouted as it went or all together after it. The misses that the routed
+# wires add (-122.6 ps of setup on a trial, on the engine reset's fanout across the die) stand in the sign-off report
+set global_route_repairs 0
