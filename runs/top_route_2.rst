@@ -48,3 +48,20 @@ now run in a stage of their own that reads the constraints afresh, and the top a
 The gated branches' spread stays open: the builder balances the branches below the clock gates only
 coarsely, and the gate move brings the branch means near the overall mean but not the registers
 within a branch.
+
+Clock repair and global route
+-----------------------------
+
+.. code-block:: text
+
+   clock_repair:  fresh constraints: setup -105.5 ps, hold -124.4 ps before; 14,677 hold buffers
+                  (+1.4% of area); setup +3.7 ps, hold +5.9 ps after (estimated), 2,171 s
+   global_route:  non-default rules taken off 305 clock nets; ten rounds, 1,086 gcells still over,
+                  nearly all on the scan_out[0] and scan_out[14] nets; 997,070 um of wire
+                  setup -122.6 ps, hold -41.2 ps on the global route's wires; no repairs (see below)
+
+The worst setup path at global route runs from the engine reset synchronizer through the reset's
+fanout tree across the die (five BUFx16f wire buffers of 107 to 144 ps each on routed wires), with
+its launching register 100 ps after the capturing one. The repairs at the routed wire lengths were
+tried twice and stopped: with overflow left, the resizer routes every net that it buffers again in
+the congested global route, and ``repair_design`` had not ended its first round after 25 minutes.
