@@ -83,10 +83,10 @@ every figure that touches it is an estimate.
      - 0 (router and deck)
      - 2,049 um2 of cells and 2,247 um2 of macros, 54.0% of the core
    * - :doc:`top_route_2`
-     - clock tree and its repair
-     - -105.5 with the tree built, before repair (estimated)
-     - -5,154 before repair
-     - -117.9 before repair (5,352 endpoints)
-     - not yet routed
-     - not routed
+     - detailed route, first pass (stopped with the session)
+     - +3.7 after clock repair (estimated); -122.6 on the global route's wires, unrepaired
+     - -5,259 at global route
+     - +5.9 after clock repair (estimated); -41.2 at global route
+     - 1,086 (scan-out nets), passed for this run
+     - 29,292 router violations after the first pass
      - banks as abstracts of the third routed bank

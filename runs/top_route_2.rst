@@ -65,3 +65,20 @@ fanout tree across the die (five BUFx16f wire buffers of 107 to 144 ps each on r
 its launching register 100 ps after the capturing one. The repairs at the routed wire lengths were
 tried twice and stopped: with overflow left, the resizer routes every net that it buffers again in
 the congested global route, and ``repair_design`` had not ended its first round after 25 minutes.
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   detail_route: eight threads; after the first pass (43 minutes) 29,292 violations; still
+                 iterating at the end of the session, so no routed database, GDS or sign-off
+
+.. image:: ../doc/images/txs_top_global_route.png
+
+The top at global route (``doc/images/txs_top_global_route.png``, drawn from
+``global_route.odb``): the spine's east third is packed with cells and the hold buffers, while its
+middle holds little. Together with the M2 use of 54% at global route, that packing is where the
+detailed router's first pass left most of its work; a spine with the logic spread along it, fewer
+hold buffers (a better balanced tree) and the scan-out ports moved are the next floorplan's
+changes.

@@ -7,7 +7,7 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The placed top: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_global_place.png)
+![The top at global route: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_global_route.png)
 
 The bank alone, placed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png).
 
@@ -19,8 +19,10 @@ at every corner (+36.3 ps at SS, +4.6 ps at FF), electrical, gate-level runs, DR
 clock slew at TT (4 of 2,238 register clock pins at up to 63.4 ps against 60 ps, left by the routing
 ECO, which now keeps clock wires) and its mutant score stays open. The top's clock tree now starts
 each bank early by its own registers' mean arrival and clusters the clock gates
-([top, second clock tree](runs/top_route_2.rst)); the top has no routed layout, sign-off run or flat
-timing yet, and `make signoff` has not yet run through from a clean checkout. Every figure that
+([top, second clock tree](runs/top_route_2.rst)); its global route passes with overflow on two
+scan-out nets and its detailed route had 29,292 violations after the first pass, so the top has no
+routed layout, sign-off run or flat timing yet, and `make signoff` has not yet run through from a
+clean checkout. Every figure that
 touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
