@@ -76,8 +76,8 @@ Detailed route
 
 .. image:: ../doc/images/txs_top_global_route.png
 
-The top at global route (``doc/images/txs_top_global_route.png``, drawn from
-``global_route.odb``): the spine's east third is packed with cells and the hold buffers, while its
+The top at global route (``doc/images/txs_top_global_route.png``, drawn from ``global_route.odb`` by
+``flow/scripts/draw_stage.tcl`` with ``STAGE=global_route``): the spine's east third is packed with cells and the hold buffers, while its
 middle holds little. Together with the M2 use of 54% at global route, that packing is where the
 detailed router's first pass left most of its work; a spine with the logic spread along it, fewer
 hold buffers (a better balanced tree) and the scan-out ports moved are the next floorplan's
