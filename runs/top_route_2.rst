@@ -71,8 +71,10 @@ Detailed route
 
 .. code-block:: text
 
-   detail_route: eight threads; after the first pass (43 minutes) 29,292 violations; still
-                 iterating at the end of the session, so no routed database, GDS or sign-off
+   detail_route: eight threads; after the first pass (43 minutes) 29,292 violations, 27,370 a fifth
+                 of the way through the second; stopped there to free the cores for the bank's
+                 fourth run, since it could not converge before the session's end: no routed
+                 database, GDS or sign-off
 
 .. image:: ../doc/images/txs_top_global_route.png
 
