@@ -92,8 +92,9 @@ file, setting the parasitic model, saving a stage and drawing the layout. ``flow
 where the platform keeps them, for Yosys and OpenROAD alike. Nothing of the platform is copied into the repository.
 
 Up to placement each OpenROAD session loads the Liberty of one corner only, the slow one (SS, 0.63 V, 100 C). The
-clock tree and global route stages load the slow and fast corners together, so that setup and hold are repaired in
-one session; every view and figure that a later level or a record reads is written from a session with one corner.
+clock tree, clock repair, global route and routing ECO stages load the slow and fast corners together, so that setup
+and hold are repaired in one session; every view and figure that a later level or a record reads is written from a
+session with one corner.
 
 The test controls ``scan_en`` and ``test_mode`` are constants in each mode's constraints. The repairs after the
 clock tree release them (the top's ``scan_en`` alone, see The top's tree), so that one repair serves the data paths of the functional mode and the scan paths of
