@@ -39,7 +39,8 @@ What this run decided:
   the new cells' neighbours, clock nets included, and routed them again. Port skew rose from 24.0 to
   29.9 ps (limit 30) and skew from 33 to 38 ps with it. The ECO now leaves a clock net's wires alone
   unless a changed cell is on it (commit after c2a2bf3); a clock pin that loses its access point is
-  still routed again by the retry.
+  still routed again by the retry. The fourth run (runs/bank_route_4.rst) showed that this was not the
+  cause: with the clock wires kept, 4 pins again reach 63.7 ps.
 - record failed on three figures that sign-off 1.6d added (timed_endpoints, exceptions,
   excepted_endpoints) and that runs/signoff.csv does not hold yet; they are renewed with ``--record``
   from the clean-checkout run.

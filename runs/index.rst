@@ -90,3 +90,11 @@ every figure that touches it is an estimate.
      - 1,086 (scan-out nets), passed for this run
      - 29,292 router violations after the first pass
      - banks as abstracts of the third routed bank
+   * - :doc:`bank_route_4`
+     - GDS and full sign-off (open: mutants, clock slew)
+     - +26.8 (sign-off: SS func)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,049 um2 of cells and 2,247 um2 of macros, 54.0% of the core

@@ -13,11 +13,11 @@ The bank alone, placed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_pla
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS and signed off in full three
-times; its third run ([bank, third route](runs/bank_route_3.rst)) passes setup and hold in both modes
-at every corner (+36.3 ps at SS, +4.6 ps at FF), electrical, gate-level runs, DRC and LVS, and fails
-clock slew at TT (4 of 2,238 register clock pins at up to 63.4 ps against 60 ps, left by the routing
-ECO, which now keeps clock wires) and its mutant score stays open. The top's clock tree now starts
+The design is not signed off. The bank partition is routed to GDS and signed off in full four
+times; its fourth run ([bank, fourth route](runs/bank_route_4.rst)) ends SIGNOFF OPEN with 26 checks
+passed, setup and hold in both modes at every corner (+26.8 ps at SS, +5.2 ps at FF), electrical,
+gate-level runs, DRC, LVS and the record among them; open are clock slew at TT (4 of 2,238 register
+clock pins at up to 63.7 ps against 60 ps, cause not yet read) and the mutant score. The top's clock tree now starts
 each bank early by its own registers' mean arrival and clusters the clock gates
 ([top, second clock tree](runs/top_route_2.rst)); its global route passes with overflow on two
 scan-out nets and its detailed route had 29,292 violations after the first pass, so the top has no
@@ -27,9 +27,9 @@ touches the register-file macros rests on their typical-only model and is an est
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +36.3 ps in sign-off (func, SS) | [bank, third route](runs/bank_route_3.rst) |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +26.8 ps in sign-off (func, SS) | [bank, fourth route](runs/bank_route_4.rst) |
 | engine clock at SS, top | 1,111 ps | -6.2 ps after detailed placement (ideal clocks); -3,632 ps with the first tree | [top, first clock tree](runs/top_route_1.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.6 ps (FF) | [bank, third route](runs/bank_route_3.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.2 ps (FF) | [bank, fourth route](runs/bank_route_4.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 580 | bench `+test=workload` |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -39,7 +39,7 @@ touches the register-file macros rests on their typical-only model and is an est
 | SLVT share | at most 25% | bank 0%, placed top 1.9%, whole design 0.5% of 161,892 cells | `make check-vt-share` on the routed bank and the placed top |
 | static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top not run | [bank, second route](runs/bank_route_2.rst) |
 | power, bank | none stated | 61.3 mW, 55.8 of it the macros (estimate) | [bank, second route](runs/bank_route_2.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 63.4 ps (fails, 4 pins); 29.9 ps; insertion 219 ps, skew 38 ps | [bank, third route](runs/bank_route_3.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 63.7 ps (fails, 4 pins); 29.7 ps; insertion 218 ps, skew 39 ps | [bank, fourth route](runs/bank_route_4.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.0% of the core; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119, flushed at gate level; top: 16 chains of 1,663 or 1,664 through the banks | [verification](doc/verification.rst), scan shift |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
