@@ -100,10 +100,9 @@ proc destroy_net_wire {net} {
   odb::dbWire_destroy [$net getWire]
   return 1
 }
-# a clock net keeps its wires unless a changed cell is on it: the third routed bank's ECO routed the clock nets of
-# the new cells' neighbours again, and four register clock pins came out at 63 ps of slew at TT against the 60 ps
-# limit, where the second bank, routed alike before such an ECO, had 49.5 ps at most; a clock pin that loses its
-# access point is routed again by the retry below
+# a clock net keeps its wires unless a changed cell is on it, so that the tree stays as the routing stage left it;
+# a clock pin that loses its access point is routed again by the retry below (the clock slew misses at TT that
+# first suggested this came back with the wires kept, runs/bank_route_4.rst)
 set changed_names {}
 foreach inst $changed {
   dict set changed_names [$inst getName] 1
