@@ -82,6 +82,17 @@ foreach scan_out $scan_out_ports {
 }
 set chains [lsort -integer -index 0 $chains]
 
+# every chain leaves its last flop for a driver of its own in the spine, at the upper row's edge below the middle
+# channel, where the test ports stand: the run from the chain's end then lies along the spine, whose horizontal
+# layers are free, and the short one up the channel. Left to the resizer, the nets from chains ending in the end
+# strips were buffered in a straight line to the port through the channels between the upper banks, where the banks
+# leave no horizontal layer free, and global routing left 1,010 gcells over on two of them
+set bank_west [[[$top findInst u_bank_5] getBBox] xMax]
+set bank_east [[[$top findInst u_bank_6] getBBox] xMin]
+set spine_top [[[$top findInst u_bank_5] getBBox] yMin]
+set driver_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set driver_step [expr {($bank_east - $bank_west) / [llength $chains]}]
+
 set count [llength $chains]
 set total [llength $serpentine]
 set first 0
@@ -100,17 +111,33 @@ foreach chain $chains {
       lappend engine_flops $flop
     }
   }
+  set driver_x [expr {$bank_west + round(($index + 0.5) * $driver_step)}]
+  set driver_y [expr {$spine_top - round(2.0 * $dbu)}]
+  # the segment runs towards the driver: its end nearer the driver comes last
+  if {[llength $engine_flops] > 1} {
+    lassign [lindex $engine_flops 0] x_first y_first
+    lassign [lindex $engine_flops end] x_last y_last
+    if {abs($x_first - $driver_x) + abs($y_first - $driver_y) < abs($x_last - $driver_x) + abs($y_last - $driver_y)} {
+      set engine_flops [lreverse $engine_flops]
+    }
+  }
   set previous [$bank_pin getNet]
   foreach flop [concat $engine_flops $configuration_flops] {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  set driver [odb::dbInst_create $top $driver_master "scan_out_driver_$index"]
+  $driver setLocation [expr {$driver_x - [$driver_master getWidth] / 2}] [expr {$driver_y - [$driver_master getHeight]}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $previous
+  set driven [odb::dbNet_create $top "scan_out_driven_$index"]
+  [$driver findITerm Y] connect $driven
   # the net that the port leaves keeps the port's name, which the written netlist would tie back to the port
   set port [$top findBTerm $scan_out]
   set port_net [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $driven
   if {[$port_net getName] eq $scan_out} {
     $port_net rename "bank_$scan_out"
   }
