@@ -35,7 +35,12 @@ What this run decided:
   again reach 63.7 ps at TT (``match_key[58]`` the worst), so the third run's cause as stated in its
   record is wrong. The second run (clock tree of commit e9480fc, each gate moved and timed on its own)
   had 49.5 ps at most; the third and fourth share the clock tree stage of commit 758b5a9 and later
-  (every gate moved at once). The cause is not yet read.
+  (every gate moved at once). The cause, read afterwards from this run's clock tree and final
+  databases: all four pins hang on one leaf net, ``clknet_leaf_11_clk_regs``, whose BUFx8 at
+  (32, 32) um drives 14 registers at x 19 to 25 um and six at x 49 to 61 um (18 fF of wire). The tree
+  builder formed that cluster beyond the 30 um diameter asked of it, and no later stage moved those
+  registers. The cure (a slew repair of the leaf nets after the tree, or smaller clusters) waits for
+  the bank's next run.
 - Setup at SS came out at +26.8 ps against +36.3 ps in the third run: the repairs after the tree
   now read the constraints afresh in their own session, and the routed result differs from the
   third run's from there on.
