@@ -17,7 +17,7 @@ The design is not signed off. The bank partition is routed to GDS and signed off
 times; its fourth run ([bank, fourth route](runs/bank_route_4.rst)) ends SIGNOFF OPEN with 26 checks
 passed, setup and hold in both modes at every corner (+26.8 ps at SS, +5.2 ps at FF), electrical,
 gate-level runs, DRC, LVS and the record among them; open are clock slew at TT (4 of 2,238 register
-clock pins at up to 63.7 ps against 60 ps, cause not yet read) and the mutant score. The top's clock tree now starts
+clock pins at up to 63.7 ps against 60 ps, all on one leaf cluster that the tree builder spread over 42 um) and the mutant score. The top's clock tree now starts
 each bank early by its own registers' mean arrival and clusters the clock gates
 ([top, second clock tree](runs/top_route_2.rst)); its global route passes with overflow on two
 scan-out nets and its detailed route had 29,292 violations after the first pass, so the top has no
