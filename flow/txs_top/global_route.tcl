@@ -22,3 +22,7 @@ puts "global_route: non-default rules taken off $rules_removed clock nets"
 # with the overflow left, repair_design had not finished its first round after 25 minutes and the repairs were
 # skipped, which left -122.6 ps of setup on the engine reset's fanout across the die
 set global_route_repairs 1
+# after the repairs the top routes again in full, with the overflow allowed: routing only the repaired nets
+# (global_route -end_incremental) stopped the stage with GRT-0232 although -allow_congestion was given to it; the
+# first route had left 72 gcells over, in the window's part of the spine
+set global_route_incremental 0
