@@ -18,11 +18,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: non-default rules taken off $rules_removed clock nets"
 
-# the repairs at the routed wire lengths run, rerouting only the nets that they touch: in the second clock tree run,
-# with the overflow left, repair_design had not finished its first round after 25 minutes and the repairs were
-# skipped, which left -122.6 ps of setup on the engine reset's fanout across the die
-set global_route_repairs 1
-# after the repairs the top routes again in full, with the overflow allowed: routing only the repaired nets
-# (global_route -end_incremental) stopped the stage with GRT-0232 although -allow_congestion was given to it; the
-# first route had left 72 gcells over, in the window's part of the spine
-set global_route_incremental 0
+# no repairs at the routed wire lengths for this pass. In the second clock tree run, with 1,086 gcells over,
+# repair_design had not finished its first round after 25 minutes. In the third, with 72 over, it took 15 minutes
+# (429 buffers for 306 slew misses), and repair_timing then worked 15 minutes on the setup misses (-178.5 ps, the
+# engine reset's fanout across the die) without ending a round, with hold (-38.2 ps) still to come, when it was
+# stopped: the top's routing would not have ended in the session. The misses on the routed wires stand in the
+# sign-off report; the engine reset's one-cycle fanout across the die wants a change in the RTL
+set global_route_repairs 0
