@@ -157,6 +157,16 @@ a side (``scan_in[0]`` to ``scan_out[0]`` in the west half, ``scan_in[1]`` to ``
 each chain runs as a serpentine of 10 um columns. The chains invert at every link, as ``SDFH`` has only QN. The
 ``scan_out`` ports, tied low in the RTL, are moved onto the last QN of their chains.
 
+The top's 16 chains each pass through one bank by that bank's chain, and the top's own flops join them after the
+bank (``flow/txs_top/global_place.tcl``). The top's scan flops form one serpentine of 10 um columns from west to
+east, cut into 16 equal segments; the chains are taken in the order of their banks' x, and segment k follows the
+bank's scan output of chain k. Each segment runs towards a buffer of its own (``scan_out_driver_k``, BUFx4f) placed
+in the spine at the upper row's edge below the middle channel, where the test ports stand, and that buffer drives
+the ``scan_out`` port. The flops on ``cfg_clk`` close their chain, so that a chain changes clock once. Before the
+drivers, the chains ended wherever their segments did, and the nets from the end strips to the north edge were
+buffered straight through the channels between the upper banks, where no horizontal layer is free: they held about
+1,010 of the 1,086 gcells that global routing left over in the second clock tree run (runs/top_route_2.rst).
+
 Floorplan
 ---------
 
