@@ -92,7 +92,7 @@ $(2)/global_route.odb: $(2)/clock_repair.odb FORCE
 
 $(2)/detail_route.odb: $(2)/global_route.odb FORCE
 	@$$(STAMP) $(2)/detail_route.stamp --log $(2)/detail_route.log \
-		--inputs flow/lib/detail_route.tcl $(3) $(2)/global_route.stamp \
+		--inputs flow/lib/detail_route.tcl $$(wildcard flow/$(1)/detail_route.tcl) $(3) $(2)/global_route.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ $(2)/detail_route.spef \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/detail_route.tcl
 

@@ -8,7 +8,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # the kit's technology file states no antenna rules, so the repair and the check find nothing to do here; they
 # stay in the stage for a technology file that does
 repair_antennas
-detailed_route -output_drc $out/detail_route.drc.rpt -output_maze $out/detail_route.maze.log -verbose 1
+# a level may bound the router's rounds, or set its own thread count, in its own detail_route.tcl, with its reason
+set detail_route_options {}
+if {[file exists flow/$block_name/detail_route.tcl]} {
+  source flow/$block_name/detail_route.tcl
+}
+detailed_route -output_drc $out/detail_route.drc.rpt -output_maze $out/detail_route.maze.log -verbose 1 \
+  {*}$detail_route_options
 check_antennas -report_file $out/detail_route.antenna.rpt
 save_stage detail_route
 
