@@ -78,7 +78,8 @@ $(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb FORCE
 		$(TOP_OPENROAD_LIB) $(TOP_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(TOP_OUT)/detail_place.png -- $(TOP_RUN) flow/lib/detail_place.tcl
 
-$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,))
+# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream
+$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64))
 
 .PHONY: top-clock-tree top-global-route top-detail-route top-final top-gds
 top-clock-tree: $(TOP_OUT)/clock_tree.odb
