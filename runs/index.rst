@@ -98,3 +98,11 @@ every figure that touches it is an estimate.
      - 0
      - 0 (router and deck)
      - 2,049 um2 of cells and 2,247 um2 of macros, 54.0% of the core
+   * - :doc:`top_route_3`
+     - GDS, routed with the router bounded to two rounds
+     - +11.1 after clock repair (estimated); -163.7 at global route; -160.1 on the routed wires (SS)
+     - -7,258 on the routed wires
+     - +7.1 after clock repair (estimated); -38.2 at global route; -11.6 on the routed wires (SS)
+     - 72, passed for this run
+     - 5,528 router violations
+     - 76,487 um2 of the top's cells, 75% of the free core; banks as abstracts of the fourth routed bank
