@@ -14,6 +14,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
+# write data bits that no register reads: CONTROL holds bits 0 and 1 alone, and a counter is cleared by a write of
+# any value (interface specification, Registers)
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "only CONTROL bits 0 and 1 are writable, and a counter is cleared by a write of any value (interface specification, Registers)"
+
+# configuration port (interface specification, Configuration): the request crosses into clk through a two-flop
+# synchronizer, with write flag, address and data held by the four-phase protocol; the acknowledge crosses back into
+# cfg_clk the same way, and the read data is held on the engine side until the request falls
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req"]
+to = ["config_engine.request_sync.stage_1"]
+reason = "the configuration request, brought into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_acknowledge"]
+reason = "the configuration acknowledge, brought back into cfg_clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_write", "cfg_addr", "cfg_wdata"]
+reason = "held by the master from before cfg_req rises until it sees cfg_ack high; the engine takes them only in the access cycle, which follows from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_engine.read_data_held"]
+reason = "held from the access until the next request; cfg_rdata takes it as the acknowledge synchronizer's output rises"
+
+# each reset is brought into every clock that needs it through a reset synchronizer (asynchronous assertion,
+# synchronous release); the scan modes bypass them with test_mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "engine and configuration resets, each released into clk and cfg_clk through its own reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach only the chains' scan data pins, which scan_en, held at 0 in the functional mode, does not select; shift.sdc times them against clk"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txs_top/func.sdc"]
