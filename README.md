@@ -17,31 +17,35 @@ The design is not signed off. The bank partition is routed to GDS and signed off
 times; its fourth run ([bank, fourth route](runs/bank_route_4.rst)) ends SIGNOFF OPEN with 26 checks
 passed, setup and hold in both modes at every corner (+26.8 ps at SS, +5.2 ps at FF), electrical,
 gate-level runs, DRC, LVS and the record among them; open are clock slew at TT (4 of 2,238 register
-clock pins at up to 63.7 ps against 60 ps, all on one leaf cluster that the tree builder spread over 42 um) and the mutant score. The top's clock tree now starts
-each bank early by its own registers' mean arrival and clusters the clock gates
-([top, second clock tree](runs/top_route_2.rst)); its global route passes with overflow on two
-scan-out nets and its detailed route had 29,292 violations after the first pass, so the top has no
-routed layout, sign-off run or flat timing yet, and `make signoff` has not yet run through from a
-clean checkout. Every figure that
+clock pins at up to 63.7 ps against 60 ps, all on one leaf cluster that the tree builder spread over 42 um)
+and the mutant score. The top is routed to GDS for the first time
+([top, third clock tree and first GDS](runs/top_route_3.rst)), with the detailed router bounded to
+two rounds, which left 5,528 violations. Its first sign-off run, all checks but DRC, fails
+structure and crossings (entries since added, with which both pass), LVS (345 shorts from the router's
+violations), electrical and slack (the repairs at routed lengths were skipped: setup -160.1 ps at SS,
+hold -30.8 ps at FF, and shift-mode misses on the configuration inputs), and IR drop (18% in the end
+strips, whose rails reach the mesh only through the spine); bench, coverage, mutants, gate-level runs,
+equivalence and the grid pass. DRC of the top ran apart and is not yet recorded. `make signoff` from a clean checkout
+has rebuilt the bank to GDS and the top to global route, not yet to the sign-off command. Every figure that
 touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +26.8 ps in sign-off (func, SS) | [bank, fourth route](runs/bank_route_4.rst) |
-| engine clock at SS, top | 1,111 ps | -6.2 ps after detailed placement (ideal clocks); -3,632 ps with the first tree | [top, first clock tree](runs/top_route_1.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.2 ps (FF) | [bank, fourth route](runs/bank_route_4.rst) |
+| engine clock at SS, top | 1,111 ps | -160.1 ps in sign-off (func, SS, 175 endpoints) | [top, third clock tree and first GDS](runs/top_route_3.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.2 ps (FF); top -30.8 ps (func, FF), -0.61 ns (shift, configuration inputs) | [bank, fourth route](runs/bank_route_4.rst), [top, third clock tree and first GDS](runs/top_route_3.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 580 | bench `+test=workload` |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | bank 0%, placed top 1.9%, whole design 0.5% of 161,892 cells | `make check-vt-share` on the routed bank and the placed top |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top not run | [bank, second route](runs/bank_route_2.rst) |
+| SLVT share | at most 25% | routed top 2.6%, whole design 0.8% of 177,771 cells (bank 0%) | `make check-vt-share` on the routed levels, [top, third clock tree and first GDS](runs/top_route_3.rst) |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top 18.0% VDD, 18.2% VSS (end strips) | [bank, fourth route](runs/bank_route_4.rst), [top, third clock tree and first GDS](runs/top_route_3.rst) |
 | power, bank | none stated | 61.3 mW, 55.8 of it the macros (estimate) | [bank, second route](runs/bank_route_2.rst) |
 | clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 63.7 ps (fails, 4 pins); 29.7 ps; insertion 218 ps, skew 39 ps | [bank, fourth route](runs/bank_route_4.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.0% of the core; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
-| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119, flushed at gate level; top: 16 chains of 1,663 or 1,664 through the banks | [verification](doc/verification.rst), scan shift |
+| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,664 or 1,665 through the banks, 26,635 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [top, third clock tree and first GDS](runs/top_route_3.rst) |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
 
 ## Closed and open
