@@ -100,3 +100,100 @@ the development build, on six of the machine's cores:
 
 So ``make signoff`` has rebuilt the bank to GDS and the top to global route from committed files,
 but has not yet run through to the sign-off command.
+
+Sign-off
+--------
+
+The top's GDS was judged in two runs side by side: every check but DRC
+(``signoff run signoff/txs_top.toml -j 10 --only`` with all other checks, in build/signoff/txs_top),
+and DRC alone (``--only drc -j 5``, in a folder of its own), since the deck cut the top into 212
+windows against the bank's 36. Both are partial runs, so neither gives a verdict.
+
+.. code-block:: text
+
+   pass:  lock, size, design, equiv, bench (16 runs), coverage, placement, rtl, gatesim (24),
+          mutants, power, grid, macros, parasitics, corners
+   n/a:   antenna (the kit has no antenna rules), frozen, rebuilt
+   fail:  structure    30 unread inputs: cfg_wdata[2] to [31]
+          crossings    3,418 crossings with no entry (configuration port, both resets, scan inputs)
+          lvs          345 shorts, VDD to VSS among them
+          electrical   slew: 902 pins over 320 ps at SS (worst 1.235 ns, the window's clock
+                       gates' test enable pins), 169 at TT, 132 at FF; one pin at 24.3 fF
+          slack        func: setup -160.1 ps at SS (175 endpoints); hold -11.6 ps SS, -14.6 TT,
+                       -30.8 FF (495 endpoints)
+                       shift: hold -0.61 ns (configuration inputs into clk's registers), removal
+                       -0.61 ns (cfg_rst_n into the reset synchronizers), output hold -0.39 ns
+                       (cfg_rdata[3] to scan_out[2])
+          ir           18.0% on VDD, 18.2% on VSS (limit 2%), at (3.6, 162.3) um
+
+What the run decided:
+
+- Structure and crossings failed for want of entries in the top's configuration: the
+  configuration port's synchronizers and held fields, both resets and the scan inputs, and the
+  write-data bits that no register reads (CONTROL takes bits 0 and 1). With the entries added, both
+  pass in a run of their own (``--only crossings,structure``).
+- LVS and DRC follow the bounded router: the top needs more routing rounds, or less crowding on M2
+  to M4 in the spine's east half, to reach zero.
+- Electrical and slack follow from skipping the repairs at the routed lengths: global route's own
+  repair_design found 306 slew misses before it was stopped. The worst setup path starts at
+  ``completion.held_slot[0]``, clocked at 756 ps behind the completion block's gate against a mean
+  of about 600 ps, and fans out through three BUFx16f to about 90 loads.
+- In shift mode, shift.sdc times cfg_clk and clk as the tester's one clock, while cfg_clk's small tree
+  reaches its flops about 0.5 ns before clk's: paths from the configuration inputs (budgeted against
+  cfg_clk) into clk's registers and into the reset synchronizers miss hold and removal by up to
+  0.61 ns, and chain 2, which ends on cfg_clk's flops, misses output hold at ``scan_out[2]``.
+- The IR drop sits in the end strips: the top's M6 straps stand in the spine alone, so the strips' and
+  channels' rails reach the M7 to M9 mesh only through their M5 straps down to the spine.
+
+Own checks on the routed levels:
+
+.. code-block:: text
+
+   make scan-flush       PASS: 16 chains of 1,664 or 1,665 flops through the banks, 26,635 flops
+   make scan-flush-bank  PASS: 2 chains of 1,119
+   check-vt-share        PASS: top 2.6% SLVT of 55,243 cells; whole design 0.8% of 177,771
+   check-utilization     FAIL: top 75.0% with the bank outlines as macros (limit 70%); bank 54.0%
+
+Flat timing
+-----------
+
+``make flat-timing`` read the top's and the bank's netlists and sign-off parasitics, each bank
+instance's by ``read_spef -path``, at every corner in both modes (six sessions, 459 to 564 s each).
+The top's own paths give the figures of the sign-off run above. Inside every bank the slack equals the
+bank's own run (+26.8 ps setup at SS, +5.2 ps hold at FF). Worst per port group, func mode:
+
+.. code-block:: text
+
+   group        setup, worst instance (SS)    hold, worst instance (FF)
+   spine_in     +70.5  u_bank_7               -18.3  u_bank_3 (u_bank_7 -18.1)
+   spine_out    +280.9 u_bank_7               -18.4  u_bank_2
+   record_in    +391.7 u_bank_0               -2.1   u_bank_3
+   record_out   +544.1 u_bank_3               -2.1   u_bank_2
+
+The full table, every instance, group, corner and mode, is build/checks/flat_timing/flat_timing.txt
+(not committed; ``make flat-timing`` writes it).
+
+Port budgets
+------------
+
+``flow/scripts/rebudget.py`` splits each functional group's worst flat slack evenly between bank and
+top: B' = B + S_alone - S_flat/2 for the maximum delays, B' = B + H_flat/2 - H_alone for the
+minimum ones, with S_alone and H_alone from the bank's own flat run (its sign-off netlist and
+parasitics, every corner):
+
+.. code-block:: text
+
+   group        kind   budget   alone    flat  worst at          new budget  bank after
+   spine_in     max     200.0   310.3    70.5  u_bank_7 slow        475.1        35.2
+   spine_in     min      20.0    19.2   -18.3  u_bank_3 fast         -8.3        -9.2
+   spine_out    max     750.0   110.4   280.9  u_bank_7 slow        720.0       140.4
+   spine_out    min       0.0    55.1   -18.4  u_bank_2 fast        -64.3        -9.2
+   record_in    max     500.0   291.5   391.7  u_bank_0 slow        595.6       195.9
+   record_in    min      50.0    27.3    -2.1  u_bank_3 fast         21.7        -1.0
+   record_out   max     600.0   109.1   544.1  u_bank_3 slow        437.1       272.0
+   record_out   min       0.0    61.0    -2.1  u_bank_2 fast        -62.0        -1.0
+
+These budgets are computed and not applied: this top skipped its repairs at the routed lengths, so the
+top's side of each port path is unrepaired, and a split taken from it would hand the bank hold work
+that the top's own hold repair should do. They are applied once a repaired top has been timed flat,
+and the bank and top are then run again for the figures after.
