@@ -153,6 +153,12 @@ Own checks on the routed levels:
    make scan-flush-bank  PASS: 2 chains of 1,119
    check-vt-share        PASS: top 2.6% SLVT of 55,243 cells; whole design 0.8% of 177,771
    check-utilization     FAIL: top 75.0% with the bank outlines as macros (limit 70%); bank 54.0%
+   check-clock-tree      FAIL: flat, clk's 26,612 registers at SS have insertion 582.5 to 721.6 ps
+                         (mean 637.6, skew 139.1 ps), the top's own 8,708 a mean of 649.2 and the
+                         banks' means 604.3 to 667.0; port registers up to 70.1 ps from the mean at SS
+                         (completion.held_slot[6]), 55.3 at TT, 46.7 at FF, against 30 ps; the bank
+                         alone passes (29.7 ps at SS); at the top alone the check counts each bank's
+                         clock pin, started early by the bank's insertion, as a port register (195 ps)
 
 Flat timing
 -----------
