@@ -308,16 +308,20 @@ westmost macro). Over the macros there are no cells or pins, so the detailed rou
 
 At the top, the banks leave no horizontal layer free above them (their abstracts block M1 to M6, and M7 is
 vertical), so every horizontal top-level wire runs in the spine or the end strips. An overflow stops the global route
-stage at the bank; the top's ``flow/txs_top/global_route.tcl`` lets it pass for now, with ten rounds, because nearly
-all of it (about 1,010 of 1,049 gcells on a trial) lies on the two nets that lead ``scan_out[0]`` and
-``scan_out[14]`` from record-lane registers in the end strips to their ports on the north edge, which placement's
-repair buffered in a straight line through the channels between the upper banks. The detailed router routes them
-round or leaves them open, and sign-off reports it; ports or chain ends that meet in the spine are the cure. The same
-file takes the tree builder's non-default rules off the top's clock nets, since with overflow left the global router
-removed them one net at a time with rounds of its own after each. The top also skips the repairs at the routed
-wire lengths for this pass: with the overflow left, the resizer routed each net that it buffered again in the
-congested global route, and ``repair_design`` had not finished its first round after 25 minutes. The misses that the
-routed wires add stand in the sign-off report.
+stage at the bank; the top's ``flow/txs_top/global_route.tcl`` lets it pass, with ten rounds, so that a dirty top
+still reaches sign-off. In the second clock tree run nearly all of it (about 1,010 of 1,086 gcells) lay on two
+scan-out nets that placement's repair had buffered straight through the channels between the upper banks; with the
+chains ending at drivers in the spine (see Scan), the third run left 72 gcells over, each by one or two tracks, in
+the window's part of the spine. The same file takes the tree builder's non-default rules off the top's clock nets,
+since with overflow left the global router removed them one net at a time with rounds of its own after each. The top
+skips the repairs at the routed wire lengths for now: in the third run ``repair_design`` took 15 minutes (429
+buffers) and ``repair_timing`` then worked 15 minutes on the setup misses without ending a round, and the incremental
+reroute after the repairs stopped with GRT-0232 although the overflow was allowed; a full reroute follows the repairs
+when they run. The misses that the routed wires add stand in the sign-off report.
+
+A level may bound the detailed router in its own ``detail_route.tcl``. The top's first GDS was routed in two rounds
+on 14 threads (``-droute_end_iter 1``), which left 5,528 violations, most on M2; the router's own count is kept in
+``detail_route.drc.rpt``.
 
 The kit's technology file states no antenna rules, so ``repair_antennas`` and ``check_antennas`` find nothing; they
 stay in the stage for a technology file that does. No metal fill is added: the kit has no density rules, and
