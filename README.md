@@ -60,10 +60,12 @@ Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control 
 level 24 of 30 (bar 26) and 17 of 20. The bank survivors that no test derived from the specification
 can reach are listed with their reasons in signoff/pending.
 
-Open, each with its figure in signoff/pending: the top's routing, GDS and first full sign-off; the
-bank's clock slew at TT; flat timing of the whole design and the rebudget of the bank's ports;
-`make signoff` from a clean checkout (the first attempt stopped in the top's clock tree, see
-[top, second clock tree](runs/top_route_2.rst)); and the RTL freeze, which waits for all of these.
+Open, each with its figure in signoff/pending: the top's routing to zero violations (LVS shorts and DRC),
+its repairs at the routed lengths (setup, hold, slew), the shift-mode relation between cfg_clk and clk, the end
+strips' power grid, the top's utilization and flat clock skew; the bank's clock slew at TT; the bank port rebudget,
+computed from the first flat run but not yet applied ([top, third clock tree and first GDS](runs/top_route_3.rst));
+`make signoff` through to the sign-off command from a clean checkout; and the RTL freeze, which waits for all of
+these.
 
 ## Tools
 
