@@ -125,6 +125,9 @@ windows against the bank's 36. Both are partial runs, so neither gives a verdict
                        -0.61 ns (cfg_rst_n into the reset synchronizers), output hold -0.39 ns
                        (cfg_rdata[3] to scan_out[2])
           ir           18.0% on VDD, 18.2% on VSS (limit 2%), at (3.6, 162.3) um
+          clocks       port skew 66.7 ps at SS (limit 55.6; 439 of 2,288 port registers over);
+                       clock slew 82.6 ps at TT (limit 60; 17 of 8,747 pins over)
+   pass, later:  sdc, constrained, exceptions
 
 What the run decided:
 
