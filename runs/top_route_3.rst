@@ -107,7 +107,8 @@ Sign-off
 The top's GDS was judged in two runs side by side: every check but DRC
 (``signoff run signoff/txs_top.toml -j 10 --only`` with all other checks, in build/signoff/txs_top),
 and DRC alone (``--only drc -j 5``, in a folder of its own), since the deck cut the top into 212
-windows against the bank's 36. Both are partial runs, so neither gives a verdict.
+windows against the bank's 36. The first ended SIGNOFF FAIL with DRC not run; the DRC run had not
+ended when this record was written.
 
 .. code-block:: text
 
@@ -127,7 +128,16 @@ windows against the bank's 36. Both are partial runs, so neither gives a verdict
           ir           18.0% on VDD, 18.2% on VSS (limit 2%), at (3.6, 162.3) um
           clocks       port skew 66.7 ps at SS (limit 55.6; 439 of 2,288 port registers over);
                        clock slew 82.6 ps at TT (limit 60; 17 of 8,747 pins over)
-   pass, later:  sdc, constrained, exceptions
+          routing      31 of 35 rule items, the router's violations
+          record       runs/signoff.csv has no row for txs_top yet
+   pass, later:  sdc, constrained, exceptions, goals
+   open:  levels (the bank's run is OPEN)
+
+   SIGNOFF FAIL txs_top (not signed off): 19 passed; failed: structure, crossings, routing, ir, lvs,
+   slack, clocks, electrical, record; open: levels; not applicable: frozen, antenna, rebuilt, faults;
+   not run: drc
+   setup_slack_ns -0.160  hold_slack_ns -0.612 (shift, SS)  power_mw 515.6 (estimate)
+   synth_cells 33,981  cell_area_um2 8,440  wire_length_um 887,830  timed_endpoints 43,090
 
 What the run decided:
 
