@@ -20,9 +20,10 @@ gate-level runs, DRC, LVS and the record among them; open are clock slew at TT (
 clock pins at up to 63.7 ps against 60 ps, all on one leaf cluster that the tree builder spread over 42 um)
 and the mutant score. The top is routed to GDS for the first time
 ([top, third clock tree and first GDS](runs/top_route_3.rst)), with the detailed router bounded to
-two rounds, which left 5,528 violations. Its first sign-off run, all checks but DRC, fails
-structure and crossings (entries since added, with which both pass), LVS (345 shorts from the router's
-violations), electrical and slack (the repairs at routed lengths were skipped: setup -160.1 ps at SS,
+two rounds, which left 5,528 violations. Its first sign-off run, all checks but DRC, ends SIGNOFF FAIL
+with 19 checks passed; it fails structure and crossings (entries since added, with which both pass), routing and
+LVS (the router's violations, 345 shorts), clocks (port skew 66.7 ps, clock slew 82.6 ps), the record (no row
+yet), electrical and slack (the repairs at routed lengths were skipped: setup -160.1 ps at SS,
 hold -30.8 ps at FF, and shift-mode misses on the configuration inputs), and IR drop (18% in the end
 strips, whose rails reach the mesh only through the spine); bench, coverage, mutants, gate-level runs,
 equivalence and the grid pass. DRC of the top ran apart and is not yet recorded. `make signoff` from a clean checkout
