@@ -374,10 +374,14 @@ acknowledge returns through two flops in ``cfg_clk``, so a transfer takes about 
 three configuration cycles (about 35 ns), within the 8 configuration cycles (80 ns) that the interface
 specification allows. Each side learns of the other's reset through a synchronizer.
 
-``rst_n`` is asserted asynchronously and released through ``txs_reset_sync`` (two flops), and each
-stop retimes the reset of its bank. After release each bank sweeps its 128 bucket rows, one per edge.
-With 2 synchronizer edges, 1 at the stop, 128 of sweep and about 3 register stages to the port
-registers, the ports open about 134 edges after release, within the specification's 140.
+``rst_n`` is asserted asynchronously and released through ``txs_reset_sync`` (two flops), whose
+released reset is copied into a third stage for each block that it resets (ingress, window, dispatch,
+completion, each bank stop, configuration engine, register file and the four record-bus edges), so
+that no register's synchronous fanout crosses the die in one cycle; every copy is asserted with the
+port and released in the same cycle. Each stop retimes the reset of its bank. After release each bank
+sweeps its 128 bucket rows, one per edge. With 3 synchronizer edges, 1 at the stop, 128 of sweep and
+about 3 register stages to the port registers, the ports open about 135 edges after release, within
+the specification's 140.
 
 In scan shift every clock runs at 10 ns. ``test_mode`` bypasses the reset synchronizers and holds the
 test enables of the clock gates (``txs_clock_gate``, ``ICGx1_ASAP7_75t_R``).

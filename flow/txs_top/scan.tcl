@@ -7,9 +7,9 @@ read_timing slow
 read_verilog $out/synth.v
 link_design $design
 
-# synchronizers: both stages of each txs_sync and txs_reset_sync, found by the wrappers' register names; where
-# synthesis named the second stage after its output, it is the flop that the first stage reaches through its
-# reset gating
+# synchronizers: both stages of each txs_sync and txs_reset_sync, and a reset synchronizer's copied third stages,
+# found by the wrappers' register names; where synthesis named the second stage after its output, it is the flop
+# that the first stage reaches through its reset gating
 proc flops_reached {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -33,7 +33,7 @@ set top [ord::get_db_block]
 set synchronizer {}
 foreach inst [$top getInsts] {
   if {![[$inst getMaster] isSequential]} continue
-  if {[string match *.stage_2* [$inst getName]]} {
+  if {[string match *.stage_2* [$inst getName]] || [string match *.stage_3* [$inst getName]]} {
     dict set synchronizer [$inst getName] 1
   }
   if {![string match *.stage_1* [$inst getName]]} continue

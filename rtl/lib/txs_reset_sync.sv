@@ -1,8 +1,12 @@
-module txs_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic test_mode,
-  output logic rst_sync_n
+module txs_reset_sync #(
+  // copies of the released reset, each from a third stage of its own that the layout places beside the logic
+  // it resets; with one copy the second stage drives the output
+  parameter int COPIES = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  output logic [COPIES-1:0]  rst_sync_n
 );
 
   logic stage_1;
@@ -20,7 +24,24 @@ module txs_reset_sync (
     end
   end
 
-  // scan modes take the reset straight from the port
-  assign rst_sync_n = test_mode ? rst_n : stage_2;
+  if (COPIES == 1) begin : single
+    // scan modes take the reset straight from the port
+    assign rst_sync_n = test_mode ? rst_n : stage_2;
+  end else begin : copied
+    // each copy is asserted with the port, as the first two stages are, and released one cycle after the second
+    // stage, so that every copy releases in the same cycle and a synchronous reset fanout starts at its own copy
+    logic [COPIES-1:0] stage_3;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_3 <= '0;
+      end else begin
+        stage_3 <= {COPIES{stage_2}};
+      end
+    end
+
+    assign rst_sync_n = test_mode ? {COPIES{rst_n}} : stage_3;
+  end
 
 endmodule

@@ -48,12 +48,29 @@ module txs_top
 );
 
   // resets, each brought into every clock that needs it
-  logic engine_rst_n;
+  // the engine reset, one copy for each block that it resets, so that no single register's fanout crosses the
+  // die: ingress, window, dispatch, completion, the eight bank stops, configuration engine, register file and the
+  // four record-bus edges
+  localparam int RESET_INGRESS = 0;
+  localparam int RESET_WINDOW = 1;
+  localparam int RESET_DISPATCH = 2;
+  localparam int RESET_COMPLETION = 3;
+  localparam int RESET_STOP = 4;
+  localparam int RESET_CONFIG = RESET_STOP + BANKS;
+  localparam int RESET_REGISTERS = RESET_CONFIG + 1;
+  localparam int RESET_UPPER_WEST = RESET_REGISTERS + 1;
+  localparam int RESET_LOWER_WEST = RESET_UPPER_WEST + 1;
+  localparam int RESET_UPPER_EAST = RESET_LOWER_WEST + 1;
+  localparam int RESET_LOWER_EAST = RESET_UPPER_EAST + 1;
+  localparam int RESET_COPIES = RESET_LOWER_EAST + 1;
+  logic [RESET_COPIES-1:0] engine_rst_n;
   logic config_rst_engine_n;
   logic config_rst_n;
   logic engine_rst_config_n;
 
-  txs_reset_sync engine_reset_sync (
+  txs_reset_sync #(
+    .COPIES(RESET_COPIES)
+  ) engine_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -146,7 +163,7 @@ module txs_top
   // west: ingress
   txs_ingress ingress (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_INGRESS]),
     .test_mode(test_mode),
     .port_rst_n(rst_n),
     .gate_rst_n(west_rst_n),
@@ -175,7 +192,7 @@ module txs_top
   // east: window, dispatch and completion
   txs_window window (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_WINDOW]),
     .test_mode(test_mode),
     .write_valid(write_valid),
     .write_tag(write_tag),
@@ -198,7 +215,7 @@ module txs_top
 
   txs_dispatch dispatch (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_DISPATCH]),
     .test_mode(test_mode),
     .port_rst_n(rst_n),
     .gate_rst_n(east_rst_n),
@@ -219,7 +236,7 @@ module txs_top
 
   txs_completion completion (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_COMPLETION]),
     .test_mode(test_mode),
     .cmp_valid(cmp_valid),
     .cmp_ready(completion_ready),
@@ -251,7 +268,7 @@ module txs_top
       .BANK(bank)
     ) bank_stop (
       .clk(clk),
-      .rst_n(engine_rst_n),
+      .rst_n(engine_rst_n[RESET_STOP + bank]),
       .append_valid(append_valid),
       .append_bank(append_bank),
       .append_key(append_key),
@@ -283,7 +300,7 @@ module txs_top
 
   txs_config_engine config_engine (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_CONFIG]),
     .config_rst_n(config_rst_engine_n),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
@@ -305,7 +322,7 @@ module txs_top
 
   txs_register_file register_file (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_REGISTERS]),
     .access(config_access),
     .write(cfg_write),
     .address(cfg_addr),
@@ -339,7 +356,7 @@ module txs_top
 
   txs_record_edge upper_west (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_UPPER_WEST]),
     .test_mode(test_mode),
     .in_valid(rb_in_valid),
     .in_tag(rb_in_tag[LANE_TAG_WIDTH-1:0]),
@@ -351,7 +368,7 @@ module txs_top
 
   txs_record_edge lower_west (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_LOWER_WEST]),
     .test_mode(test_mode),
     .in_valid(rb_in_valid),
     .in_tag(rb_in_tag[2*LANE_TAG_WIDTH-1:LANE_TAG_WIDTH]),
@@ -363,7 +380,7 @@ module txs_top
 
   txs_record_edge upper_east (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_UPPER_EAST]),
     .test_mode(test_mode),
     .in_valid(record_valid[7]),
     .in_tag(record_tag[7]),
@@ -375,7 +392,7 @@ module txs_top
 
   txs_record_edge lower_east (
     .clk(clk),
-    .rst_n(engine_rst_n),
+    .rst_n(engine_rst_n[RESET_LOWER_EAST]),
     .test_mode(test_mode),
     .in_valid(record_valid[3]),
     .in_tag(record_tag[3]),
