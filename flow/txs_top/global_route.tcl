@@ -18,10 +18,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: non-default rules taken off $rules_removed clock nets"
 
-# no repairs at the routed wire lengths for this pass. In the second clock tree run, with 1,086 gcells over,
-# repair_design had not finished its first round after 25 minutes. In the third, with 72 over, it took 15 minutes
+# repairs at the routed wire lengths, with the whole die routed again after them, since the incremental reroute
+# stopped on the overflow (GRT-0232) in the third run. There, with 72 gcells over, repair_design took 15 minutes
 # (429 buffers for 306 slew misses), and repair_timing then worked 15 minutes on the setup misses (-178.5 ps, the
-# engine reset's fanout across the die) without ending a round, with hold (-38.2 ps) still to come, when it was
-# stopped: the top's routing would not have ended in the session. The misses on the routed wires stand in the
-# sign-off report; the engine reset's one-cycle fanout across the die wants a change in the RTL
-set global_route_repairs 0
+# engine reset's fanout across the die) without ending a round, so that it was left out and 902 slew misses and
+# -160.1 ps of setup stood in the sign-off report (runs/top_route_3.rst). The engine reset now starts from a copy
+# of its synchronizer's last stage beside each block, and the setup repair is bounded to a few passes
+set global_route_incremental 0
+set repair_timing_limits [concat $repair_timing_limits {-max_passes 4}]
