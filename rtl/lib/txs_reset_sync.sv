@@ -29,19 +29,22 @@ module txs_reset_sync #(
     assign rst_sync_n = test_mode ? rst_n : stage_2;
   end else begin : copied
     // each copy is asserted with the port, as the first two stages are, and released one cycle after the second
-    // stage, so that every copy releases in the same cycle and a synchronous reset fanout starts at its own copy
-    logic [COPIES-1:0] stage_3;
+    // stage, so that every copy releases in the same cycle and a synchronous reset fanout starts at its own copy;
+    // a process of its own for each copy, since the bits of one register on one input merge into one flop
+    for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+      logic stage_3;
 
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage_3 <= '0;
-      end else begin
-        stage_3 <= {COPIES{stage_2}};
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage_3 <= 1'b0;
+        end else begin
+          stage_3 <= stage_2;
+        end
       end
-    end
 
-    assign rst_sync_n = test_mode ? {COPIES{rst_n}} : stage_3;
+      assign rst_sync_n[copy] = test_mode ? rst_n : stage_3;
+    end
   end
 
 endmodule
