@@ -20,6 +20,29 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [
 set m6_count [expr {int(($spine_top - $spine_bottom - 2 * [dict get $m6_strap offset]) / [dict get $m6_strap pitch]) + 1}]
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
   -pitch [dict get $m6_strap pitch] -offset [expr {$spine_bottom + [dict get $m6_strap offset]}] -number_of_straps $m6_count
+# wide M5 straps in the end strips, two pairs in each beside the thin ones. The record bus's edge registers fill the
+# strips, and their rails reach the mesh only through M5 down to the spine's M6 straps, since the bus's wires take
+# every M6 track over the strips' outer parts: the third run read 18.0% of drop on VDD and 18.2% on VSS at the top
+# rows of the west strip (runs/top_route_3.rst). The width is the widest of the technology's M5 widths within the
+# deck's widest M5 (0.48 um)
+set strip_strap {width 0.408 spacing 0.072 pitch 2.0}
+set core_width [expr {[[$top getCoreArea] xMax] / double($dbu)}]
+foreach offset [list [expr {$end_strip - 6.64}] [expr {$core_width - $end_strip + 3.84}]] {
+  # clear of the thin straps on either side
+  for {set index 0} {$index < 2} {incr index} {
+    set low [expr {$offset + $index * [dict get $strip_strap pitch]}]
+    set high [expr {$low + 2 * [dict get $strip_strap width] + [dict get $strip_strap spacing]}]
+    set thin [expr {floor(($low - [dict get $m5_strap offset]) / [dict get $m5_strap pitch])}]
+    set thin_low [expr {[dict get $m5_strap offset] + $thin * [dict get $m5_strap pitch]}]
+    set thin_high [expr {$thin_low + 2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+    set next_low [expr {$thin_low + [dict get $m5_strap pitch]}]
+    if {$low < $thin_high + 0.1 || $high > $next_low - 0.1} {
+      error "pdn: the end strip's wide M5 strap at $low um meets a thin one"
+    }
+  }
+  add_pdn_stripe -grid core -layer M5 -width [dict get $strip_strap width] -spacing [dict get $strip_strap spacing] \
+    -pitch [dict get $strip_strap pitch] -offset $offset -number_of_straps 2
+}
 foreach layer {M7 M8 M9} strap [list $m7_strap $m8_strap $m9_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
