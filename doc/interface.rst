@@ -280,8 +280,9 @@ A word sampled on ``rb_in_*`` at edge t passes six registers (the west edge regi
 its row and the east edge register) and appears on ``rb_out_*`` after edge t+5, on every lane. The latency
 is therefore 6 cycles from the cycle in which the word is offered to the cycle in which it is presented. While
 ``rb_out_valid`` is low, ``rb_out_tag`` and ``rb_out_data`` hold the last valid word, or are unknown
-after reset. ``rb_out_valid`` is low while the engine is in reset and for the 6 cycles after, until words
-sampled after the release arrive.
+after reset. With ``test_mode`` at 1 they do not hold, and the tag and data sampled at every edge t appear
+after edge t+5 whether ``rb_in_valid`` was high or low. ``rb_out_valid`` is low while the engine is in
+reset and for the 6 cycles after, until words sampled after the release arrive.
 
 Configuration port (north)
 --------------------------

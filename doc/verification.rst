@@ -142,8 +142,10 @@ Signing off uses these twelve runs, each one Verilator invocation with ``+period
      -
    * - ``+test=record_bus``
      - random words at several densities, a walking one and a walking zero over the 512 data and 8 tag
-       bits, engine resets with words in flight
-     - record bus
+       bits, engine resets with words in flight, then 300 cycles at half density with ``test_mode`` at 1
+       and ``scan_en`` at 0, across an engine reset, in which the samples taken with ``rb_in_valid``
+       low must appear as well
+     - record bus, ``test_mode``
      -
    * - ``+test=round_trip``
      - the Latency table of the interface specification: keys in distinct banks with the dependent in
@@ -238,11 +240,14 @@ most 120. For a transfer interrupted by a reset, the bench accepts these outcome
      - reset value
      - abandoned, or the old value
 
-*Record bus.* A word taken at edge t must appear after edge t+6 with its tag and data on every lane,
+*Record bus.* A word taken at edge t must appear after edge t+5 with its tag and data on every lane,
 and nothing else may appear. While ``rb_out_valid`` is low the output holds the last word. A word in
 flight across an engine reset must not appear. Words taken in the first three edges after the release
 of ``rst_n`` may be dropped, since the release passes a synchronizer, and must be correct when they
-appear.
+appear. With ``test_mode`` at 1 the outputs are not held. Once ``test_mode`` has been 1 for more than 6
+edges, the tag and data of every sample taken with ``rb_in_valid`` low must appear 6 edges later, unless
+an engine reset came between, and ``+test=record_bus`` fails when fewer than 100 such samples were
+checked.
 
 Exact cycle counts are checked only where the specification states a figure: the Latency table, the
 record-bus latency, the configuration transfer and the reset lengths. Two bounds come from the
@@ -270,8 +275,8 @@ simulation model of ``ICGx1_ASAP7_75t_R`` are given to ``verilator --binary --ti
 1ns/1ps --top-module txs_tb -Wno-fatal`` with the same two options, so that unknown values resolve as
 in sign-off. The kit's Verilog model of that cell drives its clock path through timing-check
 notifiers that Verilator does not model, so a behavioural latch model takes its place. The twelve
-runs took 25.8 s together under the sign-off tool (its ``rtl_simulation_s``), ``+test=bucket`` the
-longest.
+runs took 25.5 s together under the sign-off tool at the bank level and 25.0 s at the top (its
+``rtl_simulation_s``), ``+test=bucket`` the longest at 10 s.
 
 What the bench does not check
 -----------------------------
@@ -285,9 +290,11 @@ What the bench does not check
 - A release of a key that another transaction holds, and a release that finds a way with a count of
   zero, are outside the model; no run makes them.
 - Counter wrap at 32 bits and the scan ports are not exercised. ``test_mode`` is set to 1 only in
-  ``+test=resets``, with ``scan_en`` at 0 and no traffic: the clock gates are then held open, which
-  the specification leaves unspecified at the ports, so only the resets, the readiness of the ports
-  and the ``ID`` register are judged, and the record bus is not.
+  ``+test=resets`` and ``+test=record_bus``, with ``scan_en`` at 0 and no transactions. The clock
+  gates are then held open, which the specification leaves unspecified at the ports except on the
+  record bus. ``+test=resets`` therefore judges only the resets, the readiness of the ports and the
+  ``ID`` register, and ``+test=record_bus`` the record bus, whose idle samples are checked outside
+  reset only.
 - Only the typical-corner behavioural SRAM model is simulated, without timing.
 - A stale completion that comes back two generations later is accepted by the design as the
   specification allows, and is not sent.
@@ -326,6 +333,72 @@ bench. Coverage shows that code ran, not that its effect was judged. The mutant 
 The check was seen to fail with the bench cut to ``+test=record_bus`` alone (a copy of the top-level
 configuration under ``build/``): 84.8% of lines and 74.5% of branches, ``SIGNOFF FAIL``, and
 ``make coverage-txs_top`` stopped with an error.
+
+Mutants
+-------
+
+The sign-off tool's mutant check draws 30 mutants over all modules of a level and 20 more in control
+logic, runs the twelve runs on each, and needs 26 and 14 of them caught, a mutant being caught when a
+run fails or hangs. At the bank level the mutants are placed in ``txs_bank`` and judged through the
+top-level bench, so a change counts only where it reaches the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - time
+   * - ``txs_bank``
+     - 25 of 30 (bar 26)
+     - 17 of 20 (bar 14)
+     - 585 s, after 241 s to build and run the bench
+
+The figures come from ``signoff run signoff/txs_bank.toml -j 4 --only lock,design,bench,mutants``, with
+the verdict ``OPEN``. The top level's mutants were not run with the present bench. Mutant 8, the
+record lane's clock gate with its test enable stuck at 0, is caught by the ``test_mode`` part of
+``+test=record_bus``. By the reasons below, read from the RTL and not proved, the other survivors change
+nothing at the top's ports under any stimulus that the interface specification allows; the tool's own
+proof leaves the SRAM instances out, so it settles none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 5
+     - bit 39 of the match register's key inverted (``txs_bank_issue.sv``, line 51)
+     - Every key passes this register before it is compared or written into a key macro, so stored
+       and compared keys carry the same inversion and every compare gives the same result.
+   * - 17
+     - a way freed by a release written with a count of 32 instead of 0 (``txs_bank_update.sv``,
+       line 112)
+     - The way is written invalid, and the count of an invalid way is never used. A match needs the
+       valid bit, a release that finds no way is an error whatever the count, and an allocation
+       rewrites the whole way.
+   * - 29
+     - the update stage's full flag loaded in every cycle (``txs_bank_match.sv``, line 115)
+     - Every use of the flag is qualified by the update stage's valid bit, which is set only after a
+       cycle in which the flag is loaded anyway.
+   * - 18, 27, 96 (control)
+     - node 263, 307 or 327 lost from the free map (``txs_bank_free_map.sv``, lines 38, 37 and 28)
+     - 511 nodes remain, and the loss shows only when all 512 are linked in one bank at once. That
+       needs all 128 slots waiting on four keys of the bank, so their holder must have retired and
+       its slot been reused before its releases issued. Those releases leave the completion block
+       before the next completion is accepted. A reader walk that delays them grants a transaction
+       which must then complete before the slot's new transaction enters, so the releases always
+       reach the bank's queue ahead of that transaction's appends, and a queued release issues
+       before any append.
+   * - 99 (control)
+     - ``gnt_slot`` loaded in every cycle (``txs_bank_update.sv``, line 236)
+     - ``gnt_slot`` changes only while ``gnt_valid`` is low, and the window reads it only with
+       ``gnt_valid``.
+   * - 101 (control)
+     - the release queue's head reset to 1 instead of 0 (``txs_bank_queue.sv``, line 55)
+     - The queue addresses its entries from the head modulo 5 and reads only entries that it has
+       written, so every start position behaves alike.
 
 X check
 -------

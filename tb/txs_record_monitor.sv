@@ -3,6 +3,7 @@ module txs_record_monitor
 (
   input logic clk,
   input logic rst_n,
+  input logic test_mode,
   input logic rb_in_valid,
   input logic [7:0] rb_in_tag,
   input logic [511:0] rb_in_data,
@@ -31,6 +32,8 @@ module txs_record_monitor
   longint words_out = 0;
   int earliest_after_reset = 1000;
   int mismatches = 0;
+  int open_edges = 0;
+  longint idle_words_out = 0;
 
   initial begin
     for (int age = 0; age < DEPTH; age++) begin
@@ -118,13 +121,29 @@ module txs_record_monitor
           mismatch($sformatf("record word with tag %h lost: rb_out_valid low %0d cycles after it was taken",
                          oldest.tag, RECORD_LATENCY));
         end
-        if (rst_n && have_last && (rb_out_tag != last_tag || rb_out_data != last_data)) begin
+        if (open_edges > 0) begin
+          have_last = 0;
+        end
+        else if (rst_n && have_last && (rb_out_tag != last_tag || rb_out_data != last_data)) begin
           mismatch("rb_out_tag or rb_out_data changed while rb_out_valid is low");
           last_tag = rb_out_tag;
           last_data = rb_out_data;
         end
       end
+
+      // clock gates held open: every sample comes out, valid or not
+      if (open_edges > DEPTH && rst_n && oldest.run > 0 && run == oldest.run + DEPTH && !oldest.valid) begin
+        if (rb_out_tag != oldest.tag || rb_out_data != oldest.data) begin
+          mismatch($sformatf("with test_mode at 1, idle sample not passed: tag %h, expected %h, data bits %h",
+                         rb_out_tag, oldest.tag, rb_out_data ^ oldest.data));
+        end
+        else begin
+          idle_words_out++;
+        end
+      end
     end
+
+    open_edges = test_mode ? open_edges + 1 : 0;
 
     for (int age = DEPTH - 1; age > 0; age--) begin
       history[age] = history[age - 1];

@@ -125,6 +125,7 @@ module txs_tb;
   txs_record_monitor u_record (
     .clk,
     .rst_n,
+    .test_mode,
     .rb_in_valid,
     .rb_in_tag,
     .rb_in_data,
@@ -2024,6 +2025,19 @@ module txs_tb;
       engine_reset_pulse(period_ns * (RESET_CYCLES + (round == 0 ? 0 : rng_below(8))));
       cycles(200);
     end
+
+    // test_mode at 1 holds the lane clock gates open, so idle samples pass as well
+    record_percent = 50;
+    enter_mode(1'b1);
+    cycles(150);
+    #(random_phase(period_ns));
+    engine_reset_pulse(period_ns * RESET_CYCLES);
+    cycles(150);
+    enter_mode(1'b0);
+    if (u_record.idle_words_out < 100) begin
+      fail($sformatf("only %0d idle record samples checked with test_mode at 1", u_record.idle_words_out));
+    end
+
     record_percent = 10;
     cycles(200);
     words = u_record.words_out;
@@ -2032,6 +2046,7 @@ module txs_tb;
     end
     note($sformatf("record bus: %0d words checked, earliest arrival after a reset from edge %0d after release",
                    words, u_record.earliest_after_reset));
+    note($sformatf("record bus: %0d idle samples checked with test_mode at 1", u_record.idle_words_out));
     settle_and_check("record bus");
   endtask
 

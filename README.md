@@ -53,13 +53,13 @@ touches the register-file macros rests on their typical-only model and is an est
 
 Closed: interface specification, plan, bank chapter and review table (doc/); Python reference model
 (model/, 52 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
-outside CI); RTL of both levels; the self-checking bench (16 runs); constraints in func and shift at
+outside CI); RTL of both levels; the self-checking bench (twelve runs); constraints in func and shift at
 both levels; the flow from synthesis to GDS at both levels; coverage, the four-state X check and the
 gate-level scan flush.
 
 Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control logic; at the bank
-level 24 of 30 (bar 26) and 17 of 20. The bank survivors that no test derived from the specification
-can reach are listed with their reasons in signoff/pending.
+level 25 of 30 (bar 26) and 17 of 20. The bank survivors that no test derived from the specification
+can reach are listed with their reasons in signoff/pending and doc/verification.rst (Mutants).
 
 Open, each with its figure in signoff/pending: the top's routing to zero violations (LVS shorts and DRC),
 its repairs at the routed lengths (setup, hold, slew), the shift-mode relation between cfg_clk and clk, the end
