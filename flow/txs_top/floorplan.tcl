@@ -311,8 +311,15 @@ add_region east_units [list \
 
 # configuration block at the middle, under the channel that its pins come down
 set middle [expr {($channel_left + $channel_right) / 2}]
+# the engine reset's copied third stages stay out: each belongs beside the block that it resets
+set configuration_registers {}
+foreach inst [registers_named {register_file.* config_* cfg_* *reset*sync*}] {
+  if {![string match *.stage_3* [$inst getName]]} {
+    lappend configuration_registers $inst
+  }
+}
 add_region configuration [list [list [expr {$middle - 25.0}] [expr {$spine_middle - 10.0}] [expr {$middle + 25.0}] $spine_top]] \
-  [registers_named {register_file.* config_* cfg_* *reset*sync*}]
+  $configuration_registers
 
 # each region also takes the logic that serves its registers alone: a cell joins a group when every register
 # or grouped cell on its signal nets belongs to that group, pass by pass through the logic levels; the global
