@@ -107,8 +107,22 @@ Sign-off
 The top's GDS was judged in two runs side by side: every check but DRC
 (``signoff run signoff/txs_top.toml -j 10 --only`` with all other checks, in build/signoff/txs_top),
 and DRC alone (``--only drc -j 5``, in a folder of its own), since the deck cut the top into 212
-windows against the bank's 36. The first ended SIGNOFF FAIL with DRC not run; the DRC run had not
-ended when this record was written.
+windows against the bank's 36. The first ended SIGNOFF FAIL with DRC not run. The DRC run was
+ended by the close of its session; run again in the next (5,720 s at ``-j 5``), it ended OPEN:
+
+.. code-block:: text
+
+   pass:  gds/wires, gds/cells, deck (258 rules)
+   fail:  15 rules, 977 markers judged on the deck's sample of 215 of the die's 1,071 windows:
+          M4.S.1 324, M4.AUX.3 234, M4.S.2 218, V4.S.1-2-3 75, M5.AUX.3 36, M5.S.1 28, M5.S.2 28,
+          V5.S.1-2-3 12, V3.S.2 9, M6.S.2 6, M3.W.1 2, M6.AUX.3 2, M3.S.6 1, V3.S.1 1,
+          V6.S.1-2-3 1; 119,049 more markers in 20 rules that the deck's stock blocks also break,
+          not judged
+   OPEN  drc  3 of 18 items passed
+
+The markers cluster at the east end of the spine (x 621 to 628 um, y 67 to 95 um), where the
+dispatch and completion ports and the record bus's east edge meet, and at x 551 to 562 um in the
+window's part of the spine: the places that the router's two rounds left.
 
 .. code-block:: text
 
