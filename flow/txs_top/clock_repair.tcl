@@ -78,7 +78,7 @@ if {$leaf_moves} {
 # registers still stood from -72 to +38 ps off the mean at SS after the tree (lower_east's lane gate early, the
 # completion block's gates late), and the completion block's late gate became the worst setup path of the routed
 # top (-160.1 ps, runs/top_route_3.rst). In rounds, an early gate gets delay buffers in front of its clock pin, and
-# a late gate sheds the last of its own delay buffers, or in the first round moves one tree level up
+# a late gate sheds the last of its own delay buffers
 set gate_tolerance 8.0
 set gate_buffer_delay 12.0
 set gate_buffer_master [[ord::get_db] findMaster [kit_cell BUFx4f]]
@@ -159,6 +159,39 @@ proc gate_offsets {} {
   return $offsets
 }
 
+# the ungated tree's nets, each with its mean arrival over the loaded corners, in ps: a late gate's candidates
+proc gate_tree_nets {net clock} {
+  set found {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set pin [get_pins -quiet "[string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+      set arrivals [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
+      if {[dict exists $arrivals $clock]} {
+        set sum 0.0
+        dict for {corner seconds} [dict get $arrivals $clock] {
+          set sum [expr {$sum + $seconds}]
+        }
+        lappend found [list $net [expr {$sum / [dict size [dict get $arrivals $clock]] * 1e12}]]
+      }
+    }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[gate_tree_nets [$output getNet] $clock]
+    }
+  }
+  return $found
+}
+# the timer's arrivals are brought up to date first, as the register arrivals do for themselves
+sta::worst_slack_cmd max
+set gate_candidates [gate_tree_nets [[$gate_top findBTerm clk] getNet] clk]
+set gate_candidate_loads {}
+puts "clock gates: [llength $gate_candidates] ungated tree nets with an arrival"
+
 set gate_buffers 0
 for {set round 1} {$round <= 5} {incr round} {
   set offsets [gate_offsets]
@@ -193,20 +226,59 @@ for {set round 1} {$round <= 5} {incr round} {
       incr changed
       continue
     }
-    # late: a delay buffer of this stage's own comes out; else, in the first round alone, the gate moves one step
-    # up the tree. Moved in later rounds too, the gates loaded the tree's upper nets until every branch shifted (on
-    # a trial on the third run's tree the worst gate went from 22 to 164 ps off the mean in two more rounds)
+    # late: a delay buffer of this stage's own comes out. Else, in the first round alone, the gate moves to the
+    # ungated tree's net that brings it nearest the mark from the early side, within 120 ps and 250 um (a fifth of
+    # a ps per um counted against a net), at most two gates a net, so that the next rounds' delay buffers finish
+    # the trim. Moved one tree level up instead, the gates loaded the upper nets until every branch shifted: on a
+    # trial on the third run's tree the worst gate went from 22 to 164 ps off the mean, and on the fourth run's
+    # tree one round of such moves (116 gates) left the window's gates up to 153.5 ps late
     set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq "NULL"} continue
     set driver [$driver getInst]
-    if {$round > 1 && ![string match clkbuf_gate_delay_* [$driver getName]]} continue
+    if {![string match clkbuf_gate_delay_* [$driver getName]] || [llength [$feed getITerms]] != 1} {
+      if {$round > 1} continue
+      set at_feed ""
+      foreach candidate $gate_candidates {
+        if {[lindex $candidate 0] eq $feed} {
+          set at_feed [lindex $candidate 1]
+        }
+      }
+      if {$at_feed eq ""} {
+        puts "clock gates: $name [format %+.1f $offset] ps late on [$feed getName], which is no ungated tree net"
+        continue
+      }
+      set target [expr {$at_feed - $offset}]
+      set best ""
+      set best_cost ""
+      foreach candidate $gate_candidates {
+        lassign $candidate net arrival
+        if {$arrival > $target || $arrival < $target - 120.0} continue
+        if {[dict exists $gate_candidate_loads [$net getName]] && [dict get $gate_candidate_loads [$net getName]] >= 2} continue
+        set box [[[$net getFirstOutput] getInst] getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double([$gate_top getDbUnitsPerMicron])}]
+        if {$distance > 250.0} continue
+        set cost [expr {$target - $arrival + 0.2 * $distance}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        puts "clock gates: $name [format %+.1f $offset] ps late on [$feed getName], no net within reach"
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $best
+      dict incr gate_candidate_loads [$best getName]
+      puts "clock gates: $name [format %+.1f $offset] ps late on [$feed getName], moves to [$best getName]"
+      incr changed
+      continue
+    }
     set parent [[$driver findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
-    if {[string match clkbuf_gate_delay_* [$driver getName]] && [llength [$feed getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $feed
-    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $feed
     incr changed
   }
   puts "clock gates: round $round, worst [format %.1f $worst] ps off the mean, $changed gates changed"
