@@ -26,3 +26,6 @@ puts "global_route: non-default rules taken off $rules_removed clock nets"
 # of its synchronizer's last stage beside each block, and the setup repair is bounded to a few passes
 set global_route_incremental 0
 set repair_timing_limits [concat $repair_timing_limits {-max_passes 4}]
+# hold at the routed lengths to zero only: the clock repair stage kept its 10 ps margin on estimated wires, and
+# every buffer added here crowds the spine further
+set hold_margin 0
