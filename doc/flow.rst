@@ -293,6 +293,29 @@ placement, trial databases not kept):
   10 ps off; on the trial tree four rounds left them from -21 to +27 ps at SS and -14 to +7 ps at FF. The stage
   logs each round's moves and each bank's final offset.
 
+The top's ``flow/txs_top/clock_repair.tcl`` then corrects the built tree in two steps, ahead of the repairs and on
+the estimated wires at SS and FF together. The figures below are from trials of these steps on the trees of the
+third and fourth runs:
+
+- Registers that the builder hung on a leaf buffer more than 25 um away move to the nearest leaf below the same
+  gate, or of the ungated tree, if that is at most half as far (104 and 113 registers). The builder had put
+  ``completion.rest_bank[1]`` on a leaf 76 um from its other 19 registers, and that pin and 16 more read up to
+  82.6 ps of slew at TT, against 60.
+- Each early clock gate's registers are brought towards the ungated registers' mean arrival by delay buffers
+  (``BUFx4f``, about 12 ps each) in front of the gate's clock pin, in rounds; a late gate sheds its own delay
+  buffers and otherwise stays where the tree stage put it. On the third run's tree this took the gates from -72 to
+  +38 ps off the mean to -3 to +21 ps. Two ways of bringing late gates forward were tried on the fourth run's tree
+  and dropped: moving them one tree level up (116 gates in one round) loaded the upper nets with their wires until
+  the window's gates stood up to 153.5 ps late; moving them to an earlier ungated net within 120 ps and 250 um, at
+  most two gates a net, trimmed the gates to -7.9 to +48.4 ps but shifted the ungated registers on those nets, and
+  hold at SS went from -132.7 to -178.2 ps, more than the hold repair's buffer limit could mend.
+
+A buffer chain at ``cfg_clk``'s port was tried as well, to bring its registers to ``clk``'s mean arrival (474.3 ps,
+35 buffers), since ``shift.sdc`` times the two as one tester clock and the scan chain that ends on ``cfg_clk``'s
+flops misses output hold at its ``scan_out``. It was dropped: the configuration inputs' budgets count from
+``cfg_clk``'s mean arrival, so the functional bound from them into ``clk``'s registers lost as much (setup
+-547.6 ps at ``config_engine.read_data_held``).
+
 The repairs at the top release ``scan_en`` alone. Released, ``test_mode`` opens the reset synchronizers' scan bypass,
 and the functional constraints' one-cycle bound from ``rst_n`` then falls on ``cfg_ack``'s 4000 ps output budget: the
 trial tree showed -3,632 ps there, a path that only the scan modes have, which ``shift.sdc`` times. ``test_mode`` still

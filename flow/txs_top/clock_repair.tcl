@@ -78,7 +78,7 @@ if {$leaf_moves} {
 # registers still stood from -72 to +38 ps off the mean at SS after the tree (lower_east's lane gate early, the
 # completion block's gates late), and the completion block's late gate became the worst setup path of the routed
 # top (-160.1 ps, runs/top_route_3.rst). In rounds, an early gate gets delay buffers in front of its clock pin, and
-# a late gate sheds the last of its own delay buffers
+# a late gate sheds its own delay buffers, and otherwise stays
 set gate_tolerance 8.0
 set gate_buffer_delay 12.0
 set gate_buffer_master [[ord::get_db] findMaster [kit_cell BUFx4f]]
@@ -159,39 +159,6 @@ proc gate_offsets {} {
   return $offsets
 }
 
-# the ungated tree's nets, each with its mean arrival over the loaded corners, in ps: a late gate's candidates
-proc gate_tree_nets {net clock} {
-  set found {}
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set pin [get_pins -quiet "[string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
-    if {[llength $pin] == 1} {
-      set arrivals [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
-      if {[dict exists $arrivals $clock]} {
-        set sum 0.0
-        dict for {corner seconds} [dict get $arrivals $clock] {
-          set sum [expr {$sum + $seconds}]
-        }
-        lappend found [list $net [expr {$sum / [dict size [dict get $arrivals $clock]] * 1e12}]]
-      }
-    }
-  }
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[gate_tree_nets [$output getNet] $clock]
-    }
-  }
-  return $found
-}
-# the timer's arrivals are brought up to date first, as the register arrivals do for themselves
-sta::worst_slack_cmd max
-set gate_candidates [gate_tree_nets [[$gate_top findBTerm clk] getNet] clk]
-set gate_candidate_loads {}
-puts "clock gates: [llength $gate_candidates] ungated tree nets with an arrival"
-
 set gate_buffers 0
 for {set round 1} {$round <= 5} {incr round} {
   set offsets [gate_offsets]
@@ -226,54 +193,15 @@ for {set round 1} {$round <= 5} {incr round} {
       incr changed
       continue
     }
-    # late: a delay buffer of this stage's own comes out. Else, in the first round alone, the gate moves to the
-    # ungated tree's net that brings it nearest the mark from the early side, within 120 ps and 250 um (a fifth of
-    # a ps per um counted against a net), at most two gates a net, so that the next rounds' delay buffers finish
-    # the trim. Moved one tree level up instead, the gates loaded the upper nets until every branch shifted: on a
-    # trial on the third run's tree the worst gate went from 22 to 164 ps off the mean, and on the fourth run's
-    # tree one round of such moves (116 gates) left the window's gates up to 153.5 ps late
+    # late: a delay buffer of this stage's own comes out; a gate without one stays where the tree stage put it.
+    # Moved up the tree, the gates' long wires loaded the ungated tree's nets and shifted every register on them:
+    # on the fourth run's tree, one round of moves one level up (116 gates) left the window's gates up to 153.5 ps
+    # late, and moves to an earlier net within 120 ps and 250 um (53 gates, at most two a net) trimmed the gates to
+    # -7.9..+48.4 ps but took hold at SS from -132.7 to -178.2 ps, so that hold repair stopped at its buffer limit
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver [$driver getInst]
-    if {![string match clkbuf_gate_delay_* [$driver getName]] || [llength [$feed getITerms]] != 1} {
-      if {$round > 1} continue
-      set at_feed ""
-      foreach candidate $gate_candidates {
-        if {[lindex $candidate 0] eq $feed} {
-          set at_feed [lindex $candidate 1]
-        }
-      }
-      if {$at_feed eq ""} {
-        puts "clock gates: $name [format %+.1f $offset] ps late on [$feed getName], which is no ungated tree net"
-        continue
-      }
-      set target [expr {$at_feed - $offset}]
-      set best ""
-      set best_cost ""
-      foreach candidate $gate_candidates {
-        lassign $candidate net arrival
-        if {$arrival > $target || $arrival < $target - 120.0} continue
-        if {[dict exists $gate_candidate_loads [$net getName]] && [dict get $gate_candidate_loads [$net getName]] >= 2} continue
-        set box [[[$net getFirstOutput] getInst] getBBox]
-        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double([$gate_top getDbUnitsPerMicron])}]
-        if {$distance > 250.0} continue
-        set cost [expr {$target - $arrival + 0.2 * $distance}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best $net
-          set best_cost $cost
-        }
-      }
-      if {$best eq ""} {
-        puts "clock gates: $name [format %+.1f $offset] ps late on [$feed getName], no net within reach"
-        continue
-      }
-      $clock_pin disconnect
-      $clock_pin connect $best
-      dict incr gate_candidate_loads [$best getName]
-      puts "clock gates: $name [format %+.1f $offset] ps late on [$feed getName], moves to [$best getName]"
-      incr changed
-      continue
-    }
+    if {![string match clkbuf_gate_delay_* [$driver getName]] || [llength [$feed getITerms]] != 1} continue
     set parent [[$driver findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
@@ -290,91 +218,12 @@ dict for {name offset} [gate_offsets] {
 }
 puts "clock gates: $gate_buffers delay buffers inserted"
 
-# cfg_clk's registers clocked with clk's: shift.sdc times the two as one tester clock, and with cfg_clk's short tree
-# its registers stood about 0.5 ns before clk's, so that the chain that ends on them missed output hold at its
-# scan_out by 0.39 ns (runs/top_route_3.rst). A chain of buffers at cfg_clk's port brings its registers' mean arrival
-# to clk's; in the functional mode the two clocks are asynchronous, and cfg_clk's port budgets count from its own
-# registers' mean arrival, so nothing else moves
-set balance_clock cfg_clk
-set balance_reference clk
-set balance_tolerance 10.0
-set balance_master [[ord::get_db] findMaster [kit_cell BUFx2]]
-proc clock_mean {arrivals clock} {
-  set sum 0.0
-  set count 0
-  dict for {name entry} $arrivals {
-    if {[lindex $entry 0] eq $clock} {
-      set sum [expr {$sum + [lindex $entry 1]}]
-      incr count
-    }
-  }
-  if {!$count} {
-    error "clock balance: no register of $clock"
-  }
-  return [expr {$sum / $count}]
-}
-set balance_port [$gate_top findBTerm $balance_clock]
-set balance_step 10.0
-set first_behind 0.0
-set balance_count 0
-for {set round 1} {$round <= 4} {incr round} {
-  set arrivals [gate_register_arrivals]
-  set behind [expr {[clock_mean $arrivals $balance_reference] - [clock_mean $arrivals $balance_clock]}]
-  puts "clock balance: round $round, $balance_clock's registers [format %.1f $behind] ps before $balance_reference's,\
-    $balance_count buffers at its port"
-  if {$round > 1} {
-    set balance_step [expr {max(2.0, ($first_behind - $behind) / $balance_count)}]
-  } else {
-    set first_behind $behind
-  }
-  if {abs($behind) <= $balance_tolerance} break
-  if {$behind < 0} {
-    # past the mark: the buffers nearest the port leave the chain
-    set count [expr {min($balance_count, max(1, int(round(-$behind / $balance_step))))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set port_net [$balance_port getNet]
-      set first [[lindex [$port_net getITerms] 0] getInst]
-      set after [[$first findITerm Y] getNet]
-      set loads {}
-      foreach term [$after getITerms] {
-        if {[$term getInst] ne $first} {
-          lappend loads $term
-        }
-      }
-      odb::dbInst_destroy $first
-      foreach term $loads {
-        $term connect $port_net
-      }
-      odb::dbNet_destroy $after
-      incr balance_count -1
-    }
-    estimate_parasitics -placement
-    continue
-  }
-  # the first round assumes a slow buffer, so that it falls short of the mark rather than past it
-  set count [expr {max(1, int(round($behind / ($round == 1 ? 2 * $balance_step : $balance_step))))}]
-  # the chain goes in between the port's net and its loads, beside the first load
-  set port_net [$balance_port getNet]
-  set loads {}
-  foreach term [$port_net getITerms] {
-    lappend loads $term
-  }
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  set feed $port_net
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $gate_top $balance_master clkbuf_balance_$balance_count]
-    set net [odb::dbNet_create $gate_top clknet_balance_$balance_count]
-    incr balance_count
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    set feed $net
-  }
-  foreach term $loads {
-    $term disconnect
-    $term connect $feed
-  }
-  estimate_parasitics -placement
-}
+# cfg_clk is left as the tree builder made it. A buffer chain at its port that brought its registers to clk's mean
+# arrival (474.3 ps, 35 buffers on the fourth run's tree) would have cured shift's output hold at the chain that ends
+# on cfg_clk's flops, but the configuration inputs' budgets count from cfg_clk's mean arrival, so the functional
+# bound from them into clk's registers (the outside budget and one engine cycle) lost as much: setup -547.6 ps at
+# config_engine.read_data_held
+
+# the tree as the repairs find it
+sta::worst_slack_cmd max
+puts "clock repair hook: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
