@@ -307,8 +307,10 @@ third and fourth runs:
   +38 ps off the mean to -3 to +21 ps. Two ways of bringing late gates forward were tried on the fourth run's tree
   and dropped: moving them one tree level up (116 gates in one round) loaded the upper nets with their wires until
   the window's gates stood up to 153.5 ps late; moving them to an earlier ungated net within 120 ps and 250 um, at
-  most two gates a net, trimmed the gates to -7.9 to +48.4 ps but shifted the ungated registers on those nets, and
-  hold at SS went from -132.7 to -178.2 ps, more than the hold repair's buffer limit could mend.
+  most two gates a net, trimmed the gates to -7.9 to +48.4 ps with 499 delay buffers and 53 long clock wires in the
+  crowded spine, and in that trial (with the ``cfg_clk`` chain below) hold repair stopped at its buffer limit
+  (18,744 buffers for 5,549 endpoints). Without either, the same tree took 16,928 buffers for 5,720 endpoints and
+  met hold, so which of the two changes made the difference is not established; the moves stay out.
 
 A buffer chain at ``cfg_clk``'s port was tried as well, to bring its registers to ``clk``'s mean arrival (474.3 ps,
 35 buffers), since ``shift.sdc`` times the two as one tester clock and the scan chain that ends on ``cfg_clk``'s
