@@ -197,7 +197,8 @@ for {set round 1} {$round <= 5} {incr round} {
     # Moved up the tree, the gates' long wires loaded the ungated tree's nets and shifted every register on them:
     # on the fourth run's tree, one round of moves one level up (116 gates) left the window's gates up to 153.5 ps
     # late, and moves to an earlier net within 120 ps and 250 um (53 gates, at most two a net) trimmed the gates to
-    # -7.9..+48.4 ps but took hold at SS from -132.7 to -178.2 ps, so that hold repair stopped at its buffer limit
+    # -7.9..+48.4 ps; that trial ran together with the cfg_clk chain below, hold went from -132.7 to -178.2 ps and
+    # hold repair stopped at its buffer limit, and which of the two changes caused that was not established
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver [$driver getInst]
