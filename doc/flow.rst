@@ -162,7 +162,9 @@ bank (``flow/txs_top/global_place.tcl``). The top's scan flops form one serpenti
 east, cut into 16 equal segments; the chains are taken in the order of their banks' x, and segment k follows the
 bank's scan output of chain k. Each segment runs towards a buffer of its own (``scan_out_driver_k``, BUFx4f) placed
 in the spine at the upper row's edge below the middle channel, where the test ports stand, and that buffer drives
-the ``scan_out`` port. The flops on ``cfg_clk`` close their chain, so that a chain changes clock once. Before the
+the ``scan_out`` port. The flops on ``cfg_clk`` close their chain, so that a chain changes clock once; they fall in
+the chain of ``scan_out[2]``, whose budget in ``shift.sdc`` counts from ``cfg_clk``'s mean arrival as its driving
+registers are clocked, and the stitch stops if they fall in another chain. Before the
 drivers, the chains ended wherever their segments did, and the nets from the end strips to the north edge were
 buffered straight through the channels between the upper banks, where no horizontal layer is free: they held about
 1,010 of the 1,086 gcells that global routing left over in the second clock tree run (runs/top_route_2.rst).

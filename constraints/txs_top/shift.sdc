@@ -60,8 +60,16 @@ set_output_delay {*}$engine -min 0 $record_out
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$engine -max 4000 $test_in
 set_input_delay {*}$engine -min 0 $test_in
-set_output_delay {*}$engine -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$engine -min 0 [get_ports {scan_out[*]}]
+# a port's budget counts from the mean arrival of the clock whose registers drive it: scan_out[2] leaves its chain
+# at the configuration block's flops on cfg_clk (the scan stitch puts them last in their chain and stops if they fall
+# in another, flow/txs_top/global_place.tcl), whose tree is about 0.5 ns shorter than clk's; counted from clk's
+# arrival, its output hold read -0.39 ns on the third routed run (runs/top_route_3.rst)
+set engine_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$engine -max 4000 $engine_scan_out
+set_output_delay {*}$engine -min 0 $engine_scan_out
+set_output_delay {*}$configuration -max 4000 [get_ports {scan_out[2]}]
+set_output_delay {*}$configuration -min 0 [get_ports {scan_out[2]}]
 
 # clk: engine reset, west
 # test_mode routes rst_n around its synchronizers to every register, so it is a timed input here

@@ -111,6 +111,10 @@ foreach chain $chains {
       lappend engine_flops $flop
     }
   }
+  # shift.sdc budgets scan_out[2] from cfg_clk's arrival, as the one chain that ends on cfg_clk's flops
+  if {[llength $configuration_flops] && $scan_out ne "scan_out\[2\]"} {
+    error "scan: cfg_clk's flops fall in the chain of $scan_out, and shift.sdc budgets only scan_out\[2\] from cfg_clk"
+  }
   set driver_x [expr {$bank_west + round(($index + 0.5) * $driver_step)}]
   set driver_y [expr {$spine_top - round(2.0 * $dbu)}]
   # the segment runs towards the driver: its end nearer the driver comes last
