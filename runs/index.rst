@@ -106,3 +106,11 @@ every figure that touches it is an estimate.
      - 72, passed for this run
      - 5,528 router violations
      - 76,487 um2 of the top's cells, 75% of the free core; banks as abstracts of the fourth routed bank
+   * - :doc:`bank_route_5`
+     - GDS and full sign-off (open: mutants), the fourth run's flow rebuilt
+     - +26.3 (sign-off: SS func)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,048 um2 of cells and 2,247 um2 of macros, 54.0% of the core

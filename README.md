@@ -13,12 +13,12 @@ The bank alone, placed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_pla
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS and signed off in full four
-times; its fourth run ([bank, fourth route](runs/bank_route_4.rst)) ends SIGNOFF OPEN with 26 checks
-passed, setup and hold in both modes at every corner (+26.8 ps at SS, +5.2 ps at FF), electrical,
-gate-level runs, DRC, LVS and the record among them; open are clock slew at TT (4 of 2,238 register
-clock pins at up to 63.7 ps against 60 ps, all on one leaf cluster that the tree builder spread over 42 um)
-and the mutant score. The top is routed to GDS for the first time
+The design is not signed off. The bank partition is routed to GDS and signed off in full five
+times; its fifth run ([bank, fifth route](runs/bank_route_5.rst)), the fourth run's flow rebuilt from an
+empty build, ends SIGNOFF OPEN with 27 checks passed, setup and hold in both modes at every corner
+(+26.3 ps at SS, +5.0 ps at FF), clocks, electrical, gate-level runs, DRC, LVS and the record among them;
+open is the mutant score. Clock slew at TT (53.3 ps against 60) passes on this route, though the leaf cluster
+that missed by 3.7 ps in the fourth run is unchanged. The top is routed to GDS for the first time
 ([top, third clock tree and first GDS](runs/top_route_3.rst)), with the detailed router bounded to
 two rounds, which left 5,528 violations. Its first sign-off run, all checks but DRC, ends SIGNOFF FAIL
 with 19 checks passed; it fails structure and crossings (entries since added, with which both pass), routing and
@@ -32,9 +32,9 @@ touches the register-file macros rests on their typical-only model and is an est
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +26.8 ps in sign-off (func, SS) | [bank, fourth route](runs/bank_route_4.rst) |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +26.3 ps in sign-off (func, SS) | [bank, fifth route](runs/bank_route_5.rst) |
 | engine clock at SS, top | 1,111 ps | -160.1 ps in sign-off (func, SS, 175 endpoints) | [top, third clock tree and first GDS](runs/top_route_3.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.2 ps (FF); top -30.8 ps (func, FF), -0.61 ns (shift, configuration inputs) | [bank, fourth route](runs/bank_route_4.rst), [top, third clock tree and first GDS](runs/top_route_3.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.0 ps (FF); top -30.8 ps (func, FF), -0.61 ns (shift, configuration inputs) | [bank, fifth route](runs/bank_route_5.rst), [top, third clock tree and first GDS](runs/top_route_3.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 580 | bench `+test=workload` |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -42,9 +42,9 @@ touches the register-file macros rests on their typical-only model and is an est
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
 | SLVT share | at most 25% | routed top 2.6%, whole design 0.8% of 177,771 cells (bank 0%) | `make check-vt-share` on the routed levels, [top, third clock tree and first GDS](runs/top_route_3.rst) |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top 18.0% VDD, 18.2% VSS (end strips) | [bank, fourth route](runs/bank_route_4.rst), [top, third clock tree and first GDS](runs/top_route_3.rst) |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top 18.0% VDD, 18.2% VSS (end strips) | [bank, fifth route](runs/bank_route_5.rst), [top, third clock tree and first GDS](runs/top_route_3.rst) |
 | power, bank | none stated | 61.3 mW, 55.8 of it the macros (estimate) | [bank, second route](runs/bank_route_2.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 63.7 ps (fails, 4 pins); 29.7 ps; insertion 218 ps, skew 39 ps | [bank, fourth route](runs/bank_route_4.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | 53.3 ps; sign-off's port skew 38.2 ps at SS (its limit 55.6 ps), own check not run on this build; insertion 215 ps, skew 47 ps | [bank, fifth route](runs/bank_route_5.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.0% of the core; top die 627.804 x 162.592 um, channels 11.556 um, spine 44.704 um, end strips 8.64 um | [floorplan](doc/floorplan.rst), [top, second placement](runs/top_place_2.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,664 or 1,665 through the banks, 26,635 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [top, third clock tree and first GDS](runs/top_route_3.rst) |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
