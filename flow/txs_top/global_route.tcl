@@ -1,5 +1,8 @@
 # sourced by the global route stage
 
+# the legalizer's reach in the end strips
+source flow/txs_top/legalize.tcl
+
 # overflow passes, with ten rounds, so that a dirty top still reaches sign-off, whose report then shows what the
 # detailed router left. In the second clock tree run (runs/top_route_2.rst) about 1,010 of 1,086 gcells over lay on
 # the nets that led scan_out[0] and scan_out[14] from record-lane registers in the end strips to the north edge; the
