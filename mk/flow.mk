@@ -80,13 +80,13 @@ $(2)/clock_tree.odb: $(2)/detail_place.odb FORCE
 
 $(2)/clock_repair.odb: $(2)/clock_tree.odb FORCE
 	@$$(STAMP) $(2)/clock_repair.stamp --log $(2)/clock_repair.log \
-		--inputs flow/lib/clock_repair.tcl $$(wildcard flow/$(1)/clock_repair.tcl) $$(wildcard flow/$(1)/legalize.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_tree.stamp \
+		--inputs flow/lib/clock_repair.tcl $$(wildcard flow/$(1)/clock_repair.tcl) $$(wildcard flow/$(1)/end_strips.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_tree.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/clock_repair.tcl
 
 $(2)/global_route.odb: $(2)/clock_repair.odb FORCE
 	@$$(STAMP) $(2)/global_route.stamp --log $(2)/global_route.log \
-		--inputs flow/lib/global_route.tcl $$(wildcard flow/$(1)/global_route.tcl) $$(wildcard flow/$(1)/legalize.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_repair.stamp \
+		--inputs flow/lib/global_route.tcl $$(wildcard flow/$(1)/global_route.tcl) $$(wildcard flow/$(1)/end_strips.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_repair.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/global_route.tcl
 
@@ -98,7 +98,7 @@ $(2)/detail_route.odb: $(2)/global_route.odb FORCE
 
 $(2)/route_eco.odb: $(2)/detail_route.odb FORCE
 	@$$(STAMP) $(2)/route_eco.stamp --log $(2)/route_eco.log \
-		--inputs flow/lib/route_eco.tcl $$(wildcard flow/$(1)/route_eco.tcl) $$(wildcard flow/$(1)/legalize.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc \
+		--inputs flow/lib/route_eco.tcl $$(wildcard flow/$(1)/route_eco.tcl) $$(wildcard flow/$(1)/end_strips.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc \
 		$(3) $(2)/detail_route.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/route_eco.tcl

@@ -1,7 +1,7 @@
 # sourced by the clock repair stage, before the repairs
 
-# the legalizer's reach in the end strips
-source flow/txs_top/legalize.tcl
+# the end strips: hold cells and the legalizer's reach
+source flow/txs_top/end_strips.tcl
 
 # hold repair may insert buffers up to 40% of the cells: on the first full tree, with budgets still counted from a
 # register 40 ps early, it reached the resizer's default share at 9,476 buffers (+0.9% of area) with 5,352 endpoints

@@ -1,7 +1,7 @@
 # sourced by the global route stage
 
-# the legalizer's reach in the end strips
-source flow/txs_top/legalize.tcl
+# the end strips: hold cells and the legalizer's reach
+source flow/txs_top/end_strips.tcl
 
 # overflow passes, with ten rounds, so that a dirty top still reaches sign-off, whose report then shows what the
 # detailed router left. In the second clock tree run (runs/top_route_2.rst) about 1,010 of 1,086 gcells over lay on

@@ -1,4 +1,4 @@
 # sourced by the routing ECO stage, before its repairs
 
-# the legalizer's reach in the end strips
-source flow/txs_top/legalize.tcl
+# the end strips: hold cells and the legalizer's reach
+source flow/txs_top/end_strips.tcl

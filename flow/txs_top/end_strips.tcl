@@ -1,0 +1,27 @@
+# sourced by the top's hooks of the stages that repair and legalize (clock repair, global route, routing ECO)
+#
+# The record bus and the ingress port enter at the west end strip, 8.64 um wide, and every input there needs hold
+# delay: its registers are clocked at the tree's end, about 30 ps after the mean arrival from which the input budget
+# counts at FF, so that with the 8 ps uncertainty and the hold time each input wanted about 45 ps. On the fourth
+# run's second attempt, hold repair made that of chains of BUFx2 (13 ps each at FF): 5,328 of its 17,240 buffers stood
+# in the west strip, two chains of three or four to each of the 768 inputs, and global routing then left 5,241 gcells
+# over, every one of them in that strip's corners (4,320 of them vertical, along the strip).
+
+# hold delay from the kit's slowest hold cell, HB4xp67 (34 ps at FF for 1.4 times a BUFx2's area), so that an input
+# should need one or two cells in place of six or seven; the kit's flow bars every *xp* cell, and only this one is freed.
+# The routing ECO stage marks its cells after its hook, so its few hold repairs stay on BUFx2
+unset_dont_use [get_lib_cells {*/HB4xp67_ASAP7_75t_R}]
+
+# legalization after the repairs found no site within the legalizer's default reach (500 sites, 100 rows) for 50
+# cells at the west strip's corners (DPL-0036), while the strip's 20 um bins held 48% of cells or less before the
+# repair. Here the legalizer may move a cell up to 400 rows (108 um) along the strip; every call that names no reach
+# of its own gets this one.
+if {[info commands ::detailed_placement_default] eq ""} {
+  rename ::detailed_placement ::detailed_placement_default
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      set args [concat {-max_displacement {500 400}} $args]
+    }
+    ::detailed_placement_default {*}$args
+  }
+}
