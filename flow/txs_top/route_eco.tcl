@@ -2,3 +2,95 @@
 
 # the end strips: hold cells and the legalizer's reach
 source flow/txs_top/end_strips.tcl
+
+# No horizontal layer crosses a bank: the banks take M1 to M6, and M7 runs north and south. The resizer's buffering
+# at placement follows Steiner trees that ignore that, so a net can join two cells at the same height on either side
+# of a bank, and the global router, finding no way across, then routes it through the bank as overflow. On the
+# fourth run that was one net, from the east end strip to the channel west of the lower east bank (the global
+# route's 253 gcells over on M2), and the detailed router left 95 of its 123 violations on it: M6 shorts with the
+# bank and its VSS, and V6 spacing. Every net that the routing stage's report shows shorted with a bank gets two
+# buffers, one beside its driver and one beside each load beyond the bank, at the spine's edge, so that it runs
+# along the strip or channel, the spine and back. It is done as the stage's first repair, so that the new cells and
+# their nets are placed and routed again with the rest.
+proc spine_detours {} {
+  global out
+  set top [ord::get_db_block]
+  set dbu [$top getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set report [open $out/detail_route.drc.rpt]
+  set text [read $report]
+  close $report
+  set crossing {}
+  foreach {- bank name} [regexp -all -inline {srcs: inst:(u_bank_\d+) net:(\S+)} $text] {
+    dict set crossing $name 1
+  }
+  set die_middle [expr {([[$top getDieArea] yMin] + [[$top getDieArea] yMax]) / 2}]
+  set banks {}
+  set lower_top 0
+  set upper_bottom [[$top getDieArea] yMax]
+  foreach inst [$top getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box yMax] < $die_middle} {
+      set lower_top [expr {max($lower_top, [$box yMax])}]
+    } else {
+      set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    }
+  }
+  set margin [expr {round(2.16 * $dbu)}]
+  set index 0
+  foreach name [dict keys $crossing] {
+    set net [$top findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      error "route_eco: the routing report's net $name is not in the database"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "route_eco: $name, shorted with a bank, has no driving cell"
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] - load_x load_y
+      # a bank lies between the two, at the height of both
+      set across 0
+      foreach bank $banks {
+        lassign $bank x0 y0 x1 y1
+        if {min($driver_x, $load_x) < $x0 && max($driver_x, $load_x) > $x1 && $driver_y > $y0 && $driver_y < $y1 &&
+            $load_y > $y0 && $load_y < $y1} {
+          set across 1
+        }
+      }
+      if {!$across} continue
+      set spine_y [expr {$driver_y < $die_middle ? $lower_top + $margin : $upper_bottom - $margin - [$master getHeight]}]
+      set first [odb::dbInst_create $top $master "spine_detour_${index}_driver"]
+      set second [odb::dbInst_create $top $master "spine_detour_${index}_load"]
+      $first setLocation [expr {$driver_x - [$master getWidth] / 2}] $spine_y
+      $second setLocation [expr {$load_x - [$master getWidth] / 2}] $spine_y
+      $first setPlacementStatus PLACED
+      $second setPlacementStatus PLACED
+      set along [odb::dbNet_create $top "spine_detour_${index}_along"]
+      set back [odb::dbNet_create $top "spine_detour_${index}_back"]
+      [$first findITerm A] connect $net
+      [$first findITerm Y] connect $along
+      [$second findITerm A] connect $along
+      $load disconnect
+      $load connect $back
+      [$second findITerm Y] connect $back
+      puts "route_eco: [$net getName] to [[$load getInst] getName] crosses a bank, led along the spine by\
+        [$first getName] and [$second getName]"
+      incr index
+    }
+  }
+  global_connect
+  puts "route_eco: $index loads led round a bank"
+}
+
+if {[info commands ::repair_design_default] eq ""} {
+  rename ::repair_design ::repair_design_default
+  proc ::repair_design {args} {
+    spine_detours
+    ::repair_design_default {*}$args
+  }
+}
