@@ -87,10 +87,17 @@ proc spine_detours {} {
   puts "route_eco: $index loads led round a bank"
 }
 
+# The stage's repairs are left out at the top: on the fourth run, with them (248 new or resized cells, 1,650 nets
+# routed again), the stage's detailed route stopped after 30 minutes at DRT-0206, a connectivity break on
+# cmp_key[159] at a hold cell by the east edge, which the stage's retry does not mend. Only the detours run here, and
+# the misses that the repairs would have mended stand in the sign-off report.
 if {[info commands ::repair_design_default] eq ""} {
   rename ::repair_design ::repair_design_default
   proc ::repair_design {args} {
     spine_detours
-    ::repair_design_default {*}$args
+  }
+  rename ::repair_timing ::repair_timing_default
+  proc ::repair_timing {args} {
+    puts "route_eco: repair_timing $args left out at the top"
   }
 }
