@@ -318,7 +318,20 @@ A buffer chain at ``cfg_clk``'s port was tried as well, to bring its registers t
 35 buffers), since ``shift.sdc`` times the two as one tester clock and the scan chain that ends on ``cfg_clk``'s
 flops misses output hold at its ``scan_out``. It was dropped: the configuration inputs' budgets count from
 ``cfg_clk``'s mean arrival, so the functional bound from them into ``clk``'s registers lost as much (setup
--547.6 ps at ``config_engine.read_data_held``).
+-547.6 ps at ``config_engine.read_data_held``). ``shift.sdc`` instead budgets that ``scan_out`` from ``cfg_clk``'s
+arrival, as the clock of the registers that drive it.
+
+Hold repair at the top's inputs, and legalization after it, are set in ``flow/txs_top/end_strips.tcl``, which the
+clock repair, global route and routing ECO hooks source. Every input of the record bus and the ingress port enters at
+the west end strip, 8.64 um wide, and needs about 45 ps of hold delay at FF: its registers are clocked about 30 ps
+after the mean arrival from which the input budget counts, and the 8 ps uncertainty and the hold time come on top.
+In chains of ``BUFx2`` (13 ps at FF) that took 5,328 cells in the strip, two chains to each of the 768 inputs; the
+legalizer found no site for 50 of them at the strip's corners within its default reach, and with the reach raised to
+400 rows along the strip, global routing left 5,241 gcells over, all in that strip (the fourth run's second attempt,
+runs/top_route_4.rst). Hold repair at the clock repair and global route stages may therefore use the kit's
+``HB4xp67`` delay cell (34 ps at FF for 1.4 times a ``BUFx2``'s area), the one ``*xp*`` cell that the flow frees: the
+third attempt took 6,609 of them in all and 1,625 in the strip, and global routing left 263 gcells over. The routing
+ECO stage marks its cells after its hook, so its hold repairs would stay on ``BUFx2``.
 
 The repairs at the top release ``scan_en`` alone. Released, ``test_mode`` opens the reset synchronizers' scan bypass,
 and the functional constraints' one-cycle bound from ``rst_n`` then falls on ``cfg_ack``'s 4000 ps output budget: the
@@ -364,8 +377,19 @@ and a trial reroute then broke down with over 200,000 markers), repairs slew, se
 and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
 the cells beside it in its row, since a new neighbour can take a pin's access point. A pin that still loses its
 access point (DRT-1231) has its net routed again, up to three times. With nothing changed the reroute is skipped.
-A level may pass its database on unchanged, with its reason in its own ``route_eco.tcl``; the top does so for now,
-since a trial on the bank rerouted 376 nets in over 40 minutes and stood at 33 markers.
+A level may pass its database on unchanged, with its reason in its own ``route_eco.tcl``; the top does so for now.
+On the fourth run its repairs (248 new or resized cells, 1,650 nets routed again) stopped the router after 30 minutes
+at DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east edge, and with the repairs left out
+and only the detours below, the router stopped at DRT-1231, whose message in this OpenROAD names no pin, so that the
+retry above could not act; the retry reads the pin from the message and needs the router's report instead.
+
+The top's hook also holds the detours round the banks, which run as the stage's first repair once the stage runs.
+No horizontal layer crosses a bank (the banks take M1 to M6, and M7 runs north and south), while the resizer's
+buffering at placement follows Steiner trees that ignore it: on the fourth run one net joined the east end strip to
+the channel west of the lower east bank at the same height, the global router took it through the bank as overflow
+(253 gcells on M2), and the detailed router left 95 of its 123 violations on it. Each net that the routing stage's
+report shows shorted with a bank gets two buffers, beside its driver and beside each load beyond the bank at the
+spine's edge, so that it runs along the strip or channel, the spine and back.
 
 The stream writes a KLayout technology file with absolute LEF paths beside the GDS, since the platform's template
 names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias with warnings only. The
