@@ -376,12 +376,14 @@ routing stage extracted after saving its database (extraction in the ECO's own s
 and a trial reroute then broke down with over 200,000 markers), repairs slew, setup to zero and hold to zero at SS
 and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
 the cells beside it in its row, since a new neighbour can take a pin's access point. A pin that still loses its
-access point (DRT-1231) has its net routed again, up to three times. With nothing changed the reroute is skipped.
-A level may pass its database on unchanged, with its reason in its own ``route_eco.tcl``; the top does so for now.
-On the fourth run its repairs (248 new or resized cells, 1,650 nets routed again) stopped the router after 30 minutes
-at DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east edge, and with the repairs left out
-and only the detours below, the router stopped at DRT-1231, whose message in this OpenROAD names no pin, so that the
-retry above could not act; the retry reads the pin from the message and needs the router's report instead.
+access point (DRT-1231) has its net routed again, up to three times; the router's error is the message's number
+alone, so the pin is read from the router's output, captured with ``tee``. With nothing changed the reroute is skipped.
+A level may pass its database on unchanged, or leave repairs out, with its reason in its own ``route_eco.tcl``. On
+the fourth run of the top its repairs (248 new or resized cells, 1,650 nets routed again) stopped the router after
+30 minutes at DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east edge; with the repairs
+left out and only the detours below, the router stopped at DRT-1231, and the retry, which then read the pin from the
+error itself, could not act, so that run's top passed the stage unchanged. The top now runs the stage with its
+repairs left out, and the retry as above; that has not yet run at the top.
 
 The top's hook also holds the detours round the banks, which run as the stage's first repair once the stage runs.
 No horizontal layer crosses a bank (the banks take M1 to M6, and M7 runs north and south), while the resizer's

@@ -122,10 +122,12 @@ if {[llength $changed] == 0} {
   exit
 }
 
-# a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too
+# a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too. The error
+# that the router raises is the message's number alone, so the pin is read from the router's output
 set attempts 0
-while {[catch {detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1} message]} {
-  if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+set router_output ""
+while {[catch {tee -variable router_output {detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1}} message]} {
+  if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
     error $message
   }
   set pin [$top findITerm [string map {\\ ""} $pin_name]]

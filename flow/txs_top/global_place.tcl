@@ -162,6 +162,14 @@ foreach region [$top getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# each load of a tie cell gets a tie cell of its own beside it: synthesis leaves one tie-high cell whose 38 loads, the
+# set and data pins of the reset synchronizers, lie across the die, and the repairs left that net as it was: the
+# fourth run's global route read up to 1.18 ns of slew on them against 320 ps (runs/top_route_4.rst)
+foreach {cell pin} {TIEHIx1 H TIELOx1 L} {
+  set lib_cell [lindex [get_lib_cells */[kit_cell $cell]] 0]
+  repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/[kit_cell $cell]/$pin
+}
+
 # electrical repair at the placed wire lengths, every port that switches meeting a buffer first; the test controls
 # are constants in every mode's constraints, which would leave their nets unbuffered, yet they switch between
 # shift and capture

@@ -88,10 +88,9 @@ proc spine_detours {} {
 }
 
 # On the fourth run the detours alone (two cells, six nets routed again) stopped the stage's detailed route at
-# DRT-1231 (no access point for dispatch.slot_tag[484]'s SE pin, on a net that the ECO routed again), whose message
-# in this OpenROAD names no pin, so that the stage's retry could not act; the routed top therefore passes this stage
-# unchanged, and the detours wait for a retry that reads the pin from the router's report.
-set route_eco_repairs 0
+# DRT-1231 (no access point for dispatch.slot_tag[484]'s SE pin, on a net that the ECO routed again), whose error in
+# this OpenROAD names no pin, so that the stage's retry could not act, and the routed top passed this stage unchanged.
+# The retry now reads the pin from the router's output; that has not yet run at the top.
 
 # The stage's repairs are left out at the top: on the fourth run, with them (248 new or resized cells, 1,650 nets
 # routed again), the stage's detailed route stopped after 30 minutes at DRT-0206, a connectivity break on
