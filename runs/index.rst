@@ -114,3 +114,11 @@ every figure that touches it is an estimate.
      - 0
      - 0 (router and deck)
      - 2,048 um2 of cells and 2,247 um2 of macros, 54.0% of the core
+   * - :doc:`top_route_4`
+     - GDS and sign-off in both modes, DRC apart; routing ECO passed through
+     - -102.7 before repair and -56.2 after at global route (estimated); -77.0 in sign-off (func, SS)
+     - -4,600 in sign-off (223 endpoints)
+     - -24.8 in sign-off (FF, 124 endpoints)
+     - 263 (253 of them one net through a bank)
+     - 123 router violations, 157 in sign-off's routing check; 15 deck markers on the sample
+     - 46,850 top cells, 74.6% of the core with the banks counted; 169,426 cells in all

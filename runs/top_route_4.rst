@@ -69,6 +69,69 @@ the bank along the spine (``flow/txs_top/route_eco.tcl``). The global route also
 slew on the one tie-high net of the top, whose 38 loads (the reset synchronizers' set and data pins)
 lie across the die; the repairs left it unbuffered.
 
+The routing ECO stage passed the routed top through unchanged: with its repairs, its detailed route
+stopped after 30 minutes at DRT-0206 (a connectivity break on ``cmp_key[159]`` at a hold cell by the
+east edge), and with the detours alone at DRT-1231 (no access point for
+``dispatch.slot_tag[484]``'s SE pin), whose error named no pin for the stage's retry
+(commits abcd32b, c06cf80). The final stage read the extracted wires at SS: setup -63.6 ps, hold
+-1.4 ps. The top has 46,850 placed cells of its own; the whole design 169,426.
+
+Sign-off
+--------
+
+All checks but DRC in one run (``signoff run signoff/txs_top.toml -j 10 --only ...``, about 33
+minutes), DRC apart (``--only drc -j 5``, 2,636 s):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL txs_top: 21 passed; open: routing, ir, lvs, slack, clocks, electrical,
+     levels (the bank is OPEN on its mutant score), record; DRC open
+   setup   func SS -77.0 ps on 223 endpoints (dsp_ready into dispatch.pick.all_prefix.request[8])
+   hold    SS -1.4 ps, TT -11.6 ps, FF -24.8 ps (124 endpoints, into dispatch.slot_tag);
+           output hold -5.1 ps at ing_ready; shift: removal -7.5 ps from cfg_rst_n
+   shift output hold at scan_out[2]: met (budgeted from cfg_clk since commit f1cacce)
+   slew    161 pins over 320 ps at SS (902 in the third run): test_mode's net to
+           lower_east.lane_gate (1.129 ns) and the one tie-high net (1.08 ns)
+   clocks  port skew: 1 of 2,289 port registers over 55.6 ps (ingress.gate_reset_sync.stage_2,
+           210.8 ps early; 439 over in the third run); clock slew 92.8 ps at TT on 10 of 8,768
+           pins (engine reset copies' clock pins)
+   LVS     3 shorts (345 in the third run); routing 157 violations, 128 of them on one net
+   DRC     15 markers in 4 rules on the deck's sample of 215 of 1,071 windows (977 in 15 rules in
+           the third run): the east edge's completion port pins and the net through the bank
+   IR      7.25% VDD, 7.58% VSS over the upper banks (18.0 and 18.2% in the third run's end strips)
+   power   513.9 mW, 490.3 of it the macros (estimate); utilisation 74.6%, wire 843,934 um
+
+Flat timing and own checks
+--------------------------
+
+``make flat-timing FLAT_TIMING_ARGS="--jobs 6 --measure-only"`` on sign-off's netlists and SPEF
+(681 s): func SS worst setup -48.5 ps (dsp_ready into dispatch.pick.all_prefix.request[8]) and hold
+-1.4 ps; inside each bank +26.3 ps setup and +24.9 ps hold at SS, +5.0 ps hold at FF. At the bank
+ports the only misses are hold at FF: spine_in -6.7 ps (u_bank_3) and -15.5 ps (u_bank_7),
+spine_out -3.6 ps (u_bank_0) and -13.6 ps (u_bank_4). The full table is written to
+build/checks/flat_timing/flat_timing.txt.
+
+.. code-block:: text
+
+   check-vt-share:     top 3.4% SLVT of 46,850 cells; whole design 0.9% of 169,426 (PASS)
+   check-utilization:  bank 54.0%; top 74.6% with the banks counted (FAIL, limit 70%)
+   check-clock-tree:   bank insertion 214.8 ps mean at SS, skew 47.3 ps, port registers up to 38.2 ps
+                       from the mean (FAIL, limit 30); top clk insertion 660.0 ps mean at SS, skew
+                       334.8 ps; flat skew 325.8 ps at SS; port registers up to 219.8 ps (FAIL)
+   scan-flush:         16 chains of 1,664 or 1,665 flops flushed on the routed netlists (PASS)
+
+What this run decided:
+
+- The top's inputs at the west end strip cannot take their hold delay as chains of BUFx2: with
+  HB4xp67 the strip's cells fell from 5,328 to 1,625, and the global route's overflow from 5,241 to
+  263 gcells.
+- The engine reset's copies and the repairs at global route took setup from -160.1 ps in the third
+  run to -77.0 ps, and the leaf moves and early-gate buffers took the port registers over the skew
+  limit from 439 to one.
+- The remaining router violations are one buffered net that joins cells on either side of a bank
+  at the same height; the flow now detours such nets in the routing ECO, whose retry could not act
+  on this run.
+
 First attempt
 -------------
 
