@@ -79,7 +79,7 @@ east edge), and with the detours alone at DRT-1231 (no access point for
 Sign-off
 --------
 
-All checks but DRC in one run (``signoff run signoff/txs_top.toml -j 10 --only ...``, about 33
+All checks but DRC in one run (``signoff run signoff/txs_top.toml -j 10 --only ...``, about 37
 minutes), DRC apart (``--only drc -j 5``, 2,636 s):
 
 .. code-block:: text
@@ -125,9 +125,9 @@ What this run decided:
 - The top's inputs at the west end strip cannot take their hold delay as chains of BUFx2: with
   HB4xp67 the strip's cells fell from 5,328 to 1,625, and the global route's overflow from 5,241 to
   263 gcells.
-- The engine reset's copies and the repairs at global route took setup from -160.1 ps in the third
-  run to -77.0 ps, and the leaf moves and early-gate buffers took the port registers over the skew
-  limit from 439 to one.
+- With the changes above together, setup went from -160.1 ps in the third run to -77.0 ps, and the
+  port registers over the skew limit from 439 to one; the run does not separate what each change
+  gave.
 - The remaining router violations are one buffered net that joins cells on either side of a bank
   at the same height; the flow now detours such nets in the routing ECO, whose retry could not act
   on this run.
