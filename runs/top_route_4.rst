@@ -120,6 +120,22 @@ build/checks/flat_timing/flat_timing.txt.
                        334.8 ps; flat skew 325.8 ps at SS; port registers up to 219.8 ps (FAIL)
    scan-flush:         16 chains of 1,664 or 1,665 flops flushed on the routed netlists (PASS)
 
+The bank's port budgets recomputed from this run (``flow/scripts/rebudget.py`` on this flat table
+and on the bank alone, ``flat_timing.py --scope bank``, 54 s), in ps; not yet applied, since they
+take a new bank run and a new top run:
+
+.. code-block:: text
+
+   group        kind   budget    alone     flat         worst at  new budget  bank after
+   spine_in     max     200.0    314.4    130.2    u_bank_3 slow       449.3        65.1
+   spine_in     min      20.0     12.9    -15.5    u_bank_7 fast        -0.7        -7.7
+   spine_out    max     750.0    105.5    327.6    u_bank_7 slow       691.7       163.8
+   spine_out    min       0.0     54.0    -13.6    u_bank_4 fast       -60.8        -6.8
+   record_in    max     500.0    256.4    342.1    u_bank_4 slow       585.3       171.1
+   record_in    min      50.0     28.6      5.0    u_bank_7 fast        23.9         2.5
+   record_out   max     600.0    110.0    235.1    u_bank_3 slow       592.5       117.5
+   record_out   min       0.0     60.5      5.0    u_bank_6 fast       -58.0         2.5
+
 What this run decided:
 
 - The top's inputs at the west end strip cannot take their hold delay as chains of BUFx2: with
