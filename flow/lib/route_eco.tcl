@@ -14,6 +14,7 @@ set_parasitics_model
 set route_eco_repairs 1
 set route_eco_slew_margin 0
 set route_eco_hold_margin 0
+set route_eco_padding 0
 if {[file exists flow/$block_name/route_eco.tcl]} {
   source flow/$block_name/route_eco.tcl
 }
@@ -58,6 +59,15 @@ foreach inst [$top getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# a level may keep its new and resized cells this many sites clear of their neighbours, so that none takes a pin's
+# only access point
+if {$route_eco_padding > 0 && [llength $changed] > 0} {
+  set padded {}
+  foreach inst $changed {
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+  set_placement_padding -instances $padded -left $route_eco_padding -right $route_eco_padding
 }
 detailed_placement
 foreach inst $locked {
@@ -130,7 +140,11 @@ while {[catch {tee -variable router_output {detailed_route -output_drc $out/rout
   if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
     error $message
   }
-  set pin [$top findITerm [string map {\\ ""} $pin_name]]
+  # the message gives the instance and its pin as INSTANCE/PIN, with the instance's brackets escaped
+  set pin_name [string map {\\ ""} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [$top findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
   if {$pin eq "NULL"} {
     error "route_eco: $pin_name not found after: $message"
   }

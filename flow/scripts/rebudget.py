@@ -6,6 +6,10 @@ alone the bank's own run and flat the whole design's:
     setup (max delay):  B' = B + S_alone - S_flat / 2     the bank's own slack becomes S_flat / 2
     hold (min delay):   B' = B + H_flat / 2 - H_alone     the bank's own slack becomes H_flat / 2
 
+A budget moves only where the flat run misses (S_flat or H_flat below zero); where it meets, the budget stays, since
+splitting a met margin only tightens one side: a hold budget moved for a group that met by 5 ps flat had the bank's
+hold repair buffer every one of its 512 record inputs at the west edge, and the bank's global route overflowed.
+
 Setup is taken at the worst corner of the functional mode, and hold likewise. Reads the bank's constraints and the
 CSV tables of flow/scripts/flat_timing.py for the bank alone and for the top with its banks."""
 import argparse
@@ -67,12 +71,13 @@ def main():
             budget = given[(group, kind)]
             own = alone[(group, kind)][0]
             whole, where = flat[(group, kind)]
-            if kind == "max":
+            if whole >= 0:
+                new = budget
+            elif kind == "max":
                 new = budget + own - whole / 2
-                after = own - (new - budget)
             else:
                 new = budget + whole / 2 - own
-                after = own + (new - budget)
+            after = own - (new - budget) if kind == "max" else own + (new - budget)
             print(f"{group:12} {kind:4} {budget:8.1f} {own:8.1f} {whole:8.1f} {where:>16} {new:11.1f} {after:11.1f}")
 
 
