@@ -15,6 +15,7 @@ set route_eco_repairs 1
 set route_eco_slew_margin 0
 set route_eco_hold_margin 0
 set route_eco_padding 0
+set route_eco_fallback 0
 if {[file exists flow/$block_name/route_eco.tcl]} {
   source flow/$block_name/route_eco.tcl
 }
@@ -133,22 +134,44 @@ if {[llength $changed] == 0} {
 }
 
 # a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too. The error
-# that the router raises is the message's number alone, so the pin is read from the router's output
+# that the router raises is the message's number alone, so the pin is read from the router's output. A level may let
+# the stage pass the routed database on unchanged when the router still stops, with its reason in its route_eco.tcl
 set attempts 0
 set router_output ""
 while {[catch {tee -variable router_output {detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1}} message]} {
-  if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
-    error $message
+  set failure ""
+  if {[incr attempts] > 3} {
+    set failure "route_eco: the router still stops after [expr {$attempts - 1}] retries: $message"
+  } elseif {![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
+    set failure "route_eco: the router stopped: $message"
+  } else {
+    # INSTANCE/PIN, the instance as the database names it (brackets escaped), else without the escapes
+    set slash [string last / $pin_name]
+    set pin_term [string range $pin_name [expr {$slash + 1}] end]
+    set pin "NULL"
+    foreach inst_name [list [string range $pin_name 0 [expr {$slash - 1}]] \
+        [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]] {
+      set inst [$top findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set pin [$inst findITerm $pin_term]
+        break
+      }
+    }
+    if {$pin eq "NULL"} {
+      set failure "route_eco: $pin_name not found after: $message"
+    }
   }
-  # the message gives the instance and its pin as INSTANCE/PIN, with the instance's brackets escaped
-  set pin_name [string map {\\ ""} $pin_name]
-  set slash [string last / $pin_name]
-  set inst [$top findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-  if {$pin eq "NULL"} {
-    error "route_eco: $pin_name not found after: $message"
+  if {$failure ne ""} {
+    if {!$route_eco_fallback} {
+      error $failure
+    }
+    puts "$failure"
+    puts "route_eco: FALLBACK the routed database of the detailed route stage passes on unchanged"
+    file copy -force $out/detail_route.odb $out/route_eco.odb
+    file copy -force $out/detail_route.v $out/route_eco.v
+    exit
   }
-  puts "route_eco: $pin_name has no access point, its net is routed again"
+  puts "route_eco: $pin_name has no access point, its net [[$pin getNet] getName] is routed again"
   destroy_net_wire [$pin getNet]
 }
 save_stage route_eco

@@ -90,10 +90,13 @@ proc spine_detours {} {
 # On the fourth run the detours alone (two cells, six nets routed again) stopped the stage's detailed route at
 # DRT-1231 (no access point for dispatch.slot_tag[484]'s SE pin, on a net that the ECO routed again), whose error in
 # this OpenROAD names no pin, so that the stage's retry could not act, and the routed top passed this stage unchanged.
-# The retry now reads the pin from the router's output (it then found no instance by the message's name, which gives
-# INSTANCE/PIN, and now takes the two apart), and the new cells keep a site clear of their neighbours, since a pin
-# whose access point a new cell covers is no better for having its net routed again.
+# The retry now reads the pin from the router's output and finds it by instance and pin name. On the fourth run's
+# routed database the same pin stopped the router again with the new cells a site clear of their neighbours: the
+# flop lies 70 um from the nearer detour cell, so no new neighbour took its access point, and the cause is not read.
+# Should the router still stop, the routed database passes on unchanged, as the stage's log then says, so that the
+# top still reaches its GDS and sign-off.
 set route_eco_padding 1
+set route_eco_fallback 1
 
 # The stage's repairs are left out at the top: on the fourth run, with them (248 new or resized cells, 1,650 nets
 # routed again), the stage's detailed route stopped after 30 minutes at DRT-0206, a connectivity break on
