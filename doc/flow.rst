@@ -377,13 +377,17 @@ and a trial reroute then broke down with over 200,000 markers), repairs slew, se
 and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
 the cells beside it in its row, since a new neighbour can take a pin's access point. A pin that still loses its
 access point (DRT-1231) has its net routed again, up to three times; the router's error is the message's number
-alone, so the pin is read from the router's output, captured with ``tee``. With nothing changed the reroute is skipped.
-A level may pass its database on unchanged, or leave repairs out, with its reason in its own ``route_eco.tcl``. On
-the fourth run of the top its repairs (248 new or resized cells, 1,650 nets routed again) stopped the router after
-30 minutes at DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east edge; with the repairs
-left out and only the detours below, the router stopped at DRT-1231, and the retry, which then read the pin from the
-error itself, could not act, so that run's top passed the stage unchanged. The top now runs the stage with its
-repairs left out, and the retry as above; that has not yet run at the top.
+alone, so the pin is read from the router's output, captured with ``tee``, and found by instance and pin name. With
+nothing changed the reroute is skipped. A level may pass its database on unchanged, leave repairs out, keep its new
+cells a few sites clear of their neighbours, or let the stage pass its routed database on unchanged when the router
+still stops (the log then says ``FALLBACK``), each with its reason in its own ``route_eco.tcl``. On the fourth run of
+the top its repairs (248 new or resized cells, 1,650 nets routed again) stopped the router after 30 minutes at
+DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east edge; with the repairs left out and only
+the detours below, the router stopped at DRT-1231 on ``dispatch.slot_tag[484]``'s SE pin, and the retry, which then
+read the pin from the error itself, could not act, so that run's top passed the stage unchanged. Trials of the
+stage on that routed database (runs/release_1.rst) stopped at the same pin with the new cells a site clear of their
+neighbours, though the flop lies 70 um from the nearer new cell. The top therefore runs the stage with its repairs
+left out, its new cells padded by a site, and the fallback.
 
 The top's hook also holds the detours round the banks, which run as the stage's first repair once the stage runs.
 No horizontal layer crosses a bank (the banks take M1 to M6, and M7 runs north and south), while the resizer's
@@ -415,13 +419,13 @@ must hold in all eight places of the top:
      - load (fF)
      - reason
    * - ``rst_n``, ``app_*``, ``rel_valid``, ``rel_key``, ``rel_bucket``
-     - 0 to 200
+     - -0.7 to 200
      -
      -
      - each leaves a register of the bank stop beside the pins
    * - ``app_credit``, ``rel_credit``, ``gnt_*``, ``rel_error``, ``swept``
      -
-     - 0 to 750
+     - -60.8 to 750
      - 10
      - the ingress, completion, window and configuration registers are up to 560 um away along the spine
    * - ``rb_in_*``
@@ -439,6 +443,15 @@ must hold in all eight places of the top:
      - 0 to 444
      - 10 (out)
      - 40% of the cycle, as at the top
+
+The budgets were first set from the floorplan as the reasons say, with every minimum at 0 to 50 ps. They were then
+rebudgeted once from the fourth routed top's flat timing with ``flow/scripts/rebudget.py``: where the whole design
+missed at a port group, the miss is split evenly between bank and top, so that the bank's own slack at that group
+becomes half the flat slack; where it met, the budget stays. Only hold missed flat, at FF: ``spine_in`` by 15.5 ps
+(``u_bank_7``) and ``spine_out`` by 13.6 ps (``u_bank_4``), so their minimum budgets moved from 20 to -0.7 ps and from
+0 to -60.8 ps. A first version of the rule also split met margins; it moved ``record_in``'s minimum from 50 to 23.9 ps,
+for a group that met by 5 ps flat, and the bank's hold repair then buffered nearly every record input at the west
+edge (508 hold buffers in all, 106 before) and its global route overflowed (runs/release_1.rst).
 
 The two record lane budgets add to 1,100 ps, more than the cycle less uncertainty (1,076 ps), so that a lane that meets
 its output budget in one bank meets its input budget in the next. Every input is driven by ``BUFx2_ASAP7_75t_R``.

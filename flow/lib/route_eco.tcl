@@ -135,10 +135,11 @@ if {[llength $changed] == 0} {
 
 # a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too. The error
 # that the router raises is the message's number alone, so the pin is read from the router's output. A level may let
-# the stage pass the routed database on unchanged when the router still stops, with its reason in its route_eco.tcl
+# the stage pass the routed database on unchanged when the router still stops, with its reason in its route_eco.tcl.
+# tee runs its command as a list, without substitution, so the command is built as one
 set attempts 0
 set router_output ""
-while {[catch {tee -variable router_output {detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1}} message]} {
+while {[catch {tee -variable router_output [list detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1]} message]} {
   set failure ""
   if {[incr attempts] > 3} {
     set failure "route_eco: the router still stops after [expr {$attempts - 1}] retries: $message"
