@@ -1,15 +1,30 @@
 name,figure,value
-txs_bank,bench_dispatches_per_kcycle,580
+txs_bank,bench_dispatches_per_kcycle,586
 txs_bank,bench_round_trip_cycles,9
-txs_bank,cell_area_um2,2046.24
+txs_bank,cell_area_um2,2050.84
 txs_bank,core_area_um2,8040.29
 txs_bank,die_area_um2,8481.21
 txs_bank,excepted_endpoints,0
 txs_bank,exceptions,4
-txs_bank,hold_slack_ns,0.000164
+txs_bank,hold_slack_ns,0.003993
 txs_bank,period_ns,1.111
-txs_bank,power_mw,61.2661
-txs_bank,setup_slack_ns,0.036183
+txs_bank,power_mw,61.2953
+txs_bank,setup_slack_ns,0.030156
 txs_bank,synth_cells,14629
 txs_bank,timed_endpoints,10928
-txs_bank,wire_length_um,141615
+txs_bank,wire_length_um,141897
+txs_top,bench_dispatches_per_kcycle,586
+txs_top,bench_round_trip_cycles,9
+txs_top,cell_area_um2,8048.85
+txs_top,core_area_um2,102043
+txs_top,die_area_um2,102076
+txs_top,excepted_endpoints,1758
+txs_top,exceptions,20
+txs_top,hold_slack_ns,-0.024539
+txs_top,max_delays_ns,30.222
+txs_top,period_ns,1.111
+txs_top,power_mw,513.975
+txs_top,setup_slack_ns,-0.082192
+txs_top,synth_cells,32789
+txs_top,timed_endpoints,43175
+txs_top,wire_length_um,843843
