@@ -519,3 +519,34 @@ Record bus
 
 The bus is registered at the west edge, once in each of the four banks along its row, and at the east
 edge, 6 cycles on every lane against the limit of 7.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of the first ``make signoff`` from a clean checkout
+(runs/release_1.rst): the scan chains, clock trees, routing and GDS of both levels, the full sign-off
+in both modes, flat timing with the bank's ports rebudgeted once, the own checks and coverage stand,
+each miss listed in signoff/pending with its figure. A later change to ``rtl/`` needs a reason from
+a report, a review or a failing test, and the runs again. The outlines, which join the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core area (um2)
+     - utilization
+   * - ``txs_bank``
+     - 143.964 x 58.912
+     - 8,481.2
+     - 8,040.3
+     - 54.1%
+   * - ``txs_top``
+     - 627.804 x 162.592, the eight banks in two rows of four
+     - 102,075.9
+     - 102,043.3
+     - 74.6% (limit 70%, a pending row)
+
+Utilization is the own check's (``make check-utilization``): cells and macros over the core, at the
+top with the eight bank outlines counted as macros.

@@ -122,3 +122,20 @@ every figure that touches it is an estimate.
      - 263 (253 of them one net through a bank)
      - 123 router violations, 157 in sign-off's routing check; 15 deck markers on the sample
      - 46,850 top cells, 74.6% of the core with the banks counted; 169,426 cells in all
+   * - :doc:`release_1` (bank)
+     - ``make signoff`` from a clean checkout: GDS and full sign-off in both modes
+     - +30.2 in sign-off (func, SS)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,051 um2 of cells and 2,247 um2 of macros, 54.1% of the core
+   * - :doc:`release_1` (top)
+     - ``make signoff`` from a clean checkout: GDS and full sign-off in both modes, DRC included;
+       routing ECO's fallback taken
+     - -94.7 before repair and -41.4 after at global route (estimated); -82.2 in sign-off (func, SS)
+     - -1,002 in sign-off (39 endpoints)
+     - -24.5 in sign-off (FF, 283 endpoints)
+     - 267; net14876 taken through a bank
+     - 111 router violations, 145 in sign-off's routing check; 7 deck markers on the sample
+     - 46,856 top cells, 74.6% of the core with the banks counted
