@@ -11,22 +11,23 @@ Attempts
 --------
 
 - Commit f04d8cc, whose rebudget split every port group's flat margin evenly between bank and top,
-  met or not. It moved six budgets, among them ``record_in``'s minimum from 50 to 23.9 ps for a
+  met or not. It moved all eight budgets, among them ``record_in``'s minimum from 50 to 23.9 ps for a
   group that met by 5.0 ps flat. The bank's hold repair then inserted 508 hold buffers (106 in
   runs/bank_route_5.rst) for 504 endpoints, 263 of them within 20 um of the west edge, where the
   512 record inputs enter, and 137 by the spine pins; its global route stopped with 141 gcells over
   (M3 27, M4 14, M5 41, M6 59). ``flow/scripts/rebudget.py`` now moves a budget only where the
   flat run missed (commit 604b2a2): only the hold budgets of ``spine_in`` (20 to -0.7 ps) and
   ``spine_out`` (0 to -60.8 ps) moved.
-- Commit 604b2a2 passed the bank's global route (134 hold buffers) and was stopped by hand in the
+- Commit 604b2a2 passed the bank's global route and was stopped by hand in the
   bank's detailed route for the routing ECO's fallback below (commit 89bb699).
 - Commit 89bb699 stopped in the bank's routing ECO at ODB-0269: the ECO's router command, given
   to ``tee`` in braces, reached the router with a literal ``$out`` in its report path, since
   ``tee`` substitutes nothing (a fault of commit 6429fd9, never run before). Commit 0a69a51 builds
   the command as a list. The same checkout was updated to 0a69a51 and ``make signoff`` started
   again: every bank stage through detailed route was up to date by its stamp (no input of those
-  stages changed), and the run went on from the bank's routing ECO. The result is therefore that
-  of a clean checkout of 0a69a51.
+  stages changed), and the run went on from the bank's routing ECO. Every stage therefore ran on
+  the inputs of 0a69a51, as its stamp shows, and the run stands for one from a clean checkout of
+  that commit.
 
 Flow
 ----
