@@ -386,8 +386,12 @@ DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east ed
 the detours below, the router stopped at DRT-1231 on ``dispatch.slot_tag[484]``'s SE pin, and the retry, which then
 read the pin from the error itself, could not act, so that run's top passed the stage unchanged. Trials of the
 stage on that routed database (runs/release_1.rst) stopped at the same pin with the new cells a site clear of their
-neighbours, though the flop lies 70 um from the nearer new cell. The top therefore runs the stage with its repairs
-left out, its new cells padded by a site, and the fallback.
+neighbours, though the flop lies 70 um from the nearer new cell; found by its escaped name, the pin's net was routed
+again and the router went on. With the repairs, every trial stopped at DRT-0206 on nets of the top's ports at the east
+edge, whose pins the incremental global route left without guides ("pin not visited"), and so did the first
+``make signoff`` run without them, after the retries on two such pins, when the router routed the east edge's port
+nets again for their violations. The top therefore runs the stage with its repairs left out, its new cells padded by a
+site, and the fallback, which that run took.
 
 The top's hook also holds the detours round the banks, which run as the stage's first repair once the stage runs.
 No horizontal layer crosses a bank (the banks take M1 to M6, and M7 runs north and south), while the resizer's
