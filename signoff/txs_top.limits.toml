@@ -5,8 +5,8 @@ kit = "asap7"
 cells = 36000
 
 [limits]
-# the top's share of the 3% static drop; each bank takes 1.0%
-ir_drop_pct = 2.0
+# the top's share of the 3% static drop; each bank takes 0.8%
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -88,3 +88,9 @@ min = 500
 [[goal]]
 figure = "bench_round_trip_cycles"
 max = 9
+
+# eight bank outlines at 52% utilization in two rows of four, 12 um channels, the 44.7 um spine and the
+# 8.64 um end strips
+[[goal]]
+figure = "die_area_um2"
+max = 105700
