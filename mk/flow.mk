@@ -80,7 +80,7 @@ $(2)/clock_tree.odb: $(2)/detail_place.odb FORCE
 
 $(2)/clock_repair.odb: $(2)/clock_tree.odb FORCE
 	@$$(STAMP) $(2)/clock_repair.stamp --log $(2)/clock_repair.log \
-		--inputs flow/lib/clock_repair.tcl $$(wildcard flow/$(1)/clock_repair.tcl) $$(wildcard flow/$(1)/end_strips.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_tree.stamp \
+		--inputs flow/lib/clock_repair.tcl flow/lib/clock_leaves.tcl $$(wildcard flow/$(1)/clock_repair.tcl) $$(wildcard flow/$(1)/end_strips.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/clock_tree.stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/clock_repair.tcl
 

@@ -8,73 +8,11 @@ source flow/txs_top/end_strips.tcl
 # to mend, 935 of them scan links between the window's gated branches
 set hold_max_buffer_percent 40
 
-# registers that the tree builder hung on a leaf buffer far from them move to the nearest leaf of the same branch
-# (below the same gate, or the ungated tree): on the third run the builder put completion.rest_bank[1] on a leaf
-# 76 um away from the leaf's other 19 registers, and it and 16 more clock pins read up to 82.6 ps of slew at TT
-# against 60 (runs/top_route_3.rst)
-set leaf_reach 25.0
-set leaf_top [ord::get_db_block]
-set leaf_dbu [$leaf_top getDbUnitsPerMicron]
-proc leaf_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-# the first driver above a net that is no buffer: a clock gate, or the clock port
-proc leaf_branch {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-set leaves {}
-foreach net [$leaf_top getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
-  dict lappend leaves [leaf_branch $net] [list $net [leaf_centre [$driver getInst]]]
-}
-set leaf_moves 0
-dict for {branch nets} $leaves {
-  foreach entry $nets {
-    lassign $entry net centre
-    lassign $centre x y
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set sink [$term getInst]
-      if {[string match BUF* [[$sink getMaster] getName]]} continue
-      lassign [leaf_centre $sink] sink_x sink_y
-      set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($leaf_dbu)}]
-      if {$distance <= $leaf_reach} continue
-      set best ""
-      set best_distance $distance
-      foreach other $nets {
-        lassign $other other_net other_centre
-        lassign $other_centre other_x other_y
-        set other_distance [expr {(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / double($leaf_dbu)}]
-        if {$other_distance < $best_distance} {
-          set best $other_net
-          set best_distance $other_distance
-        }
-      }
-      if {$best eq "" || $best_distance > $distance / 2} continue
-      $term disconnect
-      $term connect $best
-      incr leaf_moves
-      puts "clock leaves: [$sink getName] from [$net getName] ([format %.1f $distance] um) to [$best getName]\
-        ([format %.1f $best_distance] um)"
-    }
-  }
-}
-puts "clock leaves: $leaf_moves registers moved to a nearer leaf"
-if {$leaf_moves} {
-  estimate_parasitics -placement
-}
+# registers that the tree builder hung on a leaf buffer far from them move to a nearer leaf of their own tree: on
+# the third run the builder put completion.rest_bank[1] on a leaf 76 um away from the leaf's other 19 registers, and
+# it and 16 more clock pins read up to 82.6 ps of slew at TT against 60 (runs/top_route_3.rst)
+source flow/lib/clock_leaves.tcl
+move_far_sinks 25.0
 
 # the clock gates' branches, trimmed to the other registers' mean arrival. The tree stage moves each gate to the tree
 # net whose arrival suits it best, but the nets' arrivals are coarse steps: on the third routed run the gates'
