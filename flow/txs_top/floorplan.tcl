@@ -277,9 +277,13 @@ foreach name $bank_instances {
   add_region stop_$name [list $band] $stop
 }
 
-# record bus edge registers in the end strips, across both rows' bus bands
-set west_edge {}
-set east_edge {}
+# record bus edge registers in the end strips, across both rows' bus bands. The edge units' own registers are
+# taken by name as well, since the output valid reaches its port through an AND with the other row's valid and the
+# reset, where the search through buffers stops: on the first make signoff lower_east.out_valid and its gate stood
+# at x 145 um, and the lane's valid from u_bank_3 ran to them along the lower row through the bank, the global
+# route's 253 gcells over and the detailed router's 128 violations on that one net (runs/release_1.rst)
+set west_edge [registers_named {lower_west.* upper_west.*}]
+set east_edge [registers_named {lower_east.* upper_east.*}]
 foreach bterm [$top getBTerms] {
   if {[string match rb_in_* [$bterm getName]]} {
     lappend west_edge {*}[registers_after [$bterm getNet]]
