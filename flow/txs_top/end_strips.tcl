@@ -25,3 +25,17 @@ if {[info commands ::detailed_placement_default] eq ""} {
     ::detailed_placement_default {*}$args
   }
 }
+
+# test_mode stays held in timing repair, yet its net is repaired for slew and load as the others are: on the first
+# make signoff its buffers stood as placement had made them, and read 1.132 ns of slew at lower_east.lane_gate's
+# SE pin after routing (runs/release_1.rst)
+if {[info commands ::repair_design_default] eq ""} {
+  rename ::repair_design ::repair_design_default
+  proc ::repair_design {args} {
+    global test_control_ports test_control_buffered
+    set held [get_ports [lmap name $test_control_buffered {expr {$name in $test_control_ports ? [continue] : $name}}]]
+    unset_case_analysis $held
+    ::repair_design_default {*}$args
+    set_case_analysis 0 $held
+  }
+}
