@@ -73,10 +73,16 @@ module txs_bank_stop
   always_ff @(posedge clk) begin
     app_key <= append_key_select;
     app_bucket <= append_bucket_select;
-    app_slot <= append_slot;
     app_write <= append_write_select;
     rel_key <= release_key_select;
     rel_bucket <= release_bucket_select;
+  end
+
+  // the slot is the same at every stop, so it is kept too: merged, seven registers at the first bank's stop drove
+  // all eight banks' pins across the die
+  (* keep *)
+  always_ff @(posedge clk) begin
+    app_slot <= append_slot;
   end
 
   // bank reset retimed at the stop; kept, since the eight stops' copies are identical and would merge into one
