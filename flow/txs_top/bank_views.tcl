@@ -54,6 +54,19 @@ puts $handle "# written by flow/txs_top/bank_views.tcl from the bank's $stage da
 puts $handle "dict set clock_macro_insertion $corner [format %.1f $insertion]"
 close $handle
 write_timing_model -library_name txs_bank_$tag $views/txs_bank_$tag.lib
+
+# the model gives the pins no slew limit, so the top neither checked nor repaired the slew into a bank: on the first
+# make signoff app_slot reached the far banks' pins at up to 1.85 ns. Every bank input meets a buffer first, so the
+# view takes the kit cells' limit of 320 ps
+set handle [open $views/txs_bank_$tag.lib]
+set model [read $handle]
+close $handle
+if {![regsub {(\n\s*nom_voltage[^\n]*\n)} $model "\\1  default_max_transition : 320;\n" model]} {
+  error "bank views: no nom_voltage line in the written model"
+}
+set handle [open $views/txs_bank_$tag.lib w]
+puts -nonewline $handle $model
+close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/txs_bank.lef
 }
