@@ -39,3 +39,19 @@ if {[info commands ::repair_design_default] eq ""} {
     set_case_analysis 0 $held
   }
 }
+
+# the built tree's cells stay as they are through the repairs: on the first make signoff the setup repair after
+# the tree swapped 13 clock cells to SLVT, among them the buffers of the gate tree's leaf that clocks the record
+# bus's west lane gates, whose registers then came 82 to 86 ps before the mean at SS (runs/release_1.rst)
+set clock_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      incr clock_cells
+      break
+    }
+  }
+}
+puts "clock tree: $clock_cells cells held through the repairs"

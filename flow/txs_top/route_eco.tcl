@@ -9,5 +9,7 @@ source flow/txs_top/end_strips.tcl
 set route_eco_padding 1
 set route_eco_fallback 1
 
-# slew repairs aim 20% under the limit, as at global route, and hold repairs mend the misses alone
+# slew repairs aim 20% under the limit, as at global route. Hold keeps 5 ps: at u_bank_7's app_key pins flat timing
+# read 2.7 ps more hold miss than the top did through the bank's view on the first make signoff
 set route_eco_slew_margin 20
+set route_eco_hold_margin 5
