@@ -2,11 +2,12 @@ Own checks
 ==========
 
 Sign-off judges each level on its own. The targets that span both levels, or that sign-off does not measure,
-are held by five scripts of the project's own under ``flow/scripts/``: the utilization of each outline, the
-SLVT share of the whole design, the clock tree of each level and of the flat design, the sum of the two
-levels' static IR drop, and flat timing of the top with its eight bank instances. Each prints its figures,
-and exits with a non-zero status on a limit that is broken or on an input that it cannot read. A missing
-database, report, netlist or SPEF, a tool that stops or a time-out is a failure, never a pass.
+are held by five scripts of the project's own under ``flow/scripts/``: the utilization of each outline with
+the top's channels and own density, the SLVT share of the whole design, the clock tree of each level and of
+the flat design, the sum of the two levels' static IR drop, and flat timing of the top with its eight bank
+instances. Each prints its figures, and exits with a non-zero status on a limit that is broken or on an
+input that it cannot read. A missing database, report, netlist or SPEF, a tool that stops or a time-out is a
+failure, never a pass.
 
 Each check has a make target in ``mk/checks.mk`` and a second target that passes only when the check fails
 on a planted input from ``tests/cases/`` and names the planted fault. ``make checks`` runs the five checks
@@ -22,7 +23,8 @@ and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
    * - ``check-utilization``
      - ``check_utilization.py``
      - both levels' databases
-     - 70% (``UTILIZATION_LIMIT``, ``UTILIZATION_TOP_LIMIT``)
+     - bank 51.7 to 54.5% (``BANK_UTILIZATION``); top channels 12 um (``CHANNEL_LIMIT``), own cells and
+       taps 45% of the core less the banks (``TOP_DENSITY_LIMIT``)
    * - ``check-vt-share``
      - ``check_vt_share.py``
      - both levels' databases
@@ -47,16 +49,28 @@ Utilization
 -----------
 
 ``check_utilization.py`` reads each level's database in an OpenROAD session of its own
-(``check_database.tcl`` writes the outline and the count and size of every master) and gives the die and
-core sizes, the area of standard cells, taps and macros, and the utilization: standard cells, taps and
-macros over the core. Fill and decap cells are left out. At the top, the eight bank instances count as
-macros, so the top's figure includes the bank outlines, which alone take 66.5% of its core. The script
-also prints the cells and taps over the core less the macros, which is the share of the free area that the
-level's own logic takes. A level fails when its utilization lies above its limit (``--limit 70`` for every
-level, ``--limit txs_top=N`` for one).
+(``check_database.tcl`` writes the outline, the count and size of every master, and the placed outline
+of every block instance) and gives the die and core sizes and the area of standard cells, taps and
+macros. Fill and decap cells are left out. Each level is judged by the rules given for it, and a level
+given with no rule fails.
 
-The planted case ``tests/cases/check_utilization_bad.json`` is a bank summary whose cells have grown until
-cells and macros fill 74.1% of the core.
+- ``--band txs_bank=52:0.3:2.5``: the utilization, standard cells, taps and macros over the core, lies
+  within the specification's 52% less 0.3 and plus 2.5 points (51.7 to 54.5%). The plan (Floorplan,
+  Bank) derives the band.
+- ``--channel txs_top=12``: the block instances are grouped into rows by their vertical extent, and the
+  gap between each pair of neighbouring outlines in a row is at most 12 um. A top with no two outlines
+  side by side fails, since there is no channel to measure. Overlapping outlines are sign-off's (macros).
+- ``--density txs_top=45``: the top's own standard cells and taps take at most 45% of the core less the
+  block outlines that lie in it. The plan (Floorplan, Top) derives the limit.
+
+The utilization of the top with its bank outlines counted as macros is printed and not judged.
+
+The planted cases are a bank whose cells have grown by 12% from the scan netlist
+(``tests/cases/check_utilization_bad.json``, 55.5%), a bank outline drawn 12% larger than the frozen
+one (``check_utilization_bad_sparse.json``, 48.4%), a top whose ``u_bank_6`` lies 1.5 um east of its
+column (``check_utilization_bad_channel.json``, a 13.056 um channel to ``u_bank_5``) and a top whose own
+logic has about twice the frozen top's cell area (``check_utilization_bad_top.json``, 47.2%). Each breaks
+one rule alone.
 
 SLVT share
 ----------

@@ -11,9 +11,12 @@ CHECK_ENV := env FLOW_HOME=$(FLOW_HOME)
 CHECK_STAGE ?= final
 CHECK_BANK_DB ?= build/txs_bank/$(CHECK_STAGE).odb
 CHECK_TOP_DB ?= build/txs_top/$(CHECK_STAGE).odb
-UTILIZATION_LIMIT ?= 70
-# the top's figure counts its eight bank outlines, about two thirds of its core
-UTILIZATION_TOP_LIMIT ?= $(UTILIZATION_LIMIT)
+# the specification's 52% as target:below:above, the points below for the outline's rounding to rows and sites, those
+# above for the taps and 8% growth of the scan netlist's cells (plan, Floorplan)
+BANK_UTILIZATION ?= 52:0.3:2.5
+CHANNEL_LIMIT ?= 12
+# the top's own cells and taps over its core less the bank outlines, at most its placement density
+TOP_DENSITY_LIMIT ?= 45
 VT_SHARE_LIMIT ?= 25
 PORT_SKEW_LIMIT ?= 30
 IR_TOTAL_LIMIT ?= 3.0
@@ -32,10 +35,12 @@ FLAT_TIMING_ARGS ?=
 checks: check-utilization check-vt-share flat-timing check-clock-tree check-ir-total
 checks-bad: check-utilization-bad check-vt-share-bad check-clock-tree-bad check-ir-total-bad flat-timing-bad
 
+UTILIZATION_RULES := --band txs_bank=$(BANK_UTILIZATION) --channel txs_top=$(CHANNEL_LIMIT) \
+	--density txs_top=$(TOP_DENSITY_LIMIT)
+
 check-utilization:
 	$(CHECK_ENV) python3 flow/scripts/check_utilization.py --level txs_bank=$(CHECK_BANK_DB) \
-		--level txs_top=$(CHECK_TOP_DB) --limit $(UTILIZATION_LIMIT) --limit txs_top=$(UTILIZATION_TOP_LIMIT) \
-		--out $(CHECKS_OUT)/utilization
+		--level txs_top=$(CHECK_TOP_DB) $(UTILIZATION_RULES) --out $(CHECKS_OUT)/utilization
 
 check-vt-share:
 	$(CHECK_ENV) python3 flow/scripts/check_vt_share.py --bank $(CHECK_BANK_DB) --top $(CHECK_TOP_DB) \
@@ -64,9 +69,20 @@ define expect_failure
 	@grep -q -- '$(3)' $(CHECKS_OUT)/bad/$(1).txt || { echo "$(1): no report of '$(3)'"; exit 1; }
 endef
 
+# a bank grown past its band, a bank outline drawn too large, a top channel too wide, a top too dense
 check-utilization-bad:
-	$(call expect_failure,utilization_overfull,python3 flow/scripts/check_utilization.py \
-		--level txs_bank=tests/cases/check_utilization_bad.json,FAIL txs_bank: utilization 74.1% is above 70%)
+	$(call expect_failure,utilization_bank_over,python3 flow/scripts/check_utilization.py \
+		--level txs_bank=tests/cases/check_utilization_bad.json \
+		--band txs_bank=$(BANK_UTILIZATION),utilization 55.5% lies outside)
+	$(call expect_failure,utilization_bank_under,python3 flow/scripts/check_utilization.py \
+		--level txs_bank=tests/cases/check_utilization_bad_sparse.json \
+		--band txs_bank=$(BANK_UTILIZATION),utilization 48.4% lies outside)
+	$(call expect_failure,utilization_channel,python3 flow/scripts/check_utilization.py \
+		--level txs_top=tests/cases/check_utilization_bad_channel.json --channel txs_top=$(CHANNEL_LIMIT) \
+		--density txs_top=$(TOP_DENSITY_LIMIT),channel u_bank_5 to u_bank_6 is 13.056 um)
+	$(call expect_failure,utilization_top_density,python3 flow/scripts/check_utilization.py \
+		--level txs_top=tests/cases/check_utilization_bad_top.json --channel txs_top=$(CHANNEL_LIMIT) \
+		--density txs_top=$(TOP_DENSITY_LIMIT),take 47.2% of the core less the block outlines)
 	@echo "check-utilization-bad: failed as it should"
 
 check-vt-share-bad:

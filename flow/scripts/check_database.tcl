@@ -1,5 +1,5 @@
-# outline and cell masters of one database as JSON, for check_utilization.py and check_vt_share.py; run with DB at
-# the database and SUMMARY at the file to write
+# outline, cell masters and block outlines of one database as JSON, for check_utilization.py and check_vt_share.py;
+# run with DB at the database and SUMMARY at the file to write
 set_thread_count 4
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -34,6 +34,15 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# block outlines as placed, for the channels between them
+set blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ \\\\ \" \\\"} [$inst getName]]
+  lappend blocks [format {{"name": "%s", "master": "%s", "box_um": %s, "orient": "%s", "placed": %s}} $name \
+    [[$inst getMaster] getName] [box_json [$inst getBBox]] [$inst getOrient] [expr {[$inst isPlaced] ? "true" : "false"}]]
+}
+
 if {[dict size $found] != [dict size $counts]} {
   error "[expr {[dict size $counts] - [dict size $found]}] masters of the block lie in no library"
 }
@@ -45,7 +54,8 @@ puts $handle "  \"design\": \"[$block getName]\","
 puts $handle "  \"die_um\": [box_json [$block getDieArea]],"
 puts $handle "  \"core_um\": [box_json [$block getCoreArea]],"
 puts $handle "  \"unplaced\": $unplaced,"
-puts $handle "  \"masters\": {\n    [join $masters ",\n    "]\n  }"
+puts $handle "  \"masters\": {\n    [join $masters ",\n    "]\n  },"
+puts $handle "  \"blocks\": \[\n    [join $blocks ",\n    "]\n  \]"
 puts $handle "}"
 close $handle
 puts "summary of [$block getName]: [llength [$block getInsts]] instances of [llength $masters] masters"
