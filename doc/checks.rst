@@ -36,7 +36,7 @@ and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
    * - ``check-ir-total``
      - ``check_ir_total.py``
      - both levels' sign-off reports
-     - 3.0% of the supply (``IR_TOTAL_LIMIT``)
+     - 3.0% of the supply (``IR_TOTAL_LIMIT``); each level beside its share
    * - ``flat-timing``
      - ``flat_timing.py``, ``flat_timing.tcl``
      - both levels' final netlists and SPEF
@@ -113,13 +113,18 @@ IR drop across levels
 ---------------------
 
 The static drop of the bank adds to that of the top, and the specification's 3% of the supply is shared as
-1.0% in the bank and 2.0% in the top. Sign-off judges each share. ``check_ir_total.py`` reads
+0.8% in the bank and 2.2% in the top. Sign-off judges each share. ``check_ir_total.py`` reads
 ``ir_drop_pct`` from both levels' sign-off reports (``build/signoff/txs_bank/report.json`` and
 ``build/signoff/txs_top/report.json``, the report's figures first, else the ir check's own), adds them and
-fails above 3.0%. A report that is missing, or that holds no ``ir_drop_pct``, fails.
+fails above 3.0%. It also reads each level's share, ``[limits] ir_drop_pct`` of
+``signoff/txs_bank.limits.toml`` and ``signoff/txs_top.limits.toml``, and prints each level's drop
+against it, within or over. A share over is reported and not failed here, since sign-off fails it at
+its level. A report that is missing, or that holds no ``ir_drop_pct``, and a limits file that gives no
+share fail.
 
-The planted cases are a pair of reports that add to 3.05%, a top report from a run without the ir check,
-and a report path that does not exist. A pair that adds to 2.7% must pass.
+The planted cases are a pair of reports that add to 3.05% (the bank's 1.15% also over its share), a top
+report from a run without the ir check, a report path that does not exist, and a top limits file
+without ``ir_drop_pct``. A pair that adds to 2.7%, each level within its share, must pass.
 
 Flat timing
 -----------

@@ -105,6 +105,9 @@ check-ir-total-bad:
 		--bank tests/cases/check_ir_total_within_bank.json --top tests/cases/check_ir_total_no_figure.json,gives no ir_drop_pct)
 	$(call expect_failure,ir_total_no_report,python3 flow/scripts/check_ir_total.py \
 		--bank tests/cases/check_ir_total_within_bank.json --top $(CHECKS_OUT)/bad/no_such_report.json,cannot be read)
+	$(call expect_failure,ir_total_no_share,python3 flow/scripts/check_ir_total.py \
+		--bank tests/cases/check_ir_total_within_bank.json --top tests/cases/check_ir_total_within_top.json \
+		--top-limits tests/cases/check_ir_total_no_share.limits.toml,gives no ir_drop_pct under)
 	@python3 flow/scripts/check_ir_total.py --bank tests/cases/check_ir_total_within_bank.json \
 		--top tests/cases/check_ir_total_within_top.json > $(CHECKS_OUT)/bad/ir_total_within.txt \
 		|| { cat $(CHECKS_OUT)/bad/ir_total_within.txt; echo "check-ir-total-bad: drops within the limit failed"; exit 1; }
