@@ -32,7 +32,8 @@ and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
    * - ``check-clock-tree``
      - ``check_clock_tree.py``
      - both levels' databases and SPEF, the flat timing run
-     - 30 ps from the mean arrival (``PORT_SKEW_LIMIT``)
+     - 5% of the period or 30 ps from the mean arrival, the larger (55.6 ps for ``clk``;
+       ``PORT_SKEW_LIMIT`` may tighten it)
    * - ``check-ir-total``
      - ``check_ir_total.py``
      - both levels' sign-off reports
@@ -97,16 +98,19 @@ to the bank's clock pin plus the bank's tree, timed together. It refuses a flat 
 differ from the netlists and SPEF files that now lie at their paths.
 
 The latency of a register is the midpoint of the early and late arrival of the clock's rising edge at its
-clock pin, as the port budgets count it, with the derates of the constraints. The SRAMs' clock pins are
-left out. ``clock_tree_latency.tcl`` writes each register's arrival and marks those on a path to or from a
-port: registers in the fan-out of a data input or in the fan-in of an output, constants and clock sources
-aside. The script prints the minimum, mean and maximum insertion delay, the skew (the spread of all
-registers' latencies), for the flat design the same figures for the top and each bank, and the farthest
-port register from the mean of all registers. That distance is judged against the limit. The kit's bar for
-ASAP7 is within 5% of the period or 30 ps of the mean, whichever binds, which is 30 ps for ``clk``.
+clock pin, as the port budgets count it, with the derates of the constraints. The SRAMs' clock pins are left
+out, and at the top the banks' clock pins too, since the top's tree starts each one early by the bank's
+insertion delay and sign-off counts registers alone. ``clock_tree_latency.tcl`` writes each register's
+arrival and marks those on a path to or from a port: registers in the fan-out of a data input or in the
+fan-in of an output, constants and clock sources aside. The script prints the minimum, mean and maximum
+insertion delay, the skew (the spread of all registers' latencies), for the flat design the same figures for
+the top and each bank, and the farthest port register from the mean of all registers. That distance is
+judged against sign-off's bar for ASAP7, 5% of the clock's period or 30 ps, the larger: 55.6 ps for ``clk``
+and 500 ps for a 10 ns clock. The limits give no port skew of their own (plan, Clocking). ``--limit`` can
+only tighten the bar.
 
 The planted case ``tests/cases/check_clock_tree_bad.json`` holds the arrivals of a few top and bank registers
-in which a bank's record lane registers, behind their clock gate, lie 37.9 ps after the mean. The bad
+in which a bank's record lane registers, behind their clock gate, lie 63.7 ps after the mean. The bad
 target also runs the check on a flat run that does not exist.
 
 IR drop across levels

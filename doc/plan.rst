@@ -433,6 +433,14 @@ sweeps its 128 bucket rows, one per edge. With 3 synchronizer edges, 1 at the st
 about 3 register stages to the port registers, the ports open about 135 edges after release, within
 the specification's 140.
 
+The limits give no port skew of their own, so the bar is sign-off's for ASAP7: every register on a port
+path within 5% of the clock's period or 30 ps of the clock's mean arrival, whichever is larger. For
+``clk`` at 1.111 ns that is 55.6 ps, and for the 10 ns clocks 500 ps, as sign-off's reports of the first
+``make signoff`` state (0.05555 ns at both levels). The own clock-tree check holds each level and the
+flat design, where a bank's registers are reached through the top's tree, to the same bar. A fixed
+30 ps, the smaller of the two figures, would be tighter than the specification and fails the bank of
+that run (31.8 ps at SS) where sign-off passes it.
+
 In scan shift every clock runs at 10 ns. ``test_mode`` bypasses the reset synchronizers and holds the
 test enables of the clock gates (``txs_clock_gate``, ``ICGx1_ASAP7_75t_R``).
 

@@ -18,7 +18,8 @@ CHANNEL_LIMIT ?= 12
 # the top's own cells and taps over its core less the bank outlines, at most its placement density
 TOP_DENSITY_LIMIT ?= 45
 VT_SHARE_LIMIT ?= 25
-PORT_SKEW_LIMIT ?= 30
+# empty: sign-off's bar for ASAP7, 5% of each clock's period or 30 ps, the larger (55.6 ps for clk)
+PORT_SKEW_LIMIT ?=
 IR_TOTAL_LIMIT ?= 3.0
 SIGNOFF_BANK_REPORT ?= build/signoff/txs_bank/report.json
 SIGNOFF_TOP_REPORT ?= build/signoff/txs_top/report.json
@@ -49,8 +50,8 @@ check-vt-share:
 # the flat figures come from the last flat timing run, which must have read the files that lie there now
 check-clock-tree:
 	$(CHECK_ENV) python3 flow/scripts/check_clock_tree.py --level txs_bank=$(CHECK_BANK_DB) \
-		--level txs_top=$(CHECK_TOP_DB) $(CLOCK_TREE_SPEF) --flat $(FLAT_TIMING_OUT) --limit $(PORT_SKEW_LIMIT) \
-		--out $(CHECKS_OUT)/clock_tree
+		--level txs_top=$(CHECK_TOP_DB) $(CLOCK_TREE_SPEF) --flat $(FLAT_TIMING_OUT) \
+		$(if $(PORT_SKEW_LIMIT),--limit $(PORT_SKEW_LIMIT)) --out $(CHECKS_OUT)/clock_tree
 
 check-ir-total:
 	python3 flow/scripts/check_ir_total.py --bank $(SIGNOFF_BANK_REPORT) --top $(SIGNOFF_TOP_REPORT) \
@@ -93,7 +94,7 @@ check-vt-share-bad:
 
 check-clock-tree-bad:
 	$(call expect_failure,clock_tree_late_lane,python3 flow/scripts/check_clock_tree.py \
-		--arrivals planted=tests/cases/check_clock_tree_bad.json,lies 37.9 ps from the mean)
+		--arrivals planted=tests/cases/check_clock_tree_bad.json,lies 63.7 ps from the mean)
 	$(call expect_failure,clock_tree_no_flat,python3 flow/scripts/check_clock_tree.py \
 		--flat $(CHECKS_OUT)/bad/no_such_run,no record of the run)
 	@echo "check-clock-tree-bad: failed as it should"

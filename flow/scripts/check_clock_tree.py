@@ -99,11 +99,14 @@ def judge(title, clock, data, limit, failures, groups=None):
         return
     distance, farthest = max((abs(latency - mean), register[0])
                              for latency, register in zip(latencies, registers) if register[3])
-    bar = min(0.05 * data["period"], 30.0)
+    # sign-off's bar for ASAP7: 5% of the clock's period or 30 ps, the larger
+    bar = max(0.05 * data["period"], 30.0)
+    if limit is not None:
+        bar = min(bar, limit)
     print(f"    {len(ports)} port registers, {min(ports):.1f} to {max(ports):.1f} ps, at most {distance:.1f} ps from"
-          f" the mean at {farthest} (kit bar {bar:.1f} ps, limit {limit:g} ps)")
-    if distance > limit:
-        failures.append(f"{title} {clock}: a port register lies {distance:.1f} ps from the mean, above {limit:g} ps")
+          f" the mean at {farthest} (limit {bar:.1f} ps at a period of {data['period']:g} ps)")
+    if distance > bar:
+        failures.append(f"{title} {clock}: a port register lies {distance:.1f} ps from the mean, above {bar:.1f} ps")
 
 
 def bank_groups(registers):
@@ -124,8 +127,9 @@ def main():
     parser.add_argument("--arrivals", action="append", default=[], metavar="NAME=JSON",
                         help="clock arrivals already measured, as clock_tree_latency.tcl writes them")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
-    parser.add_argument("--limit", type=float, default=30.0,
-                        help="largest distance of a port register from the mean arrival in ps (default 30)")
+    parser.add_argument("--limit", type=float,
+                        help="largest distance of a port register from the mean arrival in ps, where tighter than"
+                             " 5%% of the clock's period or 30 ps, the larger")
     parser.add_argument("--out", default="build/checks/clock_tree")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each openroad session")
     args = parser.parse_args()

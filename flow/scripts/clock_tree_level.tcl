@@ -12,5 +12,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-write_clock_latencies $::env(RESULT) $macro_cells
+# a hardened block's clock pin is started early by the block's insertion delay, so it is no register of this tree
+set skip_cells $macro_cells
+if {[info exists bank_cell]} {
+  lappend skip_cells $bank_cell
+}
+write_clock_latencies $::env(RESULT) $skip_cells
 puts "clock arrivals of $design at $::env(CORNER) written to $::env(RESULT)"
