@@ -453,11 +453,70 @@ about the bank's horizontal centre line, so R0 and MX copies meet the same top s
 signals to M7, drops M7 straps onto the bank pins, and feeds them from an M8 and M9 mesh at the chip's
 bump pitch.
 
-The specification's static IR limit of 3% per rail is split as 1.0% in the bank and 2.0% in the top,
-since the drops of the two levels add. At 0.7 V these are 7 mV and 14 mV. Each SRAM is taken at
-2 mW, 16 mW per bank and 128 mW for the 64 macros. The macros alone draw 23 mA from a bank's grid, so
-the bank grid between its pins and the macros' supply pins must stay under about 0.3 ohm before any
-logic current (estimate). The logic power comes from the activity of the workload run.
+The specification's static IR limit of 3% per rail is split as 0.8% in the bank and 2.2% in the top,
+since the drops of the two levels add. At 0.7 V these are 5.6 mV and 15.4 mV. Each level's share is the
+``ir_drop_pct`` of its limits, which sign-off judges at that level, and ``make check-ir-total`` adds the
+two levels' figures against 3%.
+
+The register files are counted at their Liberty view. It gives 1.345 pJ on each rising and each falling
+edge of both clock pins (``rclk``, ``wclk``), 4.84 mW at 900 MHz, and 0.13 mW of leakage, 4.97 mW per
+macro. That is above the 2 mW per SRAM that the specification takes, so no power is added to them. The
+view is typical only, so every figure below that contains the macros is an estimate.
+
+.. list-table:: Power at 900 MHz (estimate)
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - mW
+   * - register file
+     - Liberty view, clock pins and leakage
+     - 4.97
+   * - register files of a bank
+     - 8 x 4.97
+     - 39.8
+   * - bank
+     - 61.3 mW at the bank's sign-off in the first ``make signoff`` (workload run, TT), less the 2 mW then
+       added to each of its eight register files
+     - 45.3
+   * - top's own cells
+     - 514.0 mW at the top's sign-off in the same run, less eight banks at 61.3 mW
+     - 23.6
+
+The bank's figure is not yet a run of its own but that sign-off's less the 16 mW added there. A bank
+draws 45.3 mW / 0.7 V = 64.7 mA, the same current on VDD and on VSS.
+
+Sign-off loads each bank's power at one node at the bank's centre, so the top's grid must feed every
+bank centre directly. Its budget is the top's share at that load: the drop at a bank's centre stays
+within 2.2% of 0.7 V, 15.4 mV, at 64.7 mA. The effective resistance from the bumps to a bank's centre
+must therefore stay within 15.4 mV / 64.7 mA = 0.238 ohm on each rail. It is effective because the
+other banks and the top's own cells draw through the same mesh, so it is the drop at the node over that
+bank's current with every load on, not the resistance of one path. Within the bank, the 0.8% share
+allows 5.6 mV / 64.7 mA = 0.087 ohm from the bank's M6 pins to its worst node on each rail.
+
+.. list-table:: Effective grid resistance per rail, budget and the first ``make signoff`` (estimate)
+   :header-rows: 1
+
+   * - level
+     - budget
+     - drop in that run, at 61.3 mW a bank (87.6 mA)
+     - effective resistance
+     - the same grid at 45.3 mW a bank
+   * - top, bump to bank centre
+     - 15.4 mV, 0.238 ohm
+     - 50.7 mV on VDD, 53.1 mV on VSS
+     - 0.579 ohm, 0.606 ohm
+     - about 38 and 40 mV (5.4%, 5.7%)
+   * - bank, pins to worst node
+     - 5.6 mV, 0.087 ohm
+     - 6.01 mV on VDD, 6.51 mV on VSS
+     - 0.069 ohm, 0.074 ohm
+     - about 4.4 and 4.8 mV (0.63%, 0.69%)
+
+The last column scales each drop by the level's total current (the top's 514.0 mW to 386.0 mW, the
+bank's 61.3 to 45.3 mW), since a static drop is linear in the loads. The bank's grid then meets its
+share. The top's effective resistance must fall to about 0.4 of that run's, which the mesh over the
+banks' centres has to provide.
 
 Test
 ----
