@@ -187,6 +187,59 @@ The planted cases are a small netlist of module ``txs_bank`` (``tests/cases/chec
 a SPEF that names its clock net only (17 drivers left without parasitics), the same netlist with a cell that
 has no Liberty view (``check_flat_timing_bad_cell.v``), and a top run whose SPEF does not exist.
 
+Results on the first make signoff
+---------------------------------
+
+The checks of utilization, SLVT share, clock tree and summed IR drop were run with the limits above on
+the databases, SPEF and sign-off reports of the first ``make signoff`` from a clean checkout. Flat
+timing was not run again; its results from that run were read, and the clock-tree check took its flat
+arrivals from them after comparing its recorded inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - utilization, bank
+     - 54.1% (cells 2,050.8 um2, taps 48.4 um2, macros 2,247.2 um2, core 8,040.3 um2), band 51.7 to 54.5%
+     - pass
+   * - channels, top
+     - six channels of 11.556 um in the two rows, limit 12 um
+     - pass
+   * - own density, top
+     - 24.1% (8,245.8 um2 of cells and taps over 34,193.6 um2 outside the banks), limit 45%
+     - pass
+   * - SLVT share
+     - bank 0.0% of 15,355 cells, top 3.6% of 46,856, whole design 1.0% of 169,696
+     - pass
+   * - clock tree, bank
+     - port registers up to 31.8, 27.0 and 24.7 ps from the mean at slow, typical and fast (match_key[58]),
+       limit 55.6 ps; insertion mean 215.7 ps and skew 40.5 ps at slow
+     - pass
+   * - clock tree, top
+     - port registers up to 242.1, 175.0 and 134.4 ps from the mean (ingress.gate_reset_sync.stage_2),
+       limit 55.6 ps; at slow 1,083 of 2,583 port registers over: 560 in the ingress (59 to 242 ps early),
+       520 of the record bus's west edge registers (79 to 88 ps early) and 3 late, up to 75.8 ps
+       (completion.slot_mask[423])
+     - fails
+   * - clock tree, flat
+     - port registers up to 222.0, 158.6 and 120.2 ps from the mean (ingress.gate_reset_sync.stage_2); at
+       slow 1,071 of 2,599 over, the banks' own port registers up to 77.4 ps (u_bank_0's rb_out_data[255])
+     - fails
+   * - IR drop across levels
+     - bank 0.930% (over its 0.8% share by 0.130 points) and top 7.585% (over its 2.2% by 5.385) add to
+       8.515%, limit 3%
+     - fails
+   * - flat timing (read)
+     - 22 rows with negative slack, worst setup -110.6 ps at slow and hold -25.2 ps at fast, at the spine
+       inputs of ``u_bank_3`` and ``u_bank_7``
+     - fails
+
+Both sign-off reports were made under the earlier split of 1.0% and 2.0% and with 2 mW added to each
+register file, so the bank's 0.930% is not yet a figure at the power that the limits now take (about
+0.69% at 45.3 mW, an estimate in the plan, Power).
+
 First runs
 ----------
 

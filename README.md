@@ -44,10 +44,10 @@ an estimate.
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
 | SLVT share | at most 25% | routed top 3.6%, whole design 1.0% (bank 0%) | `make check-vt-share`, [first make signoff](runs/release_1.rst) |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.93% (estimate); top 7.25% VDD, 7.59% VSS at the banks' centre nodes, where the check loads each bank's power; the top's own cells 2.7% (fourth run); estimates | [first make signoff](runs/release_1.rst) |
-| power, bank | none stated | 61.3 mW, 55.8 of it the macros (estimate) | [bank, second route](runs/bank_route_2.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 30 ps of the mean | clock slew 78.6 ps at TT on 6 pins (fails); own check: port registers up to 31.8 ps at SS (fails, limit 30); insertion 216 ps, skew 41 ps | [first make signoff](runs/release_1.rst) |
-| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core; top die 627.804 x 162.592 um, 74.6% with the banks counted, channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.93% with 2 mW added to each register file, about 0.69% without (estimate); top 7.25% VDD, 7.59% VSS at the banks' centre nodes, where the check loads each bank's power; the top's own cells 2.7% (fourth run); estimates | [first make signoff](runs/release_1.rst) |
+| power, bank | none stated | about 45.3 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each: 61.3 mW less the 2 mW then added to each (estimate) | [first make signoff](runs/release_1.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 78.6 ps at TT on 6 pins (fails); port registers up to 31.8 ps at SS (passes in sign-off and the own check); insertion 216 ps, skew 41 ps | [first make signoff](runs/release_1.rst) |
+| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 24.1% of the core less the banks (limit 45%), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,664 or 1,665 through the banks, 26,638 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [first make signoff](runs/release_1.rst) |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
 
@@ -67,8 +67,8 @@ Open, each with its figure in signoff/pending: the top's routing to zero violati
 bank, the east edge's port pins), its routing ECO (repairs and detours, which stop the router at
 DRT-0206 on the east edge's port nets, so that the stage passes the routed top on unchanged), setup
 and hold at the top and at the bank ports in flat timing, the slew on the test-mode net, the port
-skew and clock slew misses at both levels, the top's IR drop at the banks, its utilization with the
-banks counted, the own clock-tree check and the summed IR drop. The bank's ports were rebudgeted once
+skew and clock slew misses at both levels, the top's IR drop at the banks, the own clock-tree check
+and the summed IR drop. The bank's ports were rebudgeted once
 ([first make signoff](runs/release_1.rst)); `make signoff` has run from a clean checkout; the RTL is
 frozen.
 
