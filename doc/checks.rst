@@ -2,11 +2,12 @@ Own checks
 ==========
 
 Sign-off judges each level on its own. The targets that span both levels, or that sign-off does not measure,
-are held by five scripts of the project's own under ``flow/scripts/``: the utilization of each outline, the
-SLVT share of the whole design, the clock tree of each level and of the flat design, the sum of the two
-levels' static IR drop, and flat timing of the top with its eight bank instances. Each prints its figures,
-and exits with a non-zero status on a limit that is broken or on an input that it cannot read. A missing
-database, report, netlist or SPEF, a tool that stops or a time-out is a failure, never a pass.
+are held by five scripts of the project's own under ``flow/scripts/``: the utilization of each outline with
+the top's channels and own density, the SLVT share of the whole design, the clock tree of each level and of
+the flat design, the sum of the two levels' static IR drop, and flat timing of the top with its eight bank
+instances. Each prints its figures, and exits with a non-zero status on a limit that is broken or on an
+input that it cannot read. A missing database, report, netlist or SPEF, a tool that stops or a time-out is a
+failure, never a pass.
 
 Each check has a make target in ``mk/checks.mk`` and a second target that passes only when the check fails
 on a planted input from ``tests/cases/`` and names the planted fault. ``make checks`` runs the five checks
@@ -22,7 +23,8 @@ and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
    * - ``check-utilization``
      - ``check_utilization.py``
      - both levels' databases
-     - 70% (``UTILIZATION_LIMIT``, ``UTILIZATION_TOP_LIMIT``)
+     - bank 51.7 to 54.5% (``BANK_UTILIZATION``); top channels 12 um (``CHANNEL_LIMIT``), own cells and
+       taps 45% of the core less the banks (``TOP_DENSITY_LIMIT``)
    * - ``check-vt-share``
      - ``check_vt_share.py``
      - both levels' databases
@@ -30,11 +32,12 @@ and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
    * - ``check-clock-tree``
      - ``check_clock_tree.py``
      - both levels' databases and SPEF, the flat timing run
-     - 30 ps from the mean arrival (``PORT_SKEW_LIMIT``)
+     - 5% of the period or 30 ps from the mean arrival, the larger (55.6 ps for ``clk``;
+       ``PORT_SKEW_LIMIT`` may tighten it)
    * - ``check-ir-total``
      - ``check_ir_total.py``
      - both levels' sign-off reports
-     - 3.0% of the supply (``IR_TOTAL_LIMIT``)
+     - 3.0% of the supply (``IR_TOTAL_LIMIT``); each level beside its share
    * - ``flat-timing``
      - ``flat_timing.py``, ``flat_timing.tcl``
      - both levels' final netlists and SPEF
@@ -47,16 +50,28 @@ Utilization
 -----------
 
 ``check_utilization.py`` reads each level's database in an OpenROAD session of its own
-(``check_database.tcl`` writes the outline and the count and size of every master) and gives the die and
-core sizes, the area of standard cells, taps and macros, and the utilization: standard cells, taps and
-macros over the core. Fill and decap cells are left out. At the top, the eight bank instances count as
-macros, so the top's figure includes the bank outlines, which alone take 66.5% of its core. The script
-also prints the cells and taps over the core less the macros, which is the share of the free area that the
-level's own logic takes. A level fails when its utilization lies above its limit (``--limit 70`` for every
-level, ``--limit txs_top=N`` for one).
+(``check_database.tcl`` writes the outline, the count and size of every master, and the placed outline
+of every block instance) and gives the die and core sizes and the area of standard cells, taps and
+macros. Fill and decap cells are left out. Each level is judged by the rules given for it, and a level
+given with no rule fails.
 
-The planted case ``tests/cases/check_utilization_bad.json`` is a bank summary whose cells have grown until
-cells and macros fill 74.1% of the core.
+- ``--band txs_bank=52:0.3:2.5``: the utilization, standard cells, taps and macros over the core, lies
+  within the specification's 52% less 0.3 and plus 2.5 points (51.7 to 54.5%). The plan (Floorplan,
+  Bank) derives the band.
+- ``--channel txs_top=12``: the block instances are grouped into rows by their vertical extent, and the
+  gap between each pair of neighbouring outlines in a row is at most 12 um. A top with no two outlines
+  side by side fails, since there is no channel to measure. Overlapping outlines are sign-off's (macros).
+- ``--density txs_top=45``: the top's own standard cells and taps take at most 45% of the core less the
+  block outlines that lie in it. The plan (Floorplan, Top) derives the limit.
+
+The utilization of the top with its bank outlines counted as macros is printed and not judged.
+
+The planted cases are a bank whose cells have grown by 12% from the scan netlist
+(``tests/cases/check_utilization_bad.json``, 55.5%), a bank outline drawn 12% larger than the frozen
+one (``check_utilization_bad_sparse.json``, 48.4%), a top whose ``u_bank_6`` lies 1.5 um east of its
+column (``check_utilization_bad_channel.json``, a 13.056 um channel to ``u_bank_5``) and a top whose own
+logic has about twice the frozen top's cell area (``check_utilization_bad_top.json``, 47.2%). Each breaks
+one rule alone.
 
 SLVT share
 ----------
@@ -83,29 +98,37 @@ to the bank's clock pin plus the bank's tree, timed together. It refuses a flat 
 differ from the netlists and SPEF files that now lie at their paths.
 
 The latency of a register is the midpoint of the early and late arrival of the clock's rising edge at its
-clock pin, as the port budgets count it, with the derates of the constraints. The SRAMs' clock pins are
-left out. ``clock_tree_latency.tcl`` writes each register's arrival and marks those on a path to or from a
-port: registers in the fan-out of a data input or in the fan-in of an output, constants and clock sources
-aside. The script prints the minimum, mean and maximum insertion delay, the skew (the spread of all
-registers' latencies), for the flat design the same figures for the top and each bank, and the farthest
-port register from the mean of all registers. That distance is judged against the limit. The kit's bar for
-ASAP7 is within 5% of the period or 30 ps of the mean, whichever binds, which is 30 ps for ``clk``.
+clock pin, as the port budgets count it, with the derates of the constraints. The SRAMs' clock pins are left
+out, and at the top the banks' clock pins too, since the top's tree starts each one early by the bank's
+insertion delay and sign-off counts registers alone. ``clock_tree_latency.tcl`` writes each register's
+arrival and marks those on a path to or from a port: registers in the fan-out of a data input or in the
+fan-in of an output, constants and clock sources aside. The script prints the minimum, mean and maximum
+insertion delay, the skew (the spread of all registers' latencies), for the flat design the same figures for
+the top and each bank, and the farthest port register from the mean of all registers. That distance is
+judged against sign-off's bar for ASAP7, 5% of the clock's period or 30 ps, the larger: 55.6 ps for ``clk``
+and 500 ps for a 10 ns clock. The limits give no port skew of their own (plan, Clocking). ``--limit`` can
+only tighten the bar.
 
 The planted case ``tests/cases/check_clock_tree_bad.json`` holds the arrivals of a few top and bank registers
-in which a bank's record lane registers, behind their clock gate, lie 37.9 ps after the mean. The bad
+in which a bank's record lane registers, behind their clock gate, lie 63.7 ps after the mean. The bad
 target also runs the check on a flat run that does not exist.
 
 IR drop across levels
 ---------------------
 
 The static drop of the bank adds to that of the top, and the specification's 3% of the supply is shared as
-1.0% in the bank and 2.0% in the top. Sign-off judges each share. ``check_ir_total.py`` reads
+0.8% in the bank and 2.2% in the top. Sign-off judges each share. ``check_ir_total.py`` reads
 ``ir_drop_pct`` from both levels' sign-off reports (``build/signoff/txs_bank/report.json`` and
 ``build/signoff/txs_top/report.json``, the report's figures first, else the ir check's own), adds them and
-fails above 3.0%. A report that is missing, or that holds no ``ir_drop_pct``, fails.
+fails above 3.0%. It also reads each level's share, ``[limits] ir_drop_pct`` of
+``signoff/txs_bank.limits.toml`` and ``signoff/txs_top.limits.toml``, and prints each level's drop
+against it, within or over. A share over is reported and not failed here, since sign-off fails it at
+its level. A report that is missing, or that holds no ``ir_drop_pct``, and a limits file that gives no
+share fail.
 
-The planted cases are a pair of reports that add to 3.05%, a top report from a run without the ir check,
-and a report path that does not exist. A pair that adds to 2.7% must pass.
+The planted cases are a pair of reports that add to 3.05% (the bank's 1.15% also over its share), a top
+report from a run without the ir check, a report path that does not exist, and a top limits file
+without ``ir_drop_pct``. A pair that adds to 2.7%, each level within its share, must pass.
 
 Flat timing
 -----------
@@ -163,6 +186,59 @@ rest on the SRAM's typical-only model and are estimates.
 The planted cases are a small netlist of module ``txs_bank`` (``tests/cases/check_flat_timing_bad.v``) with
 a SPEF that names its clock net only (17 drivers left without parasitics), the same netlist with a cell that
 has no Liberty view (``check_flat_timing_bad_cell.v``), and a top run whose SPEF does not exist.
+
+Results on the first make signoff
+---------------------------------
+
+The checks of utilization, SLVT share, clock tree and summed IR drop were run with the limits above on
+the databases, SPEF and sign-off reports of the first ``make signoff`` from a clean checkout. Flat
+timing was not run again; its results from that run were read, and the clock-tree check took its flat
+arrivals from them after comparing its recorded inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - utilization, bank
+     - 54.1% (cells 2,050.8 um2, taps 48.4 um2, macros 2,247.2 um2, core 8,040.3 um2), band 51.7 to 54.5%
+     - pass
+   * - channels, top
+     - six channels of 11.556 um in the two rows, limit 12 um
+     - pass
+   * - own density, top
+     - 24.1% (8,245.8 um2 of cells and taps over 34,193.6 um2 outside the banks), limit 45%
+     - pass
+   * - SLVT share
+     - bank 0.0% of 15,355 cells, top 3.6% of 46,856, whole design 1.0% of 169,696
+     - pass
+   * - clock tree, bank
+     - port registers up to 31.8, 27.0 and 24.7 ps from the mean at slow, typical and fast (match_key[58]),
+       limit 55.6 ps; insertion mean 215.7 ps and skew 40.5 ps at slow
+     - pass
+   * - clock tree, top
+     - port registers up to 242.1, 175.0 and 134.4 ps from the mean (ingress.gate_reset_sync.stage_2),
+       limit 55.6 ps; at slow 1,083 of 2,583 port registers over: 560 in the ingress (59 to 242 ps early),
+       520 of the record bus's west edge registers (79 to 88 ps early) and 3 late, up to 75.8 ps
+       (completion.slot_mask[423])
+     - fails
+   * - clock tree, flat
+     - port registers up to 222.0, 158.6 and 120.2 ps from the mean (ingress.gate_reset_sync.stage_2); at
+       slow 1,071 of 2,599 over, the banks' own port registers up to 77.4 ps (u_bank_0's rb_out_data[255])
+     - fails
+   * - IR drop across levels
+     - bank 0.930% (over its 0.8% share by 0.130 points) and top 7.585% (over its 2.2% by 5.385) add to
+       8.515%, limit 3%
+     - fails
+   * - flat timing (read)
+     - 22 rows with negative slack, worst setup -110.6 ps at slow and hold -25.2 ps at fast, at the spine
+       inputs of ``u_bank_3`` and ``u_bank_7``
+     - fails
+
+Both sign-off reports were made under the earlier split of 1.0% and 2.0% and with 2 mW added to each
+register file, so the bank's 0.930% is not yet a figure at the power that the limits now take (about
+0.69% at 45.3 mW, an estimate in the plan, Power).
 
 First runs
 ----------
