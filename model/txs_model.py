@@ -14,6 +14,7 @@ NODES = 512
 WAYS = 4
 QUEUE_DEPTH = 5
 RECORD_LATENCY = 6
+COMPLETION_ENTRIES = 2
 SWEEP_LIMIT = 140
 
 # states of a ring slot
@@ -325,7 +326,7 @@ class TxsModel:
         self.ring_writes = deque()
         self.ingress = deque()
         self.sending = None
-        self.completion = None
+        self.completions = deque()
         self.releasing = None
         self.append_credits = [QUEUE_DEPTH] * BANKS
         self.release_credits = [QUEUE_DEPTH] * BANKS
@@ -408,8 +409,8 @@ class TxsModel:
             self.count_up(TRANSACTIONS)
         if transfers.completion:
             keys = tuple(key & KEY_MASK for key in inputs.cmp_key)
-            self.completion = (inputs.cmp_slot & 0x7F, inputs.cmp_gen & 1, inputs.cmp_key_valid & 0xF,
-                               inputs.cmp_status & 0x3, keys)
+            self.completions.append((inputs.cmp_slot & 0x7F, inputs.cmp_gen & 1, inputs.cmp_key_valid & 0xF,
+                                     inputs.cmp_status & 0x3, keys))
         self.record_bus(inputs)
 
         if self.sweep_left:
@@ -420,7 +421,7 @@ class TxsModel:
         self.head_copies.append(head)
         self.head_copies.popleft()
         self.ing_ready = int(self.ready and bool(ingress_enable) and len(self.ingress) < 2 and assigned < SLOTS)
-        self.cmp_ready = int(self.ready and self.releasing is None)
+        self.cmp_ready = int(self.ready and len(self.completions) < COMPLETION_ENTRIES)
         return transfers
 
     def count_up(self, address, amount=1):
@@ -435,9 +436,8 @@ class TxsModel:
             passed += 1
 
     def east_end(self, edge):
-        if self.releasing is None and self.completion is not None:
-            slot, generation, key_valid, status, keys = self.completion
-            self.completion = None
+        if self.releasing is None and self.completions:
+            slot, generation, key_valid, status, keys = self.completions.popleft()
             mask = self.mask[slot]
             accepted = (self.state[slot] == DISPATCHED and self.generation[slot] == generation
                         and mask & ~key_valid == 0)
@@ -550,7 +550,7 @@ class TxsModel:
             self.registers[address] = 0
 
     def drained(self):
-        return (not self.ingress and self.sending is None and self.completion is None and not self.ring_writes
+        return (not self.ingress and self.sending is None and not self.completions and not self.ring_writes
                 and self.releasing is None and not self.transport and self.live() == 0
                 and all(bank.idle() for bank in self.banks)
                 and all(way is None for bank in self.banks for row in bank.buckets for way in row))

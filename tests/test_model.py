@@ -212,6 +212,31 @@ def test_backpressure_holds_payload():
     assert list(bench.loads) == [holder, younger, older]
 
 
+def test_completions_wait_in_the_skid_behind_releases():
+    # four releases to one bank hold the check for three edges, while two more completions are taken
+    bench = Bench()
+    first = bench.offer([key_at(2, 20 + position, position) for position in range(4)], write=0xF)
+    others = [bench.offer((key_at(bank, 5),), write=1) for bank in (4, 5, 6)]
+    bench.run_until(lambda: all(tag in bench.dispatched for tag in [first] + others))
+    bench.run(30)
+    for tag in [first] + others:
+        bench.complete(tag)
+    offered_and_refused = 0
+    for _ in range(20):
+        if bench.completions and not bench.model.outputs().cmp_ready:
+            offered_and_refused += 1
+        bench.step()
+    assert offered_and_refused == 3
+    transfers = [bench.completed[tag] for tag in [first] + others]
+    assert transfers == [transfers[0], transfers[0] + 1, transfers[0] + 2, transfers[0] + 6]
+    checks = bench.model.events("completion")
+    assert [(event[0], event[4]) for event in checks] == [
+        (transfers[0] + 1, True), (transfers[0] + 5, True), (transfers[0] + 6, True), (transfers[0] + 7, True)]
+    assert bench.register(COMMITS) == 4 and bench.register(CMP_ERRORS) == 0
+    bench.run(40)
+    assert bench.model.drained()
+
+
 def test_repeated_and_stray_completions():
     # R3
     bench = Bench()

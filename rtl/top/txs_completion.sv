@@ -32,35 +32,6 @@ module txs_completion
   output logic completion_rejected
 );
 
-  // input register, edge 0
-  logic                           held_valid;
-  logic [SLOT_WIDTH-1:0]          held_slot;
-  logic                           held_gen;
-  logic [KEYS-1:0]                held_key_valid;
-  logic [1:0]                     held_status;
-  logic [KEYS-1:0][KEY_WIDTH-1:0] held_key;
-  logic                           ready;
-  logic                           banks_ready_copy;
-
-  logic                           held_clk;
-
-  assign cmp_ready = ready;
-
-  txs_clock_gate held_gate (
-    .clk(clk),
-    .enable(ready),
-    .test_enable(test_mode),
-    .gated_clk(held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_slot <= cmp_slot;
-    held_gen <= cmp_gen;
-    held_key_valid <= cmp_key_valid;
-    held_status <= cmp_status;
-    held_key <= cmp_key;
-  end
-
   // releases still to send
   logic [KEYS-1:0]                   rest_pending;
   logic [KEYS-1:0][KEY_WIDTH-1:0]    rest_key;
@@ -69,6 +40,73 @@ module txs_completion
   logic                              rest_empty;
 
   assign rest_empty = ~|rest_pending;
+
+  // skid buffer: the check register takes the port directly, the spare takes a completion while the check waits
+  logic                           held_valid;
+  logic                           spare_valid;
+  logic                           held_free;
+  logic                           spare_valid_next;
+  logic                           spare_load;
+  logic                           push;
+  logic                           ready;
+  logic                           banks_ready_copy;
+  logic                           held_clk;
+  logic                           spare_clk;
+  logic [SLOT_WIDTH-1:0]          held_slot;
+  logic                           held_gen;
+  logic [KEYS-1:0]                held_key_valid;
+  logic [1:0]                     held_status;
+  logic [KEYS-1:0][KEY_WIDTH-1:0] held_key;
+  logic [SLOT_WIDTH-1:0]          spare_slot;
+  logic                           spare_gen;
+  logic [KEYS-1:0]                spare_key_valid;
+  logic [1:0]                     spare_status;
+  logic [KEYS*KEY_WIDTH-1:0]      spare_key;
+
+  assign push = cmp_valid & ready;
+  assign cmp_ready = ready;
+  assign held_free = ~held_valid | rest_empty;
+  assign spare_load = push & ~held_free;
+  assign spare_valid_next = (spare_valid & ~held_free) | spare_load;
+
+  // check register, edge 0
+  // the look-up fields load by enable on the ungated clock: the slot select behind them is the longest path of
+  // this stage, and a gated branch is clocked later than the ungated registers that capture the check
+  always_ff @(posedge clk) begin
+    if (held_free) begin
+      held_slot <= spare_valid ? spare_slot : cmp_slot;
+      held_gen <= spare_valid ? spare_gen : cmp_gen;
+      held_key_valid <= spare_valid ? spare_key_valid : cmp_key_valid;
+      held_status <= spare_valid ? spare_status : cmp_status;
+    end
+  end
+
+  txs_clock_gate held_gate (
+    .clk(clk),
+    .enable(held_free),
+    .test_enable(test_mode),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_key <= spare_valid ? spare_key : cmp_key;
+  end
+
+  // spare, written only by a completion that the check register cannot take; ready means the spare is empty
+  txs_clock_gate spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(test_mode),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_slot <= cmp_slot;
+    spare_gen <= cmp_gen;
+    spare_key_valid <= cmp_key_valid;
+    spare_status <= cmp_status;
+    spare_key <= cmp_key;
+  end
 
   // check against the window
   logic                  check;
@@ -83,7 +121,6 @@ module txs_completion
   assign mask = slot_mask[held_slot];
   assign generation = slot_generation[held_slot];
   assign accept = check & slot_is_dispatched & (generation == held_gen) & ~|(mask & ~held_key_valid);
-
 
   // hash
   logic [KEYS-1:0][BANK_WIDTH-1:0]   held_bank;
@@ -121,10 +158,10 @@ module txs_completion
 
   assign leftover = source_pending & ~send;
 
-  // ready only while the leftover register stays empty, so the held completion always moves on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+      spare_valid <= 1'b0;
       ready <= 1'b0;
       banks_ready_copy <= 1'b0;
       rest_pending <= '0;
@@ -135,8 +172,9 @@ module txs_completion
       completion_rejected <= 1'b0;
       retire_valid <= 1'b0;
     end else begin
-      held_valid <= ready ? cmp_valid : held_valid & ~check;
-      ready <= ~|leftover & banks_ready_copy;
+      held_valid <= held_free ? (spare_valid | push) : 1'b1;
+      spare_valid <= spare_valid_next;
+      ready <= ~spare_valid_next & banks_ready_copy;
       banks_ready_copy <= banks_ready;
       rest_pending <= leftover;
       release_valid <= send;
