@@ -227,16 +227,23 @@ tell a completion from two ring wraps earlier: the fabric must send a repeated c
 repeats one, before the slot is dispatched again with the same generation. A release that finds no way
 of its key, or a key held by nobody, is counted in ``RELEASE_ERRORS`` and dropped by its bank.
 
-``cmp_ready`` is low while the engine is in reset or sweeping, and while the releases of the previous
-completion have not all been sent. Releases to one bank go one per cycle, in key position order.
+The block holds two completions, one in its check register and one in a spare. A completion that
+transfers goes straight to the check register when that register is empty or is checked at the same
+edge, and to the spare otherwise. The completion in the check register is checked at the first edge at
+which no release of an earlier completion remains to be sent. It then sends its own releases, to one
+bank one per cycle in key position order, and each edge at which some are left over delays the next
+check by one edge. Completions are checked in the order of their transfers, each against the slot's
+state at the edge of its check. ``cmp_ready`` is a register, high after every edge that leaves the spare
+empty, except while the engine is in reset or sweeping.
 
 Latency
 -------
 
 Edges are counted from the edge at which the completion transfers (edge 0) to the edge at which the
 dependent transaction is loaded into the dispatch register. ``dsp_valid`` for it is high after that
-edge. The figures hold when the dependent is the head of each of its lists, the dispatch register is
-free, and no other operation meets it in a bank.
+edge. The figures hold when the completion is checked at the edge after its transfer, the dependent is
+the head of each of its lists, the dispatch register is free, and no other operation meets it in a
+bank.
 
 .. list-table::
    :header-rows: 1

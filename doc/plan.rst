@@ -77,7 +77,7 @@ operation is issued at edge I.
    * -
      - 0
      - ``txs_completion`` (east)
-     - completion input register
+     - skid buffer entry (check register, or the spare while the check register waits), ``cmp_ready``
      - completion payload written
    * -
      - 1
@@ -137,6 +137,14 @@ further cycles for same-bank releases and reader groups are those of the interfa
 Edges 2 and 7 of the release path are the long spine runs, each alone in its cycle with the stop's
 lane select. The check at edge 1 (a 128-way select of slot state, then the compare and the hash)
 cannot share a cycle with the run to a west bank, so it has its own register stage at the east end.
+
+The completion port has a skid buffer like the ingress port. The check register takes a completion
+straight from the port, and a spare takes one while the check register waits for the releases of the
+completion before it. ``cmp_ready`` says that the spare is empty, so it depends on registers and
+``cmp_valid`` alone, and not on the check, the release credits or the release issue of the same cycle.
+The slot, generation, key valid bits and status of the check register are loaded by enable on the
+ungated clock, since the 128-way select that they drive is the longest path of the check stage. The keys
+are loaded through a clock gate, and the spare through one that opens only when it takes a completion.
 
 The reference model (``python3 -m model.txs_model``) steps these edges cycle by cycle at the level of
 the ports. Where the interface specification leaves the timing open (ingress to slot assignment, ring
@@ -496,7 +504,7 @@ limit of 607 transactions per thousand cycles at each end.
    * - 5 cycles (as planned)
      - 584
    * - 6 cycles
-     - 570
+     - 571
    * - 7 cycles
      - 550
 
