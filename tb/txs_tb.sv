@@ -2607,27 +2607,9 @@ module txs_tb;
     end
   endtask
 
-  function automatic longint unsigned name_hash(string text);
-    longint unsigned value;
-    value = 64'hcbf29ce484222325;
-    for (int index = 0; index < text.len(); index++) begin
-      value = (value ^ longint'(text[index])) * 64'h100000001b3;
-    end
-    return value;
-  endfunction
-
   initial begin
     longint limit;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "smoke";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.111;
-    end
-    rng_seed(seed ^ name_hash(test_name));
+    read_run_options(test_name, seed, period_ns);
     u_scoreboard.trace = $test$plusargs("trace");
     u_config.trace = $test$plusargs("trace");
     case (test_name)
@@ -2681,12 +2663,7 @@ module txs_tb;
              u_scoreboard.completions_taken, u_scoreboard.completions_dropped, u_record.words_out,
              cycle);
     u_record.summarize();
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end
-    else begin
-      $display("BENCH FAIL: %0d errors", error_count);
-    end
+    print_verdict();
     $finish;
   end
 

@@ -87,6 +87,16 @@ package txs_tb_pkg;
     end
   endfunction
 
+  // last line of a run
+  function automatic void print_verdict();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+  endfunction
+
   function automatic void note(string message);
     $display("NOTE %0.3f ns: %s", $realtime, message);
   endfunction
@@ -127,6 +137,25 @@ package txs_tb_pkg;
 
   function automatic bit [255:0] rng256();
     return {rng64(), rng64(), rng64(), rng64()};
+  endfunction
+
+  function automatic longint unsigned name_hash(string text);
+    longint unsigned value;
+    value = 64'hcbf29ce484222325;
+    for (int index = 0; index < text.len(); index++) begin
+      value = (value ^ longint'(text[index])) * 64'h100000001b3;
+    end
+    return value;
+  endfunction
+
+  // +test=, +seed= and +period_ns=, each left at its default when absent; the generator is seeded
+  // from the test's name and the seed
+  function automatic void read_run_options(ref string test_name, ref longint unsigned seed,
+                                           ref real period_ns);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_seed(seed ^ name_hash(test_name));
   endfunction
 
   // key hash of the interface specification
