@@ -29,6 +29,8 @@ time zero, runs one test chosen by ``+test=``, and ends with ``BENCH PASS`` when
      - four-phase master on ``cfg_clk`` and the checks of the configuration port
    * - ``tb/txs_record_monitor.sv``
      - checks of the record bus
+   * - ``tb/txs_bank_tb.sv``
+     - bank-level bench: ``txs_bank`` at its own ports with a model of its bank stop (see Bank bench)
 
 Clocks and drivers
 ------------------
@@ -265,6 +267,68 @@ with the completion's keys in distinct banks (including the four-grant case). It
 every case of the Latency table fails when it differs from its stated figure. ``+test=workload``
 prints ``FIGURE dispatches_per_kcycle N`` and fails below 500.
 
+Bank bench
+----------
+
+``txs_bank_tb`` drives one ``txs_bank`` at its own ports as its bank stop does, in states that the
+port contract of the bank allows and that the top never reaches. The bank's sign-off configuration
+adds it as a second bench (``[[extra_bench]]``) with two runs, ``+test=free_map`` and
+``+test=release_queue``. It was written from the bank chapter and the interface specification (Bank
+partition ports). The mutant report, which names RTL lines, chose the states that it drives, and its
+checks read the ports alone.
+
+The bench keeps both credit counts of the stop, 5 of each class after every reset, and sends a
+request only while it holds a credit of its class. Its model applies the append and release outcomes
+of the bank chapter (Operations) to a list per key, in the order in which the requests are sent, and
+records each grant that falls due. Appends and releases go in separate batches: the bench sends the
+next batch only when every credit is home and every grant and release error due has arrived, so the
+order in which the bank takes the requests is the order of the model. No bucket is ever full. The
+contract allows the states that the runs rely on:
+
+- a slot taken again before the releases of its last transaction are sent, since a retired slot can
+  be granted again before its release arrives (bank chapter, Way metadata);
+- up to 512 waiting nodes in one bank (bank chapter, Free map). The model fails above that;
+- requests sent during the sweep, which are queued (bank chapter, Sweep).
+
+After every rising edge the bench checks that a grant goes to a slot that is due one, that
+``rel_error`` comes only for a release of a key that nobody holds, that no credit comes with all
+credits home, that every output is low at an edge at which ``rst_n`` is low, that ``swept`` is low
+after the first 127 edges with ``rst_n`` high and high from the 128th, that ``rb_out_*`` repeats the
+record lane's valid word one edge later, and that ``scan_out`` is 0. A batch that sees no credit,
+grant or error for 300 cycles (a bench bound) ends the run with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it does
+   * - ``+test=free_map``
+     - four families of four keys, each family in a bucket of its own. Even slots take all four keys
+       of the first family for write, odd slots those of the second, so that slots 0 and 1 hold and
+       504 nodes wait. In each round every transaction that holds all its keys completes: its slot is
+       taken by a new transaction before its releases are sent, so that all 512 nodes are linked at
+       once, and the releases then grant the next transactions. 128 such rounds, with each
+       transaction's nodes in one block of four; 128 rounds of transactions with one to four keys of
+       all families in random modes, which fragment the free map; 256 rounds in which every new
+       transaction takes a random family, so that the 512 nodes are linked again from a fragmented
+       map; then a drain. The run fails unless all of the first 128 rounds and at least 128 of the
+       last 256 reached 512 waiting nodes (128 and 208 with the default seed, and none of the random
+       rounds).
+   * - ``+test=release_queue``
+     - five keys, each write-held with two readers waiting. Zero to four releases that free a way and
+       zero to two releases of keys that nobody holds move the release queue's head, then the five
+       granting releases are sent back to back, each holding issue for its reader walk, so that the
+       queue fills. Twice from each start position. Then four times: seven granting releases in
+       flight, an engine reset of 4 to 12 cycles 2 to 8 cycles later, the next appends sent during the
+       sweep, and each start position again.
+
+The tool runs this bench only in the mutant check (and in coverage), with no mutant on as well as
+with each, and not in its bench check. Under the sign-off tool ``+test=free_map`` simulates 26,700
+cycles in 0.4 s and ``+test=release_queue`` 3,292 cycles in 0.06 s. The bench does not check the
+cycle of a grant, only that it falls due, nor full buckets, releases that find a count of zero, the
+record lane's idle samples or ``test_mode``.
+
 Building by hand
 ----------------
 
@@ -274,9 +338,12 @@ The sign-off tool builds the bench from the design description, with ``--x-initi
 simulation model of ``ICGx1_ASAP7_75t_R`` are given to ``verilator --binary --timing --timescale
 1ns/1ps --top-module txs_tb -Wno-fatal`` with the same two options, so that unknown values resolve as
 in sign-off. The kit's Verilog model of that cell drives its clock path through timing-check
-notifiers that Verilator does not model, so a behavioural latch model takes its place. The twelve
-runs took 25.5 s together under the sign-off tool at the bank level and 25.0 s at the top (its
-``rtl_simulation_s``), ``+test=bucket`` the longest at 10 s.
+notifiers that Verilator does not model, so a behavioural latch model takes its place. The bank bench
+is built the same way from the bank's RTL files, the macro model ``rtl/macros/fakeregfile_128x64.sv``,
+``tb/txs_tb_pkg.sv`` and ``tb/txs_bank_tb.sv``, with ``--top-module txs_bank_tb``. The twelve runs
+took 25.5 s together under the sign-off tool at the bank level and 25.0 s at the top (its
+``rtl_simulation_s``), ``+test=bucket`` the longest at 10 s. The bank level's run with the bank bench
+gave 15.6 s for the twelve runs, with the bench check at 190 s including its build.
 
 What the bench does not check
 -----------------------------
@@ -307,10 +374,11 @@ Coverage
 
 The sign-off tool's coverage check builds the bench with Verilator line coverage, runs the twelve runs
 above and needs 90% of the RTL's lines and 90% of its branches at each level, all runs together. The
-bank is judged at ``dut.u_bank_0`` of the top-level bench, so its figures rest on the traffic that the
-runs send to bank 0. ``make coverage`` runs the check at both levels (``signoff run signoff/LEVEL.toml
---only coverage``, output in ``build/ci/coverage/LEVEL``) and fails unless the verdict of each is
-``PARTIAL`` or ``PASS``.
+bank is judged at ``dut.u_bank_0`` of the top-level bench, on the traffic that the runs send to bank 0,
+and on the two runs of the bank bench. The top-level bench alone reaches the same figures, which the
+tool notes, since only the design's own bench binds at a release. ``make coverage`` runs the check at
+both levels (``signoff run signoff/LEVEL.toml --only coverage``, output in
+``build/ci/coverage/LEVEL``) and fails unless the verdict of each is ``PARTIAL`` or ``PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +394,10 @@ runs send to bank 0. ``make coverage`` runs the check at both levels (``signoff 
      - 89 of 89 (100%)
 
 The figures come from ``signoff run signoff/LEVEL.toml -j 4 --only coverage`` on the present RTL, each
-level in two to three minutes. No line or branch is left, so neither coverage file holds an exclusion.
-Constant functions are not counted (the level count of ``txs_prefix_or``, two points), nor is the
-bench. Coverage shows that code ran, not that its effect was judged. The mutant runs measure that.
+level in two to three minutes (the bank's check took 123 s with the bank bench). No line or branch is
+left, so neither coverage file holds an exclusion. Constant functions are not counted (the level
+count of ``txs_prefix_or``, two points), nor is the bench. Coverage shows that code ran, not that its
+effect was judged. The mutant runs measure that.
 
 The check was seen to fail with the bench cut to ``+test=record_bus`` alone (a copy of the top-level
 configuration under ``build/``): 84.8% of lines and 74.5% of branches, ``SIGNOFF FAIL``, and
@@ -338,67 +407,117 @@ Mutants
 -------
 
 The sign-off tool's mutant check draws 30 mutants over all modules of a level and 20 more in control
-logic, runs the twelve runs on each, and needs 26 and 14 of them caught, a mutant being caught when a
-run fails or hangs. At the bank level the mutants are placed in ``txs_bank`` and judged through the
-top-level bench, so a change counts only where it reaches the top's ports.
+logic, runs every run of the benches on each, and needs 26 and 14 of them caught, a mutant being caught
+when a run fails or hangs. At the bank level the mutants are placed in ``txs_bank`` and judged through
+the top-level bench, where a change counts only where it reaches the top's ports, and through the bank
+bench at the bank's own ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - level, benches
      - all modules
      - control logic
      - time
-   * - ``txs_bank``
+   * - ``txs_bank``, top-level bench alone
      - 25 of 30 (bar 26)
      - 17 of 20 (bar 14)
-     - 585 s, after 241 s to build and run the bench
+     - 378 s, after 147 s to build and run the bench
+   * - ``txs_bank``, top-level and bank benches
+     - 27 of 30 (bar 26)
+     - 18 of 20 (bar 14)
+     - 398 s, after 190 s to build and run the bench
 
-The figures come from ``signoff run signoff/txs_bank.toml -j 4 --only lock,design,bench,mutants``, with
-the verdict ``OPEN``. The top level's mutants were not run with the present bench. Mutant 8, the
-record lane's clock gate with its test enable stuck at 0, is caught by the ``test_mode`` part of
-``+test=record_bus``. By the reasons below, read from the RTL and not proved, the other survivors change
-nothing at the top's ports under any stimulus that the interface specification allows; the tool's own
-proof leaves the SRAM instances out, so it settles none of them.
+Both rows come from ``signoff run signoff/txs_bank.toml -j 4 --only lock,design,bench,mutants``, the
+first with the verdict ``OPEN`` under a pending row, the second ``PARTIAL`` with both bars met. The
+tool counts an extra bench in ordinary runs but not in a ``--release`` run, where only the design's own
+bench binds, and notes so ("all: 83.3% by the design's own bench alone, which is what binds at a
+release"). A release run of the bank therefore still reads 25 of 30 and fails that bar. The top
+level's mutants were not run with the present benches.
+
+``+test=free_map`` of the bank bench catches the three mutants of the free map, which show only when
+all 512 nodes are linked in one bank at once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - how the bank bench shows it
+   * - 18
+     - node 263 never returned to the free map (``txs_bank_free_map.sv``, line 38)
+     - once node 263 has been granted, a full round needs one node more than the map offers; the run
+       fails with a grant to slot 67, which is due none, at 3,277 ns
+   * - 27
+     - node 307 cleared from the free map at every load of the prefetch register (line 37)
+     - the first full round needs the lost node; a grant to slot 127, which is due none, at 5,833 ns
+   * - 96 (control)
+     - nodes 224 to 227 hidden from the first-free select while nodes 228 to 231 are all taken
+       (line 28)
+     - a full round after the fragmenting rounds needs a hidden node; a grant to slot 96, which is
+       due none, at 14,931 ns
+
+The figures are those of the tool's mutant runs. Read from the RTL, a bank with a node short links
+an append to a node that is still waiting, so that one list runs into another. The top-level bench
+links at most 508 nodes in one bank (``+test=bucket``): all 512 would need the releases of a retired
+slot to reach the bank after the appends of that slot's next transaction, which the top's ordering of
+completions and ingress does not produce, by the reasons read from the RTL before this bench was
+written.
+
+The other five survivors change nothing at the top's ports or at the bank's, except 99, which
+changes an output that the specification leaves free. The reasons below are read from the RTL and can
+be checked there. The tool's own proof leaves the SRAM instances out and settled none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
 
    * - mutant
      - change
      - why no port shows it
    * - 5
-     - bit 39 of the match register's key inverted (``txs_bank_issue.sv``, line 51)
-     - Every key passes this register before it is compared or written into a key macro, so stored
-       and compared keys carry the same inversion and every compare gives the same result.
+     - bit 39 of the match register's key inverted at its output (``txs_bank_issue.sv``, line 51)
+     - Every key reaches the bucket pipeline only through this register: the match stage compares it
+       with the four way keys, and the update register passes it on as the data of every key macro
+       write and of both key forwarding paths. With the mutant every stored or forwarded key is the
+       request's key with bit 39 inverted, and every compare is between two keys so changed, which
+       are equal exactly when the original keys are, since inverting one bit is a one-to-one map. No
+       key reaches an output.
    * - 17
      - a way freed by a release written with a count of 32 instead of 0 (``txs_bank_update.sv``,
        line 112)
-     - The way is written invalid, and the count of an invalid way is never used. A match needs the
-       valid bit, a release that finds no way is an error whatever the count, and an allocation
-       rewrites the whole way.
+     - The way is written with valid 0. The count of a way is read only in the match stage, where it
+       is combined with the match, which needs a valid way, and in the update stage for the selected
+       way. A way that is not valid is selected only when no way matches, and then a release is an
+       error whatever the count, a count decrement or free needs a match, an append that takes the
+       way writes the whole way afresh (valid, mode, count 1), and a full bucket writes nothing. A
+       walk writes the other ways back as it read them. So the count of an invalid way is never used.
    * - 29
-     - the update stage's full flag loaded in every cycle (``txs_bank_match.sv``, line 115)
-     - Every use of the flag is qualified by the update stage's valid bit, which is set only after a
-       cycle in which the flag is loaded anyway.
-   * - 18, 27, 96 (control)
-     - node 263, 307 or 327 lost from the free map (``txs_bank_free_map.sv``, lines 38, 37 and 28)
-     - 511 nodes remain, and the loss shows only when all 512 are linked in one bank at once. That
-       needs all 128 slots waiting on four keys of the bank, so their holder must have retired and
-       its slot been reused before its releases issued. Those releases leave the completion block
-       before the next completion is accepted. A reader walk that delays them grants a transaction
-       which must then complete before the slot's new transaction enters, so the releases always
-       reach the bank's queue ahead of that transaction's appends, and a queued release issues
-       before any append.
+     - the update stage's full flag loaded in every cycle instead of with the match stage's valid bit
+       (``txs_bank_match.sv``, line 115)
+     - Every use of the flag in the update stage is qualified by the update stage's valid bit (through
+       its append, release and squash terms), and the data that it selects is written or forwarded only
+       under those terms. The valid bit is loaded with the match stage's valid bit and no squash, at the
+       same edge, so whenever it is 1 the flag was loaded at that edge in the design too, with the same
+       value. In other cycles the two flags may differ but are not used.
    * - 99 (control)
      - ``gnt_slot`` loaded in every cycle (``txs_bank_update.sv``, line 236)
-     - ``gnt_slot`` changes only while ``gnt_valid`` is low, and the window reads it only with
-       ``gnt_valid``.
+     - The mutant changes ``gnt_slot`` while ``gnt_valid`` is low, which a bank-level check could see.
+       The interface specification (Bank partition ports) gives ``gnt_slot`` only as the slot granted,
+       and does not say that it holds between grants, unlike the record lane's payload. The top reads it
+       only with ``gnt_valid``. No test written from the specification fails on it, and the bench does
+       not check what the specification leaves free.
    * - 101 (control)
      - the release queue's head reset to 1 instead of 0 (``txs_bank_queue.sv``, line 55)
-     - The queue addresses its entries from the head modulo 5 and reads only entries that it has
-       written, so every start position behaves alike.
+     - The queue is a ring of 5 entries addressed from its head: it writes at the head plus the count
+       and reads the head or the entry after it, all modulo 5, and reads an entry only while the count
+       shows it written. The count and the credit do not depend on the head. Starting from 1, the
+       mutant's head stays the design's plus 1 modulo 5, with the same entries one position further
+       on, so the candidate, the bypass and the credit are the same in every cycle. A reset sets the
+       count to 0, so an entry left from before it is never read. ``+test=release_queue`` runs bursts
+       from every start position, before and after resets, and passes with the mutant, as the
+       argument says it must.
 
 X check
 -------

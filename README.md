@@ -55,13 +55,15 @@ an estimate.
 
 Closed: interface specification, plan, bank chapter and review table (doc/); Python reference model
 (model/, 52 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
-outside CI); RTL of both levels; the self-checking bench (twelve runs); constraints in func and shift at
-both levels; the flow from synthesis to GDS at both levels; coverage, the four-state X check and the
-gate-level scan flush.
+outside CI); RTL of both levels; the self-checking bench (twelve runs) and the bank-level bench (two
+runs); constraints in func and shift at both levels; the flow from synthesis to GDS at both levels;
+coverage, the four-state X check and the gate-level scan flush.
 
 Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control logic; at the bank
-level 25 of 30 (bar 26) and 17 of 20. The bank survivors that no test derived from the specification
-can reach are listed with their reasons in signoff/pending and doc/verification.rst (Mutants).
+level the top's bench and a bank-level bench at the bank's own ports catch 27 of 30 (bar 26) and 18
+of 20 (bar 14). The bank-level bench counts in ordinary runs but not in a release run, where the
+bank's figure stays 25 of 30, under the bar. The survivors are listed with their reasons in
+doc/verification.rst (Mutants).
 
 Open, each with its figure in signoff/pending: the top's routing to zero violations (one net through a
 bank, the east edge's port pins), its routing ECO (repairs and detours, which stop the router at
