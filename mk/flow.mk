@@ -99,8 +99,9 @@ $(2)/detail_route.odb: $(2)/global_route.odb FORCE
 $(2)/route_eco.odb: $(2)/detail_route.odb FORCE
 	@$$(STAMP) $(2)/route_eco.stamp --log $(2)/route_eco.log \
 		--inputs flow/lib/route_eco.tcl $$(wildcard flow/$(1)/route_eco.tcl) $$(wildcard flow/$(1)/end_strips.tcl) flow/$(1)/clock.tcl constraints/$(1)/func.sdc \
-		$(3) $(2)/detail_route.stamp \
+		$(3) $(2)/detail_route.stamp flow/scripts/eco_rounds.py \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ \
+		-- python3 flow/scripts/eco_rounds.py --out $(2) \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/route_eco.tcl
 
 $(2)/final.odb: $(2)/route_eco.odb FORCE

@@ -3,7 +3,12 @@ source flow/lib/openroad.tcl
 # the last timing misses, mended on the routed database against its extracted wires: repairs at SS and FF in one
 # session, then only the nets that they touched are routed again
 set_thread_count $route_threads
-open_stage_corners $out/detail_route.odb $repair_corners
+
+# a later round starts from the last round's database and its extracted wires
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "detail_route" : "route_eco"}]
+file delete $out/route_eco.miss
+open_stage_corners $out/$source.odb $repair_corners
 
 read_constraints_built $sdc_func
 release_test_controls
@@ -32,9 +37,41 @@ foreach {layers adjustment} $route_layer_adjustments {
 # the routed wires as extracted after the routing stage saved them; extraction here would drop the router's patches
 # from the database that is routed again below
 foreach corner $repair_corners {
-  read_spef -corner $corner $out/detail_route.spef
+  read_spef -corner $corner $out/$source.spef
 }
-report_stage_timing route_eco_before
+report_stage_timing route_eco_before_$round
+
+# the repairs judge the nets that they change on estimated wires, so the saved database is extracted and timed
+# again: on the first routed bank of the leaf split, a macro input whose hold cell the slew repair had rebuilt came
+# out at -13.2 ps at FF, where the repairs had read +5.1 ps (runs/bank_route_6.rst). A miss is written for the
+# next round
+proc save_checked {} {
+  global out repair_corners kit_dir
+  save_stage route_eco
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/route_eco.spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $out/route_eco.spef
+  }
+  set misses {}
+  if {[worst_slack -min] < 0} {
+    lappend misses "hold [format %.1f [worst_slack -min]] ps"
+  }
+  if {[worst_slack -max] < 0} {
+    lappend misses "setup [format %.1f [worst_slack -max]] ps"
+  }
+  set slew [sta::max_slew_violation_count]
+  if {$slew > 0} {
+    lappend misses "$slew slew misses"
+  }
+  puts "route_eco: on the routed wires [expr {[llength $misses] ? [join $misses {, }] : {no misses}}]"
+  if {[llength $misses]} {
+    set handle [open $out/route_eco.miss w]
+    puts $handle [join $misses {, }]
+    close $handle
+  }
+}
 
 # every cell as it stands, so that the repairs' new and resized cells can be told apart
 set top [ord::get_db_block]
@@ -129,7 +166,7 @@ dict for {name inst} $touched {
 puts "route_eco: [llength $changed] new or resized cells, [dict size $touched] cells beside them, $rerouted nets to route again"
 global_route -end_incremental
 if {[llength $changed] == 0} {
-  save_stage route_eco
+  save_checked
   exit
 }
 
@@ -167,12 +204,17 @@ while {[catch {tee -variable router_output [list detailed_route -output_drc $out
       error $failure
     }
     puts "$failure"
-    puts "route_eco: FALLBACK the routed database of the detailed route stage passes on unchanged"
-    file copy -force $out/detail_route.odb $out/route_eco.odb
-    file copy -force $out/detail_route.v $out/route_eco.v
+    # a later round keeps the last round's database
+    if {$round == 1} {
+      puts "route_eco: FALLBACK the routed database of the detailed route stage passes on unchanged"
+      file copy -force $out/detail_route.odb $out/route_eco.odb
+      file copy -force $out/detail_route.v $out/route_eco.v
+    } else {
+      puts "route_eco: FALLBACK the database of round [expr {$round - 1}] passes on unchanged"
+    }
     exit
   }
   puts "route_eco: $pin_name has no access point, its net [[$pin getNet] getName] is routed again"
   destroy_net_wire [$pin getNet]
 }
-save_stage route_eco
+save_checked
