@@ -149,7 +149,7 @@ the regions.
      - those that drive the bank's spine-side inputs
      - 40 um wide and 10.8 um deep, centred on the bank's clock pin, against its spine-side edge
    * - record bus, west and east
-     - those loaded by ``rb_in_*``, and those that drive ``rb_out_*``
+     - the record edge units' own registers, and any others loaded by ``rb_in_*`` or driving ``rb_out_*``
      - the end strips beside both bank rows
    * - west units
      - ingress (merge, hashes, slot assignment) and the append lanes
@@ -166,11 +166,17 @@ Power grid
 
 The top's rows have M1 and M2 rails. M5 straps (0.12 um, in pairs every 5.4 um) lift them, and M6 straps
 (0.288 um, in pairs every 10.8 um) join the M5 straps in the spine only, four pairs, so that the spine keeps
-nearly all of its M6 tracks for signals. M7 straps (0.544 um, in pairs every 10.8 um) cross the whole die,
-meet the M6 straps in the spine and drop onto the banks' M6 supply pins. M8 and M9 (1.6 um, in pairs every
-21.6 um) form the mesh that the chip feeds. Via arrays above M5 use cut pitches of 0.078 um, and 0.114 um
-between M8 and M9, for the deck's spacing rules. The static drop shares the specification's 3% as 1.0% in
-the bank and 2.0% in the top.
+nearly all of its M6 tracks for signals. The thin M5 pairs end short of the east edge, since the last pair would
+stand over the east spine pins (x 627.4 um); the east end strip's rails reach the mesh through its wide M5
+straps. M7 straps (0.544 um) cross the whole die, meet the M6 straps in the spine and drop onto the banks' M6
+supply pins. M8 and M9 (1.6 um) form the mesh that the chip feeds.
+
+Sign-off loads each bank's power at the bank's centre, so the upper layers are set out from the banks. The M7 and M9
+pitches divide the bank pitch of 155.52 um (15 and 7 pairs, 10.368 and 22.217 um), and the M8 pitch divides the
+distance between the two rows' centre lines (5 pairs, 20.723 um). A VDD strap of each layer then runs over every
+bank's centre, above the bank's VDD pin on its centre line, with the VSS strap of the pair 0.736 um (M7) or 3.2 um
+(M8, M9) beside it. Via arrays above M5 use cut pitches of 0.078 um, and 0.114 um between M8 and M9, for the
+deck's spacing rules. The static drop shares the specification's 3% as 0.8% in the bank and 2.2% in the top.
 
 Routing layers
 --------------

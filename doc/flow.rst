@@ -71,7 +71,8 @@ Stages
    * - routing ECO
      - ``route_eco.tcl``
      - ``route_eco.odb``
-     - repairs the last misses against the extracted wires and routes again what the repairs touched (see Routing ECO)
+     - repairs the last misses against the extracted wires and routes again what the repairs touched, in rounds
+       until the routed wires show no miss (see Routing ECO)
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -85,6 +86,13 @@ Stages
 
 The stages from the clock tree on are the same at both levels (``late_stages`` in ``mk/flow.mk``); the top adds the
 bank's LEF and GDS to the stream.
+
+The top reads the bank as an abstract written from the routed bank by ``flow/txs_top/bank_views.tcl``: a LEF, and a
+Liberty model and the mean register arrival behind the clock pin for each corner, each corner in a session of its
+own. The model is written from the bank's constraints without ``set_driving_cell``, which it would count into every
+arc. It gives the bank's pins no slew limit, so the view adds the kit cells' 320 ps as the library default, since
+every bank input meets a buffer first: without it the top neither checked nor repaired the slew into a bank, and
+``app_slot`` reached the far banks' pins at up to 1.85 ns on the first ``make signoff`` run.
 
 ``flow/lib/openroad.tcl`` is sourced first by every OpenROAD stage. It loads the settings, pins the session to four
 threads and holds the few procedures that every stage repeats: reading the views of one corner, reading a constraint
@@ -299,10 +307,14 @@ The top's ``flow/txs_top/clock_repair.tcl`` then corrects the built tree in two 
 the estimated wires at SS and FF together. The figures below are from trials of these steps on the trees of the
 third and fourth runs:
 
-- Registers that the builder hung on a leaf buffer more than 25 um away move to the nearest leaf below the same
-  gate, or of the ungated tree, if that is at most half as far (104 and 113 registers). The builder had put
-  ``completion.rest_bank[1]`` on a leaf 76 um from its other 19 registers, and that pin and 16 more read up to
-  82.6 ps of slew at TT, against 60.
+- Registers that the builder hung on a leaf buffer more than 25 um away move to the nearest leaf of the same tree,
+  if that is at most half as far (104 and 113 registers). The builder had put ``completion.rest_bank[1]`` on a leaf
+  76 um from its other 19 registers, and that pin and 16 more read up to 82.6 ps of slew at TT, against 60. The
+  builder grows the ungated registers' tree (``clk_regs``) and the clock gates' tree from the same port, so a leaf's
+  tree is the first gate or port above it together with the root net that the builder named the leaf after. Before
+  that rule, the first ``make signoff`` run moved ``ingress.gate_reset_sync.stage_2`` onto a leaf of the gates'
+  tree, 242 ps before the mean at SS (runs/release_1.rst). The procedure, ``flow/lib/clock_leaves.tcl``, serves both
+  levels.
 - Each early clock gate's registers are brought towards the ungated registers' mean arrival by delay buffers
   (``BUFx4f``, about 12 ps each) in front of the gate's clock pin, in rounds; a late gate sheds its own delay
   buffers and otherwise stays where the tree stage put it. On the third run's tree this took the gates from -72 to
@@ -313,6 +325,10 @@ third and fourth runs:
   crowded spine, and in that trial (with the ``cfg_clk`` chain below) hold repair stopped at its buffer limit
   (18,744 buffers for 5,549 endpoints). Without either, the same tree took 16,928 buffers for 5,720 endpoints and
   met hold, so which of the two changes made the difference is not established; the moves stay out.
+
+The built tree's cells are held (``dont_touch``) through the repairs that follow, at the top: on the first
+``make signoff`` run the setup repair swapped 13 clock cells to SLVT, among them the buffers of the gates' leaf that
+clocks the record bus's west lane gates, whose registers then came 82 to 86 ps before the mean at SS.
 
 A buffer chain at ``cfg_clk``'s port was tried as well, to bring its registers to ``clk``'s mean arrival (474.3 ps,
 35 buffers), since ``shift.sdc`` times the two as one tester clock and the scan chain that ends on ``cfg_clk``'s
@@ -336,7 +352,9 @@ ECO stage marks its cells after its hook, so its hold repairs would stay on ``BU
 The repairs at the top release ``scan_en`` alone. Released, ``test_mode`` opens the reset synchronizers' scan bypass,
 and the functional constraints' one-cycle bound from ``rst_n`` then falls on ``cfg_ack``'s 4000 ps output budget: the
 trial tree showed -3,632 ps there, a path that only the scan modes have, which ``shift.sdc`` times. ``test_mode`` still
-gets its port buffer at placement.
+gets its port buffer at placement, and its net is repaired for slew and load with the others at global route and in
+the routing ECO, with its constant lifted for ``repair_design`` alone: left as placement made it, its tree read
+1.132 ns of slew at ``lower_east.lane_gate``'s SE pin after routing.
 
 Routing
 -------
@@ -375,7 +393,12 @@ Routing ECO
 routing stage extracted after saving its database (extraction in the ECO's own session drops the router's patches,
 and a trial reroute then broke down with over 200,000 markers), repairs slew, setup to zero and hold to zero at SS
 and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
-the cells beside it in its row, since a new neighbour can take a pin's access point. A pin that still loses its
+the cells beside it in its row, since a new neighbour can take a pin's access point. The repairs judge the nets that
+they change on estimated wires, so the saved database is extracted and timed again at SS and FF; a hold, setup or
+slew miss there starts another round from that database and its wires, up to three (``flow/scripts/eco_rounds.py``),
+and the stage fails if the last round still misses. On the bank routed with the leaf split, the slew repair rebuilt
+the net of a hold cell in front of a macro input, which the hold repair read at +5.1 ps and sign-off at -13.2 ps at
+FF (runs/bank_route_6.rst). A pin that still loses its
 access point (DRT-1231) has its net routed again, up to three times; the router's error is the message's number
 alone, so the pin is read from the router's output, captured with ``tee``, and found by instance and pin name. With
 nothing changed the reroute is skipped. A level may pass its database on unchanged, leave repairs out, keep its new
@@ -388,18 +411,19 @@ read the pin from the error itself, could not act, so that run's top passed the 
 stage on that routed database (runs/release_1.rst) stopped at the same pin with the new cells a site clear of their
 neighbours, though the flop lies 70 um from the nearer new cell; found by its escaped name, the pin's net was routed
 again and the router went on. With the repairs, every trial stopped at DRT-0206 on nets of the top's ports at the east
-edge, whose pins the incremental global route left without guides ("pin not visited"), and so did the first
-``make signoff`` run without them, after the retries on two such pins, when the router routed the east edge's port
-nets again for their violations. The top therefore runs the stage with its repairs left out, its new cells padded by a
-site, and the fallback, which that run took.
+edge ("pin not visited"), and so did the first ``make signoff`` run without them. The grid's last thin M5 pair ran
+over those pins, 0.15 um from the die edge, and its via stacks filled M3 and M4 beside them; the routed pins were
+reached only by M5 vias that touched the pair, the LVS short of that run. The thin pairs now end short of the east
+edge (see Power grid), and the top runs the stage with its repairs, its new cells padded by a site. The fallback
+stays for a router that still stops, and a later round keeps the last round's database.
 
-The top's hook also holds the detours round the banks, which run as the stage's first repair once the stage runs.
-No horizontal layer crosses a bank (the banks take M1 to M6, and M7 runs north and south), while the resizer's
-buffering at placement follows Steiner trees that ignore it: on the fourth run one net joined the east end strip to
-the channel west of the lower east bank at the same height, the global router took it through the bank as overflow
-(253 gcells on M2), and the detailed router left 95 of its 123 violations on it. Each net that the routing stage's
-report shows shorted with a bank gets two buffers, beside its driver and beside each load beyond the bank at the
-spine's edge, so that it runs along the strip or channel, the spine and back.
+The detours round the banks that the stage once held are gone with their cause. One net had joined the east end
+strip to the channel west of the lower east bank at the same height, and the global router, finding no horizontal
+layer across the bank, took it through as overflow (253 gcells, and 128 of the detailed router's violations on the
+first ``make signoff`` run). It was the lower row's lane valid, from ``u_bank_3``'s east pin to
+``lower_east.out_valid``, which reaches its port through an AND with the other row's valid and the reset, so that
+the floorplan's search for edge registers through buffers missed it and placement put it 475 um away. The record
+edge units' registers now join their end strip's region by name.
 
 The stream writes a KLayout technology file with absolute LEF paths beside the GDS, since the platform's template
 names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias with warnings only. The
