@@ -2,15 +2,16 @@ Own checks
 ==========
 
 Sign-off judges each level on its own. The targets that span both levels, or that sign-off does not measure,
-are held by five scripts of the project's own under ``flow/scripts/``: the utilization of each outline, the
+are held by six scripts of the project's own under ``flow/scripts/``: the utilization of each outline, the
 SLVT share of the whole design, the clock tree of each level and of the flat design, the sum of the two
-levels' static IR drop, and flat timing of the top with its eight bank instances. Each prints its figures,
+levels' static IR drop, flat timing of the top with its eight bank instances, and the one bank master in all
+eight places of the top's database and GDS. Each prints its figures,
 and exits with a non-zero status on a limit that is broken or on an input that it cannot read. A missing
 database, report, netlist or SPEF, a tool that stops or a time-out is a failure, never a pass.
 
 Each check has a make target in ``mk/checks.mk`` and a second target that passes only when the check fails
-on a planted input from ``tests/cases/`` and names the planted fault. ``make checks`` runs the five checks
-and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
+on a planted input from ``tests/cases/`` and names the planted fault. ``make checks`` runs the six checks
+and ``make checks-bad`` the six planted cases. Results go to ``build/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +40,10 @@ and ``make checks-bad`` the five planted cases. Results go to ``build/checks/``.
      - ``flat_timing.py``, ``flat_timing.tcl``
      - both levels' final netlists and SPEF
      - no negative slack, at most 10 drivers without parasitics
+   * - ``check-bank-master``
+     - ``check_bank_master.py``
+     - the top's database and GDS, the bank's GDS
+     - eight instances of one master as planned, one bank cell equal to the bank's GDS
 
 The databases are those of the stage named by ``CHECK_STAGE`` (``final`` unless given), so that the checks
 can also follow a level that is not routed yet, for example ``CHECK_STAGE=detail_place``.
@@ -163,6 +168,30 @@ rest on the SRAM's typical-only model and are estimates.
 The planted cases are a small netlist of module ``txs_bank`` (``tests/cases/check_flat_timing_bad.v``) with
 a SPEF that names its clock net only (17 drivers left without parasitics), the same netlist with a cell that
 has no Liberty view (``check_flat_timing_bad_cell.v``), and a top run whose SPEF does not exist.
+
+Bank master
+-----------
+
+``check_bank_master.py`` holds the top to one bank view in all eight places. From the top's database
+(``check_database.tcl`` also lists every macro instance with its master, library, orientation and outline)
+it requires exactly the eight instances ``u_bank_0`` to ``u_bank_7``, all of the one master ``txs_bank`` of
+one library, the lower row (``u_bank_0`` to ``u_bank_3``) placed MX and the upper row R0. In the top's GDS
+(``CHECK_TOP_GDS``, read with KLayout) the cell ``txs_bank`` must stand once, with no second copy such as
+``txs_bank$1`` that a merge gives a clashing cell, and be referenced eight times, each reference on the
+outline of one database instance and in its orientation. The cell must then equal the top cell of the
+bank's own GDS (``CHECK_BANK_GDS``): its shapes, compared one for one by layer and datatype (a SHA-256 over
+the sorted shapes), and its instances by child cell, transformation and array. Every cell below it is
+compared with its namesake in the bank's GDS by geometry.
+
+The top's stream merges the kit's cell layouts and the bank's GDS, which holds the same cells, so each
+standard cell in the top's GDS holds every shape twice. The geometry is unchanged, so the check compares the
+cells below the bank as sets of shapes and prints how many repeat their shapes.
+
+The planted case is a database summary (``tests/cases/check_bank_master_bad.json``) with one instance of a
+second master and one instance placed MX in the upper row, and a pair of small GDS files that
+``tests/cases/check_bank_master_bad_layout.py`` writes into the build folder: in the top's, the bank cell
+lacks one of the bank's boxes, a copy ``txs_bank$1`` takes one of the eight places, and one upper bank is
+mirrored.
 
 First runs
 ----------

@@ -11,6 +11,8 @@ CHECK_ENV := env FLOW_HOME=$(FLOW_HOME)
 CHECK_STAGE ?= final
 CHECK_BANK_DB ?= build/txs_bank/$(CHECK_STAGE).odb
 CHECK_TOP_DB ?= build/txs_top/$(CHECK_STAGE).odb
+CHECK_BANK_GDS ?= build/txs_bank/final.gds
+CHECK_TOP_GDS ?= build/txs_top/final.gds
 UTILIZATION_LIMIT ?= 70
 # the top's figure counts its eight bank outlines, about two thirds of its core
 UTILIZATION_TOP_LIMIT ?= $(UTILIZATION_LIMIT)
@@ -27,10 +29,12 @@ FLAT_TIMING_OUT ?= $(CHECKS_OUT)/flat_timing
 FLAT_TIMING_ARGS ?=
 
 .PHONY: checks checks-bad check-utilization check-vt-share check-clock-tree check-ir-total flat-timing \
-	check-utilization-bad check-vt-share-bad check-clock-tree-bad check-ir-total-bad flat-timing-bad
+	check-bank-master check-utilization-bad check-vt-share-bad check-clock-tree-bad check-ir-total-bad \
+	flat-timing-bad check-bank-master-bad
 
-checks: check-utilization check-vt-share flat-timing check-clock-tree check-ir-total
-checks-bad: check-utilization-bad check-vt-share-bad check-clock-tree-bad check-ir-total-bad flat-timing-bad
+checks: check-utilization check-vt-share flat-timing check-clock-tree check-ir-total check-bank-master
+checks-bad: check-utilization-bad check-vt-share-bad check-clock-tree-bad check-ir-total-bad flat-timing-bad \
+	check-bank-master-bad
 
 check-utilization:
 	$(CHECK_ENV) python3 flow/scripts/check_utilization.py --level txs_bank=$(CHECK_BANK_DB) \
@@ -50,6 +54,11 @@ check-clock-tree:
 check-ir-total:
 	python3 flow/scripts/check_ir_total.py --bank $(SIGNOFF_BANK_REPORT) --top $(SIGNOFF_TOP_REPORT) \
 		--limit $(IR_TOTAL_LIMIT)
+
+# one bank master in all eight places, in the top's database and GDS
+check-bank-master:
+	$(CHECK_ENV) python3 flow/scripts/check_bank_master.py --top-db $(CHECK_TOP_DB) --top-gds $(CHECK_TOP_GDS) \
+		--bank-gds $(CHECK_BANK_GDS) --out $(CHECKS_OUT)/bank_master
 
 # two sta sessions at a time, one a corner and mode
 flat-timing:
@@ -107,5 +116,17 @@ flat-timing-bad:
 		--bank-spef tests/cases/check_flat_timing_bad.spef --top-spef $(CHECKS_OUT)/bad/no_such.spef \
 		--out $(CHECKS_OUT)/bad/flat_no_spef,no_such.spef does not exist)
 	@echo "flat-timing-bad: failed as it should"
+
+# a second master and two orientations off the plan in the database; a top GDS whose bank cell lacks a box and
+# shares the places with a second copy
+check-bank-master-bad:
+	@python3 tests/cases/check_bank_master_bad_layout.py $(CHECKS_OUT)/bad/bank_master
+	$(call expect_failure,bank_master_planted,python3 flow/scripts/check_bank_master.py \
+		--top-db tests/cases/check_bank_master_bad.json --top-gds $(CHECKS_OUT)/bad/bank_master/top.gds \
+		--bank-gds $(CHECKS_OUT)/bad/bank_master/bank.gds --out $(CHECKS_OUT)/bad/bank_master,u_bank_5 is placed MX)
+	@for fault in "instance of txs_bank_spare" "txs_bank is referenced 7 times" 'txs_bank$$1' "cell txs_bank differs"; do \
+		grep -qF "$$fault" $(CHECKS_OUT)/bad/bank_master_planted.txt || { echo "check-bank-master-bad: no report of $$fault"; exit 1; }; \
+	done
+	@echo "check-bank-master-bad: failed as it should"
 
 endif

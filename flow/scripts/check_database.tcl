@@ -1,5 +1,5 @@
-# outline and cell masters of one database as JSON, for check_utilization.py and check_vt_share.py; run with DB at
-# the database and SUMMARY at the file to write
+# outline, cell masters and macro instances of one database as JSON, for check_utilization.py, check_vt_share.py and
+# check_bank_master.py; run with DB at the database and SUMMARY at the file to write
 set_thread_count 4
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -38,6 +38,15 @@ if {[dict size $found] != [dict size $counts]} {
   error "[expr {[dict size $counts] - [dict size $found]}] masters of the block lie in no library"
 }
 
+# macro instances, for check_bank_master.py
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} continue
+  lappend blocks [format {"%s": {"master": "%s", "library": "%s", "orient": "%s", "box_um": %s}} [$inst getName] \
+    [$master getName] [[$master getLib] getName] [$inst getOrient] [box_json [$inst getBBox]]]
+}
+
 set handle [open $::env(SUMMARY) w]
 puts $handle "{"
 puts $handle "  \"database\": \"$::env(DB)\","
@@ -45,7 +54,8 @@ puts $handle "  \"design\": \"[$block getName]\","
 puts $handle "  \"die_um\": [box_json [$block getDieArea]],"
 puts $handle "  \"core_um\": [box_json [$block getCoreArea]],"
 puts $handle "  \"unplaced\": $unplaced,"
-puts $handle "  \"masters\": {\n    [join $masters ",\n    "]\n  }"
+puts $handle "  \"masters\": {\n    [join $masters ",\n    "]\n  },"
+puts $handle "  \"blocks\": {\n    [join $blocks ",\n    "]\n  }"
 puts $handle "}"
 close $handle
 puts "summary of [$block getName]: [llength [$block getInsts]] instances of [llength $masters] masters"
