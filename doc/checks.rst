@@ -169,6 +169,10 @@ The planted cases are a small netlist of module ``txs_bank`` (``tests/cases/chec
 a SPEF that names its clock net only (17 drivers left without parasitics), the same netlist with a cell that
 has no Liberty view (``check_flat_timing_bad_cell.v``), and a top run whose SPEF does not exist.
 
+``flow/scripts/flat_compare.py`` sets the tables of several runs side by side, one column a run named on the
+command line (``NAME=TABLE``): the worst setup and hold of each instance and port group over the corners of
+one mode, as text or as a reStructuredText table (``--format rst``). runs/flat_timing.rst is written with it.
+
 Bank master
 -----------
 

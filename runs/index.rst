@@ -139,3 +139,6 @@ every figure that touches it is an estimate.
      - 267; net14876 taken through a bank
      - 111 router violations, 145 in sign-off's routing check; 7 deck markers on the sample
      - 46,856 top cells, 74.6% of the core with the banks counted
+
+:doc:`flat_timing` sets the flat timing of the fourth top run and of the first ``make signoff`` side by side,
+for each bank instance and port group, before and after the bank's rebudget.

@@ -1,0 +1,401 @@
+Flat timing before and after the rebudget
+=========================================
+
+Flat timing times the top with its eight bank instances in OpenSTA (``make flat-timing``, doc/checks.rst),
+one session for each corner (slow, typical, fast) and mode (``func``, ``shift``). Each session links the
+top's netlist with every ``txs_bank`` instance resolved to the bank's netlist, reads the top's SPEF and the
+bank's SPEF once for each instance (``read_spef -path u_bank_N``), and then the top's constraints of the
+mode. Both runs below read sign-off's netlists and parasitics, and both tables hold all six sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bank constraints
+     - layout
+     - record
+   * - before
+     - revision A, the floorplan budgets
+     - the fourth top on the fifth bank
+     - runs/top_route_4.rst (``make flat-timing FLAT_TIMING_ARGS="--jobs 6 --measure-only"``, 681 s)
+   * - after
+     - revision B, rebudgeted once from the run before
+     - the first ``make signoff`` from a clean checkout
+     - runs/release_1.rst (``make flat-timing`` as ``make signoff`` runs it, 807 s)
+
+The tables are written by ``flow/scripts/flat_compare.py`` from the two runs' ``flat_timing.csv``, the
+one before kept from the fourth top run's ``build/checks/flat_timing``:
+
+.. code-block:: text
+
+   python3 flow/scripts/flat_compare.py --format rst before=TOP_ROUTE_4/flat_timing.csv \
+       after=build/checks/flat_timing/flat_timing.csv --mode func
+
+and again with ``--mode shift``. A further run, such as the released design's, becomes a further column
+when its table is named after these. Each cell is the worst setup and the worst hold slack in ps over the three
+corners of the mode, for the paths inside an instance (``internal``), across its port groups (``spine_in``,
+``spine_out``, ``record_in``, ``record_out``) and among the top's own cells and ports (``top``, ``own``). In
+every row the worst setup lies at the slow corner and the worst hold at the fast corner. The scan ports and
+test controls, which flat_timing.csv also holds, are left out. A lane of the record bus is one set of paths
+from one bank's lane registers to the next bank's, so an instance's ``record_in`` equals its western
+neighbour's ``record_out``. The figures rest on the SRAM's typical-only model and are estimates.
+
+Functional mode
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - group
+     - before
+     - after
+   * - u_bank_0
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_0
+     - spine_in
+     - 294.7 / 37.1
+     - 276.6 / 43.8
+   * - u_bank_0
+     - spine_out
+     - 520.2 / -3.6
+     - 554.9 / 1.2
+   * - u_bank_0
+     - record_in
+     - 345.7 / 35.7
+     - 377.5 / 29.6
+   * - u_bank_0
+     - record_out
+     - 590.9 / 31.4
+     - 646.8 / 33.7
+   * - u_bank_1
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_1
+     - spine_in
+     - 407.9 / 40.3
+     - 277.5 / 40.7
+   * - u_bank_1
+     - spine_out
+     - 662.8 / 54.7
+     - 659.7 / 71.0
+   * - u_bank_1
+     - record_in
+     - 590.9 / 31.4
+     - 646.8 / 33.7
+   * - u_bank_1
+     - record_out
+     - 603.4 / 78.6
+     - 643.8 / 69.9
+   * - u_bank_2
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_2
+     - spine_in
+     - 306.8 / 36.9
+     - 54.8 / 42.6
+   * - u_bank_2
+     - spine_out
+     - 513.5 / 43.8
+     - 514.8 / 53.9
+   * - u_bank_2
+     - record_in
+     - 603.4 / 78.6
+     - 643.8 / 69.9
+   * - u_bank_2
+     - record_out
+     - 562.5 / 27.6
+     - 603.6 / 14.1
+   * - u_bank_3
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_3
+     - spine_in
+     - 130.2 / -6.7
+     - -110.6 / -23.6
+   * - u_bank_3
+     - spine_out
+     - 333.5 / 27.2
+     - 279.1 / 44.8
+   * - u_bank_3
+     - record_in
+     - 562.5 / 27.6
+     - 603.6 / 14.1
+   * - u_bank_3
+     - record_out
+     - 235.1 / 25.5
+     - 229.9 / 27.8
+   * - u_bank_4
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_4
+     - spine_in
+     - 274.3 / 40.4
+     - 266.1 / 50.4
+   * - u_bank_4
+     - spine_out
+     - 540.1 / -13.6
+     - 536.0 / 39.6
+   * - u_bank_4
+     - record_in
+     - 342.1 / 38.7
+     - 362.3 / 33.3
+   * - u_bank_4
+     - record_out
+     - 591.2 / 30.8
+     - 646.7 / 33.4
+   * - u_bank_5
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_5
+     - spine_in
+     - 403.7 / 36.1
+     - 263.8 / 52.5
+   * - u_bank_5
+     - spine_out
+     - 663.5 / 57.1
+     - 647.8 / 82.4
+   * - u_bank_5
+     - record_in
+     - 591.2 / 30.8
+     - 646.7 / 33.4
+   * - u_bank_5
+     - record_out
+     - 570.5 / 100.2
+     - 643.7 / 69.2
+   * - u_bank_6
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_6
+     - spine_in
+     - 259.6 / 59.3
+     - 41.3 / 38.9
+   * - u_bank_6
+     - spine_out
+     - 483.8 / 7.0
+     - 528.3 / 58.3
+   * - u_bank_6
+     - record_in
+     - 570.5 / 100.2
+     - 643.7 / 69.2
+   * - u_bank_6
+     - record_out
+     - 593.8 / 5.0
+     - 608.7 / 7.4
+   * - u_bank_7
+     - internal
+     - 26.3 / 5.0
+     - 30.2 / 4.9
+   * - u_bank_7
+     - spine_in
+     - 137.7 / -15.5
+     - -100.7 / -25.2
+   * - u_bank_7
+     - spine_out
+     - 327.6 / 21.9
+     - 318.9 / 58.0
+   * - u_bank_7
+     - record_in
+     - 593.8 / 5.0
+     - 608.7 / 7.4
+   * - u_bank_7
+     - record_out
+     - 267.0 / 39.5
+     - 245.3 / 54.5
+   * - top
+     - own
+     - -48.5 / -24.8
+     - -82.2 / -24.5
+
+The rebudget moved the hold budgets of ``spine_in`` and ``spine_out`` alone. ``spine_out`` met hold at every
+instance after it (-3.6 and -13.6 ps at ``u_bank_0`` and ``u_bank_4`` before, +1.2 ps at worst after).
+``spine_in`` did not: its hold at ``u_bank_3`` and ``u_bank_7`` went from -6.7 and -15.5 ps to -23.6 and
+-25.2 ps, and its setup at the four eastern banks fell by 218 to 252 ps, to -110.6 ps at ``u_bank_3``. The
+top's own paths missed in both runs (setup -48.5 and -82.2 ps, hold -24.8 and -24.5 ps). runs/release_1.rst
+gives what is known of the causes.
+
+Shift mode
+----------
+
+Every clock runs at 10 ns, so setup slack is 8.7 ns or more at the bank instances and 725.3 ps on the
+top's own paths. Hold does not depend on the period, and in every row it equals the functional mode's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - group
+     - before
+     - after
+   * - u_bank_0
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_0
+     - spine_in
+     - 9183.7 / 37.1
+     - 9165.6 / 43.8
+   * - u_bank_0
+     - spine_out
+     - 9409.2 / -3.6
+     - 9443.9 / 1.2
+   * - u_bank_0
+     - record_in
+     - 9234.7 / 35.7
+     - 9266.5 / 29.6
+   * - u_bank_0
+     - record_out
+     - 9479.9 / 31.4
+     - 9535.8 / 33.7
+   * - u_bank_1
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_1
+     - spine_in
+     - 9296.9 / 40.3
+     - 9166.5 / 40.7
+   * - u_bank_1
+     - spine_out
+     - 9551.8 / 54.7
+     - 9548.7 / 71.0
+   * - u_bank_1
+     - record_in
+     - 9479.9 / 31.4
+     - 9535.8 / 33.7
+   * - u_bank_1
+     - record_out
+     - 9492.4 / 78.6
+     - 9532.8 / 69.9
+   * - u_bank_2
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_2
+     - spine_in
+     - 9195.8 / 36.9
+     - 8943.8 / 42.6
+   * - u_bank_2
+     - spine_out
+     - 9402.5 / 43.8
+     - 9403.8 / 53.9
+   * - u_bank_2
+     - record_in
+     - 9492.4 / 78.6
+     - 9532.8 / 69.9
+   * - u_bank_2
+     - record_out
+     - 9451.5 / 27.6
+     - 9492.6 / 14.1
+   * - u_bank_3
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_3
+     - spine_in
+     - 9019.2 / -6.7
+     - 8778.4 / -23.6
+   * - u_bank_3
+     - spine_out
+     - 9222.5 / 27.2
+     - 9168.1 / 44.8
+   * - u_bank_3
+     - record_in
+     - 9451.5 / 27.6
+     - 9492.6 / 14.1
+   * - u_bank_3
+     - record_out
+     - 9124.1 / 25.5
+     - 9118.9 / 27.8
+   * - u_bank_4
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_4
+     - spine_in
+     - 9163.3 / 40.4
+     - 9155.1 / 50.4
+   * - u_bank_4
+     - spine_out
+     - 9429.1 / -13.6
+     - 9425.0 / 39.6
+   * - u_bank_4
+     - record_in
+     - 9231.1 / 38.7
+     - 9251.3 / 33.3
+   * - u_bank_4
+     - record_out
+     - 9480.2 / 30.8
+     - 9535.7 / 33.4
+   * - u_bank_5
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_5
+     - spine_in
+     - 9292.7 / 36.1
+     - 9152.8 / 52.5
+   * - u_bank_5
+     - spine_out
+     - 9552.5 / 57.1
+     - 9536.8 / 82.4
+   * - u_bank_5
+     - record_in
+     - 9480.2 / 30.8
+     - 9535.7 / 33.4
+   * - u_bank_5
+     - record_out
+     - 9459.5 / 100.2
+     - 9532.7 / 69.2
+   * - u_bank_6
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_6
+     - spine_in
+     - 9148.6 / 59.3
+     - 8930.3 / 38.9
+   * - u_bank_6
+     - spine_out
+     - 9372.8 / 7.0
+     - 9417.3 / 58.3
+   * - u_bank_6
+     - record_in
+     - 9459.5 / 100.2
+     - 9532.7 / 69.2
+   * - u_bank_6
+     - record_out
+     - 9482.8 / 5.0
+     - 9497.7 / 7.4
+   * - u_bank_7
+     - internal
+     - 8915.3 / 5.0
+     - 8919.2 / 4.9
+   * - u_bank_7
+     - spine_in
+     - 9026.7 / -15.5
+     - 8788.3 / -25.2
+   * - u_bank_7
+     - spine_out
+     - 9216.6 / 21.9
+     - 9207.9 / 58.0
+   * - u_bank_7
+     - record_in
+     - 9482.8 / 5.0
+     - 9497.7 / 7.4
+   * - u_bank_7
+     - record_out
+     - 9156.0 / 39.5
+     - 9134.3 / 54.5
+   * - top
+     - own
+     - 725.3 / -24.8
+     - 725.3 / -24.5
