@@ -1,3 +1,4 @@
+# revision B
 # times in ps, loads in fF
 
 # clocks

@@ -1,3 +1,4 @@
+# revision B, unchanged since revision A
 # times in ps, loads in fF
 
 # clocks
