@@ -433,7 +433,7 @@ must hold in all eight places of the top:
      - 10
      - the ingress, completion, window and configuration registers are up to 560 um away along the spine
    * - ``rb_in_*``
-     - 0 to 500
+     - 50 to 500
      -
      -
      - the previous bank's lane registers are 140 um and a channel away
@@ -455,7 +455,9 @@ becomes half the flat slack; where it met, the budget stays. Only hold missed fl
 (``u_bank_7``) and ``spine_out`` by 13.6 ps (``u_bank_4``), so their minimum budgets moved from 20 to -0.7 ps and from
 0 to -60.8 ps. A first version of the rule also split met margins; it moved ``record_in``'s minimum from 50 to 23.9 ps,
 for a group that met by 5 ps flat, and the bank's hold repair then buffered nearly every record input at the west
-edge (508 hold buffers in all, 106 before) and its global route overflowed (runs/release_1.rst).
+edge (508 hold buffers in all, 106 before) and its global route overflowed (runs/release_1.rst). The
+floorplan budgets are the constraints' revision A and the rebudget is revision B, which each file names in
+its first line. Both revisions are tabulated with their flat slack in Integration, Bank constraint revisions.
 
 The two record lane budgets add to 1,100 ps, more than the cycle less uncertainty (1,076 ps), so that a lane that meets
 its output budget in one bank meets its input budget in the next. Every input is driven by ``BUFx2_ASAP7_75t_R``.

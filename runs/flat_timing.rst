@@ -1,7 +1,7 @@
 Flat timing before and after the rebudget
 =========================================
 
-Flat timing times the top with its eight bank instances in OpenSTA (``make flat-timing``, doc/checks.rst),
+Flat timing times the top with its eight bank instances in OpenSTA (``make flat-timing``, Own checks, Flat timing),
 one session for each corner (slow, typical, fast) and mode (``func``, ``shift``). Each session links the
 top's netlist with every ``txs_bank`` instance resolved to the bank's netlist, reads the top's SPEF and the
 bank's SPEF once for each instance (``read_spef -path u_bank_N``), and then the top's constraints of the
