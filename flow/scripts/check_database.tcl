@@ -1,5 +1,5 @@
-# outline, cell masters and block outlines of one database as JSON, for check_utilization.py and check_vt_share.py;
-# run with DB at the database and SUMMARY at the file to write
+# outline, cell masters and block outlines of one database as JSON, for check_utilization.py, check_vt_share.py and
+# check_bank_master.py; run with DB at the database and SUMMARY at the file to write
 set_thread_count 4
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -39,8 +39,9 @@ set blocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ \\\\ \" \\\"} [$inst getName]]
-  lappend blocks [format {{"name": "%s", "master": "%s", "box_um": %s, "orient": "%s", "placed": %s}} $name \
-    [[$inst getMaster] getName] [box_json [$inst getBBox]] [$inst getOrient] [expr {[$inst isPlaced] ? "true" : "false"}]]
+  lappend blocks [format {{"name": "%s", "master": "%s", "library": "%s", "box_um": %s, "orient": "%s", "placed": %s}} \
+    $name [[$inst getMaster] getName] [[[$inst getMaster] getLib] getName] [box_json [$inst getBBox]] [$inst getOrient] \
+    [expr {[$inst isPlaced] ? "true" : "false"}]]
 }
 
 if {[dict size $found] != [dict size $counts]} {
