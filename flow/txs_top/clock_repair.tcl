@@ -169,3 +169,4 @@ puts "clock gates: $gate_buffers delay buffers inserted"
 # the tree as the repairs find it
 sta::worst_slack_cmd max
 puts "clock repair hook: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
+hold_clock_cells

@@ -40,18 +40,21 @@ if {[info commands ::repair_design_default] eq ""} {
   }
 }
 
-# the built tree's cells stay as they are through the repairs: on the first make signoff the setup repair after
-# the tree swapped 13 clock cells to SLVT, among them the buffers of the gate tree's leaf that clocks the record
-# bus's west lane gates, whose registers then came 82 to 86 ps before the mean at SS (runs/release_1.rst)
-set clock_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      incr clock_cells
-      break
+# the built tree's cells stay as they are through the repairs, once the clock repair stage has trimmed the tree: on
+# the first make signoff the setup repair after the tree swapped 13 clock cells to SLVT, among them the buffers of
+# the gate tree's leaf that clocks the record bus's west lane gates, whose registers then came 82 to 86 ps before
+# the mean at SS (runs/release_1.rst)
+proc hold_clock_cells {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        incr held
+        break
+      }
     }
   }
+  puts "clock tree: $held cells held through the repairs"
 }
-puts "clock tree: $clock_cells cells held through the repairs"

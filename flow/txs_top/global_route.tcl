@@ -2,6 +2,7 @@
 
 # the end strips: hold cells and the legalizer's reach
 source flow/txs_top/end_strips.tcl
+hold_clock_cells
 
 # overflow passes, with ten rounds, so that a dirty top still reaches sign-off, whose report then shows what the
 # detailed router left. In the second clock tree run (runs/top_route_2.rst) about 1,010 of 1,086 gcells over lay on

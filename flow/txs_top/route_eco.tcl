@@ -2,6 +2,7 @@
 
 # the end strips: hold cells and the legalizer's reach
 source flow/txs_top/end_strips.tcl
+hold_clock_cells
 
 # new cells keep a site clear of their neighbours, so that none takes a pin's only access point. Should the router
 # still stop, the routed database passes on unchanged, as the stage's log then says, so that the top still reaches
