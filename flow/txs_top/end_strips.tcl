@@ -44,9 +44,11 @@ if {[info commands ::repair_design_default] eq ""} {
 # the first make signoff the setup repair after the tree swapped 13 clock cells to SLVT, among them the buffers of
 # the gate tree's leaf that clocks the record bus's west lane gates, whose registers then came 82 to 86 ps before
 # the mean at SS (runs/release_1.rst)
+# the gates stay free: held, their enable pins took no buffer (RSZ-3006 in the slew repair at global route)
 proc hold_clock_cells {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
