@@ -139,6 +139,22 @@ every figure that touches it is an estimate.
      - 267; net14876 taken through a bank
      - 111 router violations, 145 in sign-off's routing check; 7 deck markers on the sample
      - 46,856 top cells, 74.6% of the core with the banks counted
+   * - :doc:`bank_route_6` (first route)
+     - GDS and full sign-off; leaf moves and split, ECO in one round
+     - +31.6 in sign-off (func, SS)
+     - 0
+     - -13.2 (FF, 4 endpoints at a macro input)
+     - 0
+     - 0 (router and deck)
+     - 2,054 um2 of cells and 2,247 um2 of macros, 54.1% of the core
+   * - :doc:`bank_route_6` (ECO round 2)
+     - GDS and full sign-off: SIGNOFF PASS
+     - +31.4 in sign-off (func, SS)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,054 um2 of cells and 2,247 um2 of macros, 54.1% of the core
 
 :doc:`flat_timing` sets the flat timing of the fourth top run and of the first ``make signoff`` side by side,
 for each bank instance and port group, before and after the bank's rebudget.
