@@ -394,9 +394,10 @@ routing stage extracted after saving its database (extraction in the ECO's own s
 and a trial reroute then broke down with over 200,000 markers), repairs slew, setup to zero and hold to zero at SS
 and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
 the cells beside it in its row, since a new neighbour can take a pin's access point. The repairs judge the nets that
-they change on estimated wires, so the saved database is extracted and timed again at SS and FF; a hold, setup or
-slew miss there starts another round from that database and its wires, up to three (``flow/scripts/eco_rounds.py``),
-and the stage fails if the last round still misses. On the bank routed with the leaf split, the slew repair rebuilt
+they change on estimated wires, so the saved database is extracted and timed again at SS and FF. A hold or slew
+miss there starts another round from that database and its wires, up to three (``flow/scripts/eco_rounds.py``); a
+setup miss starts none, since a round repairs with the same margins as the first, and the stage fails on any miss
+that stands at the end. On the bank routed with the leaf split, the slew repair rebuilt
 the net of a hold cell in front of a macro input, which the hold repair read at +5.1 ps and sign-off at -13.2 ps at
 FF (runs/bank_route_6.rst). A pin that still loses its
 access point (DRT-1231) has its net routed again, up to three times; the router's error is the message's number

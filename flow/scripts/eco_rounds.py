@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Run the routing ECO stage in rounds until its routed wires show no miss, and fail if the last round still does."""
+"""Run the routing ECO stage in rounds while its routed wires show a hold or slew miss, which a round can mend, and
+fail if a miss of any kind stands at the end: a setup miss starts no round, since the repairs of a round work with
+the margins of the first."""
 import argparse
 import os
 import pathlib
@@ -25,7 +27,10 @@ def main():
         if not miss.exists():
             print(f"eco_rounds: no miss after round {round_number}")
             return
-        print(f"eco_rounds: after round {round_number}: {miss.read_text().strip()}", flush=True)
+        text = miss.read_text().strip()
+        print(f"eco_rounds: after round {round_number}: {text}", flush=True)
+        if "hold" not in text and "slew" not in text:
+            sys.exit(f"eco_rounds: {text} after round {round_number}, which no further round mends")
     sys.exit(f"eco_rounds: still missing after {args.rounds} rounds: {miss.read_text().strip()}")
 
 
