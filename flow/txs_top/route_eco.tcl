@@ -14,3 +14,6 @@ set route_eco_fallback 1
 # read 2.7 ps more hold miss than the top did through the bank's view on the first make signoff
 set route_eco_slew_margin 20
 set route_eco_hold_margin 5
+
+# the setup repair is bounded to a few passes, as at global route
+set repair_timing_limits [concat $repair_timing_limits {-max_passes 4}]
