@@ -326,7 +326,9 @@ third and fourth runs:
   (18,744 buffers for 5,549 endpoints). Without either, the same tree took 16,928 buffers for 5,720 endpoints and
   met hold, so which of the two changes made the difference is not established; the moves stay out.
 
-The built tree's cells are held (``dont_touch``) through the repairs that follow, at the top: on the first
+The built tree's buffers and inverters are held (``dont_touch``) through the repairs that follow, at the top,
+once the clock repair stage has trimmed the tree; the clock gates stay free, since held, their enable pins took no
+buffer in the slew repair: on the first
 ``make signoff`` run the setup repair swapped 13 clock cells to SLVT, among them the buffers of the gates' leaf that
 clocks the record bus's west lane gates, whose registers then came 82 to 86 ps before the mean at SS.
 
