@@ -46,6 +46,8 @@ if {[info commands ::repair_design_default] eq ""} {
 # the mean at SS (runs/release_1.rst)
 # the gates stay free: held, their enable pins took no buffer (RSZ-3006 in the slew repair at global route)
 proc hold_clock_cells {} {
+  # the stage's new clock cells join the supplies first, since global_connect passes over a held cell
+  global_connect
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
