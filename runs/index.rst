@@ -155,6 +155,15 @@ every figure that touches it is an estimate.
      - 0
      - 0 (router and deck)
      - 2,054 um2 of cells and 2,247 um2 of macros, 54.1% of the core
+   * - :doc:`top_route_5`
+     - GDS and full sign-off in both modes, DRC included, without the routing ECO (its reroute outlasted the
+       session)
+     - -71.0 before repair and -150.3 after at global route (estimated); -128.7 in sign-off (func, SS)
+     - -1,389 in sign-off (47 endpoints)
+     - -35.2 in sign-off (FF, 385 endpoints)
+     - 0 before the repairs, 127 after (spine, x 500 to 600 um)
+     - 86 router violations, 80 in sign-off's routing check; 8 deck markers on the sample
+     - 48,689 top cells, 74.9% of the core with the banks counted
 
-:doc:`flat_timing` sets the flat timing of the fourth top run and of the first ``make signoff`` side by side,
+:doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.

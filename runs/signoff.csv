@@ -13,18 +13,18 @@ txs_bank,setup_slack_ns,0.031422
 txs_bank,synth_cells,14629
 txs_bank,timed_endpoints,10928
 txs_bank,wire_length_um,142527
-txs_top,bench_dispatches_per_kcycle,586
+txs_top,bench_dispatches_per_kcycle,592
 txs_top,bench_round_trip_cycles,9
-txs_top,cell_area_um2,8048.85
+txs_top,cell_area_um2,8345.64
 txs_top,core_area_um2,102043
 txs_top,die_area_um2,102076
 txs_top,excepted_endpoints,1758
 txs_top,exceptions,20
-txs_top,hold_slack_ns,-0.024539
+txs_top,hold_slack_ns,-0.068253
 txs_top,max_delays_ns,30.222
 txs_top,period_ns,1.111
-txs_top,power_mw,513.975
-txs_top,setup_slack_ns,-0.082192
-txs_top,synth_cells,32789
-txs_top,timed_endpoints,43175
-txs_top,wire_length_um,843843
+txs_top,power_mw,387.392
+txs_top,setup_slack_ns,-0.12868
+txs_top,synth_cells,34014
+txs_top,timed_endpoints,44457
+txs_top,wire_length_um,865928

@@ -7,48 +7,47 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The routed top of the first make signoff run: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_routed.png)
+![The routed top of its fifth route: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_routed.png)
 
 The top at global route of an earlier run: [doc/images/txs_top_global_route.png](doc/images/txs_top_global_route.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
 
 ## Status
 
-The design is not signed off. The RTL of both levels is frozen (see [plan, RTL freeze](doc/plan.rst)).
-`make signoff` has run once from a clean checkout ([first make signoff](runs/release_1.rst), commit
-0a69a51): both levels from synthesis to GDS, the sign-off command at both levels in func and shift,
-then the scan flushes, flat timing and the own checks. The bank, with its port budgets rebudgeted
-once from the fourth top's flat timing, ends SIGNOFF FAIL with 23 checks passed: setup +30.2 ps at SS
-and hold +4.0 ps at FF, DRC and LVS clean, no router violation; failed are clock slew (78.6 ps at TT
-on 6 pins of one leaf cluster that missed in an earlier run too) and one slew pin 0.06 ps over its
-limit, both now pending rows, and the mutant score stays open. The top ends SIGNOFF FAIL with 20
-checks passed; failed are levels (the bank's verdict) and the record (its pending row, now removed);
-open are slack (setup -82.2 ps at SS on 39 endpoints, hold -24.5 ps at FF on 283), electrical (89
-slew pins, the test-mode net), clocks (port skew 242.1 ps, 1,079 port registers over at SS; clock
-slew 82.5 ps on 10 pins), LVS (1 short at the east edge's port pins), routing (145 violations, 128
-on one net that the global router takes through a bank), DRC (7 markers on the deck's sample) and IR
-drop (7.6% against 2%, at the banks' centre nodes, where the check loads each bank's power).
-Flat timing of the whole design reads -110.6 ps of setup at SS and -25.2 ps of hold at FF, both at
-the bank ports of `spine_in` in the eastern banks, which the rebudget mended for `spine_out` but
-not there. Every figure that touches the register-file macros rests on their typical-only model and is
-an estimate.
+The design is not signed off. The bank is: its sixth route gives SIGNOFF PASS in func and shift
+([bank, sixth route](runs/bank_route_6.rst), commit f4ad1dd), with setup +31.4 ps at SS, hold +4.0 ps at
+FF, clock slew 27.8 ps at TT, IR drop 0.746% against its 0.8% share, DRC, LVS and routing clean, and 27 of
+30 mutants caught. Its tree's spread leaves are now split, and its routing ECO runs in rounds until the
+extracted wires show no hold or slew miss.
+
+The top's fifth route ([top, fifth route](runs/top_route_5.rst), commit f1b1a06) fixed the causes of the
+first `make signoff` run's misses: a registered `cmp_ready`, the stops' own `app_slot` registers, the record
+edge registers in their strips (global routing went from 262 gcells over, on one net through a bank, to 0
+before its repairs), the east edge's pins clear of the grid, leaf moves within a tree, the tree held through
+the repairs, and VDD straps stacked over every bank's centre (IR drop from 7.59% to 3.37%). Its routing ECO,
+which now runs its repairs, rerouted 8,291 nets and outlasted the session, so that top was signed off without
+it: SIGNOFF FAIL, with setup -128.7 ps at SS (the completion's release credits), hold -35.2 ps at FF on 385
+endpoints, 199 slew pins, port skew 63.3 ps at FF, clock slew 81.7 ps at TT, 5 LVS shorts where the router left
+86 violations, and IR 3.37% against 2.2%. Flat timing meets setup at every bank instance (spine_in +292.8 ps
+or more, -110.6 ps before) and misses hold by up to 19.6 ps at the eastern banks. Every figure that touches
+the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +30.2 ps in sign-off (func, SS) | [first make signoff](runs/release_1.rst) |
-| engine clock at SS, top | 1,111 ps | -82.2 ps in sign-off (func, SS, 39 endpoints); flat -110.6 ps (spine_in at u_bank_3) | [first make signoff](runs/release_1.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.0 ps (FF); top -24.5 ps (FF, both modes, 283 endpoints), removal -7.7 ps (shift, cfg_rst_n); flat: bank ports -25.2 ps (FF, spine_in at u_bank_7) | [first make signoff](runs/release_1.rst) |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +31.4 ps in sign-off (func, SS), SIGNOFF PASS | [bank, sixth route](runs/bank_route_6.rst) |
+| engine clock at SS, top | 1,111 ps | -128.7 ps in sign-off (func, SS, 47 endpoints), without the routing ECO; flat: every bank instance meets setup (spine_in +292.8 ps or more) | [top, fifth route](runs/top_route_5.rst), [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.0 ps (FF); top -35.2 ps (FF, 385 endpoints), removal -68.3 ps (shift, SS, rst_n), without the routing ECO; flat: bank ports down to -19.6 ps (FF, record_in at u_bank_7) | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
-| sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 586 | bench `+test=workload`, [first make signoff](runs/release_1.rst) |
+| sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [top, fifth route](runs/top_route_5.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | routed top 3.6%, whole design 1.0% (bank 0%) | `make check-vt-share`, [first make signoff](runs/release_1.rst) |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.93% with 2 mW added to each register file, about 0.69% without (estimate); top 7.25% VDD, 7.59% VSS at the banks' centre nodes, where the check loads each bank's power; the top's own cells 2.7% (fourth run); estimates | [first make signoff](runs/release_1.rst) |
-| power, bank | none stated | about 45.3 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each: 61.3 mW less the 2 mW then added to each (estimate) | [first make signoff](runs/release_1.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 78.6 ps at TT on 6 pins (fails); port registers up to 31.8 ps at SS (passes in sign-off and the own check); insertion 216 ps, skew 41 ps | [first make signoff](runs/release_1.rst) |
-| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 24.1% of the core less the banks (limit 45%), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
-| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,664 or 1,665 through the banks, 26,638 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [first make signoff](runs/release_1.rst) |
+| SLVT share | at most 25% | routed top 3.5% (bank 0%) | `make check-vt-share`, [top, fifth route](runs/top_route_5.rst) |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.746%; top 3.12% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), 7.59% before the straps over the banks' centres; sum 4.118%; estimates | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst) |
+| power, bank | none stated | 45.3 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [bank, sixth route](runs/bank_route_6.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 27.8 ps at TT; port registers up to 13.6 ps at SS; insertion 215 ps, skew 24 ps | [bank, sixth route](runs/bank_route_6.rst) |
+| floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
+| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,684 or 1,685 through the banks, 26,958 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [top, fifth route](runs/top_route_5.rst) |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
 
 ## Closed and open
@@ -65,14 +64,15 @@ of 20 (bar 14). The bank-level bench counts in ordinary runs but not in a releas
 bank's figure stays 25 of 30, under the bar. The survivors are listed with their reasons in
 doc/verification.rst (Mutants).
 
-Open, each with its figure in signoff/pending: the top's routing to zero violations (one net through a
-bank, the east edge's port pins), its routing ECO (repairs and detours, which stop the router at
-DRT-0206 on the east edge's port nets, so that the stage passes the routed top on unchanged), setup
-and hold at the top and at the bank ports in flat timing, the slew on the test-mode net, the port
-skew and clock slew misses at both levels, the top's IR drop at the banks, the own clock-tree check
-and the summed IR drop. The bank's ports were rebudgeted once
-([first make signoff](runs/release_1.rst)); `make signoff` has run from a clean checkout; the RTL is
-frozen.
+Open, each with its figure in signoff/pending, all at the top: its routing ECO on the fifth route
+(the stage now repairs and runs in rounds, but its reroute of 8,291 nets outlasted the session), so the
+hold misses (-35.2 ps at FF), the 199 slew pins, the 80 routing violations and 5 LVS shorts that it was
+to mend stand in sign-off; setup at the completion's release credits (-128.7 ps); the engine reset's
+removal in shift; port skew at FF and clock slew on one leaf; 8 DRC markers at the west edge; IR drop
+(3.37% against 2.2%); and, from those, the own clock-tree and IR-sum checks and flat timing's hold at
+the eastern banks. The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)); the
+RTL is frozen but for the completion port's skid buffer and the stops' kept slot registers, each with
+its reason in the run record; `make signoff` has run once from a clean checkout, on earlier commits.
 
 ## Tools
 
