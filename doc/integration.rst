@@ -751,10 +751,8 @@ Known limits and open items
 ---------------------------
 
 The bank signs off (runs/bank_route_6.rst). The top and the flat design do not. Each open item of the
-top and of flat timing stands in ``signoff/pending`` with its figure. All of them were read on the top
-of the first ``make signoff`` (runs/release_1.rst), which was built on an earlier bank, and the top's
-grid, clock repair and completion port have changed since. No top run and no flat timing has been made
-with the current bank.
+top and of flat timing stands in ``signoff/pending`` with its figure, read on the fifth top route
+(runs/top_route_5.rst), which was built on the current bank and signed off without its routing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -762,30 +760,27 @@ with the current bank.
    * - item
      - state
    * - top timing
-     - The top misses setup at SS, and hold at every corner in both modes on scan links and short paths.
-       Shift mode also misses a removal check from ``cfg_rst_n``. The routing ECO's repairs were left
-       out, since with them the router stopped on the east edge's port nets.
+     - The top misses setup at SS on the completion's release credit path, and hold at every corner on
+       short paths and scan links that the routing ECO was to mend. Shift mode also misses a removal
+       check from ``rst_n`` into the ingress reset synchronizer.
    * - top slew
-     - Pins on the buffers of the ``test_mode`` net exceed the 320 ps limit at SS. Their repair at the
-       routed lengths was left out with the routing ECO's.
+     - Enable and test-enable pins of the window's clock gates exceed the 320 ps limit on routed wires,
+       also left for the routing ECO.
    * - top clock tree
-     - Port registers lie far outside the skew bar, most of them the record bus's west edge registers,
-       the worst a stage of a reset synchronizer that the clock repair moved onto the clock gates' tree.
-       Copies of the engine reset's third stage exceed the clock slew limit at TT. The project's clock
-       tree check reads the same, and flat it finds the banks' own port registers over the bar as well.
+     - Port registers at the record bus's east edge exceed the skew bar at FF, and one leaf exceeds the
+       clock slew limit at TT. The banks' clock pins were left up to 30 ps off the top's mean by the clock
+       tree stage, whose rounds did not settle, and flat timing reads the eastern banks' registers about
+       66 ps late.
    * - top routing, DRC and LVS
-     - Router violations remain, most on one net that the global router took through the lower east
-       bank, others on M3 against the supply at the end strips' outer columns and at the east edge's
-       ``cmp_key`` pins. The one LVS short, VDD to VSS through two of those pins, lies there, and the
-       DRC markers lie at those pins and on the net through the bank.
+     - Router violations remain in the spine where global routing was crowded after its repairs, and on
+       M3 beside the west end strip's supply straps; the LVS shorts lie among them. The DRC markers lie at
+       the west edge's spine pins and beside the west strip's wide M5 straps. No net enters a bank.
    * - static IR drop
-     - The drop at the banks' centre nodes is several times the top's 2.2% share, and with the bank's
-       drop the sum exceeds the specification's 3%. The grid that stacks a VDD strap of M7, M8 and M9
-       over every bank's centre has not been run.
+     - With a VDD strap of M7, M8 and M9 stacked over every bank's centre, the top drops 3.37% on VSS at a
+       bank's centre and 3.12% on VDD at the west end strip's outer corner, against its 2.2% share.
    * - flat timing
-     - Under revision B, setup at SS and hold at FF miss at ``spine_in`` of the eastern end banks
-       (``u_bank_3``, ``u_bank_7``), whose cause, on the top's side of the pins, has not been read. The
-       top's own misses above appear flat as well.
+     - Every bank instance meets setup. Hold misses at FF at ``spine_in`` and ``record_in`` of the eastern
+       banks, which the top clocks late, and the top's own misses above appear flat as well.
    * - bank mutants
      - The bank-level bench lifts the bank's mutant score over the bar. The sign-off command counts it
        in ordinary runs but not in a release run, where the bank reads 25 of 30 and fails the bar
