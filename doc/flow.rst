@@ -398,15 +398,16 @@ and FF together, legalizes with every unchanged cell locked, and routes again th
 the cells beside it in its row, since a new neighbour can take a pin's access point. The repairs judge the nets that
 they change on estimated wires, so the saved database is extracted and timed again at SS and FF. A hold or slew
 miss there starts another round from that database and its wires, up to three (``flow/scripts/eco_rounds.py``); a
-setup miss starts none, since a round repairs with the same margins as the first, and the stage fails on any miss
-that stands at the end. On the bank routed with the leaf split, the slew repair rebuilt
+setup miss starts none, since a round repairs with the same margins as the first. A timing miss that stands at the
+end stays in ``route_eco.miss`` and the log (``MISS``), and the database goes on to the final stage and sign-off,
+which judge it; the stage fails only when the router stops. On the bank routed with the leaf split, the slew repair rebuilt
 the net of a hold cell in front of a macro input, which the hold repair read at +5.1 ps and sign-off at -13.2 ps at
 FF (runs/bank_route_6.rst). A pin that still loses its
 access point (DRT-1231) has its net routed again, up to three times; the router's error is the message's number
 alone, so the pin is read from the router's output, captured with ``tee``, and found by instance and pin name. With
-nothing changed the reroute is skipped. A level may pass its database on unchanged, leave repairs out, keep its new
-cells a few sites clear of their neighbours, or let the stage pass its routed database on unchanged when the router
-still stops (the log then says ``FALLBACK``), each with its reason in its own ``route_eco.tcl``. On the fourth run of
+nothing changed the reroute is skipped. A level may leave repairs out or keep its new cells a few sites clear of
+their neighbours, each with its reason in its own ``route_eco.tcl``. A router that still stops after three retries
+fails the stage: the fallback that once passed the routed database on unchanged is removed for the release. On the fourth run of
 the top its repairs (248 new or resized cells, 1,650 nets routed again) stopped the router after 30 minutes at
 DRT-0206, a connectivity break on ``cmp_key[159]`` at a hold cell by the east edge; with the repairs left out and only
 the detours below, the router stopped at DRT-1231 on ``dispatch.slot_tag[484]``'s SE pin, and the retry, which then
@@ -417,8 +418,7 @@ again and the router went on. With the repairs, every trial stopped at DRT-0206 
 edge ("pin not visited"), and so did the first ``make signoff`` run without them. The grid's last thin M5 pair ran
 over those pins, 0.15 um from the die edge, and its via stacks filled M3 and M4 beside them; the routed pins were
 reached only by M5 vias that touched the pair, the LVS short of that run. The thin pairs now end short of the east
-edge (see Power grid), and the top runs the stage with its repairs, its new cells padded by a site. The fallback
-stays for a router that still stops, and a later round keeps the last round's database.
+edge (see Power grid), and the top runs the stage with its repairs, its new cells padded by a site.
 
 The detours round the banks that the stage once held are gone with their cause. One net had joined the east end
 strip to the channel west of the lower east bank at the same height, and the global router, finding no horizontal

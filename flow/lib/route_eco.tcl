@@ -14,13 +14,12 @@ read_constraints_built $sdc_func
 release_test_controls
 set_parasitics_model
 
-# after the clock settings, a level may pass its routed database on unchanged, or keep margins here, with its reason
-# in its own route_eco.tcl
+# after the clock settings, a level may leave the repairs out, or keep margins here, with its reason in its own
+# route_eco.tcl
 set route_eco_repairs 1
 set route_eco_slew_margin 0
 set route_eco_hold_margin 0
 set route_eco_padding 0
-set route_eco_fallback 0
 if {[file exists flow/$block_name/route_eco.tcl]} {
   source flow/$block_name/route_eco.tcl
 }
@@ -171,9 +170,9 @@ if {[llength $changed] == 0} {
 }
 
 # a pin whose access point a new neighbour took stops the router (DRT-1231): its net is routed again too. The error
-# that the router raises is the message's number alone, so the pin is read from the router's output. A level may let
-# the stage pass the routed database on unchanged when the router still stops, with its reason in its route_eco.tcl.
-# tee runs its command as a list, without substitution, so the command is built as one
+# that the router raises is the message's number alone, so the pin is read from the router's output. Should the
+# router still stop, the stage fails. tee runs its command as a list, without substitution, so the command is built
+# as one
 set attempts 0
 set router_output ""
 while {[catch {tee -variable router_output [list detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1]} message]} {
@@ -200,19 +199,7 @@ while {[catch {tee -variable router_output [list detailed_route -output_drc $out
     }
   }
   if {$failure ne ""} {
-    if {!$route_eco_fallback} {
-      error $failure
-    }
-    puts "$failure"
-    # a later round keeps the last round's database
-    if {$round == 1} {
-      puts "route_eco: FALLBACK the routed database of the detailed route stage passes on unchanged"
-      file copy -force $out/detail_route.odb $out/route_eco.odb
-      file copy -force $out/detail_route.v $out/route_eco.v
-    } else {
-      puts "route_eco: FALLBACK the database of round [expr {$round - 1}] passes on unchanged"
-    }
-    exit
+    error $failure
   }
   puts "route_eco: $pin_name has no access point, its net [[$pin getNet] getName] is routed again"
   destroy_net_wire [$pin getNet]

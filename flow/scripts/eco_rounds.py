@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Run the routing ECO stage in rounds while its routed wires show a hold or slew miss, which a round can mend, and
-fail if a miss of any kind stands at the end: a setup miss starts no round, since the repairs of a round work with
-the margins of the first."""
+"""Run the routing ECO stage in rounds while its routed wires show a hold or slew miss, which a round can mend. A
+setup miss starts no round, since the repairs of a round work with the margins of the first. The stage fails when a
+round fails (the router stops); a timing miss that stands after the last useful round is left in route_eco.miss and
+printed, and the stage passes its database on to the final stage and sign-off, which judge it."""
 import argparse
 import os
 import pathlib
@@ -30,8 +31,11 @@ def main():
         text = miss.read_text().strip()
         print(f"eco_rounds: after round {round_number}: {text}", flush=True)
         if "hold" not in text and "slew" not in text:
-            sys.exit(f"eco_rounds: {text} after round {round_number}, which no further round mends")
-    sys.exit(f"eco_rounds: still missing after {args.rounds} rounds: {miss.read_text().strip()}")
+            print(f"eco_rounds: MISS {text} after round {round_number}, which no further round mends; "
+                  f"left to sign-off (route_eco.miss)")
+            return
+    print(f"eco_rounds: MISS still after {args.rounds} rounds: {miss.read_text().strip()}; "
+          f"left to sign-off (route_eco.miss)")
 
 
 if __name__ == "__main__":

@@ -4,11 +4,8 @@
 source flow/txs_top/end_strips.tcl
 hold_clock_cells
 
-# new cells keep a site clear of their neighbours, so that none takes a pin's only access point. Should the router
-# still stop, the routed database passes on unchanged, as the stage's log then says, so that the top still reaches
-# its GDS and sign-off; the misses that the repairs would have mended then stand in the sign-off report
+# new cells keep a site clear of their neighbours, so that none takes a pin's only access point
 set route_eco_padding 1
-set route_eco_fallback 1
 
 # slew repairs aim 20% under the limit, as at global route. Hold keeps 5 ps: at u_bank_7's app_key pins flat timing
 # read 2.7 ps more hold miss than the top did through the bank's view on the first make signoff
