@@ -75,6 +75,11 @@ set_output_delay {*}$configuration -min 0 [get_ports {scan_out[2]}]
 # test_mode routes rst_n around its synchronizers to every register, so it is a timed input here
 set_input_delay {*}$engine -max 4000 [get_ports rst_n]
 set_input_delay {*}$engine -min 0 [get_ports rst_n]
+# the release of rst_n and cfg_rst_n at the reset synchronizers' own asynchronous pins is resolved by the
+# synchronizers, as in the functional mode: at the release every stage but the first holds its reset value at D,
+# and the second stage resolves the first; the bypass to the logic, timed above, is what this mode uses. Timed as
+# removal against the tester clock, they read -68.3 ps at SS on the fifth routed top (runs/top_route_5.rst)
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to [get_pins {*reset*sync*stage_*/RESETN}]
 
 # cfg_clk: configuration port and reset, north
 set configuration_in [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
