@@ -55,13 +55,14 @@
       "tb/txs_fabric.sv",
       "tb/txs_config_master.sv",
       "tb/txs_record_monitor.sv",
+      "tb/txs_bank_env.sv",
       "tb/txs_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +bank_test=free_map",
       "+test=conflict",
       "+test=bucket",
       "+test=window",
@@ -69,7 +70,7 @@
       "+test=backpressure",
       "+test=resets",
       "+test=config",
-      "+test=record_bus",
+      "+test=record_bus +bank_test=release_queue",
       "+test=round_trip",
       "+test=workload",
       "+test=random +seed=7"

@@ -66,6 +66,7 @@
       "tb/txs_fabric.sv",
       "tb/txs_config_master.sv",
       "tb/txs_record_monitor.sv",
+      "tb/txs_bank_env.sv",
       "tb/txs_tb.sv"
     ],
     "inc": [],

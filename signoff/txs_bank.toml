@@ -1,4 +1,6 @@
 include = ["signoff/txs_bank.limits.toml", "signoff/txs_bank.coverage.toml"]
+# the bench judges dut.u_bank_0 inside the top, and in two runs (+bank_test=) a second bank at its own ports,
+# in states of its port contract that the top cannot reach, so both count at a release
 design = "designs/txs_bank.json"
 
 [files]
@@ -12,13 +14,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
-
-# the bank at its own ports, in states of its port contract that the top's bench cannot reach:
-# 512 waiting nodes at once, and every start position of the release queue, also after a reset
-[[extra_bench]]
-top = "txs_bank_tb"
-files = ["tb/txs_tb_pkg.sv", "tb/txs_bank_tb.sv"]
-plusargs = ["+test=free_map", "+test=release_queue"]
 
 [[mode]]
 name = "func"

@@ -134,8 +134,14 @@ module txs_tb;
     .rb_out_data
   );
 
+  // a second bank at its own ports, in reset unless +bank_test= names a test for it
+  txs_bank_env u_bank_env (
+    .clk
+  );
+
   // run control
   string test_name = "smoke";
+  string bank_test = "";
   longint unsigned seed = 1;
   longint cycle = 0;
   longint cycle_limit = 100000;
@@ -2618,6 +2624,9 @@ module txs_tb;
       "window": cycle_limit = 60000;
       default: cycle_limit = 40000;
     endcase
+    if ($value$plusargs("bank_test=%s", bank_test)) begin
+      cycle_limit += u_bank_env.CYCLE_LIMIT;
+    end
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     fork
@@ -2663,6 +2672,12 @@ module txs_tb;
              u_scoreboard.completions_taken, u_scoreboard.completions_dropped, u_record.words_out,
              cycle);
     u_record.summarize();
+
+    // the bank test starts only when the top's test is over, so that the top's stimulus is that of
+    // the test alone
+    if (bank_test != "") begin
+      u_bank_env.run_test(bank_test, seed);
+    end
     print_verdict();
     $finish;
   end

@@ -1,4 +1,6 @@
-module txs_bank_tb;
+module txs_bank_env (
+  input logic clk
+);
   import txs_tb_pkg::*;
 
   // figures of the bank chapter
@@ -9,9 +11,12 @@ module txs_bank_tb;
   localparam int QUIET_BOUND = 300;
   localparam int RESET_EDGES_MAX = 12;
 
-  logic clk = 1'b0;
+  // held in reset until a test starts
   logic rst_n = 1'b1;
-  real period_ns = 1.111;
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+  end
 
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -38,7 +43,7 @@ module txs_bank_tb;
   logic [3:0] rb_out_tag;
   logic [255:0] rb_out_data;
 
-  txs_bank dut (.*);
+  txs_bank u_bank (.*);
 
   // lock list of one key as the port contract fixes it
   class bank_lock;
@@ -86,10 +91,10 @@ module txs_bank_tb;
   int release_credits = QUEUE_DEPTH;
 
   // port observations
-  string test_name = "free_map";
-  longint unsigned seed = 1;
+  string test_name = "";
+  bit active = 0;
   longint cycle = 0;
-  longint cycle_limit = 60000;
+  localparam longint CYCLE_LIMIT = 60000;
   int high_edges = 0;
   int grants_seen = 0;
   int errors_seen = 0;
@@ -297,10 +302,10 @@ module txs_bank_tb;
   endfunction
 
   // ports after every rising edge: rst_n changes only at falling edges, so it reads as sampled
-  always @(posedge clk) begin
+  always @(posedge clk iff active) begin
     #(DRIVE_DELAY);
     cycle++;
-    if (cycle == cycle_limit) begin
+    if (cycle == CYCLE_LIMIT) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
       $display("BENCH FAIL: watchdog");
       $finish;
@@ -653,26 +658,13 @@ module txs_bank_tb;
     end
   endtask
 
-  task automatic run_clock();
-    real high;
-    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(period_ns - high);
-      clk = 1'b1;
-      #(high);
-      clk = 1'b0;
-    end
-  endtask
+  // the bench's verdict stays with the caller
+  task automatic run_test(string name, longint unsigned seed);
+    test_name = name;
+    rng_seed(seed ^ name_hash(test_name));
+    $display("bank test %s seed %0d", test_name, seed);
+    active = 1;
 
-  initial begin
-    read_run_options(test_name, seed, period_ns);
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    fork
-      run_clock();
-    join_none
-
-    #0.001;
-    rst_n = 1'b0;
     repeat (RESET_CYCLES + rng_below(4)) @(negedge clk);
     rst_n = 1'b1;
     wait_swept();
@@ -680,14 +672,12 @@ module txs_bank_tb;
     case (test_name)
       "free_map": test_free_map();
       "release_queue": test_release_queue();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown bank test %s", test_name));
     endcase
 
     wait_quiet("end of test");
-    $display("test %s: %0d appends, %0d releases, %0d grants, %0d release errors, %0d record words, %0d cycles",
+    $display("bank test %s: %0d appends, %0d releases, %0d grants, %0d release errors, %0d record words, %0d cycles",
              test_name, appends_sent, releases_sent, grants_seen, errors_total, record_words, cycle);
-    print_verdict();
-    $finish;
-  end
+  endtask
 
 endmodule
