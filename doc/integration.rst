@@ -782,9 +782,9 @@ top and of flat timing stands in ``signoff/pending`` with its figure, read on th
      - Every bank instance meets setup. Hold misses at FF at ``spine_in`` and ``record_in`` of the eastern
        banks, which the top clocks late, and the top's own misses above appear flat as well.
    * - bank mutants
-     - The bank-level bench lifts the bank's mutant score over the bar. The sign-off command counts it
-       in ordinary runs but not in a release run, where the bank reads 25 of 30 and fails the bar
-       (Verification, Mutants).
+     - The bank tests at the bank's own ports lift the bank's mutant score over the bar, to 27 of 30.
+       They are runs of the design's own bench, which a release counts, but no full release run of the
+       bank has been made with them (Verification, Mutants).
    * - bank hold budgets in shift mode
      - ``shift.sdc`` keeps revision A's minimums at ``spine_in`` (20 ps) and ``spine_out`` (0 ps),
        while ``func.sdc`` has revision B's (-0.7 and -60.8 ps). On the same clock tree and corner the

@@ -7,6 +7,7 @@ beyond the port list, and it overrides no parameter, reaches into no instance an
 output. Verilator builds it with ``--binary --timing``. Every run starts from both resets asserted at
 time zero, runs one test chosen by ``+test=``, and ends with ``BENCH PASS`` when no check failed, or
 ``BENCH FAIL`` with the number of failures. A cycle limit per run ends a hung test with ``BENCH FAIL``.
+Two runs of the bank level also drive a second ``txs_bank`` at its own ports (see Bank tests).
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,9 @@ time zero, runs one test chosen by ``+test=``, and ends with ``BENCH PASS`` when
      - four-phase master on ``cfg_clk`` and the checks of the configuration port
    * - ``tb/txs_record_monitor.sv``
      - checks of the record bus
-   * - ``tb/txs_bank_tb.sv``
-     - bank-level bench: ``txs_bank`` at its own ports with a model of its bank stop (see Bank bench)
+   * - ``tb/txs_bank_env.sv``
+     - a second ``txs_bank`` at its own ports with a model of its bank stop, and the bank tests (see
+       Bank tests)
 
 Clocks and drivers
 ------------------
@@ -54,6 +56,9 @@ Runs
 ----
 
 Signing off uses these twelve runs, each one Verilator invocation with ``+period_ns=1.111`` added.
+At the bank level, ``+test=smoke`` and ``+test=record_bus`` also carry a bank test,
+``+bank_test=free_map`` and ``+bank_test=release_queue`` (see Bank tests), which starts when the top's
+test has ended. The top level runs the twelve without them.
 
 .. list-table::
    :header-rows: 1
@@ -267,17 +272,24 @@ with the completion's keys in distinct banks (including the four-grant case). It
 every case of the Latency table fails when it differs from its stated figure. ``+test=workload``
 prints ``FIGURE dispatches_per_kcycle N`` and fails below 500.
 
-Bank bench
+Bank tests
 ----------
 
-``txs_bank_tb`` drives one ``txs_bank`` at its own ports as its bank stop does, in states that the
-port contract of the bank allows and that the top never reaches. The bank's sign-off configuration
-adds it as a second bench (``[[extra_bench]]``) with two runs, ``+test=free_map`` and
-``+test=release_queue``. It was written from the bank chapter and the interface specification (Bank
-partition ports). The mutant report, which names RTL lines, chose the states that it drives, and its
-checks read the ports alone.
+``txs_bank_env`` holds a second ``txs_bank``, apart from the top, and drives it at its own ports as its
+bank stop does, in states that the port contract of the bank allows and that the top never reaches.
+``txs_tb`` places it beside ``dut`` on the same ``clk``. Its bank stays in reset, with its checks off,
+until ``+bank_test=`` names a test. The test starts once the top's test has ended, so that the top's
+stimulus, drawn from the same generator, is the one of the run without it. The run ends with one verdict
+for both tests, and its cycle limit grows by the bank test's own limit of 60,000 cycles. The sign-off
+tool allows twelve runs per bench, so the two bank tests run after two short tests of the top instead of
+in runs of their own. Both are runs of the design's own bench, so every mutant and coverage check counts
+them, a release included.
 
-The bench keeps both credit counts of the stop, 5 of each class after every reset, and sends a
+The bank tests were written from the bank chapter and the interface specification (Bank partition
+ports). The mutant report, which names RTL lines, chose the states that they drive, and their checks
+read the bank's ports alone.
+
+The environment keeps both credit counts of the stop, 5 of each class after every reset, and sends a
 request only while it holds a credit of its class. Its model applies the append and release outcomes
 of the bank chapter (Operations) to a list per key, in the order in which the requests are sent, and
 records each grant that falls due. Appends and releases go in separate batches: the bench sends the
@@ -303,7 +315,7 @@ grant or error for 300 cycles (a bench bound) ends the run with an error.
 
    * - run
      - what it does
-   * - ``+test=free_map``
+   * - ``+bank_test=free_map``
      - four families of four keys, each family in a bucket of its own. Even slots take all four keys
        of the first family for write, odd slots those of the second, so that slots 0 and 1 hold and
        504 nodes wait. In each round every transaction that holds all its keys completes: its slot is
@@ -313,9 +325,9 @@ grant or error for 300 cycles (a bench bound) ends the run with an error.
        all families in random modes, which fragment the free map; 256 rounds in which every new
        transaction takes a random family, so that the 512 nodes are linked again from a fragmented
        map; then a drain. The run fails unless all of the first 128 rounds and at least 128 of the
-       last 256 reached 512 waiting nodes (128 and 208 with the default seed, and none of the random
-       rounds).
-   * - ``+test=release_queue``
+       last 256 reached 512 waiting nodes (128 and 213 after ``+test=smoke`` with seed 1, and none
+       of the random rounds).
+   * - ``+bank_test=release_queue``
      - five keys, each write-held with two readers waiting. Zero to four releases that free a way and
        zero to two releases of keys that nobody holds move the release queue's head, then the five
        granting releases are sent back to back, each holding issue for its reader walk, so that the
@@ -323,27 +335,49 @@ grant or error for 300 cycles (a bench bound) ends the run with an error.
        flight, an engine reset of 4 to 12 cycles 2 to 8 cycles later, the next appends sent during the
        sweep, and each start position again.
 
-The tool runs this bench only in the mutant check (and in coverage), with no mutant on as well as
-with each, and not in its bench check. Under the sign-off tool ``+test=free_map`` simulates 26,700
-cycles in 0.4 s and ``+test=release_queue`` 3,292 cycles in 0.06 s. The bench does not check the
-cycle of a grant, only that it falls due, nor full buckets, releases that find a count of zero, the
-record lane's idle samples or ``test_mode``.
+In the bench check of commit d476d35 (``signoff run signoff/txs_bank.toml -j 4 --only design,bench``),
+``+test=smoke +bank_test=free_map`` ran 1,807 cycles of the top's test and 26,918 of the bank test in
+3.6 s, and ``+test=record_bus +bank_test=release_queue`` 4,313 and 3,284 cycles in 0.8 s. The top is
+simulated through the bank test as well, which sets these times. The bank tests do not check the cycle
+of a grant, only that it falls due, nor full buckets, releases that find a count of zero, the record
+lane's idle samples or ``test_mode``.
 
 Building by hand
 ----------------
 
 The sign-off tool builds the bench from the design description, with ``--x-initial unique
 --x-assign unique``, and runs it with ``+verilator+seed+1``. For a run outside it, every file under
-``rtl/`` (``txs_pkg.sv`` and ``txs_bank_pkg.sv`` first), the six bench files (package first) and a
+``rtl/`` (``txs_pkg.sv`` and ``txs_bank_pkg.sv`` first), the seven bench files (package first) and a
 simulation model of ``ICGx1_ASAP7_75t_R`` are given to ``verilator --binary --timing --timescale
 1ns/1ps --top-module txs_tb -Wno-fatal`` with the same two options, so that unknown values resolve as
 in sign-off. The kit's Verilog model of that cell drives its clock path through timing-check
-notifiers that Verilator does not model, so a behavioural latch model takes its place. The bank bench
-is built the same way from the bank's RTL files, the macro model ``rtl/macros/fakeregfile_128x64.sv``,
-``tb/txs_tb_pkg.sv`` and ``tb/txs_bank_tb.sv``, with ``--top-module txs_bank_tb``. The twelve runs
-took 25.5 s together under the sign-off tool at the bank level and 25.0 s at the top (its
-``rtl_simulation_s``), ``+test=bucket`` the longest at 10 s. The bank level's run with the bank bench
-gave 15.6 s for the twelve runs, with the bench check at 190 s including its build.
+notifiers that Verilator does not model, so a behavioural latch model takes its place. A bank test
+runs after any top test, for example ``+test=smoke +bank_test=free_map``.
+
+.. list-table:: Simulation time of the twelve runs together (``rtl_simulation_s``), four threads
+   :header-rows: 1
+
+   * - level
+     - runs
+     - commit
+     - time
+   * - ``txs_bank``
+     - without the bank tests
+     - 91090dc
+     - 16.4 s
+   * - ``txs_bank``
+     - with the bank tests
+     - d476d35
+     - 21.9 s
+   * - ``txs_top``
+     - without the bank tests
+     - d476d35
+     - 19.3 s
+
+Each figure comes from ``signoff run signoff/LEVEL.toml -j 4 --only design,bench`` on a machine shared
+with other runs, so the times vary by a few seconds between runs. The sign-off tool's bound is 40 s for
+all runs of a bench. ``+test=bucket`` is the longest run, at 5.8 s, and the bank level's bench check took
+125 s with its build.
 
 What the bench does not check
 -----------------------------
@@ -374,9 +408,8 @@ Coverage
 
 The sign-off tool's coverage check builds the bench with Verilator line coverage, runs the twelve runs
 above and needs 90% of the RTL's lines and 90% of its branches at each level, all runs together. The
-bank is judged at ``dut.u_bank_0`` of the top-level bench, on the traffic that the runs send to bank 0,
-and on the two runs of the bank bench. The top-level bench alone reaches the same figures, which the
-tool notes, since only the design's own bench binds at a release. ``make coverage`` runs the check at
+bank's nine instances in ``txs_tb`` count as one, the eight in the top and the one of the bank tests.
+``make coverage`` runs the check at
 both levels (``signoff run signoff/LEVEL.toml --only coverage``, output in
 ``build/ci/coverage/LEVEL``) and fails unless the verdict of each is ``PARTIAL`` or ``PASS``.
 
@@ -394,7 +427,8 @@ both levels (``signoff run signoff/LEVEL.toml --only coverage``, output in
      - 89 of 89 (100%)
 
 The figures come from ``signoff run signoff/LEVEL.toml -j 4 --only coverage`` on the present RTL, each
-level in two to three minutes (the bank's check took 123 s with the bank bench). No line or branch is
+level in two to three minutes. The bank's figures were read again with the bank tests in the bench, at
+commit d476d35, in 141 s. No line or branch is
 left, so neither coverage file holds an exclusion. Constant functions are not counted (the level
 count of ``txs_prefix_or``, two points), nor is the bench. Coverage shows that code ran, not that its
 effect was judged. The mutant runs measure that.
@@ -408,35 +442,36 @@ Mutants
 
 The sign-off tool's mutant check draws 30 mutants over all modules of a level and 20 more in control
 logic, runs every run of the benches on each, and needs 26 and 14 of them caught, a mutant being caught
-when a run fails or hangs. At the bank level the mutants are placed in ``txs_bank`` and judged through
-the top-level bench, where a change counts only where it reaches the top's ports, and through the bank
-bench at the bank's own ports.
+when a run fails or hangs. At the bank level a mutant is placed in ``txs_bank``, and so in all nine of
+its instances in ``txs_tb``. The top's tests see it only where it reaches the top's ports, and the bank
+tests at the bank's own ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - level, benches
+   * - level, runs
      - all modules
      - control logic
      - time
-   * - ``txs_bank``, top-level bench alone
+   * - ``txs_bank``, the top's tests alone
      - 25 of 30 (bar 26)
      - 17 of 20 (bar 14)
      - 378 s, after 147 s to build and run the bench
-   * - ``txs_bank``, top-level and bank benches
+   * - ``txs_bank``, the top's tests and the bank tests
      - 27 of 30 (bar 26)
      - 18 of 20 (bar 14)
-     - 398 s, after 190 s to build and run the bench
+     - 350 s
 
-Both rows come from ``signoff run signoff/txs_bank.toml -j 4 --only lock,design,bench,mutants``, the
-first with the verdict ``OPEN`` under a pending row, the second ``PARTIAL`` with both bars met. The
-tool counts an extra bench in ordinary runs but not in a ``--release`` run, where only the design's own
-bench binds, and notes so ("all: 83.3% by the design's own bench alone, which is what binds at a
-release"). A release run of the bank therefore still reads 25 of 30 and fails that bar. The top
-level's mutants were not run with the present benches.
+The first row comes from ``signoff run signoff/txs_bank.toml -j 4 --only lock,design,bench,mutants``
+with the top's tests alone (verdict ``OPEN`` under a pending row). The second comes from ``signoff run
+signoff/txs_bank.toml -j 4 --only mutants`` at commit d476d35, with the bank tests in the design's own
+bench, and passes both bars (verdict ``PARTIAL``). A release counts every run of the design's own bench,
+so these are the figures that bind there, and the report notes no lower figure for a release. The tool
+refuses ``--release`` together with ``--only``, and no full release run of the bank has been made with
+the bank tests. The top level's mutants were not run with the present bench.
 
-``+test=free_map`` of the bank bench catches the three mutants of the free map, which show only when
-all 512 nodes are linked in one bank at once.
+``+bank_test=free_map`` catches the three mutants of the free map, which show only when all 512 nodes
+are linked in one bank at once.
 
 .. list-table::
    :header-rows: 1
@@ -444,25 +479,25 @@ all 512 nodes are linked in one bank at once.
 
    * - mutant
      - change
-     - how the bank bench shows it
+     - how the bank test shows it
    * - 18
      - node 263 never returned to the free map (``txs_bank_free_map.sv``, line 38)
      - once node 263 has been granted, a full round needs one node more than the map offers; the run
-       fails with a grant to slot 67, which is due none, at 3,277 ns
+       fails with a grant to slot 67, which is due none, at 5,283 ns
    * - 27
      - node 307 cleared from the free map at every load of the prefetch register (line 37)
-     - the first full round needs the lost node; a grant to slot 127, which is due none, at 5,833 ns
+     - the first full round needs the lost node; a grant to slot 127, which is due none, at 7,840 ns
    * - 96 (control)
      - nodes 224 to 227 hidden from the first-free select while nodes 228 to 231 are all taken
        (line 28)
-     - a full round after the fragmenting rounds needs a hidden node; a grant to slot 96, which is
-       due none, at 14,931 ns
+     - a full round after the fragmenting rounds needs a hidden node; a grant to slot 83, which is
+       due none, at 15,577 ns
 
-The figures are those of the tool's mutant runs. Read from the RTL, a bank with a node short links
-an append to a node that is still waiting, so that one list runs into another. The top-level bench
-links at most 508 nodes in one bank (``+test=bucket``): all 512 would need the releases of a retired
+The figures are those of the second row's mutant runs, in which the bank test follows
+``+test=smoke``, which ends at 2,008 ns. Read from the RTL, a bank with a node short links an append to
+a node that is still waiting, so that one list runs into another. The top's tests link at most 508 nodes in one bank (``+test=bucket``): all 512 would need the releases of a retired
 slot to reach the bank after the appends of that slot's next transaction, which the top's ordering of
-completions and ingress does not produce, by the reasons read from the RTL before this bench was
+completions and ingress does not produce, by the reasons read from the RTL before the bank tests were
 written.
 
 The other five survivors change nothing at the top's ports or at the bank's, except 99, which

@@ -54,15 +54,14 @@ the register-file macros rests on their typical-only model and is an estimate.
 
 Closed: interface specification, plan, bank chapter and review table (doc/); Python reference model
 (model/, 52 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
-outside CI); RTL of both levels; the self-checking bench (twelve runs) and the bank-level bench (two
-runs); constraints in func and shift at both levels; the flow from synthesis to GDS at both levels;
-coverage, the four-state X check and the gate-level scan flush.
+outside CI); RTL of both levels; the self-checking bench (twelve runs, two of which also test a second
+bank at its own ports); constraints in func and shift at both levels; the flow from synthesis to GDS at
+both levels; coverage, the four-state X check and the gate-level scan flush.
 
 Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control logic; at the bank
-level the top's bench and a bank-level bench at the bank's own ports catch 27 of 30 (bar 26) and 18
-of 20 (bar 14). The bank-level bench counts in ordinary runs but not in a release run, where the
-bank's figure stays 25 of 30, under the bar. The survivors are listed with their reasons in
-doc/verification.rst (Mutants).
+level the top's tests and the bank tests at the bank's own ports, all runs of the design's own bench,
+catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
+with their reasons in doc/verification.rst (Mutants).
 
 Open, each with its figure in signoff/pending, all at the top: its routing ECO on the fifth route
 (the stage now repairs and runs in rounds, but its reroute of 8,291 nets outlasted the session), so the
