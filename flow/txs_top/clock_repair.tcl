@@ -170,3 +170,6 @@ puts "clock gates: $gate_buffers delay buffers inserted"
 sta::worst_slack_cmd max
 puts "clock repair hook: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 hold_clock_cells
+# the supplies' global_connect above leaves the placement parasitics stale, and the setup repair then stopped at
+# EST-0104 ("inconsistent parasitics state"); estimated again, the repairs run
+estimate_parasitics -placement
