@@ -112,4 +112,5 @@ proc kit_cell_liberty {corner} {
 # clock tree and routing: setup and hold repaired together at the slow and fast corners
 set repair_corners {slow fast}
 set route_setup_margin 10
-set route_threads 8
+# the router's threads, pinned so that a run repeats; twelve of the machine's fifteen cores
+set route_threads 12
