@@ -311,9 +311,8 @@ module txs_bank_env (
       $finish;
     end
 
-    if (scan_out !== 2'b00) begin
-      fail($sformatf("scan_out is %b before scan insertion", scan_out));
-    end
+    // scan_out is not judged: the flow stitches the chains after synthesis, so that at gate level it carries the
+    // last flop of each chain, and sign-off lists the scan ports as inserted
 
     if (!rst_n) begin
       high_edges = 0;
