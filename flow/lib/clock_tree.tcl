@@ -326,11 +326,89 @@ proc macro_clock_arrivals {pin means} {
   }
   error "clock: no arrival at [[$pin getInst] getName]"
 }
+# a feed net that lies far from the macro reaches its buffer through repeaters at most this far apart along the
+# way, so that the feed's delay is the repeaters' and not that of a long clock wire: on the fifth top route the
+# eastern banks' feed, one net across 211 um with 96 vias, had 4.96 kOhm routed and clocked them 119 ps later than
+# the estimate at global route had it
+proc macro_feed_chain {index feed} {
+  global top clock_macro_buffer clock_macro_reach
+  set buffer [$top findInst clkbuf_macro_$index]
+  foreach inst [$top getInsts] {
+    if {[string match clkrep_macro_${index}_* [$inst getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  [$buffer findITerm A] disconnect
+  set driver [[$feed getFirstOutput] getInst]
+  set from [$driver getBBox]
+  set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+  set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+  set to [$buffer getBBox]
+  set x1 [$to xMin]
+  set y1 [$to yMin]
+  set dbu [$top getDbUnitsPerMicron]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($length) / ($clock_macro_reach * $dbu))) - 1}]
+  set master [[ord::get_db] findMaster $clock_macro_buffer]
+  set net $feed
+  for {set step 1} {$step <= $count} {incr step} {
+    # along the spine first, then across to the pin
+    set travel [expr {double($length) * $step / ($count + 1)}]
+    set run [expr {abs($x1 - $x0)}]
+    if {$travel <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $travel}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($travel - $run)}]
+    }
+    set repeater [odb::dbInst_create $top $master clkrep_macro_${index}_$step]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $top clknet_macro_${index}_$step]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+  }
+  [$buffer findITerm A] connect $net
+  return $count
+}
+# the net that a macro's chain starts from
+proc macro_feed {index} {
+  global top
+  set net [[[$top findInst clkbuf_macro_$index] findITerm A] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkrep_macro_${index}_* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # in rounds: each macro whose registers stand more than the tolerance off the mean moves on to the net that the
-# arrivals as they now stand point to. The delay from the feed net's driver to the pin, wire included, is taken as it
-# stands on the present feed, so a round corrects the wire that the last move changed
+# arrivals as they now stand point to. The delay from the feed net's driver to the pin, repeaters and wire included,
+# is taken as it stands on the present feed, so a round corrects the chain that the last move changed. Each macro
+# ends on the feed of its best round
 set macro_tolerance 10.0
+if {![info exists clock_macro_reach]} {
+  set clock_macro_reach 1e9
+}
+if {![info exists clock_macro_chain_delay]} {
+  set clock_macro_chain_delay 0.0
+}
 if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
+  set best_feeds {}
+  set index -1
+  dict for {macro pins} $macro_pins {
+    set feed [macro_feed [incr index]]
+    macro_feed_chain $index $feed
+  }
+  estimate_parasitics -placement
   for {set round 1} {$round <= 6} {incr round} {
     sta::worst_slack_cmd max
     set means [register_means]
@@ -340,7 +418,7 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
       set buffer [$top findInst clkbuf_macro_[incr index]]
       set pin [lindex $pins 0 0]
       lassign [macro_clock_arrivals $pin $means] clock at_pin
-      set feed [[$buffer findITerm A] getNet]
+      set feed [macro_feed $index]
       set at_feed [clock_net_corner_arrivals $feed $clock]
       if {![dict size $at_feed]} {
         error "clock: no arrival on [$feed getName], which feeds $macro"
@@ -354,21 +432,30 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
         set worst [expr {max($worst, abs($offset))}]
         dict set want $corner [expr {[dict get $at_feed $corner] - $offset}]
       }
+      if {![dict exists $best_feeds $index] || $worst < [lindex [dict get $best_feeds $index] 0]} {
+        dict set best_feeds $index [list $worst $feed]
+      }
       if {$round > 1 && $worst <= $macro_tolerance} continue
       lassign [$pin getAvgXY] found x y
+      set feed_box [[[$feed getFirstOutput] getInst] getBBox]
+      set feed_distance [expr {(abs(([$feed_box xMin] + [$feed_box xMax]) / 2 - $x) + abs(([$feed_box yMin] + [$feed_box yMax]) / 2 - $y)) / double($dbu)}]
       set best_net $feed
       set best_cost ""
       foreach net $tree_nets {
         # a net that a cell drives, never a macro buffer's own net nor another macro's
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL" || [string match clk*_macro_* [[$driver getInst] getName]]} continue
         set arrivals [clock_net_corner_arrivals $net $clock]
         if {![dict size $arrivals]} continue
         set box [[$driver getInst] getBBox]
         set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-        set cost [expr {0.2 * $distance}]
+        # the chain's delay changes with its length; a late feed costs twice an early one, since delay buffers
+        # trim an early macro afterwards and nothing trims a late one
+        set cost [expr {0.05 * $distance}]
+        set chain_change [expr {$clock_macro_chain_delay * ($distance - $feed_distance)}]
         dict for {corner target} $want {
-          set cost [expr {$cost + abs([dict get $arrivals $corner] - $target) / [dict size $want]}]
+          set error [expr {[dict get $arrivals $corner] + $chain_change - $target}]
+          set cost [expr {$cost + ($error > 0 ? 2.0 * $error : -$error) / [dict size $want]}]
         }
         if {$best_cost eq "" || $cost < $best_cost} {
           set best_cost $cost
@@ -376,14 +463,75 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
         }
       }
       if {$best_net eq $feed} continue
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $best_net
+      set repeaters [macro_feed_chain $index $best_net]
       incr moved
       puts "clock: round $round, $macro [format %.1f $worst] ps off the mean, moves from [$feed getName] to\
-        [$best_net getName] (cost [format %.1f $best_cost] ps)"
+        [$best_net getName] (cost [format %.1f $best_cost] ps), $repeaters repeaters"
     }
     estimate_parasitics -placement
     if {!$moved} break
+  }
+  # a macro that the last round moved is measured once more and goes back to the feed of its best round
+  sta::worst_slack_cmd max
+  set means [register_means]
+  set index -1
+  set restored 0
+  dict for {macro pins} $macro_pins {
+    incr index
+    lassign [macro_clock_arrivals [lindex $pins 0 0] $means] clock at_pin
+    set worst 0.0
+    dict for {corner arrival} $at_pin {
+      set offset [expr {$arrival + [dict get $clock_macro_insertion $corner] - [dict get $means $clock $corner]}]
+      set worst [expr {max($worst, abs($offset))}]
+    }
+    lassign [dict get $best_feeds $index] best_worst best_feed
+    if {$worst > $best_worst + 1.0 && [macro_feed $index] ne $best_feed} {
+      macro_feed_chain $index $best_feed
+      incr restored
+      puts "clock: $macro [format %.1f $worst] ps off the mean, back to [$best_feed getName]\
+        ([format %.1f $best_worst] ps)"
+    }
+  }
+  if {$restored} {
+    estimate_parasitics -placement
+  }
+  # an early macro gets delay buffers in front of its own buffer, in rounds
+  set delay_master [[ord::get_db] findMaster $clock_macro_delay_buffer]
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::worst_slack_cmd max
+    set means [register_means]
+    set index -1
+    set trimmed 0
+    dict for {macro pins} $macro_pins {
+      incr index
+      lassign [macro_clock_arrivals [lindex $pins 0 0] $means] clock at_pin
+      set sum 0.0
+      dict for {corner arrival} $at_pin {
+        set sum [expr {$sum + $arrival + [dict get $clock_macro_insertion $corner] - [dict get $means $clock $corner]}]
+      }
+      set offset [expr {$sum / [dict size $at_pin]}]
+      if {$offset >= -$macro_tolerance} continue
+      set count [expr {max(1, int(round(-$offset / $clock_macro_delay)))}]
+      set buffer [$top findInst clkbuf_macro_$index]
+      set box [$buffer getBBox]
+      for {set step 0} {$step < $count} {incr step} {
+        set net [[$buffer findITerm A] getNet]
+        set name clkrep_macro_${index}_d${round}_$step
+        set delay [odb::dbInst_create $top $delay_master $name]
+        set delay_net [odb::dbNet_create $top clknet_macro_${index}_d${round}_$step]
+        $delay_net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delay_net
+        [$buffer findITerm A] connect $delay_net
+        $delay setLocation [$box xMin] [$box yMin]
+        $delay setPlacementStatus PLACED
+      }
+      incr trimmed
+      puts "clock: $macro [format %+.1f $offset] ps from the mean, $count delay buffers"
+    }
+    if {!$trimmed} break
+    estimate_parasitics -placement
   }
   sta::worst_slack_cmd max
   set means [register_means]

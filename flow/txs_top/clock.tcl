@@ -22,6 +22,12 @@ set clock_macro_cluster_diameter 30
 # tree net that starts the bank early by the mean arrival of its own registers, which its views give per corner
 set clock_macro_pins {clk}
 set clock_macro_buffer [kit_cell BUFx8]
+# a bank far from its feed net is reached through repeaters this many um apart
+set clock_macro_reach 50
+# the chain's delay a um, for the choice of a feed, and the delay buffers that trim an early bank
+set clock_macro_chain_delay 0.4
+set clock_macro_delay_buffer [kit_cell BUFx4f]
+set clock_macro_delay 12.0
 set clock_macro_insertion {}
 foreach tag {SS TT FF} {
   if {[file exists $bank_views/txs_bank_clock_$tag.tcl]} {
