@@ -72,35 +72,22 @@ proc move_far_sinks {reach} {
 
 # a leaf whose sinks lie in two groups further apart than the span gets a second buffer of its own kind for the
 # far group, fed from the leaf buffer's own feed, so that the group keeps the leaf's level in the tree
-# the leaves are the nets of buffers named by one of the patterns whose sinks are no buffers: the builder names the
-# register tree's leaf buffers clkbuf_leaf_*, and those of a gated branch clkbuf_*__f_*
-proc split_wide_leaves {span {patterns {clkbuf_leaf_*}}} {
+proc split_wide_leaves {span} {
   set top [ord::get_db_block]
   set dbu [$top getDbUnitsPerMicron]
   set limit [expr {$span * $dbu}]
   set splits 0
   foreach net [$top getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern [[$driver getInst] getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched} continue
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
     set buffer [$driver getInst]
     set sinks {}
-    set buffered 0
     foreach term [$net getITerms] {
       if {[$term isInputSignal]} {
-        if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
-          set buffered 1
-        }
         lappend sinks $term [leaf_centre [$term getInst]]
       }
     }
-    if {$buffered || [llength $sinks] < 4} continue
+    if {[llength $sinks] < 4} continue
 
     # two groups seeded by the sinks nearest to and furthest from the buffer
     lassign [leaf_centre $buffer] x y

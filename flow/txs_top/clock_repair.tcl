@@ -13,10 +13,6 @@ set hold_max_buffer_percent 40
 # it and 16 more clock pins read up to 82.6 ps of slew at TT against 60 (runs/top_route_3.rst)
 source flow/lib/clock_leaves.tcl
 move_far_sinks 25.0
-# a leaf spread over two groups gets a second buffer for the far one, gated leaves too: on the fifth route the
-# leaf of window.slot_entry[110]'s gate drove 12 registers over 31.6 by 27.8 um in the spine with 68 vias, and
-# dispatch.slot_tag[1662] read 81.7 ps of clock slew at TT against 60 (runs/top_route_5.rst)
-split_wide_leaves 25.0 {clkbuf_leaf_* clkbuf_*__f_*}
 
 # the clock gates' branches, trimmed to the other registers' mean arrival. The tree stage moves each gate to the tree
 # net whose arrival suits it best, but the nets' arrivals are coarse steps: on the third routed run the gates'
@@ -174,3 +170,6 @@ puts "clock gates: $gate_buffers delay buffers inserted"
 sta::worst_slack_cmd max
 puts "clock repair hook: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 hold_clock_cells
+# the supplies' global_connect above leaves the placement parasitics stale, and the setup repair then stopped at
+# EST-0104 ("inconsistent parasitics state"); estimated again, the repairs run
+estimate_parasitics -placement
