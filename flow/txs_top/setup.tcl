@@ -80,17 +80,19 @@ set route_layer_adjustments {M2-M7 0.25}
 # M6 pins, M8 and M9 as the mesh
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 3.0}
-# sign-off loads each bank's power at the bank's centre, so a VDD strap of M7 and of M9 runs over every bank's
-# centre column, with its VSS strap west of it, and the pitches divide the bank pitch (15 and 7 to a bank). On a
-# pitch of 10.8 um, the first make signoff's banks with a strap over their centre dropped 3.5 to 5.1% and the
-# others 6.3 to 7.6% (runs/release_1.rst). An offset places the centre line of a pair's first strap, which is VSS.
-# The grid stage sets the M8 straps over the rows' centres
+# sign-off loads each bank's power at the bank's centre, so a VDD strap of M7 runs over every bank's centre
+# column with a VSS strap on either side, and the VSS strap of an M9 pair over it; the pitches divide the bank
+# pitch (15 and 7 to a bank). On a pitch of 10.8 um, the first make signoff's banks with a strap over their
+# centre dropped 3.5 to 5.1% and the others 6.3 to 7.6% (runs/release_1.rst). An offset places the centre line
+# of a pair's first strap, which is VSS. The grid stage sets the M8 straps over the banks' supply rows
 set bank_centre_x [expr {$end_strip + [lindex $bank_size 0] / 2}]
 set m7_pitch [expr {$bank_pitch / 15}]
 set m9_pitch [expr {$bank_pitch / 7}]
 set m7_strap [list width 0.544 spacing 0.192 pitch $m7_pitch offset [expr {fmod($bank_centre_x - 0.736, $m7_pitch)}]]
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap [list width 1.6 spacing 1.6 pitch $m9_pitch offset [expr {fmod($bank_centre_x - 3.2, $m9_pitch)}]]
+set m8_strap {width 1.6}
+# VSS over the centre: with VDD there, the VSS current ran 2.5 um along M8 to its M9 strap, while VDD's M8 carries
+# the current of the one M7 strap at the centre alone
+set m9_strap [list width 1.6 spacing 1.6 pitch $m9_pitch offset [expr {fmod($bank_centre_x, $m9_pitch)}]]
 
 # bank views
 # the library's view lists hold the kit's files alone, so the bank's abstract is added to them here: its LEF
