@@ -164,19 +164,25 @@ the regions.
 Power grid
 ----------
 
-The top's rows have M1 and M2 rails. M5 straps (0.12 um, in pairs every 5.4 um) lift them, and M6 straps
-(0.288 um, in pairs every 10.8 um) join the M5 straps in the spine only, four pairs, so that the spine keeps
-nearly all of its M6 tracks for signals. The thin M5 pairs end short of the east edge, since the last pair would
-stand over the east spine pins (x 627.4 um); the east end strip's rails reach the mesh through its wide M5
-straps. M7 straps (0.544 um) cross the whole die, meet the M6 straps in the spine and drop onto the banks' M6
-supply pins. M8 and M9 (1.6 um) form the mesh that the chip feeds.
+The top's rows have M1 and M2 rails. M5 straps (0.12 um, in pairs every 5.4 um) lift them. M6 straps (0.288 um,
+in pairs) join the M5 straps in three places. The spine has four pairs every 10.8 um, so that it keeps nearly all
+of its M6 tracks for signals. Each row's logic band, between the spine and the record bus pins, has four pairs
+every 5.4 um, since no signal needs M6 there. One more pair runs along the north edge and one along the south
+edge. Over the banks the M6 pairs are cut, and the middle channel of the upper row has none at its north edge,
+where the configuration pins are reached. The thin M5 pairs end short of the east edge, since the last pair would stand
+over the east spine pins (x 627.4 um). The end strips' rails therefore reach M7 through the M6 pairs of the logic
+bands and the edges, each 33 um of M5 or less from any row of the strip. M7 straps (0.544 um) cross the whole die,
+meet the M6 straps and drop onto the banks' M6 supply pins. M8 and M9 (1.6 um) form the mesh that the chip feeds.
 
-Sign-off loads each bank's power at the bank's centre, so the upper layers are set out from the banks. The M7 and M9
-pitches divide the bank pitch of 155.52 um (15 and 7 pairs, 10.368 and 22.217 um), and the M8 pitch divides the
-distance between the two rows' centre lines (5 pairs, 20.723 um). A VDD strap of each layer then runs over every
-bank's centre, above the bank's VDD pin on its centre line, with the VSS strap of the pair 0.736 um (M7) or 3.2 um
-(M8, M9) beside it. Via arrays above M5 use cut pitches of 0.078 um, and 0.114 um between M8 and M9, for the
-deck's spacing rules. The static drop shares the specification's 3% as 0.8% in the bank and 2.2% in the top.
+Sign-off loads each bank's power at the bank's centre, at the middle of every one of the bank's M6 supply pins, so
+the upper layers are set out from the banks. The M7 and M9 pitches divide the bank pitch of 155.52 um (15 and 7
+pairs, 10.368 and 22.217 um). A VDD strap of M7 runs over every bank's centre, with a VSS strap 0.736 um to
+either side. The eastern one covers the banks only and leaves the spine's M7 to its signals. M8 has a pair over
+every supply row of the banks' pins, VDD over VDD and VSS over VSS (1.1 um apart, on the pins' 5.4 um pitch), so
+that each row reaches M8 through its own via arrays. The lower row's pattern continues over the spine up to the
+upper row's. The VSS strap of an M9 pair lies over every bank's centre and its VDD strap 3.2 um east of it. Via
+arrays above M5 use cut pitches of 0.078 um, and 0.114 um between M8 and M9, for the deck's spacing rules. The
+static drop shares the specification's 3% as 0.8% in the bank and 2.2% in the top (Plan, Power).
 
 Routing layers
 --------------

@@ -113,7 +113,7 @@ outline and the pin placement from the bank's abstract.
    * - signal routing
      - M2 to M7
    * - supply pins
-     - the M9 straps of VDD and VSS, 1.6 um wide, a VDD strap over every bank's centre
+     - the M9 straps of VDD and VSS, 1.6 um wide, a VSS strap over every bank's centre
 
 The record bus enters on the west edge and leaves on the east edge at the height of its bank row: bits
 ``[255:0]`` and tag ``[3:0]`` in the upper row, ``[511:256]`` and ``[7:4]`` in the lower row. M8 and M9
@@ -303,8 +303,9 @@ these pins. The M7 straps, 0.544 um wide in VSS and VDD pairs 0.736 um apart fro
 the whole die from south to north on a pitch of 10.368 um, a fifteenth of the bank pitch, so that a VDD
 strap runs over every bank's centre (x 80.622, 236.142, 391.662 and 547.182 um) with the VSS strap of its
 pair to the west. Every crossing of an M7 strap with a bank pin of its net gets a via array with a cut
-pitch of 0.078 um. Above them, M8 has a VDD strap over each row's centre line and M9 one over every
-bank's centre (Floorplan, Power grid). Sign-off loads each bank's power at its centre, so the grid must
+pitch of 0.078 um. A second VSS strap lies 0.736 um east of each bank's centre, over the bank alone. Above
+them, M8 has a pair over every supply row of these pins, VDD over VDD and VSS over VSS, and M9 a VSS strap over
+every bank's centre (Floorplan, Power grid). Sign-off loads each bank's power at its centre, so the grid must
 feed that point directly. The bank's 0.8% share of the static drop counts from its M6 pins, so a chip
 that places the bank must land straps on those pins in the same way.
 
@@ -776,8 +777,9 @@ top and of flat timing stands in ``signoff/pending`` with its figure, read on th
        M3 beside the west end strip's supply straps; the LVS shorts lie among them. The DRC markers lie at
        the west edge's spine pins and beside the west strip's wide M5 straps. No net enters a bank.
    * - static IR drop
-     - With a VDD strap of M7, M8 and M9 stacked over every bank's centre, the top drops 3.37% on VSS at a
-       bank's centre and 3.12% on VDD at the west end strip's outer corner, against its 2.2% share.
+     - The fifth top route dropped 3.37% on VSS at a bank's centre and 3.12% on VDD at the west end strip's
+       outer corner, against the top's 2.2% share. The present grid gives 0.86% and 0.67% on that route's
+       placement (estimate, Plan, Power), but no route of it has been signed off yet.
    * - flat timing
      - Every bank instance meets setup. Hold misses at FF at ``spine_in`` and ``record_in`` of the eastern
        banks, which the top clocks late, and the top's own misses above appear flat as well.

@@ -526,6 +526,44 @@ bank's 61.3 to 45.3 mW), since a static drop is linear in the loads. The bank's 
 share. The top's effective resistance must fall to about 0.4 of that run's, which the mesh over the
 banks' centres has to provide.
 
+The fifth top route, with a VDD strap of M7, M8 and M9 stacked over every bank's centre, still dropped 3.37%
+on VSS at a bank's centre and 3.12% on VDD at the west end strip's outer corner. Its current tables show why.
+Sign-off attaches a bank's load at the middle of each of the bank's M6 supply pins, on the centre column. On
+VDD, that point lay under the M7 strap. On VSS, the current crossed 0.736 um of each 0.288 um pin (0.97 ohm) to
+its M7 strap, and since M7 is 0.74 ohm/um, only the three VSS rows under an M8 strap carried much of it (11.7,
+11.0 and 8.1 mA of 64.7 mA). The end strips' rows reached the mesh only through 58 um of M5 down to the spine.
+
+The present grid answers each of these (Floorplan, Power grid). An M8 pair over every supply row of the bank
+lets 20 of the 21 rows at the centre reach M8 through their own via arrays, a second VSS strap of M7 east of
+the centre halves the pin's resistance, and the VSS strap of M9 over the centre takes VSS up without a run
+along M8. The strips' rows reach M7 through M6 pairs in the rows' logic bands and along the north and south
+edges. The drop at a bank's centre over the bank's 64.7 mA gives the effective resistance to it.
+
+.. list-table:: Top grid, static drop on the fifth route's placement (estimate)
+   :header-rows: 1
+
+   * - grid
+     - worst VDD
+     - worst VSS
+     - at the worst bank centre, VDD and VSS
+     - effective resistance, VDD and VSS
+   * - fifth route
+     - 3.12%, west strip corner
+     - 3.37%, ``u_bank_4``
+     - 8.4 mV, 23.6 mV
+     - 0.130 ohm, 0.365 ohm
+   * - present
+     - 0.86%, ``u_bank_3``
+     - 0.67%, every bank
+     - 6.0 mV, 4.7 mV
+     - 0.093 ohm, 0.073 ohm
+
+The present grid's figures are what-if runs on the fifth route's database (runs/top_grid.rst): its supply
+wiring is replaced by the present grid, the signal wiring and every instance's power are that run's, and the
+drop is solved as sign-off solves it. Both rails are within the 0.238 ohm budget, at 0.39 and 0.31 of it. The
+top's own cells drop at most 0.84% on VDD and 0.65% on VSS, in the end strips. With the bank's 0.746% from its
+own sign-off (runs/top_route_5.rst), the two levels add to 1.61% of the 3%.
+
 Test
 ----
 

@@ -167,3 +167,5 @@ every figure that touches it is an estimate.
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.
+
+:doc:`top_grid` measures candidate top grids against sign-off's static IR check on the fifth top route's database.

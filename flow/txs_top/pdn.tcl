@@ -115,8 +115,8 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # M8 pairs over every supply row of the banks' M6 pins, taken from the bank view. M7 is 0.74 ohm/um, so only
-# the rows under an M8 strap carried current: with a pair every 20.7 um, three of the ten VSS rows took 60% of
-# a bank's (fifth route). The lower row's pattern runs on over the spine
+# the rows under an M8 strap carried current: with a pair every 20.7 um, three of the ten VSS rows took over
+# half of a bank's (fifth route). The lower row's pattern runs on over the spine
 set bank_master [[$top findInst u_bank_0] getMaster]
 set bank_middle [expr {[$bank_master getHeight] / 2.0 / $dbu}]
 set vss_rows {}

@@ -43,7 +43,7 @@ the register-file macros rests on their typical-only model and is an estimate.
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
 | SLVT share | at most 25% | routed top 3.5% (bank 0%) | `make check-vt-share`, [top, fifth route](runs/top_route_5.rst) |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.746%; top 3.12% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), 7.59% before the straps over the banks' centres; sum 4.118%; estimates | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst) |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.746%; top 3.12% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), 7.59% before the straps over the banks' centres; sum 4.118%; the present grid on that placement 0.86% VDD and 0.67% VSS, sum 1.61%; estimates | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst), [top grid](runs/top_grid.rst) |
 | power, bank | none stated | 45.3 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [bank, sixth route](runs/bank_route_6.rst) |
 | clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 27.8 ps at TT; port registers up to 13.6 ps at SS; insertion 215 ps, skew 24 ps | [bank, sixth route](runs/bank_route_6.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
