@@ -560,8 +560,9 @@ edges. The drop at a bank's centre over the bank's 64.7 mA gives the effective r
 
 The present grid's figures are what-if runs on the fifth route's database (runs/top_grid.rst): its supply
 wiring is replaced by the present grid, the signal wiring and every instance's power are that run's, and the
-drop is solved as sign-off solves it. Both rails are within the 0.238 ohm budget, at 0.39 and 0.31 of it. The
-top's own cells drop at most 0.84% on VDD and 0.65% on VSS, in the end strips. With the bank's 0.746% from its
+drop is solved as sign-off solves it. Sign-off's own grid and IR checks on that database read the same 0.86%
+and 0.67%. Both rails are within the 0.238 ohm budget, at 0.39 and 0.31 of it. The top's own cells drop at most
+0.84% on VDD and 0.65% on VSS, in the end strips. With the bank's 0.746% from its
 own sign-off (runs/top_route_5.rst), the two levels add to 1.61% of the 3%.
 
 Test

@@ -99,6 +99,23 @@ With the committed grid the drop is spread as follows.
 At the bank's 64.7 mA, the drop at the worst bank centre gives 0.093 ohm on VDD and 0.073 ohm on VSS from
 the M9 pins to the centre, against 0.130 and 0.365 ohm on the fifth route (Plan, Power).
 
+Sign-off on the committed grid
+------------------------------
+
+``signoff run signoff/txs_top.toml -j 3 --only grid,ir`` on the what-if database of the committed grid, with
+the fifth route's netlist and the bank's own sign-off for its power:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 261 s
+   drop/VDD  0.85957 % (at most 2.2), 6.02 mV at u_bank_3 (547.182, 29.456)
+   drop/VSS  0.67143 % (at most 2.2), 4.7 mV at u_bank_7 (547.182, 133.072)
+   FAIL  ir           2 of 3 items passed, 830 s
+         fail pending/*: nothing fails under the pending row txs_top:ir: remove the row
+
+Both drops pass. The check fails only on the pending row, which stays while the routed build holds the fifth
+route's grid, and goes once a route of the new grid is signed off.
+
 Grid stage
 ----------
 
