@@ -164,6 +164,14 @@ every figure that touches it is an estimate.
      - 0 before the repairs, 127 after (spine, x 500 to 600 um)
      - 86 router violations, 80 in sign-off's routing check; 8 deck markers on the sample
      - 48,689 top cells, 74.9% of the core with the banks counted
+   * - :doc:`top_trial_6`
+     - detailed route, on the fifth route's placement with the new grid and repeated bank clock feeds
+     - -103.2 at global route (estimated); -83.4 after the detailed route (extracted, flow timing)
+     - -2,114 after the detailed route
+     - -26.7 after the detailed route (FF)
+     - 0 before the repairs, 54 after
+     - 36 router violations (86 on the fifth route); not signed off
+     - 2,243 hold cells (6,782 on the fifth route)
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.
