@@ -471,6 +471,14 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
     estimate_parasitics -placement
     if {!$moved} break
   }
+  # a macro's registers' offset from the other registers' mean at each corner, by its insertion delay
+  proc macro_offsets {pin means} {
+    global clock_macro_insertion
+    lassign [macro_clock_arrivals $pin $means] clock at_pin
+    return [dict map {corner arrival} $at_pin {
+      expr {$arrival + [dict get $clock_macro_insertion $corner] - [dict get $means $clock $corner]}
+    }]
+  }
   # a macro that the last round moved is measured once more and goes back to the feed of its best round
   sta::worst_slack_cmd max
   set means [register_means]
@@ -478,12 +486,7 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
   set restored 0
   dict for {macro pins} $macro_pins {
     incr index
-    lassign [macro_clock_arrivals [lindex $pins 0 0] $means] clock at_pin
-    set worst 0.0
-    dict for {corner arrival} $at_pin {
-      set offset [expr {$arrival + [dict get $clock_macro_insertion $corner] - [dict get $means $clock $corner]}]
-      set worst [expr {max($worst, abs($offset))}]
-    }
+    set worst [tcl::mathfunc::max {*}[lmap offset [dict values [macro_offsets [lindex $pins 0 0] $means]] {expr {abs($offset)}}]]
     lassign [dict get $best_feeds $index] best_worst best_feed
     if {$worst > $best_worst + 1.0 && [macro_feed $index] ne $best_feed} {
       macro_feed_chain $index $best_feed
@@ -504,12 +507,8 @@ if {[info exists clock_macro_insertion] && [dict size $macro_pins]} {
     set trimmed 0
     dict for {macro pins} $macro_pins {
       incr index
-      lassign [macro_clock_arrivals [lindex $pins 0 0] $means] clock at_pin
-      set sum 0.0
-      dict for {corner arrival} $at_pin {
-        set sum [expr {$sum + $arrival + [dict get $clock_macro_insertion $corner] - [dict get $means $clock $corner]}]
-      }
-      set offset [expr {$sum / [dict size $at_pin]}]
+      set offsets [dict values [macro_offsets [lindex $pins 0 0] $means]]
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
       if {$offset >= -$macro_tolerance} continue
       set count [expr {max(1, int(round(-$offset / $clock_macro_delay)))}]
       set buffer [$top findInst clkbuf_macro_$index]
