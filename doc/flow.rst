@@ -302,6 +302,14 @@ placement, trial databases not kept):
   moves therefore go in up to six rounds, each on the arrivals as they then stand, for every bank still more than
   10 ps off; on the trial tree four rounds left them from -21 to +27 ps at SS and -14 to +7 ps at FF. The stage
   logs each round's moves and each bank's final offset.
+- A bank's feed reaches its buffer through repeaters (``clock_macro_reach``, 50 um apart), first along the spine and
+  then across to the pin, rebuilt at every move. On the fifth route both eastern banks hung on one net from the
+  register tree's root across 211 um, routed with 96 vias to 4.96 kOhm, and were clocked 119 ps later on the
+  extracted wires than on the global route's estimate, which counts clock wires at M6's resistance. A move counts
+  the chain's change of delay with its length (0.4 ps a um), a late choice weighs twice an early one, each bank
+  ends on the feed of its best round, and a bank still more than 10 ps early gets delay buffers (BUFx4f, about
+  12 ps each) in front of its buffer. On the fifth route's placement the banks then stood from -15.6 to +8.1 ps at
+  the tree stage and from -26.6 to +21.3 ps at SS on the routed wires (runs/top_trial_6.rst).
 
 The top's ``flow/txs_top/clock_repair.tcl`` then corrects the built tree in two steps, ahead of the repairs and on
 the estimated wires at SS and FF together. The figures below are from trials of these steps on the trees of the
