@@ -306,8 +306,10 @@ After every rising edge the bench checks that a grant goes to a slot that is due
 ``rel_error`` comes only for a release of a key that nobody holds, that no credit comes with all
 credits home, that every output is low at an edge at which ``rst_n`` is low, that ``swept`` is low
 after the first 127 edges with ``rst_n`` high and high from the 128th, that ``rb_out_*`` repeats the
-record lane's valid word one edge later, and that ``scan_out`` is 0. A batch that sees no credit,
-grant or error for 300 cycles (a bench bound) ends the run with an error.
+record lane's valid word one edge later. It checked that ``scan_out`` is 0 too, until sign-off's gate-level
+runs of the release (runs/release_1_0.rst) failed on it: the flow stitches the chains after synthesis, so that
+at gate level ``scan_out`` carries each chain's last flop, and sign-off lists the scan ports as inserted. A batch
+that sees no credit, grant or error for 300 cycles (a bench bound) ends the run with an error.
 
 .. list-table::
    :header-rows: 1
