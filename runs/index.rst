@@ -172,6 +172,22 @@ every figure that touches it is an estimate.
      - 0 before the repairs, 54 after
      - 36 router violations (86 on the fifth route); not signed off
      - 2,243 hold cells (6,782 on the fifth route)
+   * - :doc:`release_1_0` (bank)
+     - GDS and full sign-off from a fresh clone: SIGNOFF PASS, also at the release bars
+     - +21.7 in sign-off (func, SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,056 um2 of cells, 54.1% of the core
+   * - :doc:`release_1_0` (top)
+     - detailed route; ECO and sign-off not recorded
+     - -72.1 at global route (estimated); -117.1 on the routed wires before the ECO
+     - -3,835 before the ECO
+     - -32.3 before the ECO (FF)
+     - 74 before the repairs, 144 after
+     - 65 router violations
+     - 5,544 hold cells
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.

@@ -13,11 +13,19 @@ The top at global route of an earlier run: [doc/images/txs_top_global_route.png]
 
 ## Status
 
-The design is not signed off. The bank is: its sixth route gives SIGNOFF PASS in func and shift
-([bank, sixth route](runs/bank_route_6.rst), commit f4ad1dd), with setup +31.4 ps at SS, hold +4.0 ps at
-FF, clock slew 27.8 ps at TT, IR drop 0.746% against its 0.8% share, DRC, LVS and routing clean, and 27 of
-30 mutants caught. Its tree's spread leaves are now split, and its routing ECO runs in rounds until the
-extracted wires show no hold or slew miss.
+The design is not signed off. The bank is, at the release bars: release 1.0 (commit 7fc51ba, [release
+1.0](runs/release_1_0.rst)) rebuilt both levels from a fresh clone, and `signoff run --release` gives the bank
+SIGNOFF PASS with setup +21.7 ps at SS, hold +4.6 ps at FF, clock slew 28.1 ps at TT, IR drop 0.748% against its
+0.8% share, DRC, LVS and routing clean, and 27 of 30 mutants caught with the bank tests now in the main bench.
+The release's top reached the detailed route with 65 router violations, setup -117.1 ps and hold -32.3 ps on its
+extracted wires before the routing ECO (the held slot's 128-way look-up ahead of the completion's accept is now
+the worst path); its ECO and sign-off are not recorded yet.
+
+After the release, main carries two changes tried on the fifth route's placement to the detailed route and not
+yet signed off ([top trial](runs/top_trial_6.rst), [top grid](runs/top_grid.rst)): each bank's clock feed runs
+through repeaters, which held the banks' clock pins within 27 ps of the register mean on routed wires (the eastern
+banks were 99 ps late) and took the hold cells from 6,782 to 2,243; and a top grid whose static IR drop on that
+placement reads 0.86% on VDD and 0.67% on VSS (estimates, sign-off's own IR check on a what-if database).
 
 The top's fifth route ([top, fifth route](runs/top_route_5.rst), commit f1b1a06) fixed the causes of the
 first `make signoff` run's misses: a registered `cmp_ready`, the stops' own `app_slot` registers, the record
@@ -33,9 +41,9 @@ the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +31.4 ps in sign-off (func, SS), SIGNOFF PASS | [bank, sixth route](runs/bank_route_6.rst) |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +21.7 ps in sign-off (func, SS), SIGNOFF PASS at the release bars | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
 | engine clock at SS, top | 1,111 ps | -128.7 ps in sign-off (func, SS, 47 endpoints), without the routing ECO; flat: every bank instance meets setup (spine_in +292.8 ps or more) | [top, fifth route](runs/top_route_5.rst), [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.0 ps (FF); top -35.2 ps (FF, 385 endpoints), removal -68.3 ps (shift, SS, rst_n), without the routing ECO; flat: bank ports down to -19.6 ps (FF, record_in at u_bank_7) | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.6 ps (FF, release 1.0); top -35.2 ps (FF, 385 endpoints), removal -68.3 ps (shift, SS, rst_n), without the routing ECO; flat: bank ports down to -19.6 ps (FF, record_in at u_bank_7) | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst) |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [top, fifth route](runs/top_route_5.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -43,9 +51,9 @@ the register-file macros rests on their typical-only model and is an estimate.
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
 | SLVT share | at most 25% | routed top 3.5% (bank 0%) | `make check-vt-share`, [top, fifth route](runs/top_route_5.rst) |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.746%; top 3.12% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), 7.59% before the straps over the banks' centres; sum 4.118%; the present grid on that placement 0.86% VDD and 0.67% VSS, sum 1.61%; estimates | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst), [top grid](runs/top_grid.rst) |
-| power, bank | none stated | 45.3 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [bank, sixth route](runs/bank_route_6.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 27.8 ps at TT; port registers up to 13.6 ps at SS; insertion 215 ps, skew 24 ps | [bank, sixth route](runs/bank_route_6.rst) |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.748% (release 1.0); top 3.12% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), 7.59% before the straps over the banks' centres; sum 4.118%; the present grid on that placement 0.86% VDD and 0.67% VSS, sum 1.61%; estimates | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst), [top grid](runs/top_grid.rst) |
+| power, bank | none stated | 45.4 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 28.1 ps at TT; port registers within 16.6 ps of the mean; insertion 216.9 ps, skew 28.0 ps | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,684 or 1,685 through the banks, 26,958 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [top, fifth route](runs/top_route_5.rst) |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
