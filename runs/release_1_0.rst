@@ -87,5 +87,78 @@ Bank, ``signoff run signoff/txs_bank.toml -j 3 --record`` and ``signoff run sign
 
 The release run on commit ade95ee had failed only ``gatesim``, on the bench's ``scan_out`` check (above).
 
-Top: this record ends at the start of the top's routing ECO; the ECO, the final stage, the top's sign-off runs,
-the hand-off and the own checks of this build are not recorded here.
+The top's routing ECO (round 1: 893 new or resized cells, 2,682 beside them, 5,119 nets to route again) did not
+end within the session. Its router began at 27,956 violations, stopped at DRT-1231 on ``ingress.spare_key[36]``'s
+SE pin, and began again at 55,934 after that pin's net was unrouted; with the process at 21 GB and the machine's
+memory nearly spent, it was stopped 50 minutes in, so that the sign-off runs could go on. As on the fifth route,
+the final stage and the stream then ran by hand on the detailed route's database (copied in as ``route_eco.odb``,
+as the removed fallback would have passed it on), in a build folder of their own holding copies of this build's
+bank and top results, from a checkout of 7fc51ba. Sign-off, flat timing, the own checks and the hand-off read
+that folder.
+
+Top, ``signoff run signoff/txs_top.toml -j 7`` on that folder, without ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txs_top (not signed off): 19 passed; failed: gatesim, size, equiv, record; open: routing, ir,
+     drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   levels      passes: the bank's run (above) says PASS
+   gatesim, size, equiv   no synthesis netlist in the copied folder (build/txs_top/synth.v was not copied
+               before the run); run again with it (--only size,equiv,gatesim): not finished when
+               this record was written
+   record      the run was made without --record, so runs/signoff.csv keeps the fifth route's top figures;
+               exceptions 21 against 20 recorded (the shift mode's new exception) and hold changed
+   setup       -117.1 ps at SS on 87 endpoints: completion.held_slot[2] into completion.completion_abort (and
+               _fault, _commit, _rejected), the 128-way look-up of the held slot's state ahead of accept; the
+               fifth route's release credit path (-128.7 ps) is no longer among the worst
+   hold        SS -2.8 ps (1 endpoint), TT -20.0 ps (15), FF -32.3 ps (298): app_key[486] into
+               dispatch.slot_tag[50]'s scan input and like short paths; shift as func, the removal from rst_n
+               at the reset synchronizers (-68.3 ps on the fifth route) excepted with its reason
+   slew        69 pins over 320 ps at SS, 22 at TT, 26 at FF: the window's entry gates' SE pins on
+               test_mode's net (up to 596.1 ps), which the ECO's slew repair was to mend
+   clocks      clock slew 68.2 ps at TT on 5 of 9,088 pins (dispatch.slot_tag[1198]'s leaf); port skew within
+               the bar at every corner (63.3 ps at FF on the fifth route)
+   LVS         4 shorts: VDD and VSS to signal nets and two between signal nets, where the router left
+               violations for the ECO
+   routing     51 violations (80): 32 in the spine at x 550 to 600 um, 12 in the east end strip, 7 at the west
+               end strip (M3 shorts to VDD at x 2.5 um)
+   DRC         7 markers in 3 rules on the deck's sample, all in the spine at x 555 to 558 um (M4.AUX.3,
+               M4.S.2, V6.S.1-2-3); the west edge's M4.S.1 and M3.W.1 markers of the fifth route are gone
+   IR          3.10% VDD at the west end strip's outer corner, 3.37% VSS at u_bank_4's centre (the fifth
+               route's grid)
+   power 387.4 mW, 362.8 of it the banks' register files (estimate); 49,790 top cells, 74.9% of the core with
+   the banks counted; wire 879,460 um, 680,936 vias
+
+Top, ``signoff run signoff/txs_top.toml -j 4 --release`` on the same folder: not finished when this
+record was written; the release bars fail it in any case on the open items above.
+
+Flat timing (``make flat-timing`` with the final netlists and SPEF named, 1,116 s; runs/flat_timing.rst): every
+bank instance meets setup, ``spine_in`` +202.9 ps or more; hold at FF misses at ``spine_in`` of ``u_bank_7``
+and ``u_bank_3`` (-18.9 and -13.1 ps), ``spine_out`` of ``u_bank_4`` and ``u_bank_0`` (-8.6 and -2.4 ps), the
+record lane into ``u_bank_7`` (-3.6 ps) and ``u_bank_4``'s ``scan_out`` (-1.0 ps); 28 rows with negative slack.
+
+.. code-block:: text
+
+   scan-flush-bank, scan-flush: bank 2 chains of 1,119; top 16 chains of 1,684 or 1,685 (PASS)
+   check-utilization:  bank 54.1% (band 51.7 to 54.5%), top's own cells 25.2% of the core less the banks
+                       (limit 45%) (PASS)
+   check-vt-share:     top 2.9% SLVT, bank 0.0%, whole design 0.8% (PASS)
+   check-bank-master:  eight instances of one master, one bank cell in the top's GDS equal to the bank's
+                       GDS (PASS)
+   check-clock-tree:   top port registers up to 58.8 ps from the mean at SS (limit 55.6); flat up to 81.5
+                       ps at SS, the banks' registers at a mean of 600.0 ps (u_bank_0, u_bank_4) to 680.7 ps
+                       (u_bank_3, u_bank_7) against the top's 671.4 ps (FAIL)
+   check-ir-total:     0.748% + 3.372% = 4.120% against 3% (FAIL)
+   make handoff HANDOFF_BUILD=that folder: 18 views copied; the read-back
+                       had not ended when this record was written
+
+The planted inputs of the own checks (``checks-bad``, ``scan-flush-bad``) were not run in this release.
+
+What this release decided:
+
+- The bank signs off, in sign-off and at the release bars, from a fresh clone.
+- The credit counter's restructuring removed the fifth route's worst setup path; the held slot's look-up ahead
+  of accept is next.
+- The top's routing ECO cannot finish within a session on this database: its router restarts the whole die
+  after each pin without access point. Fewer hold cells before routing (runs/top_trial_6.rst: 2,243 against
+  5,544 here) and a leaner ECO are the next steps.

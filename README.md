@@ -7,55 +7,56 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The routed top of its fifth route: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_routed.png)
+![The routed top of release 1.0: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_release.png)
 
 The top at global route of an earlier run: [doc/images/txs_top_global_route.png](doc/images/txs_top_global_route.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
 
 ## Status
 
-The design is not signed off. The bank is, at the release bars: release 1.0 (commit 7fc51ba, [release
-1.0](runs/release_1_0.rst)) rebuilt both levels from a fresh clone, and `signoff run --release` gives the bank
-SIGNOFF PASS with setup +21.7 ps at SS, hold +4.6 ps at FF, clock slew 28.1 ps at TT, IR drop 0.748% against its
-0.8% share, DRC, LVS and routing clean, and 27 of 30 mutants caught with the bank tests now in the main bench.
-The release's top reached the detailed route with 65 router violations, setup -117.1 ps and hold -32.3 ps on its
-extracted wires before the routing ECO (the held slot's 128-way look-up ahead of the completion's accept is now
-the worst path); its ECO and sign-off are not recorded yet.
+The design is not signed off. Release 1.0 (commit 7fc51ba, [release 1.0](runs/release_1_0.rst)) rebuilt both
+levels from a fresh clone.
+
+- The bank gives SIGNOFF PASS in sign-off and at the release bars (`signoff run --release`): setup +21.7 ps at
+  SS, hold +4.6 ps at FF, clock slew 28.1 ps at TT, IR drop 0.748% against its 0.8% share, DRC, LVS and routing
+  clean, 27 of 30 mutants caught with the bank tests now in the main bench.
+- The top's routing ECO did not end within the session (its router restarted after a pin lost its access
+  point, and began again at 55,934 violations), and was stopped. The top was therefore signed off from its
+  detailed route's database, as the fifth route was: SIGNOFF FAIL, 19 checks passed, `levels` among them
+  on the bank's PASS.
+- The top's misses: setup -117.1 ps at SS on 87 endpoints (the held slot's 128-way look-up ahead of the
+  completion's accept; the fifth route's release credit path now meets); hold -32.3 ps at FF on 298 endpoints;
+  69 slew pins at SS on `test_mode`'s net to the window's gates; clock slew 68.2 ps at TT on 5 pins; 4 LVS shorts
+  and 51 routing violations, most in the crowded spine at x 550 to 600 um, where the detailed router left 65 for
+  the ECO; 7 DRC markers there; IR 3.10% on VDD and 3.37% on VSS against 2.2% (the fifth route's grid).
+  `gatesim`, `size` and `equiv` failed only because the top's synthesis netlist was left out of the folder
+  that the run read, and `record` because that run was made without `--record`.
+- Flat timing meets setup at every bank instance and misses hold at FF by up to 18.9 ps (`spine_in` of
+  `u_bank_7`). The bank-level and release-level results are in [release 1.0](runs/release_1_0.rst).
 
 After the release, main carries two changes tried on the fifth route's placement to the detailed route and not
 yet signed off ([top trial](runs/top_trial_6.rst), [top grid](runs/top_grid.rst)): each bank's clock feed runs
 through repeaters, which held the banks' clock pins within 27 ps of the register mean on routed wires (the eastern
 banks were 99 ps late) and took the hold cells from 6,782 to 2,243; and a top grid whose static IR drop on that
-placement reads 0.86% on VDD and 0.67% on VSS (estimates, sign-off's own IR check on a what-if database).
-
-The top's fifth route ([top, fifth route](runs/top_route_5.rst), commit f1b1a06) fixed the causes of the
-first `make signoff` run's misses: a registered `cmp_ready`, the stops' own `app_slot` registers, the record
-edge registers in their strips (global routing went from 262 gcells over, on one net through a bank, to 0
-before its repairs), the east edge's pins clear of the grid, leaf moves within a tree, the tree held through
-the repairs, and VDD straps stacked over every bank's centre (IR drop from 7.59% to 3.37%). Its routing ECO,
-which now runs its repairs, rerouted 8,291 nets and outlasted the session, so that top was signed off without
-it: SIGNOFF FAIL, with setup -128.7 ps at SS (the completion's release credits), hold -35.2 ps at FF on 385
-endpoints, 199 slew pins, port skew 63.3 ps at FF, clock slew 81.7 ps at TT, 5 LVS shorts where the router left
-86 violations, and IR 3.37% against 2.2%. Flat timing meets setup at every bank instance (spine_in +292.8 ps
-or more, -110.6 ps before) and misses hold by up to 19.6 ps at the eastern banks. Every figure that touches
-the register-file macros rests on their typical-only model and is an estimate.
+placement reads 0.86% on VDD and 0.67% on VSS (estimates, sign-off's own IR check on a what-if database). Every
+figure that touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +21.7 ps in sign-off (func, SS), SIGNOFF PASS at the release bars | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | -128.7 ps in sign-off (func, SS, 47 endpoints), without the routing ECO; flat: every bank instance meets setup (spine_in +292.8 ps or more) | [top, fifth route](runs/top_route_5.rst), [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.6 ps (FF, release 1.0); top -35.2 ps (FF, 385 endpoints), removal -68.3 ps (shift, SS, rst_n), without the routing ECO; flat: bank ports down to -19.6 ps (FF, record_in at u_bank_7) | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst) |
+| engine clock at SS, top | 1,111 ps | -117.1 ps in sign-off (func, SS, 87 endpoints), without the routing ECO; flat: every bank instance meets setup (spine_in +202.9 ps or more) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.6 ps (FF); top -32.3 ps (FF, 298 endpoints), without the routing ECO, shift as func; flat: bank ports down to -18.9 ps (FF, spine_in at u_bank_7) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
-| sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [top, fifth route](runs/top_route_5.rst) |
+| sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | routed top 3.5% (bank 0%) | `make check-vt-share`, [top, fifth route](runs/top_route_5.rst) |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.748% (release 1.0); top 3.12% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), 7.59% before the straps over the banks' centres; sum 4.118%; the present grid on that placement 0.86% VDD and 0.67% VSS, sum 1.61%; estimates | [bank, sixth route](runs/bank_route_6.rst), [top, fifth route](runs/top_route_5.rst), [top grid](runs/top_grid.rst) |
+| SLVT share | at most 25% | routed top 2.9%, bank 0%, whole design 0.8% | `make check-vt-share`, [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.748%; top 3.10% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), sum 4.120%; the grid now on main 0.86% VDD and 0.67% VSS on the fifth route's placement, sum 1.61%; estimates | [release 1.0](runs/release_1_0.rst), commit 7fc51ba; [top grid](runs/top_grid.rst) |
 | power, bank | none stated | 45.4 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
 | clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 28.1 ps at TT; port registers within 16.6 ps of the mean; insertion 216.9 ps, skew 28.0 ps | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
-| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,684 or 1,685 through the banks, 26,958 flops; both flushed at gate level on the routed netlists | `make scan-flush`, [top, fifth route](runs/top_route_5.rst) |
+| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,684 or 1,685 through the banks; both flushed at gate level on the routed netlists | `make scan-flush`, [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
 
 ## Closed and open
@@ -71,15 +72,19 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, each with its figure in signoff/pending, all at the top: its routing ECO on the fifth route
-(the stage now repairs and runs in rounds, but its reroute of 8,291 nets outlasted the session), so the
-hold misses (-35.2 ps at FF), the 199 slew pins, the 80 routing violations and 5 LVS shorts that it was
-to mend stand in sign-off; setup at the completion's release credits (-128.7 ps); the engine reset's
-removal in shift; port skew at FF and clock slew on one leaf; 8 DRC markers at the west edge; IR drop
-(3.37% against 2.2%); and, from those, the own clock-tree and IR-sum checks and flat timing's hold at
-the eastern banks. The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)); the
-RTL is frozen but for the completion port's skid buffer and the stops' kept slot registers, each with
-its reason in the run record; `make signoff` has run once from a clean checkout, on earlier commits.
+Open, each with its figure in signoff/pending, all at the top, on release 1.0's build: the routing ECO,
+which did not end within the session (its router restarted at a pin without access point and began again
+at 55,934 violations), so the hold misses (-32.3 ps at FF), 69 slew pins, 51 routing violations, 4 LVS shorts
+and 7 DRC markers that it was to mend stand in sign-off; setup at the held slot's look-up ahead of the
+completion's accept (-117.1 ps); clock slew on one leaf (68.2 ps at TT); IR drop (3.37% against 2.2%); and,
+from those, the own clock-tree and IR-sum checks and flat timing's hold at the banks' ports. The grid and bank
+clock feeds now on main address the IR drop and the banks' clock spread, on a trial to the detailed route only
+([top trial](runs/top_trial_6.rst)). The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst));
+the RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers and the credit
+counter's last-select form, each with its reason in the run record. The target `make signoff` ran once from a
+clean checkout on earlier commits; for release 1.0 its layout targets ran from a fresh clone and its sign-off
+steps by hand, and the top's `signoff run --release` is recorded only as far as
+[release 1.0](runs/release_1_0.rst) says.
 
 ## Tools
 
