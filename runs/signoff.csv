@@ -1,18 +1,18 @@
 name,figure,value
 txs_bank,bench_dispatches_per_kcycle,592
 txs_bank,bench_round_trip_cycles,9
-txs_bank,cell_area_um2,2054.18
+txs_bank,cell_area_um2,2055.81
 txs_bank,core_area_um2,8040.29
 txs_bank,die_area_um2,8481.21
 txs_bank,excepted_endpoints,0
 txs_bank,exceptions,4
-txs_bank,hold_slack_ns,0.003987
+txs_bank,hold_slack_ns,0.004636
 txs_bank,period_ns,1.111
-txs_bank,power_mw,45.3421
-txs_bank,setup_slack_ns,0.031422
+txs_bank,power_mw,45.351
+txs_bank,setup_slack_ns,0.021671
 txs_bank,synth_cells,14629
 txs_bank,timed_endpoints,10928
-txs_bank,wire_length_um,142527
+txs_bank,wire_length_um,143167
 txs_top,bench_dispatches_per_kcycle,592
 txs_top,bench_round_trip_cycles,9
 txs_top,cell_area_um2,8345.64
