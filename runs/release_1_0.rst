@@ -104,8 +104,8 @@ Top, ``signoff run signoff/txs_top.toml -j 7`` on that folder, without ``--recor
      drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
    levels      passes: the bank's run (above) says PASS
    gatesim, size, equiv   no synthesis netlist in the copied folder (build/txs_top/synth.v was not copied
-               before the run); run again with it (--only size,equiv,gatesim): not finished when
-               this record was written
+               before the run); run again with it (--only size,equiv,gatesim): size and equiv
+               PASS; gatesim not finished when this record was written
    record      the run was made without --record, so runs/signoff.csv keeps the fifth route's top figures;
                exceptions 21 against 20 recorded (the shift mode's new exception) and hold changed
    setup       -117.1 ps at SS on 87 endpoints: completion.held_slot[2] into completion.completion_abort (and
@@ -149,8 +149,8 @@ record lane into ``u_bank_7`` (-3.6 ps) and ``u_bank_4``'s ``scan_out`` (-1.0 ps
                        ps at SS, the banks' registers at a mean of 600.0 ps (u_bank_0, u_bank_4) to 680.7 ps
                        (u_bank_3, u_bank_7) against the top's 671.4 ps (FAIL)
    check-ir-total:     0.748% + 3.372% = 4.120% against 3% (FAIL)
-   make handoff HANDOFF_BUILD=that folder: 18 views copied; the read-back
-                       had not ended when this record was written
+   make handoff HANDOFF_BUILD=that folder: 18 views in build/handoff with
+                       MANIFEST, each read back by its consumer (PASS)
 
 The planted inputs of the own checks (``checks-bad``, ``scan-flush-bad``) were not run in this release.
 
