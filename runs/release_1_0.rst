@@ -104,8 +104,8 @@ Top, ``signoff run signoff/txs_top.toml -j 7`` on that folder, without ``--recor
      drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
    levels      passes: the bank's run (above) says PASS
    gatesim, size, equiv   no synthesis netlist in the copied folder (build/txs_top/synth.v was not copied
-               before the run); run again with it (--only size,equiv,gatesim): size and equiv
-               PASS; gatesim not finished when this record was written
+               before the run); run again with it (--only size,equiv,gatesim): size, equiv and
+               gatesim PASS (24 of 24 gate-level runs)
    record      the run was made without --record, so runs/signoff.csv keeps the fifth route's top figures;
                exceptions 21 against 20 recorded (the shift mode's new exception) and hold changed
    setup       -117.1 ps at SS on 87 endpoints: completion.held_slot[2] into completion.completion_abort (and

@@ -29,7 +29,7 @@ levels from a fresh clone.
   and 51 routing violations, most in the crowded spine at x 550 to 600 um, where the detailed router left 65 for
   the ECO; 7 DRC markers there; IR 3.10% on VDD and 3.37% on VSS against 2.2% (the fifth route's grid).
   `gatesim`, `size` and `equiv` failed only because the top's synthesis netlist was left out of the folder
-  that the run read (run again with it, `size` and `equiv` pass), and `record` because that run was made
+  that the run read (run again with it, all three pass), and `record` because that run was made
   without `--record`. `make handoff` built and read back all 18 views.
 - Flat timing meets setup at every bank instance and misses hold at FF by up to 18.9 ps (`spine_in` of
   `u_bank_7`). The bank-level and release-level results are in [release 1.0](runs/release_1_0.rst).
