@@ -129,8 +129,9 @@ Top, ``signoff run signoff/txs_top.toml -j 7`` on that folder, without ``--recor
    power 387.4 mW, 362.8 of it the banks' register files (estimate); 49,790 top cells, 74.9% of the core with
    the banks counted; wire 879,460 um, 680,936 vias
 
-Top, ``signoff run signoff/txs_top.toml -j 4 --release`` on the same folder: not finished when this
-record was written; the release bars fail it in any case on the open items above.
+Top, ``signoff run signoff/txs_top.toml -j 4 --release`` on the same folder: the session ended with the
+run in its drc step, so it printed no verdict. The steps that had ended by then (3,404 s) failed lvs,
+electrical, slack, ir, clocks and routing, with the figures above, and passed the other 19.
 
 Flat timing (``make flat-timing`` with the final netlists and SPEF named, 1,116 s; runs/flat_timing.rst): every
 bank instance meets setup, ``spine_in`` +202.9 ps or more; hold at FF misses at ``spine_in`` of ``u_bank_7``
