@@ -73,6 +73,32 @@ module txs_window
     grant_slot <= gnt_slot;
   end
 
+  // the same grants predecoded, valid folded into the upper part, since an idle lane's slot is unknown: each
+  // slot's hit is then one AND of two register bits in place of a seven-bit compare. On release 1.0 the compare,
+  // the hit count and the pending count check missed setup by 50.5 ps at SS (window.grant_slot[4] into a slot's
+  // ready bit), while the run from the bank pins to these registers had 494 ps to spare (runs/release_1_0.rst);
+  // grant_valid and grant_slot remain for the count check below
+  localparam int LOWER_WIDTH = 3;
+  localparam int LOWERS = 1 << LOWER_WIDTH;
+  localparam int UPPERS = SLOTS / LOWERS;
+
+  logic [BANKS-1:0][UPPERS-1:0] grant_upper;
+  logic [BANKS-1:0][LOWERS-1:0] grant_lower;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : grant_predecode
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_upper[bank] <= '0;
+      end else begin
+        grant_upper[bank] <= gnt_valid[bank] ? UPPERS'(1) << gnt_slot[bank][SLOT_WIDTH-1:LOWER_WIDTH] : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      grant_lower[bank] <= LOWERS'(1) << gnt_slot[bank][LOWER_WIDTH-1:0];
+    end
+  end
+
   // slot state
   logic [SLOTS-1:0]                  waiting;
   logic [SLOTS-1:0]                  dispatched;
@@ -92,7 +118,7 @@ module txs_window
     logic                   entry_generation;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : grant_decode
-      assign grant_hit[bank] = grant_valid[bank] & (grant_slot[bank] == SLOT_WIDTH'(slot));
+      assign grant_hit[bank] = grant_upper[bank][slot / LOWERS] & grant_lower[bank][slot % LOWERS];
     end
 
     // at most four grants, one for each key of the slot
