@@ -188,6 +188,15 @@ every figure that touches it is an estimate.
      - 74 before the repairs, 144 after
      - 65 router violations
      - 5,544 hold cells
+   * - :doc:`top_place_check`
+     - detailed placement, five trials from synthesis with release 1.0's bank views
+     - +75.1 on the window's count registers with the grant predecode (-3.1 before); the check copy trials
+       -1388 and -1038 with regions
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.
