@@ -176,6 +176,62 @@ test has ended. The top level runs the twelve without them.
 
 ``+trace`` prints every transaction, dispatch, completion and configuration event of a run.
 
+Completion timing
+-----------------
+
+``+test=completion_timing`` drives completions that reach the check within three edges of an event
+that changes the slot state it reads. The fabric model offers each one a set number of edges after the
+ingress or dispatch transfer of a transaction, and offers one timed 0 edges after a dispatch transfer
+in the cycle in which the dispatch is offered and taken, so that both transfer at the same edge. The
+test then finds each completion in the scoreboard's log at its planned edge, prints what was driven,
+the edge and the model's verdict, and counts the cases below at distances 0 to 3. It fails when a case
+is not reached, or when the model's verdict differs from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - distance counted from
+     - expected
+   * - completion of the slot
+     - its dispatch transfer
+     - accepted
+   * - repeat of an accepted completion (1 to 3 only, since one completion transfers per edge)
+     - the accepted completion's transfer
+     - dropped
+   * - previous generation of a reused slot
+     - the slot entry write (edge 3 after the ingress transfer in the plan's pipeline table)
+     - dropped
+   * - previous generation of a reused slot
+     - the new transaction's dispatch transfer
+     - dropped
+   * - new generation of a reused slot
+     - its dispatch transfer
+     - accepted
+   * - a key of the slot's mask missing from ``cmp_key_valid``
+     - the slot entry write
+     - dropped
+   * - a key of the slot's mask missing from ``cmp_key_valid``
+     - its dispatch transfer
+     - dropped
+
+A distance from the slot entry write counts only where the transaction is loaded at the plan's edge (9
+with idle keys, 4 without), since the write itself is not seen at the ports. The transactions hold four
+keys in four banks, with two writers queued behind the first key, so that a completion that the model
+drops but the design accepts dispatches the second writer beside the first, which the scoreboard
+fails. Dropped completions carry abort and fault statuses and accepted ones commit, so that each kind
+of wrong verdict moves its own counter, and the counters are read after the first use of the slots,
+after the reuse cases and at the end. The cases also cover two holders dispatched on successive edges
+and completed one edge apart, a dispatch held three cycles by ``dsp_ready`` low, a merged duplicate key
+completed without its merged position, and a full ring whose head is completed while the next
+transaction waits for its slot, with repeats of the head's completion 1 to 3 edges later and right
+after the slot is written again.
+
+The design's bench holds the tool's limit of twelve runs, so this run is listed under
+``[[extra_bench]]`` in the top's sign-off configuration. The mutant and coverage checks run it, the
+bench check and a release do not.
+
 Scoreboard
 ----------
 
@@ -401,6 +457,10 @@ What the bench does not check
 - Only the typical-corner behavioural SRAM model is simulated, without timing.
 - A stale completion that comes back two generations later is accepted by the design as the
   specification allows, and is not sent.
+- A completion that transfers at the edge that loads its slot into the dispatch register, before the
+  fabric can see the dispatch, is not sent. The interface specification checks it against the slot's
+  state at the edge of its check, one edge later, when the slot is dispatched, while the scoreboard
+  judges a completion by the slot's state at its transfer and would drop it.
 - The sweep is checked against a bound of 150 cycles from the release of ``rst_n``, not against the
   140 cycles of the specification alone, because the release synchronizer adds cycles that the
   specification does not count.

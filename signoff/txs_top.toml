@@ -76,3 +76,10 @@ name = "txs_bank"
 lef = "build/txs_top/bank/txs_bank.lef"
 gds = "build/txs_bank/final.gds"
 lib = { slow = "build/txs_top/bank/txs_bank_SS.lib", typical = "build/txs_top/bank/txs_bank_TT.lib", fast = "build/txs_top/bank/txs_bank_FF.lib" }
+
+# the completion check's timing test; the design's bench list holds its limit of twelve runs, so this run
+# counts for coverage and mutants but is not one of the bench check's runs
+[[extra_bench]]
+top = "txs_tb"
+files = ["tb/txs_tb_pkg.sv", "tb/txs_scoreboard.sv", "tb/txs_fabric.sv", "tb/txs_config_master.sv", "tb/txs_record_monitor.sv", "tb/txs_bank_env.sv", "tb/txs_tb.sv"]
+plusargs = ["+test=completion_timing"]

@@ -52,6 +52,17 @@ module txs_fabric
   longint cycle = 0;
   int stalled = 0;
 
+  // completions timed from a port event, and the tags whose dispatches they answer
+  typedef struct {
+    anchor_e anchor;
+    int tag;
+    int edges;
+    longint due;
+    completion_t completion;
+  } timed_t;
+  timed_t timed [$];
+  bit scripted [int];
+
   initial begin
     dsp_ready = 1'b0;
     cmp_valid = 1'b0;
@@ -125,12 +136,37 @@ module txs_fabric
     return 0;
   endfunction
 
+  // offers a completion to transfer the given number of edges after the ingress or dispatch transfer of
+  // a tag, or after the coming edge; returns the transfer edge where it is already known, else -1
+  function automatic longint push_timed(anchor_e anchor, int tag, int edges,
+                                        completion_t completion);
+    timed_t entry;
+    entry.anchor = anchor;
+    entry.tag = tag;
+    entry.edges = edges;
+    entry.due = anchor == ANCHOR_EDGE ? cycle + longint'(edges) : -1;
+    entry.completion = completion;
+    timed.push_back(entry);
+    if (anchor != ANCHOR_EDGE) begin
+      scripted[tag] = 1;
+    end
+    return entry.due;
+  endfunction
+
+  function automatic void anchor_seen(anchor_e anchor, int tag);
+    foreach (timed[index]) begin
+      if (timed[index].anchor == anchor && timed[index].tag == tag && timed[index].due < 0) begin
+        timed[index].due = cycle + longint'(timed[index].edges);
+      end
+    end
+  endfunction
+
   function automatic void release_all();
     held.delete();
   endfunction
 
   function automatic int pending();
-    return outstanding.size() + completions.size();
+    return outstanding.size() + completions.size() + timed.size();
   endfunction
 
   // a dispatch taken before an engine reset is discarded before the reset ends
@@ -139,6 +175,7 @@ module txs_fabric
   always @(negedge rst_n) begin
     outstanding.delete();
     completions.delete();
+    timed.delete();
     stalled = 0;
     discard = 1;
   end
@@ -148,6 +185,7 @@ module txs_fabric
 
     if (ing_valid && ing_ready) begin
       records[int'(ing_tag)] = '{ing_key_valid, ing_key};
+      anchor_seen(ANCHOR_INGRESS, int'(ing_tag));
     end
 
     if (dsp_valid && dsp_ready) begin
@@ -156,7 +194,10 @@ module txs_fabric
       entry.gen = dsp_gen;
       entry.tag = dsp_tag;
       entry.due = cycle + longint'(rng_range(delay_min, delay_max));
-      outstanding.push_back(entry);
+      if (!scripted.exists(int'(dsp_tag))) begin
+        outstanding.push_back(entry);
+      end
+      anchor_seen(ANCHOR_DISPATCH, int'(dsp_tag));
     end
 
     if (cmp_valid && cmp_ready) begin
@@ -186,6 +227,20 @@ module txs_fabric
       end
     end
 
+    // timed completions due at the next edge go ahead of the queue, behind an offer still held
+    begin
+      int position;
+      position = cmp_valid && !cmp_ready && completions.size() > 0 ? 1 : 0;
+      for (int index = 0; index < timed.size(); index++) begin
+        if (timed[index].due >= 0 && timed[index].due <= cycle + 1) begin
+          completions.insert(position, timed[index].completion);
+          position++;
+          timed.delete(index);
+          index--;
+        end
+      end
+    end
+
     dsp_ready <= #(DRIVE_DELAY) rng_percent(ready_percent);
 
     if (cmp_valid && !cmp_ready && completions.size() > 0 && !discard) begin
@@ -208,6 +263,27 @@ module txs_fabric
       cmp_key <= #(DRIVE_DELAY) rng256();
     end
     discard = 0;
+  end
+
+  // a completion timed 0 edges after a dispatch transfer is offered in the cycle in which the dispatch
+  // is offered and taken, so that both transfer at the same edge
+  always @(negedge clk) begin
+    if (rst_n && dsp_valid && dsp_ready && !cmp_valid) begin
+      for (int index = 0; index < timed.size(); index++) begin
+        if (timed[index].anchor == ANCHOR_DISPATCH && timed[index].tag == int'(dsp_tag)
+            && timed[index].edges == 0 && timed[index].due < 0) begin
+          completions.push_front(timed[index].completion);
+          cmp_valid <= 1'b1;
+          cmp_slot <= timed[index].completion.slot;
+          cmp_gen <= timed[index].completion.gen;
+          cmp_key_valid <= timed[index].completion.key_valid;
+          cmp_status <= timed[index].completion.status;
+          cmp_key <= timed[index].completion.keys;
+          timed.delete(index);
+          break;
+        end
+      end
+    end
   end
 
 endmodule

@@ -61,6 +61,7 @@ module txs_scoreboard
 
   // events for the tests
   txs_txn transfer_log [$];
+  completion_record_t completion_log [$];
   longint ingress_transfers = 0;
   longint dispatch_transfers = 0;
   longint completions_taken = 0;
@@ -305,6 +306,7 @@ module txs_scoreboard
     merge_keys(ing_key_valid, ing_key_write, ing_key, txn.mask, txn.mode_write);
     txn.slot = 7'(accepted_sequence % SLOTS);
     txn.gen = 1'((accepted_sequence / SLOTS) % 2);
+    txn.ingress_cycle = cycle;
     accepted_sequence++;
     entering.push_back(txn);
     by_tag[int'(ing_tag)] = txn;
@@ -350,12 +352,21 @@ module txs_scoreboard
   function automatic void take_completion();
     txs_txn txn;
     bit accepted;
+    completion_record_t record;
     txn = ring[cmp_slot];
     accepted = txn != null;
     if (accepted) begin
       accepted = (txn.state == TX_LOADED || txn.state == TX_TRANSFERRED) && txn.gen == cmp_gen
                  && (cmp_key_valid & txn.mask) == txn.mask;
     end
+    record.transfer_edge = cycle;
+    record.completion.slot = cmp_slot;
+    record.completion.gen = cmp_gen;
+    record.completion.key_valid = cmp_key_valid;
+    record.completion.status = cmp_status;
+    record.completion.keys = cmp_key;
+    record.accepted = accepted;
+    completion_log.push_back(record);
     if (trace) begin
       $display("TRACE %0d completion slot %0d gen %0d keys %b status %b: %s %s", cycle, cmp_slot,
                cmp_gen, cmp_key_valid, cmp_status, accepted ? "accepted" : "dropped",
@@ -536,6 +547,7 @@ module txs_scoreboard
         txn = ring[dsp_slot];
         if (txn != null && txn.state == TX_LOADED && txn.gen == dsp_gen) begin
           txn.state = TX_TRANSFERRED;
+          txn.transfer_cycle = edge_index;
           transfer_log.push_back(txn);
         end
         counter[ADDR_DISPATCHES]++;

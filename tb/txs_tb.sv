@@ -1829,6 +1829,455 @@ module txs_tb;
     settle_and_check("errors");
   endtask
 
+  // completion timing: completions that reach the check within three edges of an event that changes
+  // the slot state it reads, each judged by the scoreboard's model, the counters and the lock lists
+  localparam int TIMING_GROUPS = 7;
+  localparam int TIMING_AFTER_DISPATCH = 0;
+  localparam int TIMING_DUPLICATE = 1;
+  localparam int TIMING_OLD_AFTER_WRITE = 2;
+  localparam int TIMING_OLD_DISPATCHED = 3;
+  localparam int TIMING_NEW_DISPATCHED = 4;
+  localparam int TIMING_MISSING_AFTER_WRITE = 5;
+  localparam int TIMING_MISSING_DISPATCHED = 6;
+  localparam int TIMING_DISTANCES = 4;
+
+  // a transaction of the test, with the completion that retires it
+  typedef struct {
+    int tag;
+    bit [3:0] mask;
+    completion_t completion;
+  } timing_txn_t;
+
+  // a planned completion; its distance counts from the reference completion where there is one, else
+  // from the anchor's edge plus from_edges
+  typedef struct {
+    int group;
+    int distance;
+    anchor_e anchor;
+    int tag;
+    int edges;
+    longint due;
+    int from_edges;
+    int reference;
+    int load_edges;
+    completion_t completion;
+    bit accept;
+  } timing_plan_t;
+
+  timing_plan_t timing_plan [$];
+
+  function automatic string timing_group_name(int group);
+    case (group)
+      TIMING_AFTER_DISPATCH: return "after its dispatch transfer";
+      TIMING_DUPLICATE: return "repeat after the accepted completion";
+      TIMING_OLD_AFTER_WRITE: return "previous generation after the slot entry write";
+      TIMING_OLD_DISPATCHED: return "previous generation after the new dispatch transfer";
+      TIMING_NEW_DISPATCHED: return "new generation after its dispatch transfer";
+      TIMING_MISSING_AFTER_WRITE: return "missing key after the slot entry write";
+      TIMING_MISSING_DISPATCHED: return "missing key after its dispatch transfer";
+      default: return "head of the full ring";
+    endcase
+  endfunction
+
+  // the slot and generation follow from the ring position, since the ingress takes transactions in order
+  function automatic timing_txn_t send_timed(bit [3:0] key_valid, bit [255:0] keys);
+    timing_txn_t txn;
+    bit [3:0] mode;
+    int position;
+    position = u_scoreboard.accepted_sequence + ingress_queue.size();
+    txn.completion.slot = 7'(position % SLOTS);
+    txn.completion.gen = 1'((position / SLOTS) % 2);
+    txn.completion.key_valid = key_valid;
+    txn.completion.keys = keys;
+    txn.completion.status = 2'b00;
+    merge_keys(key_valid, key_valid, keys, txn.mask, mode);
+    txn.tag = send(key_valid, key_valid, key_at(keys, 0), key_at(keys, 1), key_at(keys, 2),
+                   key_at(keys, 3));
+    return txn;
+  endfunction
+
+  function automatic bit [255:0] spread_keys();
+    int bank;
+    bank = rng_below(BANKS);
+    return pack_keys(make_key(bank, rng_below(BUCKETS)), make_key((bank + 2) % BANKS, rng_below(BUCKETS)),
+                     make_key((bank + 4) % BANKS, rng_below(BUCKETS)),
+                     make_key((bank + 6) % BANKS, rng_below(BUCKETS)));
+  endfunction
+
+  function automatic completion_t timing_completion(timing_txn_t txn, bit [3:0] key_valid,
+                                                    bit [1:0] status, bit other_gen = 0);
+    completion_t completion;
+    completion = txn.completion;
+    completion.gen = completion.gen ^ other_gen;
+    completion.key_valid = key_valid;
+    completion.status = status;
+    return completion;
+  endfunction
+
+  function automatic int plan_completion(int group, int distance, anchor_e anchor, int tag, int edges,
+                                         completion_t completion, bit accept, int from_edges = 0,
+                                         int reference = -1, int load_edges = -1);
+    timing_plan_t item;
+    item = '{group: group, distance: distance, anchor: anchor, tag: tag, edges: edges, due: -1,
+             from_edges: from_edges, reference: reference, load_edges: load_edges,
+             completion: completion, accept: accept};
+    item.due = u_fabric.push_timed(anchor, tag, edges, completion);
+    timing_plan.push_back(item);
+    return timing_plan.size() - 1;
+  endfunction
+
+  // a mask key dropped from the completion's key valid bits
+  function automatic bit [3:0] drop_mask_key(timing_txn_t txn, int choice);
+    int seen;
+    seen = 0;
+    for (int position = 0; position < KEYS; position++) begin
+      if (txn.mask[position]) begin
+        if (seen == choice % ones(txn.mask)) begin
+          return txn.completion.key_valid & ~(4'b1 << position);
+        end
+        seen++;
+      end
+    end
+    return txn.completion.key_valid;
+  endfunction
+
+  task automatic check_timed(timing_txn_t txn);
+    txs_txn seen;
+    wait_accepted(txn.tag);
+    seen = txn_of(txn.tag);
+    if (seen != null && (seen.slot != txn.completion.slot || seen.gen != txn.completion.gen)) begin
+      fail($sformatf("bench: tag %0d took slot %0d gen %0d, expected slot %0d gen %0d", txn.tag,
+                     seen.slot, seen.gen, txn.completion.slot, txn.completion.gen));
+    end
+  endtask
+
+  // two writers queue behind the holder's first key: a completion dropped by the model but accepted
+  // by the block would release the first writer's hold and dispatch the second beside it
+  task automatic timing_writers(bit [255:0] keys, output int first, output int second);
+    first = send_one(key_at(keys, 0), 1'b1);
+    second = send_one(key_at(keys, 0), 1'b1);
+  endtask
+
+  task automatic timing_release_writers(int first, int second);
+    wait_transferred(first, 300);
+    cycles(20);
+    expect_waiting(second, "the first writer holds its key");
+    complete(first);
+    wait_transferred(second, 300);
+    complete(second);
+    wait_retired(second, 300);
+  endtask
+
+  task automatic timing_quiet();
+    drain();
+    u_fabric.auto_complete = 0;
+  endtask
+
+  // holder completed at the given distance after its dispatch transfer, then repeated
+  task automatic timing_accept_round(int group, int distance, int repeats [$]);
+    timing_txn_t holder;
+    int first;
+    int second;
+    int accepted;
+    timing_quiet();
+    holder = send_timed(4'b1111, spread_keys());
+    timing_writers(holder.completion.keys, first, second);
+    accepted = plan_completion(group, distance, ANCHOR_DISPATCH, holder.tag, distance,
+                               timing_completion(holder, 4'b1111, 2'b00), 1);
+    foreach (repeats[index]) begin
+      void'(plan_completion(TIMING_DUPLICATE, repeats[index], ANCHOR_DISPATCH, holder.tag,
+                            distance + repeats[index],
+                            timing_completion(holder, 4'b1111, 2'(index % 3 + 1)), 0, 0, accepted));
+    end
+    check_timed(holder);
+    timing_release_writers(first, second);
+  endtask
+
+  // two holders dispatched on successive edges, each completed close behind the other's check
+  task automatic timing_pair_round(int distance);
+    timing_txn_t older;
+    timing_txn_t younger;
+    int first;
+    int second;
+    timing_quiet();
+    older = send_timed(4'b1111, spread_keys());
+    younger = send_timed(4'b0111, spread_keys());
+    first = send_one(key_at(older.completion.keys, 0), 1'b1);
+    second = send_one(key_at(younger.completion.keys, 0), 1'b1);
+    void'(plan_completion(TIMING_AFTER_DISPATCH, 0, ANCHOR_DISPATCH, older.tag, 0,
+                          timing_completion(older, 4'b1111, 2'b00), 1));
+    void'(plan_completion(TIMING_AFTER_DISPATCH, distance, ANCHOR_DISPATCH, younger.tag, distance,
+                          timing_completion(younger, 4'b0111, 2'b00), 1));
+    check_timed(older);
+    check_timed(younger);
+    wait_transferred(first, 300);
+    wait_transferred(second, 300);
+    complete(first);
+    complete(second);
+    wait_retired(second, 300);
+  endtask
+
+  // dispatch held by dsp_ready low after the load, completed as it transfers
+  task automatic timing_backpressure_round(int held_cycles);
+    timing_txn_t holder;
+    int first;
+    int second;
+    int accepted;
+    timing_quiet();
+    u_fabric.ready_percent = 0;
+    holder = send_timed(4'b1111, spread_keys());
+    timing_writers(holder.completion.keys, first, second);
+    accepted = plan_completion(TIMING_AFTER_DISPATCH, 0, ANCHOR_DISPATCH, holder.tag, 0,
+                               timing_completion(holder, 4'b1111, 2'b00), 1);
+    void'(plan_completion(TIMING_DUPLICATE, 1, ANCHOR_DISPATCH, holder.tag, 1,
+                          timing_completion(holder, 4'b1111, 2'b11), 0, 0, accepted));
+    check_timed(holder);
+    wait_loaded(holder.tag, 100);
+    cycles(held_cycles);
+    u_fabric.ready_percent = 100;
+    timing_release_writers(first, second);
+  endtask
+
+  // a reused slot: the previous generation and a completion that misses a mask key, each before the
+  // new transaction's dispatch (right after its slot entry is written) and while it is dispatched,
+  // then the accepted completion
+  task automatic timing_reuse_round(int distance, bit merged);
+    timing_txn_t holder;
+    bit [255:0] keys;
+    bit [3:0] accept_valid;
+    int first;
+    int second;
+    timing_quiet();
+    keys = spread_keys();
+    if (merged) begin
+      keys[128 +: 64] = key_at(keys, 0);
+    end
+    holder = send_timed(4'b1111, keys);
+    timing_writers(holder.completion.keys, first, second);
+    accept_valid = merged ? holder.mask : holder.completion.key_valid;
+    void'(plan_completion(TIMING_OLD_AFTER_WRITE, distance, ANCHOR_INGRESS, holder.tag,
+                          SLOT_WRITE_EDGES + distance, timing_completion(holder, 4'b1111, 2'b01, 1),
+                          0, SLOT_WRITE_EDGES, -1, IDLE_LOAD_EDGES));
+    void'(plan_completion(TIMING_MISSING_AFTER_WRITE, 3 - distance, ANCHOR_INGRESS, holder.tag,
+                          SLOT_WRITE_EDGES + 3 - distance,
+                          timing_completion(holder, drop_mask_key(holder, distance), 2'b10), 0,
+                          SLOT_WRITE_EDGES, -1, IDLE_LOAD_EDGES));
+    void'(plan_completion(TIMING_OLD_DISPATCHED, distance, ANCHOR_DISPATCH, holder.tag, distance,
+                          timing_completion(holder, 4'b1111, 2'b11, 1), 0));
+    void'(plan_completion(TIMING_MISSING_DISPATCHED, 3 - distance, ANCHOR_DISPATCH, holder.tag,
+                          3 - distance, timing_completion(holder, drop_mask_key(holder, distance + 1),
+                          2'b01), 0));
+    void'(plan_completion(TIMING_NEW_DISPATCHED, 4, ANCHOR_DISPATCH, holder.tag, 4,
+                          timing_completion(holder, accept_valid, 2'b00), 1));
+    check_timed(holder);
+    timing_release_writers(first, second);
+  endtask
+
+  // the ring full: the head's completion frees its slot, which the waiting transaction takes at once
+  // while repeats of the head's completion arrive
+  task automatic timing_full_ring_round();
+    txs_txn head;
+    timing_txn_t previous;
+    timing_txn_t newcomer;
+    int last;
+    int accepted;
+    timing_quiet();
+    last = 0;
+    while (u_scoreboard.live() + ingress_queue.size() < SLOTS) begin
+      last = send_empty();
+    end
+    wait_transferred(last, 600);
+    for (int count = 0; count < 100 && ing_ready; count++) begin
+      @(negedge clk);
+    end
+    if (ing_ready) begin
+      fail("ing_ready still high with 128 live transactions");
+    end
+    head = u_scoreboard.ring[u_scoreboard.head_sequence % SLOTS];
+    previous.tag = int'(head.tag);
+    previous.mask = head.mask;
+    previous.completion.slot = head.slot;
+    previous.completion.gen = head.gen;
+    previous.completion.key_valid = head.key_valid;
+    previous.completion.keys = keys_of(head);
+    previous.completion.status = 2'b00;
+    newcomer = send_timed(4'b0000, rng256());
+    void'(u_fabric.forget(previous.tag));
+    accepted = plan_completion(-1, 0, ANCHOR_EDGE, 0, 2, timing_completion(previous, 4'b0000, 2'b00),
+                               1, 2);
+    for (int distance = 1; distance <= 3; distance++) begin
+      void'(plan_completion(TIMING_DUPLICATE, distance, ANCHOR_EDGE, 0, 2 + distance,
+                            timing_completion(previous, 4'b0000, 2'(distance)), 0, 0, accepted));
+    end
+    for (int distance = 0; distance <= 1; distance++) begin
+      void'(plan_completion(TIMING_OLD_AFTER_WRITE, distance, ANCHOR_INGRESS, newcomer.tag,
+                            SLOT_WRITE_EDGES + distance,
+                            timing_completion(previous, 4'b0000, 2'b11), 0, SLOT_WRITE_EDGES, -1,
+                            EMPTY_LOAD_EDGES));
+    end
+    void'(plan_completion(TIMING_NEW_DISPATCHED, 0, ANCHOR_DISPATCH, newcomer.tag, 0,
+                          timing_completion(newcomer, 4'b0000, 2'b00), 1));
+    void'(plan_completion(TIMING_OLD_DISPATCHED, 1, ANCHOR_DISPATCH, newcomer.tag, 1,
+                          timing_completion(previous, 4'b0000, 2'b10), 0));
+    check_timed(newcomer);
+    wait_retired(newcomer.tag, 300);
+    drain();
+  endtask
+
+  // transfer edge of a planned completion as the scoreboard saw it, or -1 when it missed its plan
+  function automatic longint timing_edge(int index, output bit accepted);
+    timing_plan_t item;
+    txs_txn txn;
+    longint due;
+    item = timing_plan[index];
+    accepted = 0;
+    if (item.anchor == ANCHOR_EDGE) begin
+      due = item.due;
+    end
+    else begin
+      txn = txn_of(item.tag);
+      if (txn == null) begin
+        return -1;
+      end
+      due = (item.anchor == ANCHOR_INGRESS ? txn.ingress_cycle : txn.transfer_cycle)
+            + longint'(item.edges);
+      if (item.load_edges >= 0 && txn.load_cycle != txn.ingress_cycle + longint'(item.load_edges)) begin
+        return -1;
+      end
+    end
+    foreach (u_scoreboard.completion_log[entry]) begin
+      completion_record_t record;
+      record = u_scoreboard.completion_log[entry];
+      if (record.transfer_edge == due) begin
+        accepted = record.accepted;
+        if (record.completion.slot != item.completion.slot || record.completion.gen != item.completion.gen
+            || record.completion.key_valid != item.completion.key_valid
+            || record.completion.status != item.completion.status) begin
+          return -1;
+        end
+        return due;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void timing_report();
+    int reached [TIMING_GROUPS][TIMING_DISTANCES];
+    int total;
+    int missing;
+    foreach (reached[group, distance]) begin
+      reached[group][distance] = 0;
+    end
+    foreach (timing_plan[index]) begin
+      timing_plan_t item;
+      longint transfer;
+      longint from;
+      bit accepted;
+      bit unused;
+      string what;
+      string verdict;
+      string planned;
+      item = timing_plan[index];
+      transfer = timing_edge(index, accepted);
+      if (item.reference >= 0) begin
+        from = timing_edge(item.reference, unused);
+      end
+      else if (item.anchor == ANCHOR_EDGE) begin
+        from = item.due - longint'(item.edges - item.from_edges);
+      end
+      else begin
+        from = transfer - longint'(item.edges - item.from_edges);
+      end
+      what = $sformatf("completion timing, %s, distance %0d: slot %0d gen %0d key_valid %b status %b",
+                       timing_group_name(item.group), item.distance, item.completion.slot,
+                       item.completion.gen, item.completion.key_valid, item.completion.status);
+      if (transfer < 0 || from < 0 || transfer - from != longint'(item.distance)) begin
+        $display("%s: not at its planned edge", what);
+        continue;
+      end
+      verdict = accepted ? "accepted" : "dropped";
+      planned = item.accept ? "accepted" : "dropped";
+      $display("%s: transferred at edge %0d, %0d edges after edge %0d; %s by the model, planned %s",
+               what, transfer, item.distance, from, verdict, planned);
+      if (accepted != item.accept) begin
+        fail($sformatf("bench: %s was %s by the model, planned %s", what, verdict, planned));
+        continue;
+      end
+      if (item.group >= 0 && item.distance < TIMING_DISTANCES) begin
+        reached[item.group][item.distance]++;
+      end
+    end
+    total = 0;
+    missing = 0;
+    for (int group = 0; group < TIMING_GROUPS; group++) begin
+      string counts;
+      counts = "";
+      for (int distance = 0; distance < TIMING_DISTANCES; distance++) begin
+        // one completion transfers per edge, so a repeat is at least one edge behind
+        if (group == TIMING_DUPLICATE && distance == 0) begin
+          counts = {counts, " -"};
+          continue;
+        end
+        counts = {counts, $sformatf(" %0d", reached[group][distance])};
+        if (reached[group][distance] == 0) begin
+          missing++;
+        end
+        else begin
+          total++;
+        end
+      end
+      $display("completion timing, %s, reached at distances 0 to 3:%s", timing_group_name(group),
+               counts);
+    end
+    $display("completion timing: %0d of %0d cases reached", total, total + missing);
+    if (missing > 0) begin
+      fail($sformatf("completion timing: %0d cases not reached", missing));
+    end
+  endfunction
+
+  task automatic test_completion_timing();
+    int repeats [$];
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 4;
+
+    // first use of the slots
+    for (int distance = 0; distance < TIMING_DISTANCES; distance++) begin
+      if (distance == 0) begin
+        repeats = {1, 2, 3};
+      end
+      else begin
+        repeats = {distance};
+      end
+      timing_accept_round(TIMING_AFTER_DISPATCH, distance, repeats);
+    end
+    for (int distance = 0; distance < 2; distance++) begin
+      timing_pair_round(distance);
+    end
+    timing_backpressure_round(3);
+    cycles(30);
+    check_counters("completion timing, first use");
+
+    // every later slot is a reuse
+    drain();
+    u_fabric.auto_complete = 1;
+    while (u_scoreboard.accepted_sequence + ingress_queue.size() < SLOTS) begin
+      void'(send_empty());
+    end
+    for (int distance = 0; distance < TIMING_DISTANCES; distance++) begin
+      timing_reuse_round(distance, distance == 3);
+    end
+    for (int distance = 0; distance < TIMING_DISTANCES; distance++) begin
+      repeats = {distance + 1};
+      timing_accept_round(TIMING_NEW_DISPATCHED, distance, repeats);
+    end
+    cycles(30);
+    check_counters("completion timing, reuse");
+
+    timing_full_ring_round();
+    timing_report();
+    settle_and_check("completion timing");
+  endtask
+
   // completions whose releases all go to one bank and each grant a pair of readers, taken back
   // to back, so that the bank's release queue fills and the release credits run out
   task automatic release_burst(int bank);
@@ -2657,6 +3106,7 @@ module txs_tb;
       "bucket": test_bucket();
       "window": test_window();
       "errors": test_errors();
+      "completion_timing": test_completion_timing();
       "backpressure": test_backpressure();
       "resets": test_resets();
       "config": test_config();

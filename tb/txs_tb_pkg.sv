@@ -23,6 +23,12 @@ package txs_tb_pkg;
   localparam int SWEEP_ROWS = 128;
   localparam int UNBLOCK_EDGES_MIN = 11;
 
+  // figures of the plan's pipeline table: the slot entry is written at edge 3 after the ingress
+  // transfer, and an uncontended transaction is loaded at edge 4 without keys, 9 with idle keys
+  localparam int SLOT_WRITE_EDGES = 3;
+  localparam int EMPTY_LOAD_EDGES = 4;
+  localparam int IDLE_LOAD_EDGES = 9;
+
   // bench bounds, not figures of the specification
   localparam int SWEEP_BOUND = SWEEP_CYCLES + 10;
   localparam int RECORD_GRACE = 3;
@@ -75,6 +81,20 @@ package txs_tb_pkg;
     bit [1:0] status;
     bit [255:0] keys;
   } completion_t;
+
+  // a completion offered a set number of edges after a port event
+  typedef enum int {
+    ANCHOR_EDGE,
+    ANCHOR_INGRESS,
+    ANCHOR_DISPATCH
+  } anchor_e;
+
+  // a completion transfer as the scoreboard judged it
+  typedef struct {
+    longint transfer_edge;
+    completion_t completion;
+    bit accepted;
+  } completion_record_t;
 
   // error reporting
   int error_count = 0;
@@ -237,7 +257,9 @@ package txs_tb_pkg;
     bit ready;
     int chances;
     longint ready_cycle;
+    longint ingress_cycle;
     longint load_cycle;
+    longint transfer_cycle;
     longint retire_cycle;
 
     function new();
@@ -256,7 +278,9 @@ package txs_tb_pkg;
       ready = 0;
       chances = 0;
       ready_cycle = -1;
+      ingress_cycle = -1;
       load_cycle = -1;
+      transfer_cycle = -1;
       retire_cycle = -1;
     endfunction
 
