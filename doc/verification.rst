@@ -228,6 +228,18 @@ completed without its merged position, and a full ring whose head is completed w
 transaction waits for its slot, with repeats of the head's completion 1 to 3 edges later and right
 after the slot is written again.
 
+Two further passes take every slot in both generations, one transaction every 4 cycles, with keys in
+every position of a bucket of their own, one to four keys a mask and merged duplicates. Each slot gets
+a completion right after its slot entry write (missing a mask key in the first pass, of the previous
+generation in the second), the accepted completion 0 to 3 edges after its dispatch transfer and a
+repeat 1 to 3 edges behind it, while the next transactions' slot entries are written. The second pass
+takes the first pass's keys again, and a third round declares all four keys of each slot, so that a
+key that a completion left held, for example one released by another slot's key mask, stops the
+drain. The port's traffic moves about a quarter of these completions from their planned edges. Every
+one is still judged by the model and the counters, and the passes are counted apart from the cases
+above. With these passes the run alone catches the mutant that writes slot 103's key mask at every
+edge but its own fill, which it missed while it used the slots' key masks in about 25 slots only.
+
 The design's bench holds the tool's limit of twelve runs, so this run is listed under
 ``[[extra_bench]]`` in the top's sign-off configuration. The mutant and coverage checks run it, the
 bench check and a release do not.

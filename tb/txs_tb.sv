@@ -1840,6 +1840,8 @@ module txs_tb;
   localparam int TIMING_MISSING_AFTER_WRITE = 5;
   localparam int TIMING_MISSING_DISPATCHED = 6;
   localparam int TIMING_DISTANCES = 4;
+  localparam int TIMING_EVERY_SLOT = 7;
+  localparam int TIMING_SPACING = 4;
 
   // a transaction of the test, with the completion that retires it
   typedef struct {
@@ -1875,6 +1877,7 @@ module txs_tb;
       TIMING_NEW_DISPATCHED: return "new generation after its dispatch transfer";
       TIMING_MISSING_AFTER_WRITE: return "missing key after the slot entry write";
       TIMING_MISSING_DISPATCHED: return "missing key after its dispatch transfer";
+      TIMING_EVERY_SLOT: return "every slot";
       default: return "head of the full ring";
     endcase
   endfunction
@@ -2075,6 +2078,63 @@ module txs_tb;
 
   // the ring full: the head's completion frees its slot, which the waiting transaction takes at once
   // while repeats of the head's completion arrive
+  // every slot in both generations, with the keys of each slot's first pass taken again in the second, so
+  // that a key left held by a completion released against another slot's mask stops the second pass.
+  // Each slot is completed with a mask key missing (first pass) or with the previous generation (second
+  // pass) right after its slot entry write, accepted 0 to 3 edges after its dispatch transfer, and
+  // repeated 1 to 3 edges later, while the next transactions' slot entries are written
+  bit [255:0] every_slot_keys [SLOTS];
+  bit [3:0] every_slot_valid [SLOTS];
+
+  task automatic timing_every_slot(bit second);
+    timing_quiet();
+    for (int index = 0; index < SLOTS; index++) begin
+      timing_txn_t txn;
+      bit [3:0] key_valid;
+      bit [255:0] keys;
+      completion_t early;
+      int accepted;
+      if (second) begin
+        keys = every_slot_keys[index];
+        key_valid = every_slot_valid[index] | 4'(rng64());
+      end
+      else begin
+        for (int position = 0; position < KEYS; position++) begin
+          keys[64 * position +: 64] = make_key((KEYS * index + position) % BANKS,
+                                               (KEYS * index + position) / BANKS);
+        end
+        every_slot_keys[index] = keys;
+        key_valid = 4'(rng_range(1, 15));
+        every_slot_valid[index] = key_valid;
+        if (ones(key_valid) > 1 && rng_percent(25)) begin
+          int low;
+          int high;
+          low = KEYS;
+          high = 0;
+          for (int position = 0; position < KEYS; position++) begin
+            if (key_valid[position]) begin
+              low = position < low ? position : low;
+              high = position;
+            end
+          end
+          keys[64 * high +: 64] = key_at(keys, low);
+        end
+      end
+      txn = send_timed(key_valid, keys);
+      early = second ? timing_completion(txn, 4'b1111, 2'b01, 1)
+                     : timing_completion(txn, drop_mask_key(txn, index), 2'b10);
+      void'(plan_completion(TIMING_EVERY_SLOT, 0, ANCHOR_INGRESS, txn.tag, SLOT_WRITE_EDGES, early, 0,
+                            SLOT_WRITE_EDGES));
+      accepted = plan_completion(TIMING_EVERY_SLOT, index % 4, ANCHOR_DISPATCH, txn.tag, index % 4,
+                                 timing_completion(txn, key_valid, 2'b00), 1);
+      void'(plan_completion(TIMING_EVERY_SLOT, 1 + index % 3, ANCHOR_DISPATCH, txn.tag,
+                            index % 4 + 1 + index % 3, timing_completion(txn, key_valid, 2'b11), 0, 0,
+                            accepted));
+      cycles(TIMING_SPACING);
+    end
+    drain();
+  endtask
+
   task automatic timing_full_ring_round();
     txs_txn head;
     timing_txn_t previous;
@@ -2165,9 +2225,13 @@ module txs_tb;
     int reached [TIMING_GROUPS][TIMING_DISTANCES];
     int total;
     int missing;
+    int sweep_on_plan;
+    int sweep_off_plan;
     foreach (reached[group, distance]) begin
       reached[group][distance] = 0;
     end
+    sweep_on_plan = 0;
+    sweep_off_plan = 0;
     foreach (timing_plan[index]) begin
       timing_plan_t item;
       longint transfer;
@@ -2192,21 +2256,33 @@ module txs_tb;
                        timing_group_name(item.group), item.distance, item.completion.slot,
                        item.completion.gen, item.completion.key_valid, item.completion.status);
       if (transfer < 0 || from < 0 || transfer - from != longint'(item.distance)) begin
-        $display("%s: not at its planned edge", what);
+        if (item.group == TIMING_EVERY_SLOT) begin
+          sweep_off_plan++;
+        end
+        else begin
+          $display("%s: not at its planned edge", what);
+        end
         continue;
       end
       verdict = accepted ? "accepted" : "dropped";
       planned = item.accept ? "accepted" : "dropped";
-      $display("%s: transferred at edge %0d, %0d edges after edge %0d; %s by the model, planned %s",
-               what, transfer, item.distance, from, verdict, planned);
+      if (item.group == TIMING_EVERY_SLOT) begin
+        sweep_on_plan++;
+      end
+      else begin
+        $display("%s: transferred at edge %0d, %0d edges after edge %0d; %s by the model, planned %s",
+                 what, transfer, item.distance, from, verdict, planned);
+      end
       if (accepted != item.accept) begin
         fail($sformatf("bench: %s was %s by the model, planned %s", what, verdict, planned));
         continue;
       end
-      if (item.group >= 0 && item.distance < TIMING_DISTANCES) begin
+      if (item.group >= 0 && item.group < TIMING_GROUPS && item.distance < TIMING_DISTANCES) begin
         reached[item.group][item.distance]++;
       end
     end
+    $display("completion timing, every slot in both generations: %0d completions at their planned edges, %0d moved by the port's traffic, all judged by the model and the counters",
+             sweep_on_plan, sweep_off_plan);
     total = 0;
     missing = 0;
     for (int group = 0; group < TIMING_GROUPS; group++) begin
@@ -2257,12 +2333,23 @@ module txs_tb;
     cycles(30);
     check_counters("completion timing, first use");
 
-    // every later slot is a reuse
-    drain();
+    // every slot twice, after which every slot is a reuse
+    timing_every_slot(0);
+    timing_every_slot(1);
+
+    // every key of both passes taken once more, so that a key left held stops the drain
     u_fabric.auto_complete = 1;
-    while (u_scoreboard.accepted_sequence + ingress_queue.size() < SLOTS) begin
-      void'(send_empty());
+    foreach (every_slot_keys[index]) begin
+      void'(send(4'b1111, 4'b1111, key_at(every_slot_keys[index], 0), key_at(every_slot_keys[index], 1),
+                 key_at(every_slot_keys[index], 2), key_at(every_slot_keys[index], 3)));
     end
+    drain();
+    cycles(30);
+    check_counters("completion timing, every slot");
+    if (error_count > 0) begin
+      return;
+    end
+
     for (int distance = 0; distance < TIMING_DISTANCES; distance++) begin
       timing_reuse_round(distance, distance == 3);
     end
