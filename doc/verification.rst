@@ -226,7 +226,11 @@ after the reuse cases and at the end. The cases also cover two holders dispatche
 and completed one edge apart, a dispatch held three cycles by ``dsp_ready`` low, a merged duplicate key
 completed without its merged position, and a full ring whose head is completed while the next
 transaction waits for its slot, with repeats of the head's completion 1 to 3 edges later and right
-after the slot is written again.
+after the slot is written again. In one more round a completion whose four keys lie in one bank
+keeps the next completion waiting in the check register for three edges. A repeat of that completion
+then fills the spare, and a second repeat is held off until the spare empties. ``cmp_ready`` must
+follow the interface specification edge by edge (high, high, then low for three edges, then high),
+and the repeats are checked one and two edges behind the accepted completion.
 
 Two further passes take every slot in both generations, one transaction every 4 cycles, with keys in
 every position of a bucket of their own, one to four keys a mask and merged duplicates. Each slot gets
@@ -237,8 +241,10 @@ takes the first pass's keys again, and a third round declares all four keys of e
 key that a completion left held, for example one released by another slot's key mask, stops the
 drain. The port's traffic moves about a quarter of these completions from their planned edges. Every
 one is still judged by the model and the counters, and the passes are counted apart from the cases
-above. With these passes the run alone catches the mutant that writes slot 103's key mask at every
-edge but its own fill, which it missed while it used the slots' key masks in about 25 slots only.
+above. These passes and the round with the spare were added after mutant runs. The run alone had missed
+a mutant that writes slot 103's key mask at every edge but its own fill (default draw), since it used
+the key masks of about 25 slots only. It had also missed one that inverts the spare's valid bit in its
+next-state term (draw of seed 3), since it never filled the spare. It catches both now.
 
 The design's bench holds the tool's limit of twelve runs, so this run is listed under
 ``[[extra_bench]]`` in the top's sign-off configuration. The mutant and coverage checks run it, the

@@ -1862,6 +1862,7 @@ module txs_tb;
     int from_edges;
     int reference;
     int load_edges;
+    int held;
     completion_t completion;
     bit accept;
   } timing_plan_t;
@@ -1878,7 +1879,7 @@ module txs_tb;
       TIMING_MISSING_AFTER_WRITE: return "missing key after the slot entry write";
       TIMING_MISSING_DISPATCHED: return "missing key after its dispatch transfer";
       TIMING_EVERY_SLOT: return "every slot";
-      default: return "head of the full ring";
+      default: return "completion that sets up a case";
     endcase
   endfunction
 
@@ -1919,10 +1920,10 @@ module txs_tb;
 
   function automatic int plan_completion(int group, int distance, anchor_e anchor, int tag, int edges,
                                          completion_t completion, bit accept, int from_edges = 0,
-                                         int reference = -1, int load_edges = -1);
+                                         int reference = -1, int load_edges = -1, int held = 0);
     timing_plan_t item;
     item = '{group: group, distance: distance, anchor: anchor, tag: tag, edges: edges, due: -1,
-             from_edges: from_edges, reference: reference, load_edges: load_edges,
+             from_edges: from_edges, reference: reference, load_edges: load_edges, held: held,
              completion: completion, accept: accept};
     item.due = u_fabric.push_timed(anchor, tag, edges, completion);
     timing_plan.push_back(item);
@@ -2135,6 +2136,55 @@ module txs_tb;
     drain();
   endtask
 
+  // a repeat taken into the spare while the check register waits for the releases of a completion whose
+  // four keys lie in one bank, and a second repeat held off by cmp_ready until the spare empties
+  task automatic timing_spare_round();
+    timing_txn_t crowded;
+    timing_txn_t holder;
+    bit [255:0] keys;
+    bit expected [6];
+    int bank;
+    int first;
+    int second;
+    int accepted;
+    longint start;
+    timing_quiet();
+    bank = rng_below(BANKS);
+    for (int position = 0; position < KEYS; position++) begin
+      keys[64 * position +: 64] = make_key(bank, 32 * position + rng_below(32));
+    end
+    crowded = send_timed(4'b1111, keys);
+    holder = send_timed(4'b1111, spread_keys());
+    timing_writers(holder.completion.keys, first, second);
+    wait_transferred(crowded.tag);
+    wait_transferred(holder.tag);
+    void'(u_fabric.forget(crowded.tag));
+    void'(u_fabric.forget(holder.tag));
+    void'(plan_completion(-1, 0, ANCHOR_EDGE, 0, 1, timing_completion(crowded, 4'b1111, 2'b00), 1, 1));
+    accepted = plan_completion(-1, 0, ANCHOR_EDGE, 0, 2, timing_completion(holder, 4'b1111, 2'b00), 1,
+                               2);
+    void'(plan_completion(TIMING_DUPLICATE, 1, ANCHOR_EDGE, 0, 3,
+                          timing_completion(holder, 4'b1111, 2'b01), 0, 0, accepted));
+    void'(plan_completion(TIMING_DUPLICATE, 5, ANCHOR_EDGE, 0, 4,
+                          timing_completion(holder, 4'b1111, 2'b10), 0, 0, accepted, -1, 3));
+
+    // the crowded completion transfers at edge start and is checked at start + 1 with three releases
+    // left over, so the holder waits in the check register until start + 5 and the repeat behind it
+    // fills the spare from start + 2 to start + 5
+    start = u_fabric.cycle + 1;
+    expected = '{1, 1, 0, 0, 0, 1};
+    foreach (expected[offset]) begin
+      while (u_scoreboard.cycle < start + longint'(offset) + 1) begin
+        @(negedge clk);
+      end
+      if (cmp_ready !== expected[offset]) begin
+        fail($sformatf("completion timing: cmp_ready %b after edge %0d, %0d edges after the crowded completion, specified %b",
+                       cmp_ready, start + longint'(offset), offset, expected[offset]));
+      end
+    end
+    timing_release_writers(first, second);
+  endtask
+
   task automatic timing_full_ring_round();
     txs_txn head;
     timing_txn_t previous;
@@ -2192,7 +2242,7 @@ module txs_tb;
     item = timing_plan[index];
     accepted = 0;
     if (item.anchor == ANCHOR_EDGE) begin
-      due = item.due;
+      due = item.due + longint'(item.held);
     end
     else begin
       txn = txn_of(item.tag);
@@ -2200,7 +2250,7 @@ module txs_tb;
         return -1;
       end
       due = (item.anchor == ANCHOR_INGRESS ? txn.ingress_cycle : txn.transfer_cycle)
-            + longint'(item.edges);
+            + longint'(item.edges + item.held);
       if (item.load_edges >= 0 && txn.load_cycle != txn.ingress_cycle + longint'(item.load_edges)) begin
         return -1;
       end
@@ -2250,7 +2300,7 @@ module txs_tb;
         from = item.due - longint'(item.edges - item.from_edges);
       end
       else begin
-        from = transfer - longint'(item.edges - item.from_edges);
+        from = transfer - longint'(item.edges + item.held - item.from_edges);
       end
       what = $sformatf("completion timing, %s, distance %0d: slot %0d gen %0d key_valid %b status %b",
                        timing_group_name(item.group), item.distance, item.completion.slot,
@@ -2360,6 +2410,7 @@ module txs_tb;
     cycles(30);
     check_counters("completion timing, reuse");
 
+    timing_spare_round();
     timing_full_ring_round();
     timing_report();
     settle_and_check("completion timing");
