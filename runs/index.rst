@@ -197,6 +197,15 @@ every figure that touches it is an estimate.
      - not routed
      - not routed
      - not read
+   * - :doc:`release_1_1`
+     - ``make signoff`` from a fresh clone of dce249d: stopped in the top's routing ECO (DRT-0206); both
+       levels signed off by hand from their results, the top from its detailed route
+     - bank +15.7, SIGNOFF PASS; top -134.1 in sign-off (func, SS; cmp_key through hold buffers)
+     - top -27,670 in sign-off
+     - bank +4.0, top -15.6 (FF)
+     - 285 before the repairs, 379 after
+     - top: 92 router violations, 8 DRC markers, 7 LVS shorts; IR 0.86% (2.2% share)
+     - 5,919 hold cells; 50,131 top cells
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.

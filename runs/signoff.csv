@@ -1,30 +1,30 @@
 name,figure,value
 txs_bank,bench_dispatches_per_kcycle,592
 txs_bank,bench_round_trip_cycles,9
-txs_bank,cell_area_um2,2055.81
+txs_bank,cell_area_um2,2055.43
 txs_bank,core_area_um2,8040.29
 txs_bank,die_area_um2,8481.21
 txs_bank,excepted_endpoints,0
 txs_bank,exceptions,4
-txs_bank,hold_slack_ns,0.004636
+txs_bank,hold_slack_ns,0.003976
 txs_bank,period_ns,1.111
-txs_bank,power_mw,45.351
-txs_bank,setup_slack_ns,0.021671
+txs_bank,power_mw,45.3451
+txs_bank,setup_slack_ns,0.015716
 txs_bank,synth_cells,14629
 txs_bank,timed_endpoints,10928
-txs_bank,wire_length_um,143167
+txs_bank,wire_length_um,142771
 txs_top,bench_dispatches_per_kcycle,592
 txs_top,bench_round_trip_cycles,9
-txs_top,cell_area_um2,8345.64
+txs_top,cell_area_um2,8449.28
 txs_top,core_area_um2,102043
 txs_top,die_area_um2,102076
-txs_top,excepted_endpoints,1758
-txs_top,exceptions,20
-txs_top,hold_slack_ns,-0.068253
+txs_top,excepted_endpoints,1788
+txs_top,exceptions,21
+txs_top,hold_slack_ns,-0.015612
 txs_top,max_delays_ns,30.222
 txs_top,period_ns,1.111
-txs_top,power_mw,387.392
-txs_top,setup_slack_ns,-0.12868
-txs_top,synth_cells,34014
+txs_top,power_mw,387.565
+txs_top,setup_slack_ns,-0.134082
+txs_top,synth_cells,35620
 txs_top,timed_endpoints,44457
-txs_top,wire_length_um,865928
+txs_top,wire_length_um,883954

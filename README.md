@@ -7,57 +7,54 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The routed top of release 1.0: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_release.png)
+![The routed top of commit dce249d: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_dce249d.png)
 
-The top at global route of an earlier run: [doc/images/txs_top_global_route.png](doc/images/txs_top_global_route.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
+Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The top at global route of an earlier run: [doc/images/txs_top_global_route.png](doc/images/txs_top_global_route.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
 
 ## Status
 
-The design is not signed off. Release 1.0 (commit 7fc51ba, [release 1.0](runs/release_1_0.rst)) rebuilt both
-levels from a fresh clone.
+The design is not signed off. The latest full run is `make signoff` from a fresh clone of commit dce249d
+([make signoff of dce249d](runs/release_1_1.rst)): release 1.0 with each bank's clock fed through repeaters
+and the new top grid. The target stopped in the top's routing ECO (its router broke on the east edge's input
+port nets, DRT-0206), so its sign-off steps were run by hand on its results, the top from its detailed
+route's database, as for release 1.0 ([release 1.0](runs/release_1_0.rst), commit 7fc51ba).
 
-- The bank gives SIGNOFF PASS in sign-off and at the release bars (`signoff run --release`): setup +21.7 ps at
-  SS, hold +4.6 ps at FF, clock slew 28.1 ps at TT, IR drop 0.748% against its 0.8% share, DRC, LVS and routing
-  clean, 27 of 30 mutants caught with the bank tests now in the main bench.
-- The top's routing ECO did not end within the session (its router restarted after a pin lost its access
-  point, and began again at 55,934 violations), and was stopped. The top was therefore signed off from its
-  detailed route's database, as the fifth route was: SIGNOFF FAIL, 19 checks passed, `levels` among them
-  on the bank's PASS.
-- The top's misses: setup -117.1 ps at SS on 87 endpoints (the held slot's 128-way look-up ahead of the
-  completion's accept; the fifth route's release credit path now meets); hold -32.3 ps at FF on 298 endpoints;
-  69 slew pins at SS on `test_mode`'s net to the window's gates; clock slew 68.2 ps at TT on 5 pins; 4 LVS shorts
-  and 51 routing violations, most in the crowded spine at x 550 to 600 um, where the detailed router left 65 for
-  the ECO; 7 DRC markers there; IR 3.10% on VDD and 3.37% on VSS against 2.2% (the fifth route's grid).
-  `gatesim`, `size` and `equiv` failed only because the top's synthesis netlist was left out of the folder
-  that the run read (run again with it, all three pass), and `record` because that run was made
-  without `--record`. `make handoff` built and read back all 18 views.
-- Flat timing meets setup at every bank instance and misses hold at FF by up to 18.9 ps (`spine_in` of
-  `u_bank_7`). The bank-level and release-level results are in [release 1.0](runs/release_1_0.rst).
+- The bank gives SIGNOFF PASS (28 passed): setup +15.7 ps at SS, hold +4.0 ps at FF, clock slew 28.0 ps at TT,
+  IR drop 0.747% against its 0.8% share, DRC, LVS and routing clean, 27 of 30 mutants caught. Release 1.0's
+  bank also passed at the release bars (`signoff run --release`).
+- The top gives SIGNOFF FAIL, 22 checks passed, `levels` among them on the bank's PASS. Its IR drop now meets
+  the 2.2% share (0.86% on VDD, 0.67% on VSS; 3.37% on release 1.0); `ir` fails only on its stale pending row,
+  removed since.
+- The top's misses: setup -134.1 ps at SS on 600 endpoints, 502 of them the completion port's `cmp_key` inputs
+  through up to three hold buffers at the port (then `dsp_ready` -85.4 ps, the held slot's look-up -78.5 ps,
+  the grant count -39.4 ps); hold -15.6 ps at FF on 109 endpoints; 79 slew pins at SS; clock slew 60.3 ps at
+  TT on one pin; 92 routing violations, 7 LVS shorts and 8 DRC markers, most in the spine at x 550 to 560 um,
+  where 20 of the global route's 21 crowded gcells lie in one column under two strap pairs.
+- Flat timing: every bank instance meets setup, and hold but for `u_bank_7`'s `spine_out` (-2.2 ps at FF);
+  release 1.0 missed hold at the eastern banks' `spine_in` by up to 18.9 ps.
 
-After the release, main carries two changes tried on the fifth route's placement to the detailed route and not
-yet signed off ([top trial](runs/top_trial_6.rst), [top grid](runs/top_grid.rst)): each bank's clock feed runs
-through repeaters, which held the banks' clock pins within 27 ps of the register mean on routed wires (the eastern
-banks were 99 ps late) and took the hold cells from 6,782 to 2,243; and a top grid whose static IR drop on that
-placement reads 0.86% on VDD and 0.67% on VSS (estimates, sign-off's own IR check on a what-if database). Every
-figure that touches the register-file macros rests on their typical-only model and is an estimate.
+Main has moved on from dce249d: the window's grants are predecoded at their input registers (commit
+2d64573), which took the grant count's worst slack from -3.1 to +75.1 ps at detailed placement
+([placement trials](runs/top_place_check.rst)), and the bench has a completion timing run. Every figure
+that touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +21.7 ps in sign-off (func, SS), SIGNOFF PASS at the release bars | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | -117.1 ps in sign-off (func, SS, 87 endpoints), without the routing ECO; flat: every bank instance meets setup (spine_in +202.9 ps or more) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.6 ps (FF); top -32.3 ps (FF, 298 endpoints), without the routing ECO, shift as func; flat: bank ports down to -18.9 ps (FF, spine_in at u_bank_7) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +15.7 ps in sign-off (func, SS), SIGNOFF PASS; +21.7 ps and PASS at the release bars on release 1.0 | [make signoff of dce249d](runs/release_1_1.rst), commit dce249d; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| engine clock at SS, top | 1,111 ps | -134.1 ps in sign-off (func, SS, 600 endpoints), without the routing ECO; flat: every bank instance meets setup (spine_in +336.0 ps or more) | [make signoff of dce249d](runs/release_1_1.rst), commit dce249d; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.0 ps (FF); top -15.6 ps (FF, 109 endpoints), without the routing ECO, shift as func; flat: bank ports down to -2.2 ps (FF, spine_out at u_bank_7) | [make signoff of dce249d](runs/release_1_1.rst), commit dce249d |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | routed top 2.9%, bank 0%, whole design 0.8% | `make check-vt-share`, [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.748%; top 3.10% VDD (west end strip's corner), 3.37% VSS (u_bank_4's centre), sum 4.120%; the grid now on main 0.86% VDD and 0.67% VSS on the fifth route's placement, sum 1.61%; estimates | [release 1.0](runs/release_1_0.rst), commit 7fc51ba; [top grid](runs/top_grid.rst) |
-| power, bank | none stated | 45.4 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 28.1 ps at TT; port registers within 16.6 ps of the mean; insertion 216.9 ps, skew 28.0 ps | [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| SLVT share | at most 25% | routed top 3.0% of its cells, bank 0% (PASS) | `make check-vt-share`, [make signoff of dce249d](runs/release_1_1.rst), commit dce249d |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.747%; top 0.86% VDD, 0.67% VSS; sum 1.606% (`make check-ir-total` PASS); estimates (3.37% at the top on release 1.0) | [make signoff of dce249d](runs/release_1_1.rst), commit dce249d |
+| power, bank | none stated | 45.3 mW, 39.8 of it the register files at their Liberty view's 4.97 mW each (estimate) | [make signoff of dce249d](runs/release_1_1.rst), commit dce249d |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 28.0 ps at TT; port registers within 15.7 ps of the mean; insertion 215.7 ps, skew 27.3 ps | [make signoff of dce249d](runs/release_1_1.rst), commit dce249d |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
-| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,684 or 1,685 through the banks; both flushed at gate level on the routed netlists | `make scan-flush`, [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,684 or 1,685 through the banks; both flushed at gate level on the routed netlists | `make scan-flush`, [make signoff of dce249d](runs/release_1_1.rst), commit dce249d |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
 
 ## Closed and open
@@ -73,19 +70,17 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, each with its figure in signoff/pending, all at the top, on release 1.0's build: the routing ECO,
-which did not end within the session (its router restarted at a pin without access point and began again
-at 55,934 violations), so the hold misses (-32.3 ps at FF), 69 slew pins, 51 routing violations, 4 LVS shorts
-and 7 DRC markers that it was to mend stand in sign-off; setup at the held slot's look-up ahead of the
-completion's accept (-117.1 ps); clock slew on one leaf (68.2 ps at TT); IR drop (3.37% against 2.2%); and,
-from those, the own clock-tree and IR-sum checks and flat timing's hold at the banks' ports. The grid and bank
-clock feeds now on main address the IR drop and the banks' clock spread, on a trial to the detailed route only
-([top trial](runs/top_trial_6.rst)). The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst));
-the RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers and the credit
-counter's last-select form, each with its reason in the run record. The target `make signoff` ran once from a
-clean checkout on earlier commits; for release 1.0 its layout targets ran from a fresh clone and its sign-off
-steps by hand, and the top's `signoff run --release` is recorded only as far as
-[release 1.0](runs/release_1_0.rst) says.
+Open, each with its figure in signoff/pending, all at the top, on the build of dce249d: the routing ECO,
+which stopped at DRT-0206 on the east edge's input port nets after a retry at DRT-1231, so the hold misses
+(-15.6 ps at FF), 79 slew pins, 92 routing violations, 7 LVS shorts and 8 DRC markers that it was to mend stand
+in sign-off; setup at the completion port's inputs through the hold buffers at the port, at `dsp_ready`, at
+the held slot's look-up and at the grant count (-134.1 ps); clock slew on one pin (60.3 ps at TT); and, from
+those, the own clock-tree check (61.5 ps flat) and flat timing's hold at `u_bank_7`'s `spine_out`. The bank's
+ports were rebudgeted once ([first make signoff](runs/release_1.rst)). The RTL is frozen but for the completion
+port's skid buffer, the stops' kept slot registers, the credit counter's last-select form and the window's
+grant predecode, each with its reason in the run record. The target `make signoff` ran from a fresh clone of
+dce249d and stopped in the top's routing ECO; for release 1.0 its layout targets ran from a fresh clone and
+its sign-off steps by hand.
 
 ## Tools
 
