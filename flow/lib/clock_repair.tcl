@@ -9,6 +9,7 @@ release_test_controls
 set_parasitics_model
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+apply_port_budgets
 report_stage_timing clock_repair_before
 
 # a level may let hold repair insert more buffers than the resizer's default share of the cells, in its own
@@ -20,8 +21,10 @@ set hold_buffer_limit {}
 if {[info exists hold_max_buffer_percent]} {
   set hold_buffer_limit [list -max_buffer_percent $hold_max_buffer_percent]
 }
+hold_port_nets 1
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
 repair_timing -hold -hold_margin $hold_margin {*}$hold_buffer_limit
+hold_port_nets 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

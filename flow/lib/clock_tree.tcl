@@ -113,6 +113,7 @@ detailed_placement
 read_constraints_built $sdc_func
 release_test_controls
 estimate_parasitics -placement
+apply_port_budgets
 
 # the builder hangs each clock gate on a leaf of the register tree and balances the branch below it only coarsely,
 # so a gated branch comes late or early; each gate moves to the net of the tree whose arrival brings its registers'

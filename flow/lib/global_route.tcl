@@ -22,15 +22,18 @@ global_route -verbose -congestion_report_file $out/global_route.congestion.rpt {
 
 # repair at the routed wire lengths, rerouting only what the repairs touch
 estimate_parasitics -global_routing
+apply_port_budgets
 report_stage_timing global_route_before_repair
 if {$global_route_repairs} {
   if {$global_route_incremental} {
     global_route -start_incremental
   }
   # slew and load with a margin, since routed wires come out longer than the global route's
+  hold_port_nets 1
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
   repair_timing -hold -hold_margin $hold_margin
+  hold_port_nets 0
   detailed_placement
   if {$global_route_incremental} {
     global_route -end_incremental -congestion_report_file $out/global_route.incremental.rpt {*}$global_route_options

@@ -38,6 +38,7 @@ foreach {layers adjustment} $route_layer_adjustments {
 foreach corner $repair_corners {
   read_spef -corner $corner $out/$source.spef
 }
+apply_port_budgets
 report_stage_timing route_eco_before_$round
 
 # the repairs judge the nets that they change on estimated wires, so the saved database is extracted and timed
@@ -81,10 +82,12 @@ foreach inst [$top getInsts] {
 }
 
 global_route -start_incremental
+hold_port_nets 1
 repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_eco_slew_margin
 repair_timing -setup -setup_margin 0 {*}$repair_timing_limits
 # only the misses themselves, or the level's margin: every repair here costs a reroute of the whole die's markers
 repair_timing -hold -hold_margin $route_eco_hold_margin
+hold_port_nets 0
 
 # only the new and resized cells move while the rows are legalized
 set changed {}
@@ -177,8 +180,36 @@ set attempts 0
 set router_output ""
 while {[catch {tee -variable router_output [list detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1]} message]} {
   set failure ""
+  set broken [lsort -unique [regexp -all -inline -line {checkConnectivity break, net \S+$} $router_output]]
   if {[incr attempts] > 3} {
     set failure "route_eco: the router still stops after [expr {$attempts - 1}] retries: $message"
+  } elseif {[string match *DRT-0206* $message] && [llength $broken]} {
+    # a net that the router left in pieces (DRT-0206) is routed again, with every net on its cells, so that the
+    # next attempt does not repeat the same pin access
+    set names {}
+    foreach line $broken {
+      set name [lindex $line end]
+      set net [$top findNet $name]
+      if {$net eq "NULL"} {
+        set net [$top findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "route_eco: net $name, left in pieces, not found after: $message"
+      }
+      destroy_net_wire $net
+      foreach term [$net getITerms] {
+        foreach other [[$term getInst] getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other_net getSigType] ne "CLOCK"} {
+            destroy_net_wire $other_net
+          }
+        }
+      }
+      lappend names $name
+    }
+    puts "route_eco: [llength $names] nets left in pieces are routed again: [join $names {, }]"
+    set router_output ""
+    continue
   } elseif {![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
     set failure "route_eco: the router stopped: $message"
   } else {
@@ -203,5 +234,6 @@ while {[catch {tee -variable router_output [list detailed_route -output_drc $out
   }
   puts "route_eco: $pin_name has no access point, its net [[$pin getNet] getName] is routed again"
   destroy_net_wire [$pin getNet]
+  set router_output ""
 }
 save_checked
