@@ -143,8 +143,9 @@ foreach inst $changed {
     }
   }
 }
+# the port nets keep their wires, since their cells are held through the repairs (hold_port_nets)
 proc destroy_net_wire {net} {
-  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [port_net $net]} {
     return 0
   }
   odb::dbWire_destroy [$net getWire]
@@ -180,36 +181,8 @@ set attempts 0
 set router_output ""
 while {[catch {tee -variable router_output [list detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1]} message]} {
   set failure ""
-  set broken [lsort -unique [regexp -all -inline -line {checkConnectivity break, net \S+$} $router_output]]
   if {[incr attempts] > 3} {
     set failure "route_eco: the router still stops after [expr {$attempts - 1}] retries: $message"
-  } elseif {[string match *DRT-0206* $message] && [llength $broken]} {
-    # a net that the router left in pieces (DRT-0206) is routed again, with every net on its cells, so that the
-    # next attempt does not repeat the same pin access
-    set names {}
-    foreach line $broken {
-      set name [lindex $line end]
-      set net [$top findNet $name]
-      if {$net eq "NULL"} {
-        set net [$top findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "route_eco: net $name, left in pieces, not found after: $message"
-      }
-      destroy_net_wire $net
-      foreach term [$net getITerms] {
-        foreach other [[$term getInst] getITerms] {
-          set other_net [$other getNet]
-          if {$other_net ne "NULL" && [$other_net getSigType] ne "CLOCK"} {
-            destroy_net_wire $other_net
-          }
-        }
-      }
-      lappend names $name
-    }
-    puts "route_eco: [llength $names] nets left in pieces are routed again: [join $names {, }]"
-    set router_output ""
-    continue
   } elseif {![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
     set failure "route_eco: the router stopped: $message"
   } else {
