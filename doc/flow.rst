@@ -428,6 +428,17 @@ over those pins, 0.15 um from the die edge, and its via stacks filled M3 and M4 
 reached only by M5 vias that touched the pair, the LVS short of that run. The thin pairs now end short of the east
 edge (see Power grid), and the top runs the stage with its repairs, its new cells padded by a site.
 
+The routing ECO of dce249d's ``make signoff`` (runs/release_1_1.rst) still stopped at DRT-0206: its hold repair had
+put buffers on nine port nets at the east edge (``cmp_key[13]``, ``cmp_gen`` and others), between the port and its
+port buffer, and the router could not join the new cells' inputs. The nets between the ports and their port buffers
+and the cells on them are now held (``dont_touch``) during the repairs of the clock repair, global route and routing
+ECO stages (``hold_port_nets`` in ``flow/lib/openroad.tcl``), so that a repair that a port path needs goes behind the
+port buffer, and the routing ECO keeps the port nets' wires. A trial of the ECO on that run's detailed route with the
+port nets held, but their wires still routed again where a cell beside them changed, stopped at DRT-0206 on thirteen
+port nets (``cmp_key[27]`` and others) at the older hold cells that stood on them by the edges (runs/release_1_2.rst).
+The router prints the nets that it leaves in pieces outside the log that the stage captures, so DRT-0206 fails the
+stage. Most of those hold buffers were not needed at all; see Constraints for the budgets that the repairs had read.
+
 The detours round the banks that the stage once held are gone with their cause. One net had joined the east end
 strip to the channel west of the lower east bank at the same height, and the global router, finding no horizontal
 layer across the bank, took it through as overflow (253 gcells, and 128 of the detailed router's violations on the
@@ -501,6 +512,20 @@ both at 1, and gives every port 40% of the cycle.
 
 The test controls are constants in both modes, which would leave their nets unbuffered, yet they switch between shift
 and capture. Global placement therefore lifts their case analysis for its electrical repair alone.
+
+The budgets count from the register that ``at_mean_arrival`` finds nearest the clock's mean arrival. Sign-off times
+one corner a session and so takes the register nearest that corner's mean; the repair stages from the clock tree on
+load SS and FF together, and the helper then takes the register nearest the mean at both corners at once, which lies
+off it at each, since the registers' slow to fast ratios differ. On dce249d's detailed route that register
+(``head_copy[4]``) was clocked 66.8 ps before sign-off's at SS and 38.2 ps before it at FF, so that every repair stage
+read the inputs' setup 67 ps better and their hold 38 ps worse than sign-off, and the outputs the other way round;
+hold repair put up to three ``HB4xp67`` cells on every completion input (422 ps at SS on ``cmp_key[221]``, the top's
+worst setup path there). In a session with several corners, ``read_constraints`` in ``flow/lib/openroad.tcl`` now
+holds each budget that has a reference pin until the stage has loaded its parasitics (``apply_port_budgets``; a
+report before that fails the stage), then sets it moved by the difference between the arrival at sign-off's
+register and at the helper's: a max budget with the late arrivals at SS, a min budget with the early arrivals at FF.
+With that the two-corner session gave sign-off's slacks to 0.1 ps at each port tried (runs/release_1_2.rst). The
+budgets themselves, and the constraint files, are unchanged.
 
 Checks
 ------
