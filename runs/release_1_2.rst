@@ -78,3 +78,20 @@ others), between the port and its port buffer, and the router then could not joi
 (dont_touch) while the clock repair, global route and routing ECO stages repair, so a repair that a
 port path needs goes behind the port buffer. Should the ECO's router still leave a net in pieces, the
 stage routes that net and every net on its cells again, up to three times, and then fails.
+
+Trial: dsp_ready selecting last
+-------------------------------
+
+On dce249d's routed top, ``dsp_ready`` into a slot's ready bit missed setup by 89.5 ps at SS: the port
+buffer, the load's OA21 (109.8 ps), a chain of four ``load_slew`` buffers from the global placement's
+electrical repair that carries the load to the 128 slots (125 ps), and four gates of the ready
+expression, into a register clocked 116.6 ps before the reference register. A trial (branch
+dsp-late) split the load into the pick's part and ``dsp_ready``'s part (``~dsp_valid | dsp_ready``)
+and wrote each slot register's next state for both values of the latter, which selects last. Yosys's
+``equiv_make``/``equiv_simple`` proved the whole top equal to main's (44,057 equivalence cells; a
+deliberately wrong next state for ``waiting`` left 128 of them unproven), and the bench passed (16 of
+16 runs). Taken through synthesis and placement with main's flow, it gained nothing: the worst slack
+through ``dsp_ready`` at detailed placement (ideal clocks) was +11.5 ps against main's +11.6 ps, since
+the mapper rebuilt four gates behind the fan-out (AO21, OR3, OA21, NOR2) and the electrical repair a
+chain of five buffers. The trial stays off main; the fan-out's buffer chain, not the RTL, is the part
+to change.
