@@ -431,9 +431,11 @@ edge (see Power grid), and the top runs the stage with its repairs, its new cell
 The routing ECO of dce249d's ``make signoff`` (runs/release_1_1.rst) still stopped at DRT-0206: its hold repair had
 put buffers on nine port nets at the east edge (``cmp_key[13]``, ``cmp_gen`` and others), between the port and its
 port buffer, and the router could not join the new cells' inputs. The nets between the ports and their port buffers
-and the cells on them are now held (``dont_touch``) during the repairs of the clock repair, global route and routing
-ECO stages (``hold_port_nets`` in ``flow/lib/openroad.tcl``), so that a repair that a port path needs goes behind the
-port buffer, and the routing ECO keeps the port nets' wires. A trial of the ECO on that run's detailed route with the
+are now held (``dont_touch``) during the repairs of the clock repair, global route and routing ECO stages
+(``hold_port_nets`` in ``flow/lib/openroad.tcl``), so that a repair that a port path needs goes behind the port
+buffer; the routing ECO also gives the cells on the port nets back their masters after its repairs, and keeps the
+port nets' wires. Held as well, the port buffers stopped the bank's electrical repair at global route, which would
+buffer the net in front of an output buffer (RSZ-3006). A trial of the ECO on that run's detailed route with the
 port nets held, but their wires still routed again where a cell beside them changed, stopped at DRT-0206 on thirteen
 port nets (``cmp_key[27]`` and others) at the older hold cells that stood on them by the edges (runs/release_1_2.rst).
 The router prints the nets that it leaves in pieces outside the log that the stage captures, so DRT-0206 fails the

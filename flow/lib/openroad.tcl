@@ -203,29 +203,22 @@ proc save_stage {name} {
   write_verilog $out/$name.v
 }
 
-# the nets between the ports and their port buffers, and the cells on them, take no repairs: the routing ECO of
-# the make signoff of dce249d put hold buffers on cmp_key[13], cmp_gen and seven more port nets at the east edge,
-# and its router could then not join them (DRT-0206, runs/release_1_1.rst); on that run's routed top, the ECO's
-# router also left in pieces thirteen port nets whose older hold cells stood beside a changed cell and were only
-# routed again (runs/release_1_2.rst). A repair that a port path needs goes behind the port buffer, and the ECO
-# keeps the port nets' wires. On: 1 before the repairs, 0 after them, since the flags are saved with the database
+# the nets between the ports and their port buffers take no repair buffers: the routing ECO of the make signoff of
+# dce249d put hold buffers on cmp_key[13], cmp_gen and seven more port nets at the east edge, and its router could
+# then not join them (DRT-0206, runs/release_1_1.rst). A repair that a port path needs goes behind the port buffer.
+# The port buffers themselves stay free: held, they stopped the bank's electrical repair at global route, which
+# would buffer the net in front of an output buffer (RSZ-3006, runs/release_1_2.rst); the routing ECO undoes their
+# resizing itself. On: 1 before the repairs, 0 after them, since the flag is saved with the database
 proc hold_port_nets {on} {
   set nets 0
-  set cells {}
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     $net setDoNotTouch $on
     incr nets
-    foreach iterm [$net getITerms] {
-      dict set cells [[$iterm getInst] getName] [$iterm getInst]
-    }
-  }
-  dict for {name inst} $cells {
-    $inst setDoNotTouch $on
   }
   if {$on} {
-    puts "port nets: $nets nets and the [dict size $cells] cells on them held from the repairs"
+    puts "port nets: $nets held from the repairs"
   }
 }
 

@@ -89,6 +89,24 @@ repair_timing -setup -setup_margin 0 {*}$repair_timing_limits
 repair_timing -hold -hold_margin $route_eco_hold_margin
 hold_port_nets 0
 
+# the cells on the port nets keep their masters, so that the port nets keep their wires: on dce249d's routed top,
+# the ECO's router left in pieces thirteen port nets whose cells at the edges stood beside a changed cell and were
+# routed again (DRT-0206, runs/release_1_2.rst)
+set restored 0
+foreach term [$top getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      incr restored
+    }
+  }
+}
+puts "route_eco: $restored resized cells on port nets restored"
+
 # only the new and resized cells move while the rows are legalized
 set changed {}
 foreach inst [$top getInsts] {
@@ -143,7 +161,7 @@ foreach inst $changed {
     }
   }
 }
-# the port nets keep their wires, since their cells are held through the repairs (hold_port_nets)
+# the port nets keep their wires: no repair buffers them (hold_port_nets), and their cells keep their masters
 proc destroy_net_wire {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [port_net $net]} {
     return 0
