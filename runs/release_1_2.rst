@@ -79,6 +79,20 @@ others), between the port and its port buffer, and the router then could not joi
 port path needs goes behind the port buffer. Should the ECO's router still leave a net in pieces, the
 stage routes that net and every net on its cells again, up to three times, and then fails.
 
+That retry did not serve. A trial of the routing ECO on dce249d's detailed route with the port nets held
+(commit 6aac734) repaired 892 cells, routed 4,836 nets again, and stopped at DRT-0206 on thirteen port
+nets (``cmp_key[27]``, ``ing_key[245]`` and others), each at an older hold cell on the port net, by the
+east or west edge, that stood beside a changed cell and so was routed again. The router prints the
+nets that it leaves in pieces outside the log that the stage captures, so the retry never saw them.
+The next version (commit 36b7fec) also held the cells on the port nets and kept the port nets' wires;
+its ``make signoff`` from a fresh clone (commit 0dfae90) stopped in the bank's global route, whose
+electrical repair would buffer the net in front of an output buffer (RSZ-3006 on ``output3145``'s
+input). Since commit 0a49d5b the port buffers stay free in the repairs, and the routing ECO gives the
+cells on port nets back their masters after its repairs and keeps the port nets' wires. On the bank's
+detailed route of dce249d's run, that ECO (one round) repaired 142 cells, restored none on port nets,
+routed 555 nets again and read hold -16.5 ps on the routed wires, as dce249d's own first round did
+(-17.2 ps), which its second round mended.
+
 Trial: dsp_ready selecting last
 -------------------------------
 
