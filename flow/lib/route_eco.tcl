@@ -20,6 +20,8 @@ set route_eco_repairs 1
 set route_eco_slew_margin 0
 set route_eco_hold_margin 0
 set route_eco_padding 0
+set route_eco_full_route 0
+set route_eco_route_options {}
 if {[file exists flow/$block_name/route_eco.tcl]} {
   source flow/$block_name/route_eco.tcl
 }
@@ -184,6 +186,16 @@ dict for {name inst} $touched {
     incr rerouted [destroy_net_wire $net]
   }
 }
+# a level may route every signal net again, from the guides, in place of the changed nets alone, with its reason in
+# its own route_eco.tcl; the clock nets too, since the first routing stage routed them with the rest
+if {$route_eco_full_route} {
+  set rerouted 0
+  foreach net [$top getNets] {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "route_eco: [llength $changed] new or resized cells, [dict size $touched] cells beside them, $rerouted nets to route again"
 global_route -end_incremental
 if {[llength $changed] == 0} {
@@ -197,7 +209,8 @@ if {[llength $changed] == 0} {
 # as one
 set attempts 0
 set router_output ""
-while {[catch {tee -variable router_output [list detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1]} message]} {
+while {[catch {tee -variable router_output [list detailed_route -output_drc $out/route_eco.drc.rpt -verbose 1 \
+    {*}$route_eco_route_options]} message]} {
   set failure ""
   if {[incr attempts] > 3} {
     set failure "route_eco: the router still stops after [expr {$attempts - 1}] retries: $message"

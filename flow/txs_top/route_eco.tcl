@@ -7,6 +7,13 @@ hold_clock_cells
 # new cells keep a site clear of their neighbours, so that none takes a pin's only access point
 set route_eco_padding 1
 
+# every signal net is routed again, as in the routing stage and with its six rounds. Routed again alone, the changed
+# nets and their neighbours' stopped the router at DRT-0206 on every trial on dce249d's routed top: port nets at the
+# east and west edges ("pin not visited" at their port or edge cells), with their wires routed again (892 cells
+# changed) and with them kept (900 cells), while the routing stage had joined the same nets (runs/release_1_2.rst)
+set route_eco_full_route 1
+set route_eco_route_options {-droute_end_iter 5}
+
 # slew repairs aim 20% under the limit, as at global route. Hold keeps 5 ps: at u_bank_7's app_key pins flat timing
 # read 2.7 ps more hold miss than the top did through the bank's view on the first make signoff
 set route_eco_slew_margin 20
