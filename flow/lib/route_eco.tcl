@@ -187,11 +187,14 @@ dict for {name inst} $touched {
   }
 }
 # a level may route every signal net again, from the guides, in place of the changed nets alone, with its reason in
-# its own route_eco.tcl; the clock nets too, since the first routing stage routed them with the rest
+# its own route_eco.tcl, the port nets among them. The clock nets inside keep their wires but where a changed cell is
+# on them, as above: routed again too, on the first round of this ECO on the routed top of 0a49d5b, they moved the
+# clock arrivals under the repairs, and hold went from -19.3 ps before the round to -45.3 ps on its routed wires
+# (runs/release_1_2.rst)
 if {$route_eco_full_route} {
-  set rerouted 0
   foreach net [$top getNets] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && ![port_net $net]} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
