@@ -441,6 +441,17 @@ port nets (``cmp_key[27]`` and others) at the older hold cells that stood on the
 The router prints the nets that it leaves in pieces outside the log that the stage captures, so DRT-0206 fails the
 stage. Most of those hold buffers were not needed at all; see Constraints for the budgets that the repairs had read.
 
+That was not the end of it: on the routed top of 0a49d5b's ``make signoff`` the stage repaired 752 cells, routed
+4,127 nets again and stopped at DRT-0206 on three port nets at their port buffers (``ing_key[66]``,
+``ing_key[129]``, ``cmp_key[17]``), whose wires it had kept and whose cells had not changed. The top therefore
+routes every signal net again in the ECO (``route_eco_full_route`` in ``flow/txs_top/route_eco.tcl``), from the
+guides and with the routing stage's six rounds, as the routing stage itself does; only the clock nets inside the
+die keep their wires, but where a changed cell is on them. On that top, round 1 (clock nets routed again as well)
+ended with 37 router violations and no DRT-0206, setup -53.1 ps and hold -45.3 ps on its routed wires, the hold
+from the moved clock arrivals; round 2 with the clock wires kept repaired 57 cells and ended with 29 violations,
+setup -21.8 ps and hold -30.9 ps at SS (-12.9 ps at FF) on one scan link, ``ingress.issue_key[100]``'s SI
+(runs/release_1_2.rst). That round took 54 minutes, 40 of them beside the make run's own routing ECO.
+
 The detours round the banks that the stage once held are gone with their cause. One net had joined the east end
 strip to the channel west of the lower east bank at the same height, and the global router, finding no horizontal
 layer across the bank, took it through as overflow (253 gcells, and 128 of the detailed router's violations on the

@@ -206,6 +206,16 @@ every figure that touches it is an estimate.
      - 285 before the repairs, 379 after
      - top: 92 router violations, 8 DRC markers, 7 LVS shorts; IR 0.86% (2.2% share)
      - 5,919 hold cells; 50,131 top cells
+   * - :doc:`release_1_2`
+     - ``make signoff`` from a fresh clone of 0a49d5b: stopped in the top's routing ECO (DRT-0206 on three
+       port nets); the ECO by hand with every signal net routed again (two rounds), then the top's final,
+       stream and sign-off by hand
+     - bank +20.1, SIGNOFF PASS; top -21.8 in sign-off (func, SS, 15 endpoints)
+     - top -108.8 in sign-off
+     - bank +5.0 (FF); top -30.9 (SS), -12.9 (FF), one scan link
+     - 0 before and after the repairs
+     - top: 29 router violations, 12 DRC markers, 1 LVS short; IR 0.86%
+     - 3,064 hold cells from the clock repair; 49,018 top cells placed
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.

@@ -109,3 +109,95 @@ through ``dsp_ready`` at detailed placement (ideal clocks) was +11.5 ps against 
 the mapper rebuilt four gates behind the fan-out (AO21, OR3, OA21, NOR2) and the electrical repair a
 chain of five buffers. The trial stays off main; the fan-out's buffer chain, not the RTL, is the part
 to change.
+
+make signoff from a fresh clone of 0a49d5b
+------------------------------------------
+
+``make signoff`` ran from a fresh clone of commit 0a49d5b into an empty build folder (18:42 to 21:57).
+A clone of commit 6aac734 had been started before and was stopped by hand in the bank's routing ECO,
+to take the port net changes; the first clone of 0dfae90 stopped at the bank's RSZ-3006 (above).
+
+The bank, 33 minutes to GDS: its routing ECO needed one round (120 cells, 427 nets routed again, no
+miss on the routed wires). ``signoff run signoff/txs_bank.toml`` on that build, run by hand in a folder of
+its own while the top was laid out, gave SIGNOFF PASS with 29 passed: setup +20.1 ps at SS, hold +5.0 ps
+at FF, 45.36 mW, 14,629 cells at synthesis.
+
+The top, stage by stage (seconds): synthesis 41, floorplan 11, grid 90, global placement 720, detailed
+placement 421, clock tree 346, clock repair 688, global route 608, detailed route 1,701.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, this run against dce249d's (runs/release_1_1.rst)
+     - 0a49d5b
+     - dce249d
+   * - hold buffers from the clock repair
+     - 3,064
+     - 5,919
+   * - global route overflow, before and after its repairs
+     - 0 and 0
+     - 285 and 379
+   * - global route, setup and hold after its repairs (ps)
+     - -22.1, -13.7
+     - not read
+   * - global route time (s)
+     - 608
+     - 2,669
+   * - detailed router's violations after its six rounds
+     - 17
+     - 92
+   * - setup and hold on the detailed route's extracted wires, SS and FF together (ps)
+     - -55.2, -19.3
+     - -134.1 (as sign-off read it), -15.6
+
+The routing ECO then repaired 752 cells and routed 4,127 nets again; its router stopped at DRT-1231
+twice (``ingress.issue_bucket[7]``'s SI pin, ``app_key[92]``'s SE pin), was retried with those nets, and
+then stopped at DRT-0206 on three port nets at their port buffers (``ing_key[66]``, ``ing_key[129]``,
+``cmp_key[17]``; "pin not visited"), after 5,489 s. The target failed there and ran none of its sign-off
+steps. The port nets held their wires and their cells their masters; the router broke them all the same,
+as on the trial with the wires kept.
+
+Routing ECO by hand, every signal net routed again
+--------------------------------------------------
+
+From the same detailed route, the routing ECO of commit e470a80 (the top routes every signal net again
+from the guides, six rounds) ran beside the make run's. Round 1 repaired the same 752 cells (0 port cells
+restored), routed 47,146 nets, and ended with 37 router violations (45 after five rounds) and no DRT-0206;
+on its routed wires setup was -53.1 ps and hold -45.3 ps. That round had routed the clock nets again too,
+which moved the clock arrivals under the repairs: hold had been -19.3 ps before it. Round 2, with commit
+d1676b0 (the clock nets inside the die keep their wires unless a changed cell is on them), repaired 57
+cells and routed 50,916 nets again.
+It ended with 29 router violations and, on its routed wires, setup -21.8 ps and hold -30.9 ps at SS on
+one scan link (``ingress.issue_key[100]``'s SI, -12.9 ps at FF), which a third round was not run to mend.
+
+Final and stream ran by hand (``flow/lib/final.tcl``, ``flow/scripts/stream_gds.py`` with the flow's
+arguments) in a worktree of d1676b0 holding the make run's build, and ``signoff run signoff/txs_top.toml
+-j 12`` there, with the bank's sign-off folder from the run above copied in for ``levels``. The picture
+is doc/images/txs_top_0a49d5b.png.
+
+Top sign-off, as printed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF FAIL txs_top (not signed off): 23 passed; failed: electrical, record; open: routing, drc, lvs,
+   slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+- ``slack``: setup -21.8 ps at SS in func on 15 of 21,860 endpoints, 108.8 ps in all, worst
+  ``completion.held_slot[2]`` into ``completion.completion_commit`` (the held slot's look-up), then the
+  completion lanes' valid bits, ``completion.rest_pending`` and ``dsp_tag``; shift setup +545.2 ps. Hold
+  on ``append_key[83]`` into ``ingress.issue_key[100]``'s SI: -30.9 ps at SS (2 endpoints), -17.6 ps at
+  TT, -12.9 ps at FF, in both modes.
+- ``electrical``: every item clean; the check fails only because its pending row (79 slew pins on
+  dce249d) has nothing left under it. The row is removed.
+- ``clocks``: clock slew 84.6 ps at TT on 4 of 9,216 pins, at
+  ``engine_reset_sync.copied.copies[4].stage_3``'s clock pin; port skew within the bar.
+- ``routing``: 29 violations: 19 in M4 spacing and end-of-line rules at the west edge's ingress pins
+  (x 0.41 to 0.49 um), 7 M3 spacing and 3 M3 shorts to the supplies beside the end strips' rails.
+- ``lvs``: 1 short, VDD to ``_05401_``, ``_05564_`` and ``net14576`` (those M3 shorts).
+- ``drc``: 12 markers on the deck's sample, M4.S.1 10 and M4.S.2 2, all at the west edge's ingress pins.
+- ``record``: runs/signoff.csv still holds dce249d's figures; setup slack, synthesis cells (33,747) and wire
+  length (829,440 um) read as changed. This run was not made with ``--record``.
+- Passed, among others: ``ir`` (0.86%), ``power`` (387.4 mW, the register files at their view's
+  4.97 mW each, an estimate), ``mutants`` (100% of the draw, 90% in control logic), ``gatesim``,
+  ``levels`` (on the bank's PASS), ``crossings``, ``equiv``.
