@@ -1,5 +1,5 @@
-Flat timing before and after the rebudget, on the fifth top route, release 1.0 and commit dce249d
-==================================================================================================
+Flat timing before and after the rebudget, on the fifth top route, release 1.0, dce249d and 0a49d5b
+===================================================================================================
 
 Flat timing times the top with its eight bank instances in OpenSTA (``make flat-timing``, Own checks, Flat timing),
 one session for each corner (slow, typical, fast) and mode (``func``, ``shift``). Each session links the
@@ -37,6 +37,11 @@ SPEF of both levels; every table holds all six sessions.
      - the top of commit dce249d (repeated bank clock feeds, the new top grid), without its routing ECO, on
        that commit's bank
      - runs/release_1_1.rst (``make flat-timing`` on sign-off's netlists and parasitics)
+   * - 0a49d5b
+     - revision B
+     - the top of the make signoff from a fresh clone of 0a49d5b, its routing ECO run by hand with every
+       signal net routed again, on that run's bank
+     - runs/release_1_2.rst (``make flat-timing`` on sign-off's netlists and parasitics, 730 s)
 
 The tables are written by ``flow/scripts/flat_compare.py`` from the two runs' ``flat_timing.csv``, the
 one before kept from the fourth top run's ``build/checks/flat_timing``:
@@ -45,7 +50,8 @@ one before kept from the fourth top run's ``build/checks/flat_timing``:
 
    python3 flow/scripts/flat_compare.py --format rst before=TOP_ROUTE_4/flat_timing.csv \
        after=RELEASE_1/flat_timing.csv fifth=TOP_ROUTE_5/flat_timing.csv \
-       release=RELEASE_1_0/flat_timing.csv dce249d=DCE249D/flat_timing.csv --mode func
+       release=RELEASE_1_0/flat_timing.csv dce249d=DCE249D/flat_timing.csv \
+       0a49d5b=0A49D5B/flat_timing.csv --mode func
 
 and again with ``--mode shift``; each run is a column, named as on the command line. Each cell is the worst setup and the worst hold slack in ps over the three
 corners of the mode, for the paths inside an instance (``internal``), across its port groups (``spine_in``,
@@ -68,6 +74,7 @@ Functional mode
      - fifth
      - release
      - dce249d
+     - 0a49d5b
    * - u_bank_0
      - internal
      - 26.3 / 5.0
@@ -75,6 +82,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_0
      - spine_in
      - 294.7 / 37.1
@@ -82,6 +90,7 @@ Functional mode
      - 292.8 / 33.3
      - 320.9 / 43.5
      - 346.3 / 28.8
+     - 351.0 / 17.2
    * - u_bank_0
      - spine_out
      - 520.2 / -3.6
@@ -89,6 +98,7 @@ Functional mode
      - 400.5 / -7.6
      - 489.7 / -2.4
      - 460.4 / 13.2
+     - 352.9 / 18.6
    * - u_bank_0
      - record_in
      - 345.7 / 35.7
@@ -96,6 +106,7 @@ Functional mode
      - 521.3 / 9.0
      - 533.8 / 37.1
      - 558.2 / 20.0
+     - 522.3 / 12.0
    * - u_bank_0
      - record_out
      - 590.9 / 31.4
@@ -103,6 +114,7 @@ Functional mode
      - 604.9 / 24.0
      - 598.4 / 42.7
      - 603.3 / 85.6
+     - 581.1 / 39.0
    * - u_bank_1
      - internal
      - 26.3 / 5.0
@@ -110,6 +122,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_1
      - spine_in
      - 407.9 / 40.3
@@ -117,6 +130,7 @@ Functional mode
      - 444.5 / 35.4
      - 415.5 / 46.0
      - 348.3 / 24.3
+     - 422.1 / 29.0
    * - u_bank_1
      - spine_out
      - 662.8 / 54.7
@@ -124,6 +138,7 @@ Functional mode
      - 558.6 / 106.1
      - 624.7 / 76.4
      - 602.0 / 29.2
+     - 517.5 / 58.4
    * - u_bank_1
      - record_in
      - 590.9 / 31.4
@@ -131,6 +146,7 @@ Functional mode
      - 604.9 / 24.0
      - 598.4 / 42.7
      - 603.3 / 85.6
+     - 581.1 / 39.0
    * - u_bank_1
      - record_out
      - 603.4 / 78.6
@@ -138,6 +154,7 @@ Functional mode
      - 586.3 / 93.8
      - 621.0 / 77.3
      - 624.0 / 54.9
+     - 604.4 / 80.6
    * - u_bank_2
      - internal
      - 26.3 / 5.0
@@ -145,6 +162,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_2
      - spine_in
      - 306.8 / 36.9
@@ -152,6 +170,7 @@ Functional mode
      - 396.5 / 58.9
      - 429.6 / 43.8
      - 366.6 / 17.7
+     - 400.8 / 48.9
    * - u_bank_2
      - spine_out
      - 513.5 / 43.8
@@ -159,6 +178,7 @@ Functional mode
      - 423.5 / 27.5
      - 448.7 / 47.9
      - 415.7 / 10.7
+     - 518.8 / 46.5
    * - u_bank_2
      - record_in
      - 603.4 / 78.6
@@ -166,6 +186,7 @@ Functional mode
      - 586.3 / 93.8
      - 621.0 / 77.3
      - 624.0 / 54.9
+     - 604.4 / 80.6
    * - u_bank_2
      - record_out
      - 562.5 / 27.6
@@ -173,6 +194,7 @@ Functional mode
      - 693.3 / -18.5
      - 589.1 / 14.6
      - 625.9 / 58.5
+     - 545.8 / 52.9
    * - u_bank_3
      - internal
      - 26.3 / 5.0
@@ -180,6 +202,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_3
      - spine_in
      - 130.2 / -6.7
@@ -187,6 +210,7 @@ Functional mode
      - 347.1 / -17.4
      - 202.9 / -13.1
      - 357.1 / 20.5
+     - 204.6 / 15.8
    * - u_bank_3
      - spine_out
      - 333.5 / 27.2
@@ -194,6 +218,7 @@ Functional mode
      - 176.4 / 100.0
      - 225.8 / 38.1
      - 240.1 / 10.0
+     - 313.2 / 16.0
    * - u_bank_3
      - record_in
      - 562.5 / 27.6
@@ -201,6 +226,7 @@ Functional mode
      - 693.3 / -18.5
      - 589.1 / 14.6
      - 625.9 / 58.5
+     - 545.8 / 52.9
    * - u_bank_3
      - record_out
      - 235.1 / 25.5
@@ -208,6 +234,7 @@ Functional mode
      - 561.3 / 27.6
      - 603.0 / 42.2
      - 615.0 / 10.1
+     - 617.2 / 3.3
    * - u_bank_4
      - internal
      - 26.3 / 5.0
@@ -215,6 +242,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_4
      - spine_in
      - 274.3 / 40.4
@@ -222,6 +250,7 @@ Functional mode
      - 302.3 / 21.1
      - 308.5 / 42.9
      - 336.0 / 29.1
+     - 330.1 / 13.1
    * - u_bank_4
      - spine_out
      - 540.1 / -13.6
@@ -229,6 +258,7 @@ Functional mode
      - 455.0 / 5.1
      - 475.0 / -8.6
      - 477.0 / 6.9
+     - 362.0 / 21.8
    * - u_bank_4
      - record_in
      - 342.1 / 38.7
@@ -236,6 +266,7 @@ Functional mode
      - 525.7 / 11.9
      - 532.4 / 36.3
      - 555.5 / 19.3
+     - 545.3 / 11.1
    * - u_bank_4
      - record_out
      - 591.2 / 30.8
@@ -243,6 +274,7 @@ Functional mode
      - 601.4 / 27.9
      - 600.4 / 40.7
      - 576.3 / 62.3
+     - 583.1 / 59.3
    * - u_bank_5
      - internal
      - 26.3 / 5.0
@@ -250,6 +282,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_5
      - spine_in
      - 403.7 / 36.1
@@ -257,6 +290,7 @@ Functional mode
      - 419.5 / 38.5
      - 404.5 / 46.1
      - 396.6 / 50.4
+     - 359.6 / 16.3
    * - u_bank_5
      - spine_out
      - 663.5 / 57.1
@@ -264,6 +298,7 @@ Functional mode
      - 590.1 / 86.4
      - 625.7 / 62.6
      - 637.3 / 54.7
+     - 493.9 / 52.1
    * - u_bank_5
      - record_in
      - 591.2 / 30.8
@@ -271,6 +306,7 @@ Functional mode
      - 601.4 / 27.9
      - 600.4 / 40.7
      - 576.3 / 62.3
+     - 583.1 / 59.3
    * - u_bank_5
      - record_out
      - 570.5 / 100.2
@@ -278,6 +314,7 @@ Functional mode
      - 587.0 / 94.0
      - 586.5 / 101.0
      - 591.2 / 39.8
+     - 568.4 / 44.1
    * - u_bank_6
      - internal
      - 26.3 / 5.0
@@ -285,6 +322,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_6
      - spine_in
      - 259.6 / 59.3
@@ -292,6 +330,7 @@ Functional mode
      - 320.8 / 50.8
      - 350.8 / 66.4
      - 336.3 / 20.9
+     - 378.2 / 44.9
    * - u_bank_6
      - spine_out
      - 483.8 / 7.0
@@ -299,6 +338,7 @@ Functional mode
      - 458.3 / 36.8
      - 519.4 / 23.6
      - 472.0 / 7.5
+     - 501.2 / 58.6
    * - u_bank_6
      - record_in
      - 570.5 / 100.2
@@ -306,6 +346,7 @@ Functional mode
      - 587.0 / 94.0
      - 586.5 / 101.0
      - 591.2 / 39.8
+     - 568.4 / 44.1
    * - u_bank_6
      - record_out
      - 593.8 / 5.0
@@ -313,6 +354,7 @@ Functional mode
      - 695.9 / -19.6
      - 622.2 / -3.6
      - 622.6 / 60.3
+     - 550.5 / 48.3
    * - u_bank_7
      - internal
      - 26.3 / 5.0
@@ -320,6 +362,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
    * - u_bank_7
      - spine_in
      - 137.7 / -15.5
@@ -327,6 +370,7 @@ Functional mode
      - 338.2 / -11.2
      - 264.7 / -18.9
      - 360.9 / 7.8
+     - 245.6 / 17.4
    * - u_bank_7
      - spine_out
      - 327.6 / 21.9
@@ -334,6 +378,7 @@ Functional mode
      - 225.6 / 89.6
      - 277.4 / 32.3
      - 304.4 / -2.2
+     - 306.6 / 0.4
    * - u_bank_7
      - record_in
      - 593.8 / 5.0
@@ -341,6 +386,7 @@ Functional mode
      - 695.9 / -19.6
      - 622.2 / -3.6
      - 622.6 / 60.3
+     - 550.5 / 48.3
    * - u_bank_7
      - record_out
      - 267.0 / 39.5
@@ -348,6 +394,7 @@ Functional mode
      - 567.4 / 22.2
      - 640.6 / 34.0
      - 653.6 / 8.3
+     - 607.8 / 10.4
    * - top
      - own
      - -48.5 / -24.8
@@ -355,6 +402,7 @@ Functional mode
      - -128.7 / -35.2
      - -117.1 / -32.3
      - -112.4 / -15.6
+     - -21.8 / -30.9
 
 The rebudget moved the hold budgets of ``spine_in`` and ``spine_out`` alone. ``spine_out`` met hold at every
 instance after it (-3.6 and -13.6 ps at ``u_bank_0`` and ``u_bank_4`` before, +1.2 ps at worst after).
@@ -391,6 +439,14 @@ meets hold at ``u_bank_7`` and ``u_bank_3`` (+20.5 ps at ``u_bank_3``, against -
 port) and -15.6 ps of hold at FF (``completion.slot_mask[290]`` into ``completion.release_key[48]``'s scan
 input). The top went to sign-off from its detailed route's database, without its routing ECO.
 
+On commit 0a49d5b, whose top's routing ECO ran by hand with every signal net routed again (two rounds),
+every bank instance meets setup at every port group and corner, and hold at every port group but
+``u_bank_4``'s ``scan_out``: its scan output into the top's ``append_key[135]`` scan input misses by 13.9 ps
+at FF and 5.9 ps at TT, in both modes. Hold at FF is +13.1 ps or more at ``spine_in`` (``u_bank_4``), +0.4
+ps or more at ``spine_out`` (``u_bank_7``) and +3.3 ps or more on the record lanes. The top's own paths miss by -21.8 ps of setup at SS (``completion.held_slot[2]`` into
+``completion.completion_commit``) and -30.9 ps of hold at SS (``append_key[83]`` into
+``ingress.issue_key[100]``'s scan input, -12.9 ps at FF).
+
 Shift mode
 ----------
 
@@ -411,6 +467,7 @@ equals the functional mode's.
      - fifth
      - release
      - dce249d
+     - 0a49d5b
    * - u_bank_0
      - internal
      - 8915.3 / 5.0
@@ -418,6 +475,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_0
      - spine_in
      - 9183.7 / 37.1
@@ -425,6 +483,7 @@ equals the functional mode's.
      - 9181.8 / 33.3
      - 9209.9 / 43.5
      - 9235.3 / 28.8
+     - 9240.0 / 17.2
    * - u_bank_0
      - spine_out
      - 9409.2 / -3.6
@@ -432,6 +491,7 @@ equals the functional mode's.
      - 9289.5 / -7.6
      - 9378.7 / -2.4
      - 9349.4 / 13.2
+     - 9241.9 / 18.6
    * - u_bank_0
      - record_in
      - 9234.7 / 35.7
@@ -439,6 +499,7 @@ equals the functional mode's.
      - 9410.3 / 9.0
      - 9422.8 / 37.1
      - 9447.2 / 20.0
+     - 9411.3 / 12.0
    * - u_bank_0
      - record_out
      - 9479.9 / 31.4
@@ -446,6 +507,7 @@ equals the functional mode's.
      - 9493.9 / 24.0
      - 9487.4 / 42.7
      - 9492.3 / 85.6
+     - 9470.1 / 39.0
    * - u_bank_1
      - internal
      - 8915.3 / 5.0
@@ -453,6 +515,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_1
      - spine_in
      - 9296.9 / 40.3
@@ -460,6 +523,7 @@ equals the functional mode's.
      - 9333.5 / 35.4
      - 9304.5 / 46.0
      - 9237.3 / 24.3
+     - 9311.1 / 29.0
    * - u_bank_1
      - spine_out
      - 9551.8 / 54.7
@@ -467,6 +531,7 @@ equals the functional mode's.
      - 9447.6 / 106.1
      - 9513.7 / 76.4
      - 9491.0 / 29.2
+     - 9406.5 / 58.4
    * - u_bank_1
      - record_in
      - 9479.9 / 31.4
@@ -474,6 +539,7 @@ equals the functional mode's.
      - 9493.9 / 24.0
      - 9487.4 / 42.7
      - 9492.3 / 85.6
+     - 9470.1 / 39.0
    * - u_bank_1
      - record_out
      - 9492.4 / 78.6
@@ -481,6 +547,7 @@ equals the functional mode's.
      - 9475.3 / 93.8
      - 9510.0 / 77.3
      - 9513.0 / 54.9
+     - 9493.4 / 80.6
    * - u_bank_2
      - internal
      - 8915.3 / 5.0
@@ -488,6 +555,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_2
      - spine_in
      - 9195.8 / 36.9
@@ -495,6 +563,7 @@ equals the functional mode's.
      - 9285.5 / 58.9
      - 9318.6 / 43.8
      - 9255.6 / 17.7
+     - 9289.8 / 48.9
    * - u_bank_2
      - spine_out
      - 9402.5 / 43.8
@@ -502,6 +571,7 @@ equals the functional mode's.
      - 9312.5 / 27.5
      - 9337.7 / 47.9
      - 9304.7 / 10.7
+     - 9407.8 / 46.5
    * - u_bank_2
      - record_in
      - 9492.4 / 78.6
@@ -509,6 +579,7 @@ equals the functional mode's.
      - 9475.3 / 93.8
      - 9510.0 / 77.3
      - 9513.0 / 54.9
+     - 9493.4 / 80.6
    * - u_bank_2
      - record_out
      - 9451.5 / 27.6
@@ -516,6 +587,7 @@ equals the functional mode's.
      - 9582.3 / -18.5
      - 9478.1 / 14.6
      - 9514.9 / 58.5
+     - 9434.8 / 52.9
    * - u_bank_3
      - internal
      - 8915.3 / 5.0
@@ -523,6 +595,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_3
      - spine_in
      - 9019.2 / -6.7
@@ -530,6 +603,7 @@ equals the functional mode's.
      - 9236.1 / -17.4
      - 9091.9 / -13.1
      - 9246.1 / 20.5
+     - 9093.6 / 15.8
    * - u_bank_3
      - spine_out
      - 9222.5 / 27.2
@@ -537,6 +611,7 @@ equals the functional mode's.
      - 9065.4 / 100.0
      - 9114.8 / 38.1
      - 9129.1 / 10.0
+     - 9202.2 / 16.0
    * - u_bank_3
      - record_in
      - 9451.5 / 27.6
@@ -544,6 +619,7 @@ equals the functional mode's.
      - 9582.3 / -18.5
      - 9478.1 / 14.6
      - 9514.9 / 58.5
+     - 9434.8 / 52.9
    * - u_bank_3
      - record_out
      - 9124.1 / 25.5
@@ -551,6 +627,7 @@ equals the functional mode's.
      - 9450.3 / 27.6
      - 9492.0 / 42.9
      - 9504.0 / 10.8
+     - 9506.2 / 3.3
    * - u_bank_4
      - internal
      - 8915.3 / 5.0
@@ -558,6 +635,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_4
      - spine_in
      - 9163.3 / 40.4
@@ -565,6 +643,7 @@ equals the functional mode's.
      - 9191.3 / 21.1
      - 9197.5 / 42.9
      - 9225.0 / 29.1
+     - 9219.1 / 13.1
    * - u_bank_4
      - spine_out
      - 9429.1 / -13.6
@@ -572,6 +651,7 @@ equals the functional mode's.
      - 9344.0 / 5.1
      - 9364.0 / -8.6
      - 9366.0 / 6.9
+     - 9251.0 / 21.8
    * - u_bank_4
      - record_in
      - 9231.1 / 38.7
@@ -579,6 +659,7 @@ equals the functional mode's.
      - 9414.7 / 11.9
      - 9421.4 / 36.3
      - 9444.5 / 19.3
+     - 9434.3 / 11.1
    * - u_bank_4
      - record_out
      - 9480.2 / 30.8
@@ -586,6 +667,7 @@ equals the functional mode's.
      - 9490.4 / 27.9
      - 9489.4 / 40.7
      - 9465.3 / 62.3
+     - 9472.1 / 59.3
    * - u_bank_5
      - internal
      - 8915.3 / 5.0
@@ -593,6 +675,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_5
      - spine_in
      - 9292.7 / 36.1
@@ -600,6 +683,7 @@ equals the functional mode's.
      - 9308.5 / 38.5
      - 9293.5 / 46.1
      - 9285.6 / 50.4
+     - 9248.6 / 16.3
    * - u_bank_5
      - spine_out
      - 9552.5 / 57.1
@@ -607,6 +691,7 @@ equals the functional mode's.
      - 9479.1 / 86.4
      - 9514.7 / 62.6
      - 9526.3 / 54.7
+     - 9382.9 / 52.1
    * - u_bank_5
      - record_in
      - 9480.2 / 30.8
@@ -614,6 +699,7 @@ equals the functional mode's.
      - 9490.4 / 27.9
      - 9489.4 / 40.7
      - 9465.3 / 62.3
+     - 9472.1 / 59.3
    * - u_bank_5
      - record_out
      - 9459.5 / 100.2
@@ -621,6 +707,7 @@ equals the functional mode's.
      - 9476.0 / 94.0
      - 9475.5 / 101.0
      - 9480.2 / 39.8
+     - 9457.4 / 44.1
    * - u_bank_6
      - internal
      - 8915.3 / 5.0
@@ -628,6 +715,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_6
      - spine_in
      - 9148.6 / 59.3
@@ -635,6 +723,7 @@ equals the functional mode's.
      - 9209.8 / 50.8
      - 9239.8 / 66.4
      - 9225.3 / 20.9
+     - 9267.2 / 44.9
    * - u_bank_6
      - spine_out
      - 9372.8 / 7.0
@@ -642,6 +731,7 @@ equals the functional mode's.
      - 9347.3 / 36.8
      - 9408.4 / 23.6
      - 9361.0 / 7.5
+     - 9390.2 / 58.6
    * - u_bank_6
      - record_in
      - 9459.5 / 100.2
@@ -649,6 +739,7 @@ equals the functional mode's.
      - 9476.0 / 94.0
      - 9475.5 / 101.0
      - 9480.2 / 39.8
+     - 9457.4 / 44.1
    * - u_bank_6
      - record_out
      - 9482.8 / 5.0
@@ -656,6 +747,7 @@ equals the functional mode's.
      - 9584.9 / -19.6
      - 9511.2 / -3.6
      - 9511.6 / 60.3
+     - 9439.5 / 48.3
    * - u_bank_7
      - internal
      - 8915.3 / 5.0
@@ -663,6 +755,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
    * - u_bank_7
      - spine_in
      - 9026.7 / -15.5
@@ -670,6 +763,7 @@ equals the functional mode's.
      - 9227.2 / -11.2
      - 9153.7 / -18.9
      - 9249.9 / 7.8
+     - 9134.6 / 17.4
    * - u_bank_7
      - spine_out
      - 9216.6 / 21.9
@@ -677,6 +771,7 @@ equals the functional mode's.
      - 9114.6 / 89.6
      - 9166.4 / 32.3
      - 9193.4 / -2.2
+     - 9195.6 / 0.4
    * - u_bank_7
      - record_in
      - 9482.8 / 5.0
@@ -684,6 +779,7 @@ equals the functional mode's.
      - 9584.9 / -19.6
      - 9511.2 / -3.6
      - 9511.6 / 60.3
+     - 9439.5 / 48.3
    * - u_bank_7
      - record_out
      - 9156.0 / 39.5
@@ -691,6 +787,7 @@ equals the functional mode's.
      - 9456.4 / 22.2
      - 9529.6 / 34.6
      - 9542.6 / 9.0
+     - 9496.8 / 10.4
    * - top
      - own
      - 725.3 / -24.8
@@ -698,3 +795,4 @@ equals the functional mode's.
      - 551.7 / -72.5
      - 589.8 / -32.3
      - 640.9 / -15.6
+     - 560.4 / -30.9
