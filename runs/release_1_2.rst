@@ -210,7 +210,7 @@ electrical repair builds. A trial (branch buffer-gain) gave the top's ``repair_d
 ``flow/txs_top/global_place.tcl`` the option ``-buffer_gain 4.0`` (the tool reports it as deprecated,
 RSZ-0149) and went from synthesis to detailed placement with 0a49d5b's bank views. It buffered 15,433
 nets with 6,914 buffers (6,168 buffers in 1,669 nets on 0a49d5b's run), left global placement at
--826.2 ps and -93,315 ps in all (-963.4 and -44,836 ps), and detailed placement's setup repair met 587 of
-590 failing endpoints at -17.8 ps (+11.4 ps on 0a49d5b's run); the congestion estimate at the end of that
+-826.2 ps and -93,315 ps in all (-963.4 and -44,836 ps), and detailed placement's setup repair, from 590
+failing endpoints, left one at -17.8 ps (+11.4 ps worst slack on 0a49d5b's run); the congestion estimate at the end of that
 stage was still in its extra rounds after 19 minutes (GRT-0102, 16 of 50) and was stopped. The option stays
 off.
