@@ -13,6 +13,11 @@ set hold_max_buffer_percent 40
 # it and 16 more clock pins read up to 82.6 ps of slew at TT against 60 (runs/top_route_3.rst)
 source flow/lib/clock_leaves.tcl
 move_far_sinks 25.0
+# a register with no leaf of its own tree near it gets a leaf buffer of its own, fed as its leaf: on the make signoff
+# of 0a49d5b the engine reset's copied third stage copies[4] stood 71 um from the other 20 registers of its leaf, with
+# only gated leaves nearer, and read 84.6 ps of clock slew at TT against 60 (runs/release_1_2.rst); on that tree this
+# splits four leaves, each with one or two registers 50 to 108 um from the rest
+split_wide_leaves 40.0
 
 # the clock gates' branches, trimmed to the other registers' mean arrival. The tree stage moves each gate to the tree
 # net whose arrival suits it best, but the nets' arrivals are coarse steps: on the third routed run the gates'

@@ -20,12 +20,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # the thin M5 pairs end short of the east edge's spine pins: on the first make signoff the last pair stood over them
 # (x 627.4 to 627.7 um) and its via stacks filled M3 and M4 there, the routing ECO's router found cmp_key[69] and
 # cmp_key[77] without access ("pin not visited", DRT-0206), and LVS read them shorted to VDD and VSS
-# (runs/release_1.rst); the east strip's rails reach the mesh through its wide straps
+# (runs/release_1.rst); the east strip's rails reach the mesh through its wide straps.
+# They begin one pitch in from the west edge for the same reason: the first pair (x 0.94 to 1.25 um) stood over the
+# west edge's ingress pins and their input buffers, and every detailed route of 0a49d5b left M4 spacing and end-of-line
+# violations there (x 0.2 to 0.5 um, runs/release_1_2.rst); the west strip's rails reach the mesh through its wide straps
 set die_width [expr {[[$top getDieArea] xMax] / double($dbu)}]
 set m5_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
-set m5_count [expr {int(($die_width - $pin_length - 0.3 - [dict get $m5_strap offset] - $m5_pair) / [dict get $m5_strap pitch]) + 1}]
+set m5_first [expr {[dict get $m5_strap offset] + [dict get $m5_strap pitch]}]
+set m5_count [expr {int(($die_width - $pin_length - 0.3 - $m5_first - $m5_pair) / [dict get $m5_strap pitch]) + 1}]
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-  -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset] -number_of_straps $m5_count
+  -pitch [dict get $m5_strap pitch] -offset $m5_first -number_of_straps $m5_count
 set m6_count [expr {int(($spine_top - $spine_bottom - 2 * [dict get $m6_strap offset]) / [dict get $m6_strap pitch]) + 1}]
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
   -pitch [dict get $m6_strap pitch] -offset [expr {$spine_bottom + [dict get $m6_strap offset]}] -number_of_straps $m6_count
@@ -147,7 +151,11 @@ add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [
 
 # cut pitches keep the via arrays above M5 clear of the deck's spacing rules
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# at most three cuts a column from the rails to M5: the end strips' wide straps took eleven, and their 0.4 um landings
+# on M3 at every rail left the cells beneath no M3 track; every detailed route of 0a49d5b read M3 spacing violations
+# and shorts to VDD and VSS there (x 1.8 to 4.7 um and 623 to 625 um, runs/release_1_2.rst). The thin straps take
+# three already
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
