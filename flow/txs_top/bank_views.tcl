@@ -34,6 +34,13 @@ if {$stage eq "final"} {
 # the model counts the clock's own source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 set tag [dict get $kit_corner_tag $corner]
+# the model is written before the register arrivals are measured: written after them, in the same session, every
+# clock-to-output arc came out about 14 ps longer (u_bank_4's scan_out[0] at the fast corner: 175.8 against
+# 162.1 ps at 11.52 fF, where the bank's own timing gave 162.6 ps late), and the top read +7.1 ps of hold on the scan
+# link into append_key[135] that flat timing read at -13.9 ps (runs/release_1_2.rst). A second model written in a
+# session that has written one comes out as the first, so the measurement leaves the timer in a state that only the
+# first model reads; the global derates change neither
+write_timing_model -library_name txs_bank_$tag $views/txs_bank_$tag.lib
 
 # the mean arrival of the bank's registers behind its clock pin, by which the top's tree starts each bank early;
 # none before the bank's tree is built
@@ -53,7 +60,6 @@ puts $handle "# written by flow/txs_top/bank_views.tcl from the bank's $stage da
   $registers registers of clk behind the bank's clock pin at the $corner corner, in ps"
 puts $handle "dict set clock_macro_insertion $corner [format %.1f $insertion]"
 close $handle
-write_timing_model -library_name txs_bank_$tag $views/txs_bank_$tag.lib
 
 # the model gives the pins no slew limit, so the top neither checked nor repaired the slew into a bank: on the first
 # make signoff app_slot reached the far banks' pins at up to 1.85 ns. Every bank input meets a buffer first, so the
