@@ -18,6 +18,7 @@ set_parasitics_model
 # route_eco.tcl
 set route_eco_repairs 1
 set route_eco_slew_margin 0
+set route_eco_setup_margin 0
 set route_eco_hold_margin 0
 set route_eco_padding 0
 set route_eco_full_route 0
@@ -86,7 +87,7 @@ foreach inst [$top getInsts] {
 global_route -start_incremental
 hold_port_nets 1
 repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_eco_slew_margin
-repair_timing -setup -setup_margin 0 {*}$repair_timing_limits
+repair_timing -setup -setup_margin $route_eco_setup_margin {*}$repair_timing_limits
 # only the misses themselves, or the level's margin: every repair here costs a reroute of the whole die's markers
 repair_timing -hold -hold_margin $route_eco_hold_margin
 hold_port_nets 0

@@ -19,5 +19,9 @@ set route_eco_route_options {-droute_end_iter 5}
 set route_eco_slew_margin 20
 set route_eco_hold_margin 5
 
+# setup repairs aim 25 ps over zero: the changed nets have no parasitics in the repair session (EST-0027, wire load
+# models), so the repairs read their own work too well. In the second round on 0a49d5b's routed top they took setup
+# from -53.1 to +0.8 ps as they read it, and the round's routed wires gave -21.8 ps (runs/release_1_2.rst)
+set route_eco_setup_margin 25
 # the setup repair is bounded to a few passes, as at global route
 set repair_timing_limits [concat $repair_timing_limits {-max_passes 4}]
