@@ -170,7 +170,11 @@ of its M6 tracks for signals. Each row's logic band, between the spine and the r
 every 5.4 um, since no signal needs M6 there. One more pair runs along the north edge and one along the south
 edge. Over the banks the M6 pairs are cut, and the middle channel of the upper row has none at its north edge,
 where the configuration pins are reached. The thin M5 pairs end short of the east edge, since the last pair would stand
-over the east spine pins (x 627.4 um). The end strips' rails therefore reach M7 through the M6 pairs of the logic
+over the east spine pins (x 627.4 um), and begin one pitch in from the west edge, since the first (x 0.94 to 1.25 um)
+stood over the west spine pins' input buffers, where every detailed route of 0a49d5b left M4 spacing and end-of-line
+violations (runs/release_1_2.rst). The rails' via stacks to M5 take at most three cuts a column: the end strips'
+wide straps (0.408 um) took eleven, and their 0.4 um landings on M3 at every rail left the cells beneath them no M3
+track, where the same routes read M3 spacing violations and shorts to the supplies. The end strips' rails therefore reach M7 through the M6 pairs of the logic
 bands and the edges, each 33 um of M5 or less from any row of the strip. M7 straps (0.544 um) cross the whole die,
 meet the M6 straps and drop onto the banks' M6 supply pins. M8 and M9 (1.6 um) form the mesh that the chip feeds.
 

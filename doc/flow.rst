@@ -90,7 +90,12 @@ bank's LEF and GDS to the stream.
 The top reads the bank as an abstract written from the routed bank by ``flow/txs_top/bank_views.tcl``: a LEF, and a
 Liberty model and the mean register arrival behind the clock pin for each corner, each corner in a session of its
 own. The model is written from the bank's constraints without ``set_driving_cell``, which it would count into every
-arc. It gives the bank's pins no slew limit, so the view adds the kit cells' 320 ps as the library default, since
+arc, and before the register arrivals behind the clock pin are measured: written after that measurement in the same
+session, every clock-to-output arc came out 5.6 to 15.4 ps longer (``scan_out[0]`` at FF, 175.8 against 162.1 ps at
+11.52 fF, where the bank's own timing gave 162.6 ps), and the top read +7.1 ps of hold on the scan link from
+``u_bank_4`` into ``append_key[135]`` that flat timing read at -13.9 ps (runs/release_1_2.rst). The setup and hold
+checks at the bank's inputs came out the same either way, and the global derates in the bank's constraints change
+no arc of the model. It gives the bank's pins no slew limit, so the view adds the kit cells' 320 ps as the library default, since
 every bank input meets a buffer first: without it the top neither checked nor repaired the slew into a bank, and
 ``app_slot`` reached the far banks' pins at up to 1.85 ns on the first ``make signoff`` run.
 
@@ -323,6 +328,11 @@ third and fourth runs:
   that rule, the first ``make signoff`` run moved ``ingress.gate_reset_sync.stage_2`` onto a leaf of the gates'
   tree, 242 ps before the mean at SS (runs/release_1.rst). The procedure, ``flow/lib/clock_leaves.tcl``, serves both
   levels.
+- A leaf whose registers fall into two groups more than 40 um apart, with no nearer leaf of their tree for the far
+  group, gets a second buffer of its own kind for that group, fed from the leaf's own feed. On the tree of 0a49d5b's
+  ``make signoff`` the engine reset's copied third stage ``copies[4]`` stood 71 um from the other 20 registers of its
+  leaf with only gated leaves nearer, and read 84.6 ps of clock slew at TT; the rule splits four leaves of that tree,
+  each with one or two registers 50 to 108 um from the rest.
 - Each early clock gate's registers are brought towards the ungated registers' mean arrival by delay buffers
   (``BUFx4f``, about 12 ps each) in front of the gate's clock pin, in rounds; a late gate sheds its own delay
   buffers and otherwise stays where the tree stage put it. On the third run's tree this took the gates from -72 to
@@ -401,12 +411,15 @@ Routing ECO
 
 ``flow/lib/route_eco.tcl`` mends the last misses on the routed database. It reads the SPEF that the detailed
 routing stage extracted after saving its database (extraction in the ECO's own session drops the router's patches,
-and a trial reroute then broke down with over 200,000 markers), repairs slew, setup to zero and hold to zero at SS
-and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
+and a trial reroute then broke down with over 200,000 markers), repairs slew, setup and hold to zero or a level's
+margins at SS and FF together, legalizes with every unchanged cell locked, and routes again the nets of every changed cell and of
 the cells beside it in its row, since a new neighbour can take a pin's access point. The repairs judge the nets that
 they change on estimated wires, so the saved database is extracted and timed again at SS and FF. A hold or slew
 miss there starts another round from that database and its wires, up to three (``flow/scripts/eco_rounds.py``); a
-setup miss starts none, since a round repairs with the same margins as the first. A timing miss that stands at the
+setup miss starts none, since a round repairs with the same margins as the first. The nets that the repairs change
+have no parasitics in their session (EST-0027: wire load models), so the repairs read their own work too well: in
+the second round on 0a49d5b's routed top they took setup from -53.1 to +0.8 ps as they read it, and its routed wires
+gave -21.8 ps. The top therefore repairs setup to 25 ps (``route_eco_setup_margin``). A timing miss that stands at the
 end stays in ``route_eco.miss`` and the log (``MISS``), and the database goes on to the final stage and sign-off,
 which judge it; the stage fails only when the router stops. On the bank routed with the leaf split, the slew repair rebuilt
 the net of a hold cell in front of a macro input, which the hold repair read at +5.1 ps and sign-off at -13.2 ps at
