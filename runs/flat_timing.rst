@@ -1,5 +1,5 @@
-Flat timing before and after the rebudget, on the fifth top route, release 1.0, dce249d and 0a49d5b
-===================================================================================================
+Flat timing before and after the rebudget, on the fifth top route, release 1.0, dce249d, 0a49d5b and 7f35d2d
+============================================================================================================
 
 Flat timing times the top with its eight bank instances in OpenSTA (``make flat-timing``, Own checks, Flat timing),
 one session for each corner (slow, typical, fast) and mode (``func``, ``shift``). Each session links the
@@ -42,6 +42,11 @@ SPEF of both levels; every table holds all six sessions.
      - the top of the make signoff from a fresh clone of 0a49d5b, its routing ECO run by hand with every
        signal net routed again, on that run's bank
      - runs/release_1_2.rst (``make flat-timing`` on sign-off's netlists and parasitics, 730 s)
+   * - 7f35d2d
+     - revision B
+     - the top of the make signoff from a fresh clone of 7f35d2d, its routing ECO run in the target (three
+       rounds), on that run's bank
+     - runs/release_1_3.rst (``make flat-timing`` as ``make signoff`` runs it)
 
 The tables are written by ``flow/scripts/flat_compare.py`` from the two runs' ``flat_timing.csv``, the
 one before kept from the fourth top run's ``build/checks/flat_timing``:
@@ -51,7 +56,7 @@ one before kept from the fourth top run's ``build/checks/flat_timing``:
    python3 flow/scripts/flat_compare.py --format rst before=TOP_ROUTE_4/flat_timing.csv \
        after=RELEASE_1/flat_timing.csv fifth=TOP_ROUTE_5/flat_timing.csv \
        release=RELEASE_1_0/flat_timing.csv dce249d=DCE249D/flat_timing.csv \
-       0a49d5b=0A49D5B/flat_timing.csv --mode func
+       0a49d5b=0A49D5B/flat_timing.csv 7f35d2d=7F35D2D/flat_timing.csv --mode func
 
 and again with ``--mode shift``; each run is a column, named as on the command line. Each cell is the worst setup and the worst hold slack in ps over the three
 corners of the mode, for the paths inside an instance (``internal``), across its port groups (``spine_in``,
@@ -75,6 +80,7 @@ Functional mode
      - release
      - dce249d
      - 0a49d5b
+     - 7f35d2d
    * - u_bank_0
      - internal
      - 26.3 / 5.0
@@ -82,6 +88,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_0
      - spine_in
@@ -91,6 +98,7 @@ Functional mode
      - 320.9 / 43.5
      - 346.3 / 28.8
      - 351.0 / 17.2
+     - 351.2 / 15.5
    * - u_bank_0
      - spine_out
      - 520.2 / -3.6
@@ -99,6 +107,7 @@ Functional mode
      - 489.7 / -2.4
      - 460.4 / 13.2
      - 352.9 / 18.6
+     - 346.9 / 22.5
    * - u_bank_0
      - record_in
      - 345.7 / 35.7
@@ -107,6 +116,7 @@ Functional mode
      - 533.8 / 37.1
      - 558.2 / 20.0
      - 522.3 / 12.0
+     - 523.9 / 3.0
    * - u_bank_0
      - record_out
      - 590.9 / 31.4
@@ -115,6 +125,7 @@ Functional mode
      - 598.4 / 42.7
      - 603.3 / 85.6
      - 581.1 / 39.0
+     - 578.9 / 41.3
    * - u_bank_1
      - internal
      - 26.3 / 5.0
@@ -122,6 +133,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_1
      - spine_in
@@ -131,6 +143,7 @@ Functional mode
      - 415.5 / 46.0
      - 348.3 / 24.3
      - 422.1 / 29.0
+     - 424.6 / 27.0
    * - u_bank_1
      - spine_out
      - 662.8 / 54.7
@@ -139,6 +152,7 @@ Functional mode
      - 624.7 / 76.4
      - 602.0 / 29.2
      - 517.5 / 58.4
+     - 511.3 / 67.1
    * - u_bank_1
      - record_in
      - 590.9 / 31.4
@@ -147,6 +161,7 @@ Functional mode
      - 598.4 / 42.7
      - 603.3 / 85.6
      - 581.1 / 39.0
+     - 578.9 / 41.3
    * - u_bank_1
      - record_out
      - 603.4 / 78.6
@@ -155,6 +170,7 @@ Functional mode
      - 621.0 / 77.3
      - 624.0 / 54.9
      - 604.4 / 80.6
+     - 598.9 / 83.9
    * - u_bank_2
      - internal
      - 26.3 / 5.0
@@ -162,6 +178,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_2
      - spine_in
@@ -171,6 +188,7 @@ Functional mode
      - 429.6 / 43.8
      - 366.6 / 17.7
      - 400.8 / 48.9
+     - 393.2 / 46.4
    * - u_bank_2
      - spine_out
      - 513.5 / 43.8
@@ -179,6 +197,7 @@ Functional mode
      - 448.7 / 47.9
      - 415.7 / 10.7
      - 518.8 / 46.5
+     - 511.1 / 61.3
    * - u_bank_2
      - record_in
      - 603.4 / 78.6
@@ -187,6 +206,7 @@ Functional mode
      - 621.0 / 77.3
      - 624.0 / 54.9
      - 604.4 / 80.6
+     - 598.9 / 83.9
    * - u_bank_2
      - record_out
      - 562.5 / 27.6
@@ -195,6 +215,7 @@ Functional mode
      - 589.1 / 14.6
      - 625.9 / 58.5
      - 545.8 / 52.9
+     - 555.1 / 43.9
    * - u_bank_3
      - internal
      - 26.3 / 5.0
@@ -202,6 +223,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_3
      - spine_in
@@ -211,6 +233,7 @@ Functional mode
      - 202.9 / -13.1
      - 357.1 / 20.5
      - 204.6 / 15.8
+     - 216.4 / 8.1
    * - u_bank_3
      - spine_out
      - 333.5 / 27.2
@@ -219,6 +242,7 @@ Functional mode
      - 225.8 / 38.1
      - 240.1 / 10.0
      - 313.2 / 16.0
+     - 330.4 / 22.4
    * - u_bank_3
      - record_in
      - 562.5 / 27.6
@@ -227,6 +251,7 @@ Functional mode
      - 589.1 / 14.6
      - 625.9 / 58.5
      - 545.8 / 52.9
+     - 555.1 / 43.9
    * - u_bank_3
      - record_out
      - 235.1 / 25.5
@@ -235,6 +260,7 @@ Functional mode
      - 603.0 / 42.2
      - 615.0 / 10.1
      - 617.2 / 3.3
+     - 599.2 / 3.9
    * - u_bank_4
      - internal
      - 26.3 / 5.0
@@ -242,6 +268,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_4
      - spine_in
@@ -251,6 +278,7 @@ Functional mode
      - 308.5 / 42.9
      - 336.0 / 29.1
      - 330.1 / 13.1
+     - 327.3 / 14.8
    * - u_bank_4
      - spine_out
      - 540.1 / -13.6
@@ -259,6 +287,7 @@ Functional mode
      - 475.0 / -8.6
      - 477.0 / 6.9
      - 362.0 / 21.8
+     - 360.8 / 22.6
    * - u_bank_4
      - record_in
      - 342.1 / 38.7
@@ -267,6 +296,7 @@ Functional mode
      - 532.4 / 36.3
      - 555.5 / 19.3
      - 545.3 / 11.1
+     - 549.7 / 22.4
    * - u_bank_4
      - record_out
      - 591.2 / 30.8
@@ -275,6 +305,7 @@ Functional mode
      - 600.4 / 40.7
      - 576.3 / 62.3
      - 583.1 / 59.3
+     - 578.0 / 62.5
    * - u_bank_5
      - internal
      - 26.3 / 5.0
@@ -282,6 +313,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_5
      - spine_in
@@ -291,6 +323,7 @@ Functional mode
      - 404.5 / 46.1
      - 396.6 / 50.4
      - 359.6 / 16.3
+     - 356.1 / 14.9
    * - u_bank_5
      - spine_out
      - 663.5 / 57.1
@@ -299,6 +332,7 @@ Functional mode
      - 625.7 / 62.6
      - 637.3 / 54.7
      - 493.9 / 52.1
+     - 488.5 / 47.8
    * - u_bank_5
      - record_in
      - 591.2 / 30.8
@@ -307,6 +341,7 @@ Functional mode
      - 600.4 / 40.7
      - 576.3 / 62.3
      - 583.1 / 59.3
+     - 578.0 / 62.5
    * - u_bank_5
      - record_out
      - 570.5 / 100.2
@@ -315,6 +350,7 @@ Functional mode
      - 586.5 / 101.0
      - 591.2 / 39.8
      - 568.4 / 44.1
+     - 565.3 / 47.6
    * - u_bank_6
      - internal
      - 26.3 / 5.0
@@ -322,6 +358,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_6
      - spine_in
@@ -331,6 +368,7 @@ Functional mode
      - 350.8 / 66.4
      - 336.3 / 20.9
      - 378.2 / 44.9
+     - 389.7 / 41.7
    * - u_bank_6
      - spine_out
      - 483.8 / 7.0
@@ -339,6 +377,7 @@ Functional mode
      - 519.4 / 23.6
      - 472.0 / 7.5
      - 501.2 / 58.6
+     - 515.0 / 62.2
    * - u_bank_6
      - record_in
      - 570.5 / 100.2
@@ -347,6 +386,7 @@ Functional mode
      - 586.5 / 101.0
      - 591.2 / 39.8
      - 568.4 / 44.1
+     - 565.3 / 47.6
    * - u_bank_6
      - record_out
      - 593.8 / 5.0
@@ -355,6 +395,7 @@ Functional mode
      - 622.2 / -3.6
      - 622.6 / 60.3
      - 550.5 / 48.3
+     - 551.7 / 46.0
    * - u_bank_7
      - internal
      - 26.3 / 5.0
@@ -362,6 +403,7 @@ Functional mode
      - 31.4 / 4.0
      - 21.7 / 5.0
      - 15.7 / 5.5
+     - 20.1 / 5.0
      - 20.1 / 5.0
    * - u_bank_7
      - spine_in
@@ -371,6 +413,7 @@ Functional mode
      - 264.7 / -18.9
      - 360.9 / 7.8
      - 245.6 / 17.4
+     - 255.0 / 7.5
    * - u_bank_7
      - spine_out
      - 327.6 / 21.9
@@ -379,6 +422,7 @@ Functional mode
      - 277.4 / 32.3
      - 304.4 / -2.2
      - 306.6 / 0.4
+     - 314.9 / 15.7
    * - u_bank_7
      - record_in
      - 593.8 / 5.0
@@ -387,6 +431,7 @@ Functional mode
      - 622.2 / -3.6
      - 622.6 / 60.3
      - 550.5 / 48.3
+     - 551.7 / 46.0
    * - u_bank_7
      - record_out
      - 267.0 / 39.5
@@ -395,6 +440,7 @@ Functional mode
      - 640.6 / 34.0
      - 653.6 / 8.3
      - 607.8 / 10.4
+     - 604.7 / 5.4
    * - top
      - own
      - -48.5 / -24.8
@@ -403,6 +449,7 @@ Functional mode
      - -117.1 / -32.3
      - -112.4 / -15.6
      - -21.8 / -30.9
+     - 0.8 / -0.5
 
 The rebudget moved the hold budgets of ``spine_in`` and ``spine_out`` alone. ``spine_out`` met hold at every
 instance after it (-3.6 and -13.6 ps at ``u_bank_0`` and ``u_bank_4`` before, +1.2 ps at worst after).
@@ -447,6 +494,15 @@ ps or more at ``spine_out`` (``u_bank_7``) and +3.3 ps or more on the record lan
 ``completion.completion_commit``) and -30.9 ps of hold at SS (``append_key[83]`` into
 ``ingress.issue_key[100]``'s scan input, -12.9 ps at FF).
 
+On commit 7f35d2d, whose top's routing ECO ran in the target (three rounds), every bank instance meets setup
+and hold at every port group and corner: setup +216.4 ps or more at ``spine_in`` (``u_bank_3``), hold at FF
++7.5 ps or more at ``spine_in`` (``u_bank_7``), +15.7 ps at ``spine_out``, +3.0 ps on the record lanes and
++10.6 ps or more at the scan outputs (``u_bank_4``'s, -13.9 ps on 0a49d5b, met since the bank's views are
+written before the arrival measurement). The top's own paths meet setup by +0.8 ps at SS
+(``completion.held_slot[2]`` into ``completion.lane_sent.lane_valid[3]``, as in sign-off) and miss hold by
+0.5 ps at FF on one input path, ``cmp_key[102]`` into ``completion.spare_key[102]``, which the top's sign-off
+read at +4.1 ps or more.
+
 Shift mode
 ----------
 
@@ -468,6 +524,7 @@ equals the functional mode's.
      - release
      - dce249d
      - 0a49d5b
+     - 7f35d2d
    * - u_bank_0
      - internal
      - 8915.3 / 5.0
@@ -475,6 +532,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_0
      - spine_in
@@ -484,6 +542,7 @@ equals the functional mode's.
      - 9209.9 / 43.5
      - 9235.3 / 28.8
      - 9240.0 / 17.2
+     - 9240.2 / 15.5
    * - u_bank_0
      - spine_out
      - 9409.2 / -3.6
@@ -492,6 +551,7 @@ equals the functional mode's.
      - 9378.7 / -2.4
      - 9349.4 / 13.2
      - 9241.9 / 18.6
+     - 9235.9 / 22.5
    * - u_bank_0
      - record_in
      - 9234.7 / 35.7
@@ -500,6 +560,7 @@ equals the functional mode's.
      - 9422.8 / 37.1
      - 9447.2 / 20.0
      - 9411.3 / 12.0
+     - 9412.9 / 3.0
    * - u_bank_0
      - record_out
      - 9479.9 / 31.4
@@ -508,6 +569,7 @@ equals the functional mode's.
      - 9487.4 / 42.7
      - 9492.3 / 85.6
      - 9470.1 / 39.0
+     - 9467.9 / 41.3
    * - u_bank_1
      - internal
      - 8915.3 / 5.0
@@ -515,6 +577,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_1
      - spine_in
@@ -524,6 +587,7 @@ equals the functional mode's.
      - 9304.5 / 46.0
      - 9237.3 / 24.3
      - 9311.1 / 29.0
+     - 9313.6 / 27.0
    * - u_bank_1
      - spine_out
      - 9551.8 / 54.7
@@ -532,6 +596,7 @@ equals the functional mode's.
      - 9513.7 / 76.4
      - 9491.0 / 29.2
      - 9406.5 / 58.4
+     - 9400.3 / 67.1
    * - u_bank_1
      - record_in
      - 9479.9 / 31.4
@@ -540,6 +605,7 @@ equals the functional mode's.
      - 9487.4 / 42.7
      - 9492.3 / 85.6
      - 9470.1 / 39.0
+     - 9467.9 / 41.3
    * - u_bank_1
      - record_out
      - 9492.4 / 78.6
@@ -548,6 +614,7 @@ equals the functional mode's.
      - 9510.0 / 77.3
      - 9513.0 / 54.9
      - 9493.4 / 80.6
+     - 9487.9 / 83.9
    * - u_bank_2
      - internal
      - 8915.3 / 5.0
@@ -555,6 +622,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_2
      - spine_in
@@ -564,6 +632,7 @@ equals the functional mode's.
      - 9318.6 / 43.8
      - 9255.6 / 17.7
      - 9289.8 / 48.9
+     - 9282.2 / 46.4
    * - u_bank_2
      - spine_out
      - 9402.5 / 43.8
@@ -572,6 +641,7 @@ equals the functional mode's.
      - 9337.7 / 47.9
      - 9304.7 / 10.7
      - 9407.8 / 46.5
+     - 9400.1 / 61.3
    * - u_bank_2
      - record_in
      - 9492.4 / 78.6
@@ -580,6 +650,7 @@ equals the functional mode's.
      - 9510.0 / 77.3
      - 9513.0 / 54.9
      - 9493.4 / 80.6
+     - 9487.9 / 83.9
    * - u_bank_2
      - record_out
      - 9451.5 / 27.6
@@ -588,6 +659,7 @@ equals the functional mode's.
      - 9478.1 / 14.6
      - 9514.9 / 58.5
      - 9434.8 / 52.9
+     - 9444.1 / 43.9
    * - u_bank_3
      - internal
      - 8915.3 / 5.0
@@ -595,6 +667,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_3
      - spine_in
@@ -604,6 +677,7 @@ equals the functional mode's.
      - 9091.9 / -13.1
      - 9246.1 / 20.5
      - 9093.6 / 15.8
+     - 9105.4 / 8.1
    * - u_bank_3
      - spine_out
      - 9222.5 / 27.2
@@ -612,6 +686,7 @@ equals the functional mode's.
      - 9114.8 / 38.1
      - 9129.1 / 10.0
      - 9202.2 / 16.0
+     - 9219.4 / 22.4
    * - u_bank_3
      - record_in
      - 9451.5 / 27.6
@@ -620,6 +695,7 @@ equals the functional mode's.
      - 9478.1 / 14.6
      - 9514.9 / 58.5
      - 9434.8 / 52.9
+     - 9444.1 / 43.9
    * - u_bank_3
      - record_out
      - 9124.1 / 25.5
@@ -628,6 +704,7 @@ equals the functional mode's.
      - 9492.0 / 42.9
      - 9504.0 / 10.8
      - 9506.2 / 3.3
+     - 9488.2 / 4.6
    * - u_bank_4
      - internal
      - 8915.3 / 5.0
@@ -635,6 +712,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_4
      - spine_in
@@ -644,6 +722,7 @@ equals the functional mode's.
      - 9197.5 / 42.9
      - 9225.0 / 29.1
      - 9219.1 / 13.1
+     - 9216.3 / 14.8
    * - u_bank_4
      - spine_out
      - 9429.1 / -13.6
@@ -652,6 +731,7 @@ equals the functional mode's.
      - 9364.0 / -8.6
      - 9366.0 / 6.9
      - 9251.0 / 21.8
+     - 9249.8 / 22.6
    * - u_bank_4
      - record_in
      - 9231.1 / 38.7
@@ -660,6 +740,7 @@ equals the functional mode's.
      - 9421.4 / 36.3
      - 9444.5 / 19.3
      - 9434.3 / 11.1
+     - 9438.7 / 22.4
    * - u_bank_4
      - record_out
      - 9480.2 / 30.8
@@ -668,6 +749,7 @@ equals the functional mode's.
      - 9489.4 / 40.7
      - 9465.3 / 62.3
      - 9472.1 / 59.3
+     - 9467.0 / 62.5
    * - u_bank_5
      - internal
      - 8915.3 / 5.0
@@ -675,6 +757,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_5
      - spine_in
@@ -684,6 +767,7 @@ equals the functional mode's.
      - 9293.5 / 46.1
      - 9285.6 / 50.4
      - 9248.6 / 16.3
+     - 9245.1 / 14.9
    * - u_bank_5
      - spine_out
      - 9552.5 / 57.1
@@ -692,6 +776,7 @@ equals the functional mode's.
      - 9514.7 / 62.6
      - 9526.3 / 54.7
      - 9382.9 / 52.1
+     - 9377.5 / 47.8
    * - u_bank_5
      - record_in
      - 9480.2 / 30.8
@@ -700,6 +785,7 @@ equals the functional mode's.
      - 9489.4 / 40.7
      - 9465.3 / 62.3
      - 9472.1 / 59.3
+     - 9467.0 / 62.5
    * - u_bank_5
      - record_out
      - 9459.5 / 100.2
@@ -708,6 +794,7 @@ equals the functional mode's.
      - 9475.5 / 101.0
      - 9480.2 / 39.8
      - 9457.4 / 44.1
+     - 9454.3 / 47.6
    * - u_bank_6
      - internal
      - 8915.3 / 5.0
@@ -715,6 +802,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_6
      - spine_in
@@ -724,6 +812,7 @@ equals the functional mode's.
      - 9239.8 / 66.4
      - 9225.3 / 20.9
      - 9267.2 / 44.9
+     - 9278.7 / 41.7
    * - u_bank_6
      - spine_out
      - 9372.8 / 7.0
@@ -732,6 +821,7 @@ equals the functional mode's.
      - 9408.4 / 23.6
      - 9361.0 / 7.5
      - 9390.2 / 58.6
+     - 9404.0 / 62.2
    * - u_bank_6
      - record_in
      - 9459.5 / 100.2
@@ -740,6 +830,7 @@ equals the functional mode's.
      - 9475.5 / 101.0
      - 9480.2 / 39.8
      - 9457.4 / 44.1
+     - 9454.3 / 47.6
    * - u_bank_6
      - record_out
      - 9482.8 / 5.0
@@ -748,6 +839,7 @@ equals the functional mode's.
      - 9511.2 / -3.6
      - 9511.6 / 60.3
      - 9439.5 / 48.3
+     - 9440.7 / 46.0
    * - u_bank_7
      - internal
      - 8915.3 / 5.0
@@ -755,6 +847,7 @@ equals the functional mode's.
      - 8920.4 / 4.0
      - 8910.7 / 5.0
      - 8904.7 / 5.5
+     - 8909.1 / 5.0
      - 8909.1 / 5.0
    * - u_bank_7
      - spine_in
@@ -764,6 +857,7 @@ equals the functional mode's.
      - 9153.7 / -18.9
      - 9249.9 / 7.8
      - 9134.6 / 17.4
+     - 9144.0 / 7.5
    * - u_bank_7
      - spine_out
      - 9216.6 / 21.9
@@ -772,6 +866,7 @@ equals the functional mode's.
      - 9166.4 / 32.3
      - 9193.4 / -2.2
      - 9195.6 / 0.4
+     - 9203.9 / 15.7
    * - u_bank_7
      - record_in
      - 9482.8 / 5.0
@@ -780,6 +875,7 @@ equals the functional mode's.
      - 9511.2 / -3.6
      - 9511.6 / 60.3
      - 9439.5 / 48.3
+     - 9440.7 / 46.0
    * - u_bank_7
      - record_out
      - 9156.0 / 39.5
@@ -788,6 +884,7 @@ equals the functional mode's.
      - 9529.6 / 34.6
      - 9542.6 / 9.0
      - 9496.8 / 10.4
+     - 9493.7 / 5.8
    * - top
      - own
      - 725.3 / -24.8
@@ -796,3 +893,4 @@ equals the functional mode's.
      - 589.8 / -32.3
      - 640.9 / -15.6
      - 560.4 / -30.9
+     - 624.9 / -0.5

@@ -216,6 +216,15 @@ every figure that touches it is an estimate.
      - 0 before and after the repairs
      - top: 29 router violations, 12 DRC markers, 1 LVS short; IR 0.86%
      - 3,064 hold cells from the clock repair; 49,018 top cells placed
+   * - :doc:`release_1_3`
+     - ``make signoff`` from a fresh clone of 7f35d2d, to its end: the routing ECO's three rounds inside the
+       target, every signal net routed again; sign-off at both levels in the target
+     - bank +20.1, SIGNOFF PASS; top +0.8 in sign-off (func, SS), SIGNOFF FAIL on clocks, routing, DRC, LVS
+     - 0 at both levels
+     - bank +5.0 (FF); top +4.1 (FF)
+     - 0 before and after the repairs
+     - top: 16 router violations, 8 DRC markers, 1 LVS short; IR 0.86%; port skew 69.0 ps at SS
+     - 3,292 hold cells from the clock repair; 49,612 top cells placed
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.

@@ -7,54 +7,50 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The routed top of commit 0a49d5b: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_0a49d5b.png)
+![The routed top of commit 7f35d2d: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_7f35d2d.png)
 
-The routed top of dce249d: [doc/images/txs_top_dce249d.png](doc/images/txs_top_dce249d.png). Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
+The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0a49d5b.png). The routed top of dce249d: [doc/images/txs_top_dce249d.png](doc/images/txs_top_dce249d.png). Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
 
 ## Status
 
-The design is not signed off. The latest full run is `make signoff` from a fresh clone of commit 0a49d5b
-([make signoff of 0a49d5b](runs/release_1_2.rst)): the repair stages' port budgets moved to the registers
-that sign-off counts from, and no repair buffer on a port net. The target built both levels through the
-top's detailed route and stopped in the top's routing ECO, whose router broke three port nets at their port
-buffers (DRT-0206). The ECO was then run by hand from that detailed route with every signal net routed
-again (commits e470a80 and d1676b0, two rounds); the top's final, stream and sign-off and the own checks
-ran by hand on that result, in a worktree of d1676b0 holding the run's build.
+The design is not signed off. The latest full run is `make signoff` from a fresh clone of commit 7f35d2d
+([make signoff of 7f35d2d](runs/release_1_3.rst)), the first to run the target to its end: the bank's views
+written before the arrival measurement, the top's grid clear of the west edge's pins with three cuts a column
+to M5, far registers given a leaf buffer of their own, and the routing ECO's setup margin. The routing ECO ran
+its three rounds inside the target, every signal net routed again, and left no timing miss.
 
-- The bank gives SIGNOFF PASS (29 passed): setup +20.1 ps at SS, hold +5.0 ps at FF, 45.36 mW, 14,629
+- The bank gives SIGNOFF PASS (28 passed): setup +20.1 ps at SS, hold +5.0 ps at FF, 45.36 mW, 14,629
   cells at synthesis; DRC, LVS and routing clean.
-- The top gives SIGNOFF FAIL with 23 passed, `levels`, `ir`, `power`, `mutants` and `gatesim` among them.
-  Its electrical items are all clean (79 slew pins on dce249d); `electrical` fails only on its stale
-  pending row, removed since, and `record` on runs/signoff.csv, which still holds dce249d's figures.
-- The top's misses: setup -21.8 ps at SS on 15 endpoints (-134.1 ps on 600 on dce249d), the held slot's
-  look-up into the completion's commit among them; hold on one scan link (`ingress.issue_key[100]`'s scan
-  input), -30.9 ps at SS and -12.9 ps at FF; clock slew 84.6 ps at TT on 4 pins of one reset synchronizer
-  copy; 29 routing violations, 1 LVS short and 12 DRC markers, nearly all at the west edge's ingress pins
-  and beside the end strips' rails (92, 7 and 8 on dce249d).
-- At global route the top had no overflow (285 to 379 gcells on dce249d), with 3,064 hold buffers from the
-  clock repair against 5,919; the detailed router left 17 violations.
-- Flat timing: every bank instance meets setup at every port group and corner, and hold but for `u_bank_4`'s
-  scan output into the top (-13.9 ps at FF); `spine_out` holds by +0.4 ps at `u_bank_7`. The own checks pass
-  but flat timing and the clock tree check (a port register 59.1 ps from the mean at SS on the top alone,
-  69.8 ps flat, against 55.6 ps).
+- The top meets timing in sign-off: `slack` fails only on its stale pending row (setup -21.8 ps on 0a49d5b),
+  removed since; `electrical`, `ir`, `power`, `mutants` and `gatesim` pass.
+- The top's misses: port skew 69.0 ps at SS against 55.6 on 1,078 of 2,560 port registers (the upper west
+  record lane's registers early; within the bar on 0a49d5b); clock slew 68.4 ps at TT on 2 pins (84.6 ps on
+  4 on 0a49d5b); 16 routing violations (29), 12 of them at the west edge's ingress pins; 1 LVS short under the
+  east end strip's straps (1); 8 DRC markers (M4.S.1) at the same west edge pins (12).
+- At global route the top had no overflow; the clock repair added 3,292 hold buffers, and the detailed router
+  left 16 violations.
+- Flat timing: every bank instance meets setup and hold at every port group and corner (`u_bank_4`'s scan
+  output, -13.9 ps on 0a49d5b, met); the top's own input `cmp_key[102]` misses hold by 0.5 ps at FF there. Own
+  checks: scan flush (both levels), utilization (top 25.2%) and SLVT (top 3.9% of cells) pass, and so do the IR sum (1.624%) and the bank master check; the clock tree check fails (a port
+  register 69.0 ps from the mean at SS on the top alone, 75.5 ps flat, against 55.6 ps).
 
 Every figure that touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +20.1 ps in sign-off (func, SS), SIGNOFF PASS; +21.7 ps and PASS at the release bars on release 1.0 | [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | -21.8 ps in sign-off (func, SS, 15 endpoints), after the routing ECO run by hand; flat: every bank instance meets setup at every port group (spine_in +204.6 ps or more, u_bank_3) | [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.0 ps (FF); top -30.9 ps (SS), -17.6 ps (TT), -12.9 ps (FF) on one scan link, shift as func; flat: bank ports +0.4 ps or more (FF, spine_out at u_bank_7), u_bank_4's scan output -13.9 ps (FF) | [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +20.1 ps in sign-off (func, SS), SIGNOFF PASS; +21.7 ps and PASS at the release bars on release 1.0 | [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| engine clock at SS, top | 1,111 ps | +0.8 ps in sign-off (func, SS: the held slot's look-up into a lane's valid bit); flat: every bank instance meets setup at every port group (spine_in +216.4 ps or more, u_bank_3) | [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +5.0 ps (FF); top +4.1 ps (FF), +9.7 ps (SS), shift as func; flat: bank ports +3.0 ps or more (FF, record_in at u_bank_0), the top's own input cmp_key[102] -0.5 ps (FF) | [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | routed top 2.8% of its cells, bank 0% (PASS) | `make check-vt-share`, [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.764%; top 0.86%; sum 1.624% PASS (`make check-ir-total`); estimates | [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
-| power, bank | none stated | 45.36 mW, 39.81 of it the register files at their Liberty view's 4.97 mW each (estimate); top 387.4 mW with its eight banks | [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | clock slew 28.6 ps at TT; port registers within 14.0 ps of the mean; insertion 217.5 ps, skew 23.4 ps; top: 84.6 ps of clock slew at TT on 4 pins, insertion 694.5 ps | [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
+| SLVT share | at most 25% | routed top 3.9% of its cells (2.9% of their area), bank 0% (PASS) | `make check-vt-share`, [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.764%; top 0.860%; sum 1.624% PASS (`make check-ir-total`); estimates | [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d |
+| power, bank | none stated | 45.36 mW, 39.81 of it the register files at their Liberty view's 4.97 mW each (estimate); top 387.7 mW with its eight banks | [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | bank: clock slew 28.6 ps at TT, port registers within 14.0 ps of the mean, insertion 217.5 ps, skew 23.4 ps; top: 68.4 ps of clock slew at TT on 2 pins, port registers up to 69.0 ps from the mean at SS, mean arrival 694.0 ps, skew 151.1 ps | [make signoff of 7f35d2d](runs/release_1_3.rst), commit 7f35d2d |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,692 or 1,693 through the banks; both flushed at gate level on the routed netlists | `make scan-flush`, [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
@@ -72,17 +68,14 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, each with its figure in signoff/pending, all at the top, on the build of 0a49d5b with its routing ECO
-run by hand: the routing ECO as `make signoff` runs it, which stopped at DRT-0206 on three port nets although
-their wires and cells were kept (main now routes every signal net again there, and that version has not yet
-run inside the target); setup -21.8 ps at SS on 15 endpoints, the held slot's look-up into the completion's
-commit, the completion lanes' valid bits and the dispatch payload; hold on one scan link that the ECO's second
-round left (-30.9 ps at SS); clock slew 84.6 ps at TT on 4 pins; 29 routing violations, 1 LVS short and 12
-DRC markers at the west edge's ingress pins and beside the end strips' rails; runs/signoff.csv, which holds
-dce249d's figures; and from those, the own clock-tree check (59.1 ps on the top, 69.8 ps flat) and flat timing (the top's own paths and `u_bank_4`'s scan output). The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
+Open, each with its figure in signoff/pending, all at the top, on the build of the make signoff of 7f35d2d:
+port skew at SS (69.0 ps against 55.6, the upper west record lane early) and clock slew on 2 pins (68.4 ps);
+16 routing violations, 8 DRC markers and 1 LVS short, 12 of the violations and all the markers at the west
+edge's ingress pins and the short under the east end strip's straps; the own clock-tree check (69.0 ps on the top, 75.5 ps flat)
+and flat timing (the top's own input `cmp_key[102]`, -0.5 ps of hold at FF). The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
 The RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers, the credit
 counter's last-select form and the window's grant predecode, each with its reason in the run record. The
-target `make signoff` has not yet run to its end from a fresh clone; for release 1.0 its layout targets ran
+target `make signoff` ran to its end from a fresh clone of 7f35d2d; for release 1.0 its layout targets ran
 from a fresh clone and its sign-off steps by hand.
 
 ## Tools
