@@ -306,7 +306,11 @@ Noticed and left for the next run
   tree stage estimates M6. The port skew miss at SS and the setup paths launched late come from this spread.
 - The west edge's ingress pins keep their M4 violations with the grid's first pair gone; the east edge's
   pins, placed by the same procedure, have none. The input buffers stand under the pins' ends (x 0.2 to
-  1.0 um). A trial run with no cell within 1.5 um of the west edge in the spine (branch edge-keepout) was
-  started after this run's detailed route and is not recorded here.
+  1.0 um). A trial with no cell within 1.5 um of the west edge in the spine, the edge taps aside (branch
+  edge-keepout), run from 7f35d2d's flow beside this run through detailed routing: 1,505 hold buffers at the
+  clock repair, setup -16.8 ps and hold -3.6 ps after global route's repair, no overflow, and 9 router
+  violations, 5 of them at the west edge's pins (13 on this run), now between neighbouring pins at the pins'
+  inner ends (x 0.42 to 0.48 um, ``ing_key[209]`` and ``ing_key[172]``, ``ing_key[107]`` and ``ing_key[80]``).
+  The keep-out took most of the group away but not all; it was not taken through the ECO and sign-off.
 - The routing ECO's repair session reads the nets that it changes without parasitics; the 25 ps margin did
   not cover the gap in the first two rounds (21 to 37 ps).
