@@ -73,6 +73,12 @@ Stages
      - ``route_eco.odb``
      - repairs the last misses against the extracted wires and routes again what the repairs touched, in rounds
        until the routed wires show no miss (see Routing ECO)
+   * - final ECO (top)
+     - ``flow/txs_top/final_eco.tcl``
+     - ``final_eco.odb``, ``final_eco.spef``
+     - trims the clock of the port registers' gated branches and leaves to the mean arrival, mends clock slew at
+       the leaves, repairs hold at the input registers with a margin, clears the west edge's pins of cells, and
+       routes every signal net again (see Final ECO)
    * - final
      - ``final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -85,7 +91,8 @@ Stages
      - merges the kit's cell layouts into the DEF by the flow's ``def2stream.py``
 
 The stages from the clock tree on are the same at both levels (``late_stages`` in ``mk/flow.mk``); the top adds the
-bank's LEF and GDS to the stream.
+final ECO between the routing ECO and the final stage, whose database the final stage then fills, and the bank's LEF
+and GDS to the stream.
 
 The top reads the bank as an abstract written from the routed bank by ``flow/txs_top/bank_views.tcl``: a LEF, and a
 Liberty model and the mean register arrival behind the clock pin for each corner, each corner in a session of its
@@ -472,6 +479,54 @@ first ``make signoff`` run). It was the lower row's lane valid, from ``u_bank_3`
 ``lower_east.out_valid``, which reaches its port through an AND with the other row's valid and the reset, so that
 the floorplan's search for edge registers through buffers missed it and placement put it 475 um away. The record
 edge units' registers now join their end strip's region by name.
+
+Final ECO (top)
+---------------
+
+``flow/txs_top/final_eco.tcl`` runs on the routing ECO's database and its extracted wires, at SS, TT and FF in one
+session, and mends what the routing ECO does not touch. On 7f35d2d's ``make signoff`` the routed top met setup and
+hold and failed sign-off on port skew, clock slew, the west edge's pins and, in flat timing, hold at one input
+(runs/release_1_3.rst). In order:
+
+- Port registers' clock. Sign-off holds every register on a path from or to a data port within 5% of the period
+  (55.6 ps) of the clock's mean arrival at each corner. The clock repair trims the gates on estimated wires; on the
+  routed wires the gated branches of the west record lanes and of the ingress port stood 58 to 69 ps before the mean
+  at SS (1,078 port registers), and four of the window's slot gates 50 to 65 ps after it. The stage groups the port
+  registers by the pin through which their clock can be delayed alone: the first clock gate's clock input above
+  them, or else their leaf buffer's input. In up to six rounds, timed again after each, a group more than 30 ps
+  early gets a chain of ``BUFx4f`` beside that pin (about 10 ps each in the session, where the short new nets have
+  no parasitics), unless that would take its latest port register past +30 ps; a late gate sheds a delay buffer of
+  the clock repair's, or moves to the ungated tree net within 60 um whose arrival, with a fifth of a ps per um of
+  wire, brings its port registers nearest the mean. The rounds follow the mean, which rises as groups are delayed.
+- Clock slew. A net with a clock pin over 60 ps at the session's worst corner (SS, which read 73.2 ps at
+  ``dispatch.slot_tag[1553]`` where sign-off read 68.4 at TT) gets the next stronger buffer as driver, or, with
+  ``BUFx12f`` already there, a second driver of that kind for its far half, fed as the first.
+- Hold at the inputs. Flat timing counts each input's budget from the register nearest the mean of the whole design,
+  banks included, and read ``cmp_key[102]`` into ``completion.spare_key[102]`` 4.6 ps worse than the top alone did.
+  Every register whose hold from an input is under 10 ps is held, in this session alone, to 10 ps more hold
+  uncertainty at its clock pin, so that the hold repair leaves it that margin.
+- The west edge's pins. The ingress pins alternate between M4 and M6 a pin every 96 nm, and 12 of the 16 routing
+  violations of 7f35d2d's routed top lay between them, on nets that dropped from a pin to a cell pin at x 0.19 to
+  0.26 um. A placement blockage from the rows' fixed end cells to 1.512 um (the sites' grid), over the whole rows
+  beside the pins, moves the cells there aside in the legalization below; the stage fails if one stays.
+- The routing ECO's repairs with its margins (setup 25 ps, hold 5 ps, slew 20% under the limit), the port nets
+  held, the port nets' cells given back their masters, and legalization with every unchanged cell locked and the
+  changed ones a site apart.
+- In the first round every signal net is routed again from the guides, as in the routing ECO and for its reason;
+  the clock nets keep their wires but those that the trims changed or that a new, resized or moved cell is on. The
+  database is saved, extracted (``final_eco.spef``) and timed at the three corners, with the port registers'
+  distance from the mean.
+- Up to two more rounds start from that database and its wires, and end at once where they show no timing miss.
+  They repair as the first does, without its trims, and route again only the nets of the changed cells and of
+  their neighbours in the row, the port nets' wires kept; should the router stop, every signal net is routed again.
+
+On 7f35d2d's routed top (runs/top_final_eco.rst) the first round put 131 delay buffers in front of 4 gates and 60
+leaves and moved 5 late gates (the completion block's spare gate and four slot gates) to earlier tree nets,
+which took the port registers from -69.0 to +65.4 ps of the mean at SS to -30.1 to +15.5 ps as the session read
+them; split the slot gate leaf of 73.2 ps; moved 360 cells off the west edge's pins; and added 511 hold buffers. Its
+routed wires read -41.7 to +15.6 ps at SS, 7 router violations (3 at the west pins, against 12), and setup -16.7 ps
+and hold -17.1 ps: the hold misses lay on scan links into registers whose leaves the trims had delayed, where the
+short delay nets' wire delay had not been read, and the setup miss behind three hold buffers on ``dsp_gen``.
 
 The stream writes a KLayout technology file with absolute LEF paths beside the GDS, since the platform's template
 names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias with warnings only. The

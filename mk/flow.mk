@@ -64,7 +64,8 @@ $(BANK_OUT)/detail_place.odb: $(BANK_OUT)/global_place.odb FORCE
 		--outputs $@ $(BANK_OUT)/detail_place.png -- $(OPENROAD_RUN) flow/lib/detail_place.tcl
 
 # from the clock tree to the stream, alike at both levels: $(1) block, $(2) build folder, $(3) the level's settings,
-# $(4) LEF and $(5) GDS of its macros, $(6) the cells that may have no layout
+# $(4) LEF and $(5) GDS of its macros, $(6) the cells that may have no layout, $(7) the stage whose database the final
+# stage fills, if not the routing ECO
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -104,11 +105,11 @@ $(2)/route_eco.odb: $(2)/detail_route.odb FORCE
 		-- python3 flow/scripts/eco_rounds.py --out $(2) \
 		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/route_eco.tcl
 
-$(2)/final.odb: $(2)/route_eco.odb FORCE
+$(2)/final.odb: $(2)/$(or $(7),route_eco).odb FORCE
 	@$$(STAMP) $(2)/final.stamp --log $(2)/final.log \
-		--inputs flow/lib/final.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/route_eco.stamp \
+		--inputs flow/lib/final.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(3) $(2)/$(or $(7),route_eco).stamp \
 		--settings "$$(TOOL_VERSIONS)" --outputs $$@ $(2)/final.def $(2)/final.v $(2)/final.spef \
-		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) openroad -no_init -exit flow/lib/final.tcl
+		-- env BLOCK=$(1) OUT=$(2) FLOW_HOME=$$(FLOW_HOME) $(if $(7),FINAL_FROM=$(7)) openroad -no_init -exit flow/lib/final.tcl
 
 $(2)/final.gds: $(2)/final.odb $(5) FORCE
 	@$$(STAMP) $(2)/gds.stamp --log $(2)/gds.log \

@@ -78,13 +78,25 @@ $(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb FORCE
 		$(TOP_OPENROAD_LIB) $(TOP_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(TOP_OUT)/detail_place.png -- $(TOP_RUN) flow/lib/detail_place.tcl
 
-# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream
-$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64))
+# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream; the final
+# stage fills the database of the top's last ECO
+$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64,final_eco))
 
-.PHONY: top-clock-tree top-global-route top-detail-route top-final top-gds
+# the top's last ECO on the routed database: the port registers' clock trimmed to the mean arrival, clock slew at
+# the leaves, hold margin at the inputs, the west edge's pins cleared, then the whole die routed again; up to two
+# more rounds repair what its routed wires still miss, each ending at once without a miss
+$(TOP_OUT)/final_eco.odb: $(TOP_OUT)/route_eco.odb FORCE
+	@$(STAMP) $(TOP_OUT)/final_eco.stamp --log $(TOP_OUT)/final_eco.log \
+		--inputs flow/$(TOP)/final_eco.tcl flow/$(TOP)/final_eco_trims.tcl flow/$(TOP)/end_strips.tcl \
+		flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc $(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES) \
+		$(TOP_OUT)/route_eco.stamp --settings "$(TOOL_VERSIONS)" --outputs $@ $(TOP_OUT)/final_eco.spef \
+		-- sh -c 'for round in 1 2 3; do ECO_ROUND=$$round $(TOP_RUN) flow/$(TOP)/final_eco.tcl || exit 1; done'
+
+.PHONY: top-clock-tree top-global-route top-detail-route top-final-eco top-final top-gds
 top-clock-tree: $(TOP_OUT)/clock_tree.odb
 top-global-route: $(TOP_OUT)/global_route.odb
 top-detail-route: $(TOP_OUT)/detail_route.odb
+top-final-eco: $(TOP_OUT)/final_eco.odb
 top-final: $(TOP_OUT)/final.odb
 top-gds: $(TOP_OUT)/final.gds
 

@@ -1,6 +1,8 @@
 source flow/lib/openroad.tcl
 
-open_stage $out/route_eco.odb $place_corner
+# the routing ECO's database, or that of a later ECO stage that the level names in FINAL_FROM
+set source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_eco"}]
+open_stage $out/$source.odb $place_corner
 read_constraints_built $sdc_func
 
 # every row filled, the taps kept: the plain fillers of every threshold voltage in use, since the placer fills each
