@@ -520,7 +520,7 @@ hold and failed sign-off on port skew, clock slew, the west edge's pins and, in 
   They repair as the first does, without its trims, and route again only the nets of the changed cells and of
   their neighbours in the row, the port nets' wires kept; should the router stop, every signal net is routed again.
 
-On 7f35d2d's routed top (runs/top_final_eco.rst) the first round put 131 delay buffers in front of 4 gates and 60
+On 7f35d2d's routed top (runs/top_final_eco.rst) the first round put 131 delay buffers in front of 5 gates and 48
 leaves and moved 5 late gates (the completion block's spare gate and four slot gates) to earlier tree nets,
 which took the port registers from -69.0 to +65.4 ps of the mean at SS to -30.1 to +15.5 ps as the session read
 them; split the slot gate leaf of 73.2 ps; moved 360 cells off the west edge's pins; and added 511 hold buffers. Its
