@@ -73,7 +73,7 @@ Stages
      - ``route_eco.odb``
      - repairs the last misses against the extracted wires and routes again what the repairs touched, in rounds
        until the routed wires show no miss (see Routing ECO)
-   * - final ECO (top)
+   * - final ECO (top, a trial outside the chain)
      - ``flow/txs_top/final_eco.tcl``
      - ``final_eco.odb``, ``final_eco.spef``
      - trims the clock of the port registers' gated branches and leaves to the mean arrival, mends clock slew at
@@ -91,8 +91,9 @@ Stages
      - merges the kit's cell layouts into the DEF by the flow's ``def2stream.py``
 
 The stages from the clock tree on are the same at both levels (``late_stages`` in ``mk/flow.mk``); the top adds the
-final ECO between the routing ECO and the final stage, whose database the final stage then fills, and the bank's LEF
-and GDS to the stream.
+bank's LEF and GDS to the stream. The final stage can fill the database of a later ECO stage that a level names
+(``FINAL_FROM``); the top's final ECO is such a stage, run by hand (``make top-final-eco``) and not yet in the chain,
+since its second round left setup at -91.7 ps (see Final ECO).
 
 The top reads the bank as an abstract written from the routed bank by ``flow/txs_top/bank_views.tcl``: a LEF, and a
 Liberty model and the mean register arrival behind the clock pin for each corner, each corner in a session of its
@@ -483,6 +484,7 @@ edge units' registers now join their end strip's region by name.
 Final ECO (top)
 ---------------
 
+This stage is a trial and stays outside the chain: the final stage still fills the routing ECO's database.
 ``flow/txs_top/final_eco.tcl`` runs on the routing ECO's database and its extracted wires, at SS, TT and FF in one
 session, and mends what the routing ECO does not touch. On 7f35d2d's ``make signoff`` the routed top met setup and
 hold and failed sign-off on port skew, clock slew, the west edge's pins and, in flat timing, hold at one input
@@ -527,6 +529,10 @@ them; split the slot gate leaf of 73.2 ps; moved 360 cells off the west edge's p
 routed wires read -41.7 to +15.6 ps at SS, 7 router violations (3 at the west pins, against 12), and setup -16.7 ps
 and hold -17.1 ps: the hold misses lay on scan links into registers whose leaves the trims had delayed, where the
 short delay nets' wire delay had not been read, and the setup miss behind three hold buffers on ``dsp_gen``.
+Its second round repaired 353 cells (259 hold buffers), routed 2,435 nets again and stopped at DRT-0206 on
+``ing_key[147]``, a west edge port net whose wires it had kept, as partial reroutes of the top have stopped on every
+trial since dce249d; the fallback routed every signal net again and left hold at +2.0 ps but setup at -91.7 ps (total
+-5,847 ps), whose cause was not read before the session ended. Port skew stayed at -41.9 to +14.8 ps at SS.
 
 The stream writes a KLayout technology file with absolute LEF paths beside the GDS, since the platform's template
 names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere loses its vias with warnings only. The

@@ -78,13 +78,14 @@ $(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb FORCE
 		$(TOP_OPENROAD_LIB) $(TOP_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(TOP_OUT)/detail_place.png -- $(TOP_RUN) flow/lib/detail_place.tcl
 
-# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream; the final
-# stage fills the database of the top's last ECO
-$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64,final_eco))
+# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream
+$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64))
 
-# the top's last ECO on the routed database: the port registers' clock trimmed to the mean arrival, clock slew at
-# the leaves, hold margin at the inputs, the west edge's pins cleared, then the whole die routed again; up to two
-# more rounds repair what its routed wires still miss, each ending at once without a miss
+# the top's final ECO on the routed database, a trial outside the chain (make top-final-eco): the port registers'
+# clock trimmed to the mean arrival, clock slew at the leaves, hold margin at the inputs, the west edge's pins
+# cleared, then the whole die routed again; up to two more rounds repair what its routed wires still miss. Its second
+# round on 7f35d2d's routed top left setup at -91.7 ps (runs/top_final_eco.rst), so the final stage still fills the
+# routing ECO's database
 $(TOP_OUT)/final_eco.odb: $(TOP_OUT)/route_eco.odb FORCE
 	@$(STAMP) $(TOP_OUT)/final_eco.stamp --log $(TOP_OUT)/final_eco.log \
 		--inputs flow/$(TOP)/final_eco.tcl flow/$(TOP)/final_eco_trims.tcl flow/$(TOP)/end_strips.tcl \

@@ -225,6 +225,16 @@ every figure that touches it is an estimate.
      - 0 before and after the repairs
      - top: 16 router violations, 8 DRC markers, 1 LVS short; IR 0.86%; port skew 69.0 ps at SS
      - 3,292 hold cells from the clock repair; 49,612 top cells placed
+   * - :doc:`top_final_eco`
+     - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
+       no final stage or sign-off on it
+     - round 1: -16.7 (SS, routed wires); round 2: -91.7 after a stopped partial reroute
+     - round 2: -5,847
+     - round 1: -17.1 (scan links); round 2: +2.0
+     - not read
+     - port registers -41.7 to +15.6 ps at SS (-69.0 to +65.4 before); 7 router violations in round 1, 3 at
+       the west pins (12 before)
+     - 131 clock delay buffers, 5 gates moved, 511 and 259 hold cells
 
 :doc:`flat_timing` sets the flat timing of the fourth top run, of the first ``make signoff`` and of the fifth top route side by side,
 for each bank instance and port group, before and after the bank's rebudget.

@@ -73,6 +73,10 @@ port skew at SS (69.0 ps against 55.6, the upper west record lane early) and clo
 16 routing violations, 8 DRC markers and 1 LVS short, 12 of the violations and all the markers at the west
 edge's ingress pins and the short under the east end strip's straps; the own clock-tree check (69.0 ps on the top, 75.5 ps flat)
 and flat timing (the top's own input `cmp_key[102]`, -0.5 ps of hold at FF). The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
+A final ECO for the top (`make top-final-eco`, outside the chain) brought the port registers to -41.7 to +15.6 ps
+of the mean at SS and the west pins' router violations from 12 to 3 on its routed wires, but missed setup and
+hold there, and its second round stopped at DRT-0206 and fell back to a full reroute at -91.7 ps of setup
+([trial](runs/top_final_eco.rst)); no sign-off ran on it.
 The RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers, the credit
 counter's last-select form and the window's grant predecode, each with its reason in the run record. The
 target `make signoff` ran to its end from a fresh clone of 7f35d2d; for release 1.0 its layout targets ran
