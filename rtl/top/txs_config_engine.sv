@@ -21,8 +21,20 @@ module txs_config_engine (
     .q(request)
   );
 
+  // the access strobe enables writes to flops that the configuration reset does not clear, so it takes the
+  // reset, which the synchronizer asserts in any phase of clk, through two more flops that change at clk edges
+  logic config_active;
+
+  txs_sync config_reset_edge_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(config_rst_n),
+    .q(config_active)
+  );
+
   // a request held high through a configuration reset is taken only after it has been seen low;
-  // one dropped inside the reset is armed at release, since the next may rise as the reset ends
+  // one dropped inside the reset is armed at release, since the next may rise as the reset ends; this flop
+  // takes the synchronizer's output itself, so that it is released two cycles before the strobe
   always_ff @(posedge clk) begin
     if (!config_rst_n) begin
       armed <= ~request;
@@ -31,10 +43,12 @@ module txs_config_engine (
     end
   end
 
-  assign access = config_rst_n & rst_n & armed & request & ~acknowledge;
+  // the engine reset is asserted asynchronously here too, but it also clears every flop that the strobe enables
+  assign access = config_active & rst_n & armed & request & ~acknowledge;
 
+  // cleared by the same copy as the strobe, so that no request is acknowledged without its access
   always_ff @(posedge clk) begin
-    if (!config_rst_n || !rst_n) begin
+    if (!config_active || !rst_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= armed & request;
