@@ -430,7 +430,10 @@ engine domain. Only the request synchronizer's destination, the acknowledge and 
 register are clocked by ``cfg_clk``. The request crosses into ``clk`` through two flops, and the
 acknowledge returns through two flops in ``cfg_clk``, so a transfer takes about four engine cycles and
 three configuration cycles (about 35 ns), within the 8 configuration cycles (80 ns) that the interface
-specification allows. Each side learns of the other's reset through a synchronizer.
+specification allows. Each side learns of the other's reset through a synchronizer. The engine's access
+strobe, which enables the register writes and counter clears, takes the configuration reset through two
+more flops in ``clk``, so that the reset's asynchronous assertion reaches those registers only at a clock
+edge and a write in progress takes effect once or not at all.
 
 ``rst_n`` is asserted asynchronously and released through ``txs_reset_sync`` (two flops), whose
 released reset is copied into a third stage for each block that it resets (ingress, window, dispatch,

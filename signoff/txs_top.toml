@@ -51,7 +51,7 @@ reason = "held from the access until the next request; cfg_rdata takes it as the
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "engine and configuration resets, each released into clk and cfg_clk through its own reset synchronizers"
+reason = "engine and configuration resets, each released into clk and cfg_clk through its own reset synchronizers; where a synchronizer's asynchronous assertion reaches the logic in front of a flop, that flop is cleared by the same reset, but for the configuration engine's access strobe and acknowledge, which take the configuration reset through a further two-flop synchronizer (config_engine.config_reset_edge_sync) and so change only at clk edges, and for the outputs ing_ready, cmp_ready, dsp_valid, rb_out_valid and cfg_ack, which the interface specification has fall as their reset is asserted"
 
 [[crossing]]
 scheme = "static"
