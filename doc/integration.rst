@@ -40,7 +40,9 @@ two-stage reset synchronizers. The engine reset's synchronizer adds a third stag
 unit that it resets. Their minimum lengths, and what each does alone, are in the interface
 specification. The engine fabric must discard every dispatch taken before an engine reset and must
 send no completion for one after it. After the release of ``rst_n`` the ports stay closed for the
-bank sweep, at most 140 ``clk`` cycles, and ``STATUS.READY`` reads 1 once they open.
+bank sweep, at most 140 ``clk`` cycles, and ``STATUS.READY`` reads 1 once they open. The record bus
+must carry no word at the first three edges at which ``rst_n`` is high (interface specification, Record
+bus).
 
 Port budgets
 ------------

@@ -36,13 +36,16 @@ Clocks and resets
 
 ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk``
 cycles. Both may be asserted at any time, alone or together, in any phase of any transfer.
+``cfg_clk`` may be stopped while the engine runs, also from power-up. Before the first transfer after it
+starts, ``cfg_rst_n`` must be held low for its minimum length with the clock running.
 
 The engine reset clears the ring, the pending counts, the dispatch register, the crossbar credits, all
 bank queues and pipelines and the register file. From the moment ``rst_n`` falls, before any clock
 edge, ``ing_ready``, ``cmp_ready``, ``dsp_valid`` and ``rb_out_valid`` are
 low, because they are gated after their registers by the asynchronously asserted reset. After release,
 every bank sweeps its 128 bucket rows invalid, which takes at most 140 cycles. ``ing_ready`` and
-``cmp_ready`` stay low until the sweep of all eight banks is done (``STATUS.READY``). The configuration side holds
+``cmp_ready`` stay low until the sweep of all eight banks is done (``STATUS.READY``), and then rise at the
+same edge, ``ing_ready`` only with ``CONTROL.INGRESS_ENABLE`` at 1. The configuration side holds
 ``cfg_ack`` low while the engine is in reset.
 
 The engine fabric is not reset by ``rst_n``. Before releasing ``rst_n`` it must discard every dispatch
@@ -103,9 +106,11 @@ transaction's key mask, and its pending count is the number of bits in the mask.
 declared key has a count of zero and is ready for dispatch as soon as it is written into the ring.
 
 ``ing_ready`` is low while the engine is in reset or sweeping, while ``CONTROL.INGRESS_ENABLE`` is 0,
-while the ring holds 128 live transactions, and while the ingress buffers are full. The last case
-arises when appends cannot be sent for lack of crossbar credits. ``ing_ready`` never depends
-combinationally on ``ing_valid``.
+while all 128 slots of the ring are taken, and while the ingress buffers are full. A retired slot stays
+taken until the ring head has passed it. The ingress buffers can take one transaction beyond a full
+ring, which waits there for a slot. They also fill while a transaction waits for the appends of the
+one before it, which leave one per bank per cycle and only with a crossbar credit. ``ing_ready`` never
+depends combinationally on ``ing_valid``.
 
 Key hash
 --------
@@ -288,8 +293,12 @@ its row and the east edge register) and appears on ``rb_out_*`` after edge t+5, 
 is therefore 6 cycles from the cycle in which the word is offered to the cycle in which it is presented. While
 ``rb_out_valid`` is low, ``rb_out_tag`` and ``rb_out_data`` hold the last valid word, or are unknown
 after reset. With ``test_mode`` at 1 they do not hold, and the tag and data sampled at every edge t appear
-after edge t+5 whether ``rb_in_valid`` was high or low. ``rb_out_valid`` is low while the engine is in
-reset and for the 6 cycles after, until words sampled after the release arrive.
+after edge t+5 whether ``rb_in_valid`` was high or low.
+
+``rb_in_valid`` must be low at the first three edges at which ``rst_n`` is high, since the release
+reaches the record lanes through the reset synchronizer. Words sampled there are dropped.
+``rb_out_valid`` is low while the engine is in reset and until the words sampled from the fourth edge
+on arrive.
 
 Configuration port (north)
 --------------------------
@@ -332,7 +341,8 @@ starts the next transfer. The request is brought into ``clk`` through a two-flop
 access is performed once in the engine domain, and the acknowledge returns through a two-flop
 synchronizer in ``cfg_clk``. A read samples the register in the engine cycle in which the access is
 performed. A transfer takes at most 8 ``cfg_clk`` cycles from the rise of ``cfg_req`` to the rise of
-``cfg_ack`` when both clocks run at their periods.
+``cfg_ack`` when both clocks run at their periods, and ``cfg_ack`` falls at most 8 ``cfg_clk`` cycles
+after ``cfg_req`` falls, under the same condition.
 
 An engine reset during a transfer holds ``cfg_ack`` low. Once the engine reset is released, a request
 still held high is performed on the reset register file and acknowledged.
@@ -368,8 +378,10 @@ their address. The engine reset clears every register to its reset value.
      - ``STATUS``
      - RO
      -
-     - bits [7:0] live slots (0 to 128), [14:8] head slot, [15] head generation, [22:16] tail slot,
-       [23] tail generation, [24] ``READY`` (all banks swept), [25] ``dsp_valid``; other bits 0
+     - bits [7:0] slots from the head to the tail (tail minus head, 0 to 128, retired slots between
+       them included), [14:8] head slot, [15] head generation, [22:16] tail slot, the next slot to be
+       written into the ring, [23] tail generation, [24] ``READY`` (all banks swept), [25]
+       ``dsp_valid``; other bits 0. The fields of one read come from one register.
    * - 0x004
      - ``TRANSACTIONS``
      - counter

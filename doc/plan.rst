@@ -127,12 +127,16 @@ operation is issued at edge I.
      - oldest ready slot from the ring head (masked match, first-responder select), slot marked
        dispatched
 
-A transaction with idle keys is therefore loaded into the dispatch register 9 edges after its ingress
-transfer, and one without keys 4 edges after it, once its slot entry is written. Keys of one
-transaction that meet in one bank leave the west end on successive edges, and a transaction's appends
-all leave before the next transaction's first. The completion path meets the 9-edge goal exactly. The
-further cycles for same-bank releases and reader groups are those of the interface specification
-(Latency).
+While the ring has a free slot, a transaction's slot is taken at edge 1 after its ingress transfer, or
+at the edge at which the last append of the transaction before it leaves, if that is later (the edge
+after that transaction's slot is taken, when it has no key). Its appends leave from the next edge, one
+per bank per edge. With idle keys it is loaded into the dispatch register 7 edges after its last append
+leaves, and without keys 3 edges after its slot is taken, once its slot entry is written. A transaction
+with idle keys in distinct banks is therefore loaded 9 edges after its ingress transfer, with two keys in
+one bank 10 and with four in one bank 12, and one without keys 4. A transaction right behind one with
+four keys in one bank is loaded 3 edges later than alone. The completion path meets the 9-edge goal
+exactly. The further cycles for same-bank releases and reader groups are those of the interface
+specification (Latency).
 
 Edges 2 and 7 of the release path are the long spine runs, each alone in its cycle with the stop's
 lane select. The check at edge 1 (a 128-way select of slot state, then the compare and the hash)
@@ -149,7 +153,8 @@ are loaded through a clock gate, and the spare through one that opens only when 
 The reference model (``python3 -m model.txs_model``) steps these edges cycle by cycle at the level of
 the ports. Where the interface specification leaves the timing open (ingress to slot assignment, ring
 write transport, credit return, re-issue of a blocked append, head advance, sweep length), the model
-takes it as a parameter, with the values above as its defaults.
+takes it as a parameter, with the values above as its defaults. A waiting transaction takes a freed
+slot 6 edges after the completion transfer in the model, one edge before the design (Margins, Window).
 
 Memories
 --------
@@ -673,13 +678,91 @@ The target is 500.
 Window
 ~~~~~~
 
-A slot is taken at edge 1 after the ingress transfer and can be reused about 4 edges after the
-completion transfer, once the head has passed it and the west end has seen the new head. At 500
-dispatches per thousand cycles, 128 slots allow each transaction 256 cycles from slot assignment to
-reuse, which leaves about 240 cycles for the fabric's execution. With an execution time of 200 cycles
-the reference model gives 514 dispatches per kcycle. A pending count of 3 bits holds 0 to 4, and the
-window decodes the eight grant inputs per slot every cycle, so all four notifications of a slot can
-arrive in one cycle.
+After the completion transfer that retires a slot, the head passes the slot at edge 4 and the west end
+sees the new head at edge 6, so a transaction waiting in the ingress buffers takes the slot at edge 7.
+At 500 dispatches per thousand cycles, 128 slots allow each transaction 256 cycles from slot assignment
+to reuse, which leaves about 200 cycles for the fabric's execution.
+
+Under this load a slot spends 46 to 57 cycles of each occupancy outside the fabric, far more than the
+uncontended edges above. A transaction is loaded 14 to 15 edges after its ingress transfer on
+average, not 9, because the ingress waits on the appends of the transaction before it (same-bank keys
+and append credits) in 41 to 46% of cycles. The same waits slow the ingress in taking the slots that
+completions free. On average 14 to 19 slots stand free, and a slot is taken again 33 to 43 edges after
+its completion transfer, 29 to 38 of them after the head has passed it.
+
+The reference model gives these figures for four uniform 64-bit keys a transaction with random write
+bits, ``ing_valid`` and ``dsp_ready`` always high, and a fabric that offers each completion in dispatch
+order N cycles after its dispatch. Each run counts 12,000 cycles after 2,000 of warm-up.
+
+.. list-table:: Reference model under the sustained load, mean cycles per slot occupancy
+   :header-rows: 1
+
+   * - N
+     - seed
+     - dispatches per kcycle
+     - occupancy
+     - slot taken to load
+     - load to dispatch, completion waiting for ``cmp_ready``
+     - completion to reuse
+     - outside the fabric
+   * - 200
+     - 1
+     - 501.4
+     - 255.1
+     - 11.9
+     - 2.1
+     - 41.1
+     - 55.1
+   * - 200
+     - 2
+     - 520.1
+     - 246.6
+     - 11.5
+     - 2.0
+     - 33.0
+     - 46.6
+   * - 210
+     - 1
+     - 480.3
+     - 266.7
+     - 12.0
+     - 2.1
+     - 42.6
+     - 56.7
+   * - 210
+     - 2
+     - 500.6
+     - 256.3
+     - 11.6
+     - 2.0
+     - 32.8
+     - 46.3
+   * - 230
+     - 1
+     - 449.1
+     - 282.6
+     - 12.0
+     - 2.2
+     - 38.4
+     - 52.6
+   * - 230
+     - 2
+     - 459.3
+     - 278.1
+     - 11.7
+     - 1.9
+     - 34.5
+     - 48.1
+
+The rates were made at commit f37d0d5 with ``python3 -c "from model.txs_model import workload;
+print([round(workload(cycles=14000, warmup=2000, execute=n, seed=s), 1) for n in (200, 210, 230) for s
+in (1, 2)])"``. The split comes from the same runs, traced through the model's slot, load, dispatch and
+completion events and its ring head, over every occupancy that starts after the warm-up and ends before
+the run does. With ``Timing(head_copy_edges=4)``, which gives the design's 7 edges from a completion
+transfer to the reuse of its slot, every rate of the table moves by at most 1.2 per kcycle.
+
+A pending count of 3 bits holds 0 to 4, and the window decodes the eight grant inputs per slot every
+cycle, so all four notifications of a slot can arrive in one cycle.
 
 Record bus
 ~~~~~~~~~~

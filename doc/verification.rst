@@ -482,6 +482,11 @@ What the bench does not check
 - The sweep is checked against a bound of 150 cycles from the release of ``rst_n``, not against the
   140 cycles of the specification alone, because the release synchronizer adds cycles that the
   specification does not count.
+- Some rules of the interface specification are held only to the bench's looser bounds. The fall of
+  ``cfg_ack`` is held to 120 ``cfg_clk`` cycles after the fall of ``cfg_req``, not to 8. Transactions
+  waiting in the ingress buffers for a slot are held to at most 8, not to one beyond a full ring.
+  ``ing_ready`` and ``cmp_ready`` are each held to rise within 150 cycles of the release, not to rise at
+  the same edge. ``cfg_clk`` is never stopped.
 
 Coverage
 --------
