@@ -754,12 +754,11 @@ order N cycles after its dispatch. Each run counts 12,000 cycles after 2,000 of 
      - 34.5
      - 48.1
 
-The rates were made at commit f37d0d5 with ``python3 -c "from model.txs_model import workload;
-print([round(workload(cycles=14000, warmup=2000, execute=n, seed=s), 1) for n in (200, 210, 230) for s
-in (1, 2)])"``. The split comes from the same runs, traced through the model's slot, load, dispatch and
-completion events and its ring head, over every occupancy that starts after the warm-up and ends before
-the run does. With ``Timing(head_copy_edges=4)``, which gives the design's 7 edges from a completion
-transfer to the reuse of its slot, every rate of the table moves by at most 1.2 per kcycle.
+The table is printed by ``python3 -m model.occupancy``, run on the model of commit f37d0d5. It drives
+the load of ``workload()`` and traces the model's slot, load, dispatch and completion events and its ring
+head, over every occupancy that starts after the warm-up and ends before the run does. With the argument
+4 it runs ``Timing(head_copy_edges=4)``, which gives the design's 7 edges from a completion transfer to
+the reuse of its slot, and every rate of the table moves by at most 1.2 per kcycle.
 
 A pending count of 3 bits holds 0 to 4, and the window decodes the eight grant inputs per slot every
 cycle, so all four notifications of a slot can arrive in one cycle.
