@@ -2644,6 +2644,36 @@ module txs_tb;
   endtask
 
   // configuration
+  // traffic that moves every counter: aborts, faults, repeated completions, and a completion whose key
+  // nobody holds, which leaves the slot's own key held until the next engine reset
+  task automatic count_every_kind();
+    bit [63:0] key;
+    int owner;
+    txs_txn txn;
+    u_fabric.auto_complete = 1;
+    u_fabric.delay_min = 1;
+    u_fabric.delay_max = 20;
+    u_fabric.abort_percent = 30;
+    u_fabric.fault_percent = 30;
+    u_fabric.repeat_percent = 10;
+    for (int count = 0; count < 150; count++) begin
+      void'(send_random());
+    end
+    drain();
+    u_fabric.abort_percent = 0;
+    u_fabric.fault_percent = 0;
+    u_fabric.repeat_percent = 0;
+    u_fabric.auto_complete = 0;
+    key = make_key(2, 2);
+    owner = send_one(key, 1'b1);
+    wait_transferred(owner, 100);
+    txn = txn_of(owner);
+    void'(u_fabric.forget(owner));
+    push_completion(txn.slot, txn.gen, 4'b0001, pack_keys(make_key(2, 3), 0, 0, 0));
+    wait_retired(owner, 100);
+    cycles(40);
+  endtask
+
   task automatic test_config();
     bit [31:0] value;
     bit [11:0] unmapped [$];
@@ -2731,31 +2761,7 @@ module txs_tb;
 
     // counters of every kind
     begin
-      bit [63:0] key;
-      int owner;
-      txs_txn txn;
-      u_fabric.auto_complete = 1;
-      u_fabric.delay_min = 1;
-      u_fabric.delay_max = 20;
-      u_fabric.abort_percent = 30;
-      u_fabric.fault_percent = 30;
-      u_fabric.repeat_percent = 10;
-      for (int count = 0; count < 150; count++) begin
-        void'(send_random());
-      end
-      drain();
-      u_fabric.abort_percent = 0;
-      u_fabric.fault_percent = 0;
-      u_fabric.repeat_percent = 0;
-      u_fabric.auto_complete = 0;
-      key = make_key(2, 2);
-      owner = send_one(key, 1'b1);
-      wait_transferred(owner, 100);
-      txn = txn_of(owner);
-      void'(u_fabric.forget(owner));
-      push_completion(txn.slot, txn.gen, 4'b0001, pack_keys(make_key(2, 3), 0, 0, 0));
-      wait_retired(owner, 100);
-      cycles(40);
+      count_every_kind();
       check_counters("counters");
       for (int address = COUNTER_FIRST; address <= COUNTER_LAST; address++) begin
         config_write(12'(address), 32'(rng64()));
@@ -2908,6 +2914,142 @@ module txs_tb;
                        write ? "write" : "read", kind, offset, value));
       end
     end
+  endtask
+
+  // cfg_rst_n falls offset ns into the engine's access cycle of the transfer that the master starts, which
+  // begins at the second clk edge after cfg_req rises; placed is 0 when cfg_req rose at a clk edge, since
+  // the edge that took it is then not known
+  task automatic config_reset_in_access_cycle(real offset, output bit placed);
+    realtime rise;
+    realtime access_edge;
+    realtime fall;
+    realtime next_config_edge;
+    @(posedge cfg_req);
+    rise = $realtime;
+    placed = last_clk_rise != rise;
+    @(posedge clk);
+    placed = placed && $realtime != rise;
+    @(posedge clk);
+    access_edge = $realtime;
+
+    // kept 10 ps or more off a cfg_clk edge, whose synchronizers and checks would race with the fall
+    fall = access_edge + offset;
+    next_config_edge = last_cfg_rise + cfg_period_ns;
+    if (fall > next_config_edge - 0.01 && fall < next_config_edge + 0.01) begin
+      offset = offset < period_ns / 2.0 ? offset + 0.02 : offset - 0.02;
+    end
+    #(offset);
+    cfg_rst_n = 1'b0;
+    #(cfg_period_ns * CONFIG_RESET_CYCLES);
+    away_from_edges();
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // cfg_rst_n inside the access cycle of a CONTROL write and of a clear of each counter, from 5 ps after
+  // the edge that starts the cycle to 5 ps before the edge that ends it; the write takes effect once or
+  // not at all, and the next transfer, started in the first cfg_clk cycle after the release, completes
+  task automatic config_reset_in_access();
+    real offsets [7];
+    int placed_count;
+    int taken;
+    int resets_before;
+    bit saved_auto_complete;
+    int saved_delay_min;
+    int saved_delay_max;
+    offsets = '{0.005, 0.05, period_ns * 0.25, period_ns * 0.5, period_ns * 0.75, period_ns - 0.05,
+                period_ns - 0.005};
+    placed_count = 0;
+    taken = 0;
+    resets_before = access_probe_resets;
+    saved_auto_complete = u_fabric.auto_complete;
+    saved_delay_min = u_fabric.delay_min;
+    saved_delay_max = u_fabric.delay_max;
+
+    count_every_kind();
+    set_control(CONTROL_RESET);
+    check_counters("before configuration resets inside an access");
+    foreach (offsets[index]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        bit [11:0] address;
+        bit [31:0] written;
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        bit [31:0] unused;
+        bit [31:0] value;
+        bit ok;
+        bit placed;
+        string what;
+        if (kind == 0) begin
+          address = ADDR_CONTROL;
+          written = 32'h0;
+          old_value = CONTROL_RESET;
+          new_value = 32'h0;
+          what = "CONTROL write";
+        end
+        else begin
+          address = 12'(COUNTER_FIRST + index);
+          written = 32'(rng64());
+          old_value = 32'(u_scoreboard.counter[address]);
+          new_value = 32'h0;
+          what = $sformatf("clear of %s", counter_name(address));
+          if (old_value == 0) begin
+            fail($sformatf("bench: %s is already 0, so its clear cannot be seen", counter_name(address)));
+          end
+        end
+
+        fork
+          u_config.access(1'b1, address, written, unused, ok);
+          config_reset_in_access_cycle(offsets[index], placed);
+        join
+        if (ok) begin
+          fail($sformatf("%s acknowledged although cfg_rst_n fell %0.3f ns into its access cycle", what,
+                         offsets[index]));
+        end
+        if (placed) begin
+          placed_count++;
+        end
+
+        u_config.access(1'b0, address, 32'b0, value, ok);
+        if (!ok) begin
+          fail($sformatf("first transfer after cfg_rst_n fell %0.3f ns into the access cycle of a %s was abandoned",
+                         offsets[index], what));
+        end
+        else if (value === new_value) begin
+          taken++;
+          if (kind == 0) begin
+            u_scoreboard.dispatch_enabled = 0;
+            set_control(CONTROL_RESET);
+          end
+          else begin
+            u_scoreboard.counter[address] = 0;
+          end
+        end
+        else if (value !== old_value) begin
+          fail($sformatf("%s interrupted by cfg_rst_n %0.3f ns into its access cycle leaves 0x%08h, expected 0x%08h or 0x%08h",
+                         what, offsets[index], value, old_value, new_value));
+        end
+      end
+    end
+    check_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after configuration resets inside an access");
+    check_counters("after configuration resets inside an access");
+    note($sformatf("configuration resets inside an access cycle: %0d of %0d placed, %0d writes took effect",
+                   placed_count, 2 * $size(offsets), taken));
+    if (placed_count < $size(offsets)) begin
+      fail($sformatf("bench: only %0d configuration resets placed inside an access cycle", placed_count));
+    end
+
+    // the strobe probe is bound only where the RTL keeps its hierarchy
+    if (access_probes > 0) begin
+      note($sformatf("access strobe probe: %0d configuration resets fell inside an access cycle",
+                     access_probe_resets - resets_before));
+      if (access_probe_resets - resets_before < placed_count) begin
+        fail($sformatf("access strobe probe saw %0d configuration resets inside an access cycle, the bench placed %0d",
+                       access_probe_resets - resets_before, placed_count));
+      end
+    end
+    u_fabric.auto_complete = saved_auto_complete;
+    u_fabric.delay_min = saved_delay_min;
+    u_fabric.delay_max = saved_delay_max;
   endtask
 
   // a STATUS read started as an engine reset ends is acknowledged within the transfer time of the
@@ -3095,6 +3237,7 @@ module txs_tb;
     end
     config_write(ADDR_CONTROL, CONTROL_RESET);
     note($sformatf("resets: worst sweep %0d cycles after release", u_scoreboard.sweep_worst));
+    config_reset_in_access();
 
     // both together from a random start, each order of release
     for (int round = 0; round < 3; round++) begin
@@ -3114,6 +3257,15 @@ module txs_tb;
     reset_with_full_buckets();
     resets_in_test_mode();
     settle_and_check("resets");
+  endtask
+
+  // the configuration reset inside the access cycle alone, for the run that binds the strobe probe
+  task automatic test_config_access_reset();
+    config_reset_in_access();
+    if (access_probes == 0) begin
+      note("access strobe probe not bound, since the design has no txs_config_engine instance; only the outcome was judged");
+    end
+    settle_and_check("config_access_reset");
   endtask
 
   // random traffic with resets
@@ -3248,6 +3400,7 @@ module txs_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "config": test_config();
+      "config_access_reset": test_config_access_reset();
       "record_bus": test_record_bus();
       "round_trip": test_round_trip();
       "workload": test_workload();

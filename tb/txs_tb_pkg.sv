@@ -121,6 +121,10 @@ package txs_tb_pkg;
     $display("NOTE %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // access strobe probe, present only where the bench that binds it runs on the RTL
+  int access_probes = 0;
+  int access_probe_resets = 0;
+
   // own xorshift64* generator, so that a seed repeats a run on any simulator
   longint unsigned rng_state = 64'h2545f4914f6cdd1d;
 
