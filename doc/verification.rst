@@ -7,7 +7,9 @@ beyond the port list, and it overrides no parameter, reaches into no instance an
 output. Verilator builds it with ``--binary --timing``. Every run starts from both resets asserted at
 time zero, runs one test chosen by ``+test=``, and ends with ``BENCH PASS`` when no check failed, or
 ``BENCH FAIL`` with the number of failures. A cycle limit per run ends a hung test with ``BENCH FAIL``.
-Two runs of the bank level also drive a second ``txs_bank`` at its own ports (see Bank tests).
+Two runs of the bank level also drive a second ``txs_bank`` at its own ports (see Bank tests). One
+extra run of the top level adds a probe bound into one RTL module, the configuration engine (see Access
+strobe).
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +35,9 @@ Two runs of the bank level also drive a second ``txs_bank`` at its own ports (se
    * - ``tb/txs_bank_env.sv``
      - a second ``txs_bank`` at its own ports with a model of its bank stop, and the bank tests (see
        Bank tests)
+   * - ``tb/txs_access_probe.sv``
+     - probe of the configuration engine's access strobe, bound into the RTL for one extra run only
+       (see Access strobe)
 
 Clocks and drivers
 ------------------
@@ -137,7 +142,10 @@ test has ended. The top level runs the twelve without them.
        first cycle after each reset ends; a ``STATUS`` read started as an engine reset ends, which
        must read 0 (``READY`` low, ring empty) when acknowledged within the 128-row sweep; an engine
        reset while an append waits in a full bucket of every bank, after which every bank grants
-       appends; both resets and the configuration port with ``test_mode`` at 1 and ``scan_en`` at 0
+       appends; both resets and the configuration port with ``test_mode`` at 1 and ``scan_en`` at 0;
+       ``cfg_rst_n`` asserted inside the engine's access cycle of a ``CONTROL`` write and of a clear of
+       each counter, at seven phases from 5 ps after the clk edge that starts the cycle to 5 ps before
+       the edge that ends it
      - R5
      -
    * - ``+test=config``
@@ -250,6 +258,39 @@ The design's bench holds the tool's limit of twelve runs, so this run is listed 
 ``[[extra_bench]]`` in the top's sign-off configuration. The mutant and coverage checks run it, the
 bench check and a release do not.
 
+Access strobe
+-------------
+
+The access strobe of the configuration engine enables the ``CONTROL`` write and the counter clears, on
+registers that the configuration reset does not clear. It must therefore change only at clk edges,
+even when ``cfg_rst_n`` falls inside the access cycle. Otherwise some bits of a register could take the
+write and others not. A zero-delay simulation always shows one outcome or the other at the ports, so
+the strobe itself is judged by ``tb/txs_access_probe.sv``. This file binds a probe into
+``txs_config_engine`` that fails on any change of ``access`` other than at a rising edge of ``clk`` or
+with the engine reset, which clears the same registers. It also counts the configuration resets that
+fall inside an access cycle.
+
+The design's bench reaches into no instance, so the probe is not one of its files. The run
+``+test=config_access_reset`` (the configuration reset case of ``+test=resets`` alone) is listed under
+``[[extra_bench]]`` with the probe added. The coverage check runs it on the RTL, where the probe must count
+every reset that the test placed. The mutant check runs it on a flattened design, where no instance takes
+the probe, and only the outcome is then judged. Gate-level runs never judge the strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration engine
+     - result of ``+test=config_access_reset``
+   * - before the strobe took the configuration reset through a synchronizer (4e91c6f)
+     - ``BENCH FAIL: 14 errors``, one for each reset, for example ``access strobe of the configuration
+       engine changed between clk edges, at 1264.878 ns, 0.005 ns after the edge at 1264.873 ns``
+   * - with the synchronizer (f37d0d5)
+     - ``BENCH PASS``, 14 of 14 resets placed and counted by the probe, and all 14 writes took effect
+
+Both rows come from Verilator 5.046 builds of the bench with the probe, run with
+``+verilator+seed+1 +test=config_access_reset +period_ns=1.111``, the older row with that commit's
+configuration engine in place of the current one.
+
 Scoreboard
 ----------
 
@@ -320,6 +361,12 @@ most 120. For a transfer interrupted by a reset, the bench accepts these outcome
    * - both
      - reset value
      - abandoned, or the old value
+
+A configuration reset asserted inside the engine's access cycle of a write abandons the transfer. The
+register then reads its old value or the written value (0 for a cleared counter) in the next transfer,
+which starts in the first ``cfg_clk`` cycle after the release and must complete. The access cycle is
+taken to begin at the second clk edge after ``cfg_req`` rises, and the test fails when fewer than
+seven of its fourteen resets could be placed so.
 
 *Record bus.* A word taken at edge t must appear after edge t+5 with its tag and data on every lane,
 and nothing else may appear. While ``rb_out_valid`` is low the output holds the last word. A word in
@@ -472,6 +519,9 @@ What the bench does not check
   record bus. ``+test=resets`` therefore judges only the resets, the readiness of the ports and the
   ``ID`` register, and ``+test=record_bus`` the record bus, whose idle samples are checked outside
   reset only.
+- The configuration engine's access strobe is judged between clk edges only in
+  ``+test=config_access_reset`` on the RTL. The design's runs, the mutant runs and the gate-level runs
+  judge only the outcome of a write interrupted by ``cfg_rst_n``.
 - Only the typical-corner behavioural SRAM model is simulated, without timing.
 - A stale completion that comes back two generations later is accepted by the design as the
   specification allows, and is not sent.
