@@ -53,8 +53,10 @@ handled the same way. Bench runs are named by their plusargs.
      - serious
      - ``ing_ready``, ``cmp_ready`` and ``dsp_valid`` are gated by the asynchronously asserted reset.
        Each configuration side learns of the other's reset through a synchronizer, listed as a reset
-       crossing.
-     - +test=resets, +test=config, the clock-domain crossing check
+       crossing. The engine's access strobe takes the configuration reset through two more flops, so
+       that its assertion reaches the register writes and counter clears only at a clock edge.
+     - +test=resets, +test=config, +test=config_access_reset with the access strobe probe
+       (``make access-probe``), the clock-domain crossing check
    * - R6
      - With three ways, a transaction whose four keys fall into one bucket waits for a way that only its
        own completion frees, and the bank stops behind it. Five ways need 465 bits of a 384-bit row.
