@@ -1,31 +1,24 @@
 """Where a slot's time goes under the sustained load of workload(): python3 -m model.occupancy [HEAD_COPY_EDGES]."""
-import random
 import statistics
 import sys
-from collections import deque, defaultdict
+from collections import defaultdict
 
 from model import txs_model as m
 
 
 def run(execute, seed, cycles=14000, warmup=2000, timing=None):
-    generator = random.Random(seed)
     model = m.TxsModel(timing=timing)
-    keys_of = {}
-    running = deque()
-    offered = None
-    next_tag = 0
-    transaction = None
-    dispatches = 0
-
     counts = defaultdict(int)
-    taken = defaultdict(list)   # slot -> [(edge, tag)]
+    taken = defaultdict(list)
     transfer_edge = {}
     load_edge = {}
     dispatch_edge = {}
     completion_edge = {}
-    passed_at = {}
+    tag_of = {}
+    passed_at = defaultdict(list)
     free = []
 
+    # head passes, stamped with the edge of the step that makes them
     original_advance = model.advance_head
 
     def advance_head(tail):
@@ -33,10 +26,11 @@ def run(execute, seed, cycles=14000, warmup=2000, timing=None):
         original_advance(tail)
         position = before
         while position != model.head:
-            passed_at.setdefault(position & 0x7F, []).append(model.edge)
+            passed_at[position & 0x7F].append(model.edge)
             position = (position + 1) & 0xFF
     model.advance_head = advance_head
 
+    # why a transaction that could be taken waits at the west end
     original_west = model.west_end
 
     def west_end(edge, live):
@@ -49,29 +43,9 @@ def run(execute, seed, cycles=14000, warmup=2000, timing=None):
                 counts["appends" if model.sending is not None else "full" if live >= m.SLOTS else "other"] += 1
     model.west_end = west_end
 
-    for cycle in range(cycles):
-        if transaction is None:
-            keys = tuple(generator.getrandbits(64) for _ in range(m.KEYS))
-            transaction = (next_tag, generator.getrandbits(4), keys)
-            keys_of[next_tag] = keys
-            next_tag = (next_tag + 1) & m.TAG_MASK
-        if offered is None and running and running[0][0] <= cycle:
-            _, slot, generation, tag = running.popleft()
-            offered = (slot, generation, tag)
-        inputs = m.Inputs(ing_valid=1, ing_tag=transaction[0], ing_key_valid=0xF, ing_key_write=transaction[1],
-                          ing_key=transaction[2], dsp_ready=1)
-        if offered is not None:
-            slot, generation, tag = offered
-            inputs.cmp_valid = 1
-            inputs.cmp_slot = slot
-            inputs.cmp_gen = generation
-            inputs.cmp_key_valid = 0xF
-            inputs.cmp_key = keys_of[tag]
-        outputs = model.outputs()
-        start = len(model.log)
-        transfers = model.step(inputs)
+    def observe(cycle, inputs, outputs, transfers, events):
         edge = model.edge
-        for event in model.log[start:]:
+        for event in events:
             if event[1] == "slot":
                 taken[event[2]].append((edge, event[4]))
             elif event[1] == "load":
@@ -79,17 +53,16 @@ def run(execute, seed, cycles=14000, warmup=2000, timing=None):
         if edge > warmup:
             free.append(m.SLOTS - ((model.assign - model.head) & 0xFF))
         if transfers.ingress:
-            transfer_edge[transaction[0]] = edge
-            transaction = None
+            transfer_edge[inputs.ing_tag] = edge
         if transfers.completion:
-            completion_edge[offered[2]] = edge
-            offered = None
+            completion_edge[tag_of[(inputs.cmp_slot, inputs.cmp_gen)]] = edge
         if transfers.dispatch:
             dispatch_edge[outputs.dsp_tag] = edge
-            running.append((cycle + execute, outputs.dsp_slot, outputs.dsp_gen, outputs.dsp_tag))
-            if cycle >= warmup:
-                dispatches += 1
+            tag_of[(outputs.dsp_slot, outputs.dsp_gen)] = outputs.dsp_tag
 
+    rate = m.workload(cycles=cycles, warmup=warmup, execute=execute, seed=seed, model=model, observer=observe)
+
+    # each occupancy that starts after the warm-up and ends before the run does
     parts = defaultdict(list)
     for slot, occupancies in taken.items():
         for (start, tag), (end, _) in zip(occupancies, occupancies[1:]):
@@ -101,14 +74,12 @@ def run(execute, seed, cycles=14000, warmup=2000, timing=None):
             parts["completion_wait"].append(completion_edge[tag] - dispatch_edge[tag] - execute)
             parts["completion_to_reuse"].append(end - completion_edge[tag])
             parts["transfer_to_load"].append(load_edge[tag] - transfer_edge[tag])
-            passes = [p for p in passed_at.get(slot, []) if completion_edge[tag] < p <= end]
+            passes = [edge for edge in passed_at[slot] if completion_edge[tag] < edge <= end]
             parts["passed_to_reuse"].append(end - passes[0])
-    rate = 1000.0 * dispatches / (cycles - warmup)
     summary = {name: statistics.mean(values) for name, values in parts.items()}
     summary["free_slots"] = statistics.mean(free)
-    summary["appends_pct"] = 100.0 * counts["appends"] / counts["cycles"]
-    summary["full_pct"] = 100.0 * counts["full"] / counts["cycles"]
-    summary["other_pct"] = 100.0 * counts["other"] / counts["cycles"]
+    for reason in ("appends", "full", "other"):
+        summary[reason + "_pct"] = 100.0 * counts[reason] / counts["cycles"]
     summary["occupancies"] = len(parts["occupancy"])
     return rate, summary
 

@@ -569,10 +569,15 @@ def round_trip_edges(quiet=0, granting=0, further_readers=0, reader=1):
     return 9 + quiet + 3 * granting + further_readers + reader - 1
 
 
-def workload(cycles=20000, warmup=2000, execute=16, seed=1, timing=None):
-    """Sustained run with four uniform keys per transaction. Returns dispatches per thousand cycles."""
+def workload(cycles=20000, warmup=2000, execute=16, seed=1, timing=None, model=None, observer=None):
+    """Sustained run with four uniform keys per transaction. Returns dispatches per thousand cycles.
+
+    A given model is run in place of a new one, and observer(cycle, inputs, outputs, transfers, events) is
+    called after every step with the log entries that the step added.
+    """
     generator = random.Random(seed)
-    model = TxsModel(timing=timing)
+    if model is None:
+        model = TxsModel(timing=timing)
     keys_of = {}
     running = deque()
     offered = None
@@ -598,7 +603,10 @@ def workload(cycles=20000, warmup=2000, execute=16, seed=1, timing=None):
             inputs.cmp_key_valid = 0xF
             inputs.cmp_key = keys_of[tag]
         outputs = model.outputs()
+        start = len(model.log)
         transfers = model.step(inputs)
+        if observer is not None:
+            observer(cycle, inputs, outputs, transfers, model.log[start:])
         if transfers.ingress:
             transaction = None
         if transfers.completion:
