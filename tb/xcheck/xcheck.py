@@ -31,16 +31,34 @@ class CannotRun(Exception):
     pass
 
 
+def design(level):
+    path = pathlib.Path("designs") / f"{level}.json"
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    return json.loads(path.read_text())
+
+
 def design_files(level, substitutions):
-    design = pathlib.Path("designs") / f"{level}.json"
-    if not design.is_file():
-        raise CannotRun(f"{design} is missing")
-    files = json.loads(design.read_text())["files"]
+    files = design(level)["files"]
     for original, replacement in substitutions:
         if original not in files:
             raise CannotRun(f"{original} is not a file of {level}")
         files = [replacement if name == original else name for name in files]
     return files
+
+
+# writes STEM.cmd and STEM.log, and returns the status and the output
+def run_tool(command, seconds, what, stem):
+    pathlib.Path(f"{stem}.cmd").write_text(" ".join(command) + "\n")
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=seconds)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{what} still running after {seconds} s")
+    except OSError as error:
+        raise CannotRun(f"{what} cannot start: {error}")
+    output = result.stdout + result.stderr
+    pathlib.Path(f"{stem}.log").write_text(output)
+    return result.returncode, output
 
 
 def run_level(level, substitutions, out):
@@ -62,39 +80,26 @@ def run_level(level, substitutions, out):
     image.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-gspecify", "-s", top, "-o", str(image)]
     command += sources + ["-l", str(cells)]
-    (out / f"{level}.compile.cmd").write_text(" ".join(command) + "\n")
-    try:
-        compiled = subprocess.run(command, capture_output=True, text=True, timeout=COMPILE_SECONDS)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"compile still running after {COMPILE_SECONDS} s")
-    (out / f"{level}.compile.log").write_text(compiled.stdout + compiled.stderr)
-    notes = [line for line in (compiled.stdout + compiled.stderr).splitlines()
-             if line.strip() and not any(text in line for text in QUIET)]
-    if compiled.returncode != 0 or not image.is_file():
+    status, output = run_tool(command, COMPILE_SECONDS, "compile", out / f"{level}.compile")
+    notes = [line for line in output.splitlines() if line.strip() and not any(text in line for text in QUIET)]
+    if status != 0 or not image.is_file():
         shown = "\n  ".join(notes[:10])
-        raise CannotRun(f"compile failed with status {compiled.returncode}:\n  {shown}")
+        raise CannotRun(f"compile failed with status {status}:\n  {shown}")
 
     # Icarus 12 leaves the delayed clock of the kit's clock gate undriven, so every gated register reads x
     if any("will not be driven" in line for line in notes):
         raise CannotRun("this Icarus leaves the delayed signals of the kit's cell models undriven (13 or later needed)")
 
-    command = ["vvp", "-n", str(image)]
-    (out / f"{level}.run.cmd").write_text(" ".join(command) + "\n")
-    try:
-        simulated = subprocess.run(command, capture_output=True, text=True, timeout=RUN_SECONDS)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"simulation still running after {RUN_SECONDS} s")
-    output = simulated.stdout + simulated.stderr
-    (out / f"{level}.log").write_text(output)
+    status, output = run_tool(["vvp", "-n", str(image)], RUN_SECONDS, "simulation", out / f"{level}.run")
     verdicts = [line for line in output.splitlines() if line.startswith("XCHECK ")]
     failures = [line for line in verdicts if line.startswith("XCHECK FAIL")]
     passes = [line for line in verdicts if line.startswith("XCHECK PASS")]
-    if simulated.returncode != 0:
-        raise CannotRun(f"simulation ended with status {simulated.returncode} (see {out / level}.log)")
+    if status != 0:
+        raise CannotRun(f"simulation ended with status {status} (see {out / level}.run.log)")
     if failures:
         return "fail", failures
     if len(passes) != 1:
-        raise CannotRun(f"simulation gave no verdict (see {out / level}.log)")
+        raise CannotRun(f"simulation gave no verdict (see {out / level}.run.log)")
     return "pass", passes
 
 
@@ -107,22 +112,37 @@ def judge(level, substitutions, out):
     return level, outcome, lines, time.monotonic() - start
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("levels", nargs="+", choices=sorted(BENCHES))
-    parser.add_argument("--out", default="build/xcheck", help="folder for images and logs")
+def add_run_options(parser, out, runs):
+    parser.add_argument("--out", default=out, help="folder for images and logs")
     parser.add_argument("--substitute", action="append", default=[], metavar="FILE=REPLACEMENT",
                         help="build with REPLACEMENT in place of the design file FILE")
     parser.add_argument("--expect-fail", metavar="TEXT",
-                        help="pass only when every level fails with TEXT in a message")
-    args = parser.parse_args()
+                        help=f"pass only when {runs} fails with TEXT in a message")
 
+
+def read_substitutions(name, items):
     substitutions = []
-    for item in args.substitute:
+    for item in items:
         original, separator, replacement = item.partition("=")
         if not separator or not original or not replacement:
-            sys.exit(f"xcheck: --substitute takes FILE=REPLACEMENT, not {item}")
+            sys.exit(f"{name}: --substitute takes FILE=REPLACEMENT, not {item}")
         substitutions.append((original, replacement))
+    return substitutions
+
+
+# a run that cannot run is never as expected, nor a failure without the expected text
+def as_expected(outcome, lines, expect_fail):
+    if expect_fail:
+        return outcome == "fail" and any(expect_fail in line for line in lines)
+    return outcome == "pass"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("levels", nargs="+", choices=sorted(BENCHES))
+    add_run_options(parser, "build/xcheck", "every level")
+    args = parser.parse_args()
+    substitutions = read_substitutions("xcheck", args.substitute)
 
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.levels)) as pool:
@@ -134,11 +154,9 @@ def main():
         print(f"xcheck: {level} {outcome.upper()} in {seconds:.1f} s")
         for line in lines:
             print(f"  {line}")
-        if args.expect_fail:
-            if outcome != "fail" or not any(args.expect_fail in line for line in lines):
+        if not as_expected(outcome, lines, args.expect_fail):
+            if args.expect_fail:
                 print(f"xcheck: {level} was expected to fail with '{args.expect_fail}'")
-                passed = False
-        elif outcome != "pass":
             passed = False
 
     verdict = "PASS" if passed else "FAIL"
