@@ -5,13 +5,15 @@ SIGNOFF_CORES ?= 4
 .PHONY: test test-verif test-lock test-model test-function test-function-bank test-function-top test-flow test-early \
 	test-early-bank test-early-top
 
-# the two levels' function checks, coverage, the X check and the bank's flow run side by side
+# the two levels' function checks, coverage, the X check, the access strobe probe and the bank's flow run side by side
 test: test-lock test-model
 	$(MAKE) -j 4 test-function-bank test-function-top test-flow test-verif
 	$(MAKE) test-early
 
+# the two probe builds take 4 threads each, so they run one after the other
 test-verif:
 	$(MAKE) xcheck xcheck-bad
+	$(MAKE) -j 1 access-probe access-probe-bad
 	$(MAKE) coverage
 
 test-lock:

@@ -1,7 +1,8 @@
 SIGNOFF_CORES ?= 4
 XCHECK = env FLOW_HOME=$(FLOW_HOME) python3 tb/xcheck/xcheck.py
+ACCESS_PROBE = env FLOW_HOME=$(FLOW_HOME) python3 tb/access_probe.py
 
-.PHONY: coverage coverage-txs_bank coverage-txs_top xcheck xcheck-bad
+.PHONY: coverage coverage-txs_bank coverage-txs_top xcheck xcheck-bad access-probe access-probe-bad
 
 # coverage at both levels; a run fails unless its verdict is PARTIAL or PASS
 COVERAGE_CONFIG_txs_bank ?= signoff/txs_bank.toml
@@ -26,3 +27,13 @@ xcheck:
 xcheck-bad:
 	$(XCHECK) --out build/ci/xcheck/bad --substitute rtl/bank/txs_bank_sweep.sv=tests/cases/xcheck_bad_sweep.sv \
 	  --expect-fail "swept is unknown at cycle 1 after the release of rst_n" txs_bank
+
+# configuration resets inside an access cycle on the top's RTL, with the access strobe probe bound
+access-probe:
+	$(ACCESS_PROBE) --out build/ci/access_probe/good
+
+# the probe must fail on the engine whose access strobe takes the configuration reset's asynchronous assertion
+access-probe-bad:
+	$(ACCESS_PROBE) --out build/ci/access_probe/bad \
+	  --substitute rtl/top/txs_config_engine.sv=tests/cases/access_probe_bad_engine.sv \
+	  --expect-fail "access strobe of the configuration engine changed between clk edges"

@@ -13,6 +13,7 @@ module txs_access_probe
 
   initial begin
     access_probes++;
+    note($sformatf("access strobe probe bound in %m"));
   end
 
   always @(posedge clk) begin
