@@ -36,8 +36,8 @@ strobe).
      - a second ``txs_bank`` at its own ports with a model of its bank stop, and the bank tests (see
        Bank tests)
    * - ``tb/txs_access_probe.sv``
-     - probe of the configuration engine's access strobe, bound into the RTL for one extra run only
-       (see Access strobe)
+     - probe of the configuration engine's access strobe, bound into the RTL only for
+       ``+test=config_access_reset`` (see Access strobe)
 
 Clocks and drivers
 ------------------
@@ -276,6 +276,12 @@ The design's bench reaches into no instance, so the probe is not one of its file
 every reset that the test placed. The mutant check runs it on a flattened design, where no instance takes
 the probe, and only the outcome is then judged. Gate-level runs never judge the strobe.
 
+``make access-probe``, which ``make test`` runs, builds the top's RTL with the probe in Verilator and
+runs the case alone. It fails unless the bench passes, exactly one probe instance reports itself and the
+probe counts every reset that the test placed, so a rename that leaves the probe unbound fails the test
+command. ``make access-probe-bad`` builds the engine of 4e91c6f (``tests/cases/access_probe_bad_engine.sv``)
+in its place and passes only when the run fails with the probe's message.
+
 .. list-table::
    :header-rows: 1
 
@@ -290,6 +296,8 @@ the probe, and only the outcome is then judged. Gate-level runs never judge the 
 Both rows come from Verilator 5.046 builds of the bench with the probe, run with
 ``+verilator+seed+1 +test=config_access_reset +period_ns=1.111``, the older row with that commit's
 configuration engine in place of the current one.
+``make access-probe`` and ``make access-probe-bad`` at 233c7f1 gave the same two results, in 73 s and
+71 s, of which the Verilator build took 70 s and 68 s.
 
 Scoreboard
 ----------

@@ -86,8 +86,8 @@ plusargs = ["+test=completion_timing"]
 
 # the configuration reset inside the access cycle of a register write, with a probe bound into the
 # configuration engine that fails on any change of its access strobe between clk edges; the design's bench
-# reaches into no instance, so the probe runs only here, on the RTL, and the flattened design of a mutant
-# run has no instance to bind it to
+# reaches into no instance, so the probe runs only here and in make access-probe, on the RTL, and the
+# flattened design of a mutant run has no instance to bind it to
 [[extra_bench]]
 top = "txs_tb"
 files = ["tb/txs_tb_pkg.sv", "tb/txs_scoreboard.sv", "tb/txs_fabric.sv", "tb/txs_config_master.sv", "tb/txs_record_monitor.sv", "tb/txs_bank_env.sv", "tb/txs_tb.sv", "tb/txs_access_probe.sv"]

@@ -61,7 +61,7 @@ Closed: interface specification, plan, bank chapter and review table (doc/); Pyt
 (model/, 52 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
 outside CI); RTL of both levels; the self-checking bench (twelve runs, two of which also test a second
 bank at its own ports); constraints in func and shift at both levels; the flow from synthesis to GDS at
-both levels; coverage, the four-state X check and the gate-level scan flush.
+both levels; coverage, the four-state X check, the access strobe probe on the RTL and the gate-level scan flush.
 
 Mutants: the top's bench catches 29 to 30 of 30 mutants and 18 of 20 in control logic; at the bank
 level the top's tests and the bank tests at the bank's own ports, all runs of the design's own bench,
@@ -94,11 +94,11 @@ of OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench,mutants` and coverage at both levels, the four-state X check, the bank's flow through global placement with its checks, and `signoff run --early` |
+| `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench,mutants` and coverage at both levels, the four-state X check, the access strobe probe on the RTL, the bank's flow through global placement with its checks, and `signoff run --early` |
 | `make model` | the Murphi models, each under five minutes (not in CI) |
 | `make bank-gds`, `make top-gds` | each level to GDS (`bank-place`, `bank-clock-tree`, `bank-global-route`, `bank-detail-route`, `bank-final` and the `top-` ones stop earlier); a stage reruns only when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks: scan flush, flat timing, utilization, SLVT share, clock tree and the summed IR drop, each also seen to fail on a planted input; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
-| `make scan-flush`, `make xcheck`, `make coverage` | the gate-level scan flush, the four-state X check and the coverage run alone |
+| `make scan-flush`, `make xcheck`, `make access-probe`, `make coverage` | the gate-level scan flush, the four-state X check, the access strobe probe and the coverage run alone; `make xcheck-bad` and `make access-probe-bad` see the two checks fail on a planted input |
 | `make handoff` | the hand-off views in build/handoff/ (both levels' GDS, netlists, SPEF and SDC, the bank's LEF and Liberty), each read back by the tool that consumes it, with a MANIFEST; `HANDOFF_BUILD=FOLDER` hands off another build folder's results as they lie ([integration](doc/integration.rst)) |
 | `make check-bank-master` | one bank master in all eight places of the top's database and GDS, and the top's bank cell equal to the bank's GDS |
 
