@@ -296,7 +296,7 @@ in its place and passes only when the run fails with the probe's message.
 Both rows come from Verilator 5.046 builds of the bench with the probe, run with
 ``+verilator+seed+1 +test=config_access_reset +period_ns=1.111``, the older row with that commit's
 configuration engine in place of the current one.
-``make access-probe`` and ``make access-probe-bad`` at 233c7f1 gave the same two results, in 73 s and
+``make access-probe`` and ``make access-probe-bad`` at a51cc07 gave the same two results, in 73 s and
 71 s, of which the Verilator build took 70 s and 68 s.
 
 Scoreboard
