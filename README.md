@@ -13,7 +13,13 @@ The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0
 
 ## Status
 
-The design is not signed off. The latest full run is `make signoff` from a fresh clone of commit 7f35d2d
+The design is not signed off. Since the latest full run the configuration engine has changed (f37d0d5): its
+access strobe, which enables the register writes and counter clears, takes the configuration reset through a
+two-flop synchronizer, so that a reset asserted in any phase of a transfer lets the write take effect once or
+not at all. No layout of that RTL has been signed off yet, and the layout figures below are those of the RTL
+before it.
+
+The latest full run is `make signoff` from a fresh clone of commit 7f35d2d
 ([make signoff of 7f35d2d](runs/release_1_3.rst)), the first to run the target to its end: the bank's views
 written before the arrival measurement, the top's grid clear of the west edge's pins with three cuts a column
 to M5, far registers given a leaf buffer of their own, and the routing ECO's setup margin. The routing ECO ran
@@ -73,12 +79,14 @@ port skew at SS (69.0 ps against 55.6, the upper west record lane early) and clo
 16 routing violations, 8 DRC markers and 1 LVS short, 12 of the violations and all the markers at the west
 edge's ingress pins and the short under the east end strip's straps; the own clock-tree check (69.0 ps on the top, 75.5 ps flat)
 and flat timing (the top's own input `cmp_key[102]`, -0.5 ps of hold at FF). The bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
-A final ECO for the top (`make top-final-eco`, outside the chain) brought the port registers to -41.7 to +15.6 ps
+A final ECO for the top (`make top-final-eco`, outside the chain and CI; it runs at commit 4e91c6f on the routed
+top of 7f35d2d) brought the port registers to -41.7 to +15.6 ps
 of the mean at SS and the west pins' router violations from 12 to 3 on its routed wires, but missed setup and
 hold there, and its second round stopped at DRT-0206 and fell back to a full reroute at -91.7 ps of setup
 ([trial](runs/top_final_eco.rst)); no sign-off ran on it.
 The RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers, the credit
-counter's last-select form and the window's grant predecode, each with its reason in the run record. The
+counter's last-select form, the window's grant predecode and the configuration engine's edge synchronizer, each
+with its reason in the run record or the commit. The
 target `make signoff` ran to its end from a fresh clone of 7f35d2d; for release 1.0 its layout targets ran
 from a fresh clone and its sign-off steps by hand.
 
