@@ -611,7 +611,20 @@ signoff/txs_bank.toml -j 4 --only mutants`` at commit d476d35, with the bank tes
 bench, and passes both bars (verdict ``PARTIAL``). A release counts every run of the design's own bench,
 so these are the figures that bind there, and the report notes no lower figure for a release. The tool
 refuses ``--release`` together with ``--only``, and no full release run of the bank has been made with
-the bank tests. The top level's mutants were not run with the present bench.
+the bank tests.
+
+At the top level the sign-off run of release 1.4 (runs/release_1_4.rst, the bench of commit 15e7cd1)
+caught 29 of 30 mutants and 18 of 20 in control logic (bars 26 and 14). Two survivors, 97 and 105, are
+free-map mutants in ``u_bank_6`` (a node hidden from the first-free select, line 28 of
+``txs_bank_free_map.sv``), which show only when nearly all 512 nodes of one bank are linked. The bank
+tests catch that class at the bank level, and the top's tests link at most 508. The third, 21, holds the
+first stage of the configuration engine's edge synchronizer (``config_reset_edge_sync``) at 1, so that
+the access strobe and the acknowledge never see the configuration reset. ``armed``, which the reset
+clears, still drops an unanswered request within a cycle, and the strobe still changes only at clock
+edges, since ``armed`` is a register. The mutant differs only in letting the first access after a
+release come two engine cycles earlier, which reaches ``cfg_ack`` through its synchronizer at most one
+``cfg_clk`` cycle earlier and only in some phases of the two clocks. No run of the bench checks that,
+and no test was written for it.
 
 ``+bank_test=free_map`` catches the three mutants of the free map, which show only when all 512 nodes
 are linked in one bank at once.

@@ -225,6 +225,16 @@ every figure that touches it is an estimate.
      - 0 before and after the repairs
      - top: 16 router violations, 8 DRC markers, 1 LVS short; IR 0.86%; port skew 69.0 ps at SS
      - 3,292 hold cells from the clock repair; 49,612 top cells placed
+   * - :doc:`release_1_4`
+     - ``make signoff`` from a fresh clone, the configuration engine's edge synchronizer in: stopped in the
+       top's routing ECO (its incremental global route ran 2 h 35 min without finishing); the top's final
+       stage, stream and sign-off by hand on the detailed route
+     - bank +28.9, SIGNOFF PASS; top -123.0 in sign-off (func, SS, 44 endpoints), SIGNOFF FAIL
+     - top -1,870 at detailed route
+     - bank +4.9 (FF); top -11.9 (FF)
+     - 51 after the repairs
+     - top: 19 router violations, no DRC marker, 2 LVS shorts; IR 0.86%; port skew 43.6 ps at SS
+     - 338 hold cells from the clock repair; 48,051 top cells placed
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
        no final stage or sign-off on it

@@ -13,13 +13,24 @@ The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0
 
 ## Status
 
-The design is not signed off. Since the latest full run the configuration engine has changed (f37d0d5): its
-access strobe, which enables the register writes and counter clears, takes the configuration reset through a
+The design is not signed off. Since 7f35d2d the configuration engine has changed (f37d0d5): its access
+strobe, which enables the register writes and counter clears, takes the configuration reset through a
 two-flop synchronizer, so that a reset asserted in any phase of a transfer lets the write take effect once or
-not at all. No layout of that RTL has been signed off yet, and the layout figures below are those of the RTL
-before it.
+not at all. The `make signoff` of that RTL ([release 1.4](runs/release_1_4.rst), at 94ef39c) stopped in the top's routing ECO, whose incremental global route ran 2 h 35 min without finishing.
+Sign-off on its detailed route, by hand:
 
-The latest full run is `make signoff` from a fresh clone of commit 7f35d2d
+- The bank gives SIGNOFF PASS (29 passed): setup +28.9 ps at SS, hold +4.9 ps at FF, 45.35 mW.
+- The top gives SIGNOFF FAIL. The checks that judge the change pass on the routed netlist (`equiv`, `rtl`,
+  `crossings`, `structure`, `gatesim`, `bench`, `mutants`), and so do port skew (43.6 ps at SS against
+  55.6) and DRC on the deck's sample. It misses setup by 123.0 ps at SS and hold by 11.9 ps at FF, and
+  slew on 113 pins, all of which the routing ECO is there to repair. It also has clock slew of 81.7 ps
+  at TT on 2 pins, 19 routing violations and 2 LVS shorts.
+- The own checks did not run on that layout. Its picture:
+  [doc/images/txs_top_15e7cd1_detail_route.png](doc/images/txs_top_15e7cd1_detail_route.png).
+
+The figures below are those of the last run to reach its end, with the RTL before the change.
+
+That run is `make signoff` from a fresh clone of commit 7f35d2d
 ([make signoff of 7f35d2d](runs/release_1_3.rst)), the first to run the target to its end: the bank's views
 written before the arrival measurement, the top's grid clear of the west edge's pins with three cuts a column
 to M5, far registers given a leaf buffer of their own, and the routing ECO's setup margin. The routing ECO ran
