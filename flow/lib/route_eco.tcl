@@ -23,6 +23,7 @@ set route_eco_hold_margin 0
 set route_eco_padding 0
 set route_eco_full_route 0
 set route_eco_route_options {}
+set route_eco_global_route_options {}
 if {[file exists flow/$block_name/route_eco.tcl]} {
   source flow/$block_name/route_eco.tcl
 }
@@ -201,7 +202,7 @@ if {$route_eco_full_route} {
   }
 }
 puts "route_eco: [llength $changed] new or resized cells, [dict size $touched] cells beside them, $rerouted nets to route again"
-global_route -end_incremental
+global_route -end_incremental {*}$route_eco_global_route_options
 if {[llength $changed] == 0} {
   save_checked
   exit

@@ -13,6 +13,11 @@ set route_eco_padding 1
 # changed) and with them kept (900 cells), while the routing stage had joined the same nets (runs/release_1_2.rst)
 set route_eco_full_route 1
 set route_eco_route_options {-droute_end_iter 5}
+# the global route of the nets routed again works as the routing stage's does: ten rounds on overflow, and overflow
+# passes to the detailed router. With the default fifty rounds and no overflow allowed, the first round on 94ef39c's
+# routed top, whose global route had left 51 gcells over in the spine at x 557 um, spent 2 h 35 min in the global
+# router's maze routing without output and was stopped (runs/release_1_4.rst)
+set route_eco_global_route_options {-allow_congestion -congestion_iterations 10}
 
 # slew repairs aim 20% under the limit, as at global route. Hold keeps 5 ps: at u_bank_7's app_key pins flat timing
 # read 2.7 ps more hold miss than the top did through the bank's view on the first make signoff
