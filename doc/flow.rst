@@ -473,6 +473,14 @@ from the moved clock arrivals; round 2 with the clock wires kept repaired 57 cel
 setup -21.8 ps and hold -30.9 ps at SS (-12.9 ps at FF) on one scan link, ``ingress.issue_key[100]``'s SI
 (runs/release_1_2.rst). That round took 54 minutes, 40 of them beside the make run's own routing ECO.
 
+The global route of the nets routed again takes a level's options (``route_eco_global_route_options``); the top's
+are the routing stage's, ten rounds on overflow with the overflow passed to the detailed router. With the router's
+defaults, fifty rounds and no overflow allowed, the first round on the routed top of release 1.4, whose global route
+had left 51 gcells over in a column of the spine, ran 2 h 35 min in maze routing without output and was stopped.
+With the options each round's global route ended in minutes, and the three rounds took 8,241 s; but setup did not
+converge: the repairs read -13.2, -10.3 and +3.2 ps after their work, and the routed wires gave -69.8, -44.1 and
+-46.4 ps, since every signal net is routed again on a die with overflow (runs/release_1_4.rst).
+
 The detours round the banks that the stage once held are gone with their cause. One net had joined the east end
 strip to the channel west of the lower east bank at the same height, and the global router, finding no horizontal
 layer across the bank, took it through as overflow (253 gcells, and 128 of the detailed router's violations on the

@@ -894,3 +894,9 @@ equals the functional mode's.
      - 640.9 / -15.6
      - 560.4 / -30.9
      - 624.9 / -0.5
+
+Release 1.4's top (runs/release_1_4.rst, ``make flat-timing`` on sign-off's netlists and parasitics, 680 s) is not in
+the table above: every bank instance meets setup and hold at every port group and corner there (internal +28.9 ps
+of setup at SS and +22.7 ps of hold), and the check fails on 6 rows of the top's own paths, setup -24.8 ps at SS in
+func (``dsp_ready`` into ``dispatch.pick.all_prefix.request[32]``) and hold -5.3 ps at FF in func and shift (the input
+``cmp_key[8]`` into ``completion.spare_key[8]``).

@@ -227,14 +227,17 @@ every figure that touches it is an estimate.
      - 3,292 hold cells from the clock repair; 49,612 top cells placed
    * - :doc:`release_1_4`
      - ``make signoff`` from a fresh clone, the configuration engine's edge synchronizer in: stopped in the
-       top's routing ECO (its incremental global route ran 2 h 35 min without finishing); the top's final
-       stage, stream and sign-off by hand on the detailed route
-     - bank +28.9, SIGNOFF PASS; top -123.0 in sign-off (func, SS, 44 endpoints), SIGNOFF FAIL
-     - top -1,870 at detailed route
-     - bank +4.9 (FF); top -11.9 (FF)
+       top's routing ECO (its incremental global route ran 2 h 35 min without finishing); then the routing
+       ECO of a5a3e10 on the same detailed route, the final stage, the stream, sign-off at both levels and the
+       own checks, step by step
+     - bank +28.9, SIGNOFF PASS; top -46.8 in sign-off (func, SS, 5 endpoints), SIGNOFF FAIL (slack,
+       electrical)
+     - top -91.7 in sign-off
+     - bank +4.9 (FF); top +4.5 (FF)
      - 51 after the repairs
-     - top: 19 router violations, no DRC marker, 2 LVS shorts; IR 0.86%; port skew 43.6 ps at SS
-     - 338 hold cells from the clock repair; 48,051 top cells placed
+     - top: 22 router violations, 6 DRC markers, 4 LVS shorts; IR 0.86%; port skew 41.9 ps at SS
+     - 338 hold cells from the clock repair; 48,051 top cells placed; 694, 126 and 33 cells changed in the
+       routing ECO's three rounds
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
        no final stage or sign-off on it
