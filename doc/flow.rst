@@ -73,6 +73,12 @@ Stages
      - ``route_eco.odb``
      - repairs the last misses against the extracted wires and routes again what the repairs touched, in rounds
        until the routed wires show no miss (see Routing ECO)
+   * - timing ECO (top)
+     - ``flow/txs_top/timing_eco.tcl``
+     - ``timing_eco.odb``, ``timing_eco.spef``
+     - mends clock pins far out on the tree's upper nets and slew that the electrical repair leaves, repairs hold at
+       the input registers with a margin, repairs setup to a margin against the extracted wires, routes every signal
+       net again, in rounds while the routed wires miss and each round does better (see Timing ECO)
    * - final ECO (top, a trial outside the chain)
      - ``flow/txs_top/final_eco.tcl``
      - ``final_eco.odb``, ``final_eco.spef``
@@ -92,8 +98,8 @@ Stages
 
 The stages from the clock tree on are the same at both levels (``late_stages`` in ``mk/flow.mk``); the top adds the
 bank's LEF and GDS to the stream. The final stage can fill the database of a later ECO stage that a level names
-(``FINAL_FROM``); the top's final ECO is such a stage, run by hand (``make top-final-eco``) and not yet in the chain,
-since its second round left setup at -91.7 ps (see Final ECO).
+(``FINAL_FROM``): the top's is the timing ECO's. The top's final ECO is another such stage, a trial run by hand
+(``make top-final-eco``) and outside the chain, since its second round left setup at -91.7 ps (see Final ECO).
 
 The top reads the bank as an abstract written from the routed bank by ``flow/txs_top/bank_views.tcl``: a LEF, and a
 Liberty model and the mean register arrival behind the clock pin for each corner, each corner in a session of its
@@ -488,6 +494,40 @@ first ``make signoff`` run). It was the lower row's lane valid, from ``u_bank_3`
 ``lower_east.out_valid``, which reaches its port through an AND with the other row's valid and the reset, so that
 the floorplan's search for edge registers through buffers missed it and placement put it 475 um away. The record
 edge units' registers now join their end strip's region by name.
+
+Timing ECO (top)
+----------------
+
+``flow/txs_top/timing_eco.tcl`` runs after the routing ECO, on its database and extracted wires, at SS, TT and FF in
+one session, with the procedures of ``flow/lib/eco_routes.tcl``. The routing ECO leaves setup misses to sign-off,
+since its rounds start only on hold and slew, and its repairs read the nets that they change with no parasitics at
+all. On the routed top of release 1.4 it left -46.8 ps at SS on the dispatch input ``dsp_ready`` into the pick, slew
+at nine slot-entry gates' test enables at FF, clock slew at TT at a reset synchronizer copy, and, in flat timing,
+hold at one input (runs/release_1_5.rst). In order:
+
+- Clock pins on upper nets. A register whose clock pin hangs on a net that also feeds the tree's buffers, more than
+  20 um from the net's driver, gets a ``BUFx4f`` of its own beside it (first round only). The leaves, gates and
+  delay chains are left alone, so that no group's arrival moves.
+- Slew. A net whose loads miss slew at any corner has its loads farther from the driver than the median moved behind
+  a buffer of the driver's master, placed at their centre: the test enable of the slot-entry gates had 72 loads on
+  a ``BUFx16f``.
+- ``insert_buffer`` estimates the wires of nets that it does not change: after the first clock buffer the session
+  read setup at -30.0 ps and hold at -9.2 ps, where the extracted wires gave -46.8 and +4.5 ps. The extracted wires
+  are read again after these steps, and the changed nets keep their estimates.
+- Before the repairs, every net takes its estimate from placement and then the extracted wires over it, so that a
+  net that a repair changes is estimated, not left without parasitics as in the routing ECO.
+- Hold at the inputs with a 10 ps margin, as in the final ECO below, for flat timing's budgets.
+- The routing ECO's repairs and margins (setup 25 ps over zero, hold 5 ps, slew 20% under the limit), setup with
+  ten passes, the port nets held and their cells given back their masters, and legalization with every unchanged
+  cell locked and the changed ones a site apart.
+- Every signal net is routed again from the guides, the clock nets keeping their wires unless a changed cell is on
+  them, with twelve detailed routing passes. Routed again alone, the changed nets and their neighbours, with the
+  nets of the last route's violations, stopped the router at DRT-0206 on ``ing_key_write[1]`` and ``dsp_tag[10]``
+  after three passes that had left 1,766 violations, as partial reroutes of the top have stopped since dce249d.
+- The round's database is saved, extracted and timed at the three corners. It becomes the stage's
+  (``timing_eco.odb``) when its worst setup and hold misses and slew misses add up better than the last round's,
+  or, alike there, with fewer router violations. Another round starts from the stage's database while a miss
+  stands and the last round did better, up to four.
 
 Final ECO (top)
 ---------------

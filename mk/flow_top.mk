@@ -78,8 +78,20 @@ $(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb FORCE
 		$(TOP_OPENROAD_LIB) $(TOP_OUT)/global_place.stamp --settings "$(TOOL_VERSIONS)" \
 		--outputs $@ $(TOP_OUT)/detail_place.png -- $(TOP_RUN) flow/lib/detail_place.tcl
 
-# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream
-$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64))
+# the register-file macros inside the banks' GDS have no layout in the kit, as at the bank's own stream; the final stage
+# fills the timing ECO's database
+$(eval $(call late_stages,$(TOP),$(TOP_OUT),$(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES),$(TOP_VIEWS)/txs_bank.lef,$(BANK_OUT)/final.gds,fakeregfile_128x64,timing_eco))
+
+# the timing ECO after the routing ECO: up to four rounds, while the routed wires show a miss and each round does better
+# than the last (flow/txs_top/timing_eco.tcl)
+$(TOP_OUT)/timing_eco.odb: $(TOP_OUT)/route_eco.odb FORCE
+	@$(STAMP) $(TOP_OUT)/timing_eco.stamp --log $(TOP_OUT)/timing_eco.log \
+		--inputs flow/$(TOP)/timing_eco.tcl flow/lib/eco_routes.tcl flow/$(TOP)/end_strips.tcl flow/$(TOP)/clock.tcl \
+		constraints/$(TOP)/func.sdc $(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES) $(TOP_OUT)/route_eco.stamp \
+		--settings "$(TOOL_VERSIONS)" --outputs $@ $(TOP_OUT)/timing_eco.spef \
+		-- sh -c 'for round in 1 2 3 4; do ECO_ROUND=$$round $(TOP_RUN) flow/$(TOP)/timing_eco.tcl || exit 1; \
+		test -e $(TOP_OUT)/timing_eco.done && break; done'
+
 
 # the top's final ECO on the routed database, a trial outside the chain (make top-final-eco): the port registers'
 # clock trimmed to the mean arrival, clock slew at the leaves, hold margin at the inputs, the west edge's pins
@@ -93,10 +105,11 @@ $(TOP_OUT)/final_eco.odb: $(TOP_OUT)/route_eco.odb FORCE
 		$(TOP_OUT)/route_eco.stamp --settings "$(TOOL_VERSIONS)" --outputs $@ $(TOP_OUT)/final_eco.spef \
 		-- sh -c 'for round in 1 2 3; do ECO_ROUND=$$round $(TOP_RUN) flow/$(TOP)/final_eco.tcl || exit 1; done'
 
-.PHONY: top-clock-tree top-global-route top-detail-route top-final-eco top-final top-gds
+.PHONY: top-clock-tree top-global-route top-detail-route top-timing-eco top-final-eco top-final top-gds
 top-clock-tree: $(TOP_OUT)/clock_tree.odb
 top-global-route: $(TOP_OUT)/global_route.odb
 top-detail-route: $(TOP_OUT)/detail_route.odb
+top-timing-eco: $(TOP_OUT)/timing_eco.odb
 top-final-eco: $(TOP_OUT)/final_eco.odb
 top-final: $(TOP_OUT)/final.odb
 top-gds: $(TOP_OUT)/final.gds
