@@ -129,8 +129,12 @@ puts "timing_eco: [dict size $held_pins] input registers under $input_hold_margi
 hold_clock_cells
 hold_port_nets 1
 repair_design -slew_margin 20 -cap_margin 20
-# ten passes: with the routing ECO's four, the first rounds here stopped 16 to 25 ps short of the margin
-repair_timing -setup -setup_margin 25 {*}$repair_timing_limits -max_passes 10
+# ten passes: with the routing ECO's four, the first rounds here stopped 16 to 25 ps short of the margin. No pin
+# swaps: a swapped pin is not in its net's extracted network, and the session reads the swap far too well. On the
+# first round's routed top the repairs swapped the inputs of _49381_ (AND4x2) and _49367_ (NOR2x2) on the path from
+# dsp_ready into the pick and read their delays at 65.8 and 13.2 ps, against 99.3 and 22.5 ps before; routed, the
+# swapped pins gave 99.3 and 22.5 ps again, and the path -31.2 ps where the session had read +12.8
+repair_timing -setup -setup_margin 25 {*}$repair_timing_limits -max_passes 10 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 hold_port_nets 0
 foreach {name clock_pin} $held_pins {
