@@ -518,8 +518,12 @@ hold at one input (runs/release_1_5.rst). In order:
   net that a repair changes is estimated, not left without parasitics as in the routing ECO.
 - Hold at the inputs with a 10 ps margin, as in the final ECO below, for flat timing's budgets.
 - The routing ECO's repairs and margins (setup 25 ps over zero, hold 5 ps, slew 20% under the limit), setup with
-  ten passes, the port nets held and their cells given back their masters, and legalization with every unchanged
-  cell locked and the changed ones a site apart.
+  ten passes and no pin swaps, the port nets held and their cells given back their masters, and legalization with
+  every unchanged cell locked and the changed ones a site apart. A swapped pin is not in its net's extracted
+  network, and the session reads the swap far too well: a round swapped the inputs of ``_49381_`` (``AND4x2``) and
+  ``_49367_`` (``NOR2x2``) on the path from ``dsp_ready`` into the pick, whose routed wires gave 99.3 and 22.5 ps,
+  and a repair session on that routed top swapped them again and read 65.8 and 13.2 ps, the path +12.8 ps against
+  -31.2 ps routed. The routing ECO still swaps pins.
 - Every signal net is routed again from the guides, the clock nets keeping their wires unless a changed cell is on
   them, with twelve detailed routing passes. Routed again alone, the changed nets and their neighbours, with the
   nets of the last route's violations, stopped the router at DRT-0206 on ``ing_key_write[1]`` and ``dsp_tag[10]``

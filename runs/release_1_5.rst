@@ -41,37 +41,65 @@ Release 1.4's routed top, read at SS on its extracted wires:
 The timing ECO
 --------------
 
-The stage runs after the routing ECO, in rounds; doc/flow.rst (Timing ECO) describes its steps. Two trials on
-release 1.4's routing ECO database came before the run below:
-
-- Routing only the changed nets, their neighbours and the nets of the routing ECO's 22 violations, the rest keeping
-  their wires: the detailed router's passes left 4,183, 1,878 and 1,766 violations and then stopped at DRT-0206 on
-  the port nets ``ing_key_write[1]`` and ``dsp_tag[10]``. Every signal net is routed again from the guides since.
-- Routing every signal net again, with the two clock buffers inserted before the repairs: the first round's routed
-  wires gave setup -44.2 ps against the repairs' reading of -0.8 ps. A session with only the first clock buffer
-  inserted read setup at -30.0 ps and hold at -9.2 ps where its extracted wires had given -46.8 and +4.5 ps before
-  the insertion: ``insert_buffer`` estimates the wires of nets that it does not change, and the repairs had worked
-  against that reading. The stage now reads the extracted wires again after such steps, and repairs setup with ten
-  passes in place of four.
-
-The run
-~~~~~~~
-
-The stage ran from 16:52 UTC on release 1.4's routing ECO database (the build of runs/release_1_4.rst, copied),
-its command the one that make runs.
+The stage runs after the routing ECO, in rounds; doc/flow.rst (Timing ECO) describes its steps. Each run below
+started from release 1.4's routing ECO database (the build of runs/release_1_4.rst, copied), by the stage's
+command as make runs it, and each first round took 45 to 60 minutes, most of it in the detailed route.
 
 .. list-table::
    :header-rows: 1
 
-   * - round
-     - before: setup, hold at the worst corner (ps)
-     - changes
+   * - trial
+     - routed again
      - repairs' reading of setup after them (ps)
-     - router violations
+     - router
      - on the routed wires: setup, hold (ps)
-   * - 1
-     - -46.8, +4.5
-     - 2 clock pin buffers, net15113 split (36 loads), 87 new or resized cells, 50,534 nets routed again
+   * - changed nets, their neighbours and the nets of the 22 violations; the rest kept their wires
+     - 597 nets
+     - -0.8
+     - three passes left 4,183, 1,878 and 1,766 violations, then DRT-0206 on the port nets ``ing_key_write[1]``
+       and ``dsp_tag[10]``
+     - not reached
+   * - every signal net; the two clock buffers inserted before the repairs
+     - 50,534 nets
+     - -0.8
+     - 0 violations
+     - -44.2, +2.0
+   * - as above, the extracted wires read again after the insertions, ten setup passes (run A, dc6d697)
+     - 50,534 nets
      - -9.8
-     - 0
+     - 0 violations
      - -31.2, +3.8
+   * - as above, without pin swaps (run B, d766174)
+     - 50,534 nets
+     - -16.7
+     - 0 violations
+     - -21.2, +3.3; 6 slew misses, worst 374.7 ps (``_43475_/A2``)
+
+What each trial showed:
+
+- A reroute of part of the die does not serve the top, as on every trial since dce249d; every signal net is routed
+  again from the guides, with twelve passes of the detailed router, which ended each full reroute with no violation.
+- ``insert_buffer`` estimates the wires of nets that it does not change: a session with only the first clock buffer
+  inserted read setup at -30.0 ps and hold at -9.2 ps where its extracted wires had given -46.8 and +4.5 ps before
+  the insertion, and the repairs had worked against that reading.
+- Pin swaps read far too well on extracted wires. Run A's repairs swapped the inputs of ``_49381_`` (``AND4x2``) and
+  ``_49367_`` (``NOR2x2``) on the path from ``dsp_ready`` into ``dispatch.pick.all_prefix.request[32]``; its routed
+  wires gave those cells 99.3 and 22.5 ps. A repair session on run A's routed top swapped them again and read 65.8
+  and 13.2 ps, and the path at +12.8 ps, where the routed wires gave -31.2 ps: a swapped pin is not in its net's
+  extracted network. Without pin swaps (run B) the repairs read -16.7 ps and the routed wires gave -21.2 ps, 4.5 ps
+  apart, where run A's were 21.4 ps apart. The routing ECO swaps pins too; it was left as it is, since its
+  stage has run for this release.
+
+Run B
+~~~~~
+
+Round 1 inserted two clock buffers (``engine_reset_sync.copied.copies[1].stage_3``, 65.9 um from the driver of
+``clknet_4_2__leaf_clk_regs``; ``head_copy[4]``, 69.4 um from that of ``clknet_4_6__leaf_clk_regs``), moved 36 of
+net15113's 72 loads behind a ``BUFx16f`` at (561.5, 78.3) um, held 5 input registers to the hold margin, and
+repaired 7 slew misses (4 buffers), setup (18 buffers, 89 cells resized, 61 of them to a faster threshold voltage:
+-46.8 to -16.7 ps as read, on 6 of 34 endpoints under the margin) and hold (11 buffers); 114 cells new or resized in
+all. Its routed wires gave setup -21.2 ps at SS (``dsp_ready`` into ``dsp_tag[1]``; -77.8 ps in all), hold +3.3 ps,
+and 6 slew misses on nets that the setup repair had changed, worst 374.7 ps at ``_43475_/A2``; no router violation.
+
+A round ends the stage when it leaves no miss or does no better than the last; round 1 left misses, so the target
+goes on to round 2. Round 2 ran by hand, with the same command, from 18:55 UTC.
