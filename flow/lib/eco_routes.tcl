@@ -44,8 +44,9 @@ proc eco_input_hold_pins {margin} {
   return $held
 }
 
-# a net whose loads still miss slew after the electrical repair: its loads farther from the driver than the median
-# move behind a buffer of the driver's master, placed at their centre. Returns the number of loads moved
+# a buffer's net whose loads miss slew: its loads farther from the driver than the median move behind a buffer of the
+# driver's master, placed at their centre, since the electrical repair leaves a net that the strongest buffer drives
+# (the slot entry gates' test enable). Returns the number of loads moved
 proc eco_split_slew_nets {tag} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -67,7 +68,8 @@ proc eco_split_slew_nets {tag} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [port_net $net]} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    # a gate's net is the electrical repair's, which buffers it
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set loads {}
     foreach term [$net getITerms] {
