@@ -102,4 +102,13 @@ all. Its routed wires gave setup -21.2 ps at SS (``dsp_ready`` into ``dsp_tag[1]
 and 6 slew misses on nets that the setup repair had changed, worst 374.7 ps at ``_43475_/A2``; no router violation.
 
 A round ends the stage when it leaves no miss or does no better than the last; round 1 left misses, so the target
-goes on to round 2. Round 2 ran by hand, with the same command, from 18:55 UTC.
+goes on to round 2. Round 2 ran by hand, with the round's own command, from 19:28 UTC at a9f96c1 (its first try at
+d766174 stopped at RSZ-0211, when the slew split took the net of an ``OA33x2`` with that gate's master; the split
+now takes a buffer's net alone, which leaves round 1 as it ran). It repaired 6 slew misses (3 buffers), setup from
+-19.4 to -18.7 ps as read (2 buffers, 11 cells resized; the repairs found nothing more on the path from
+``dsp_ready`` without pin swaps) and hold (10 buffers), 26 cells in all, and routed every signal net again. Its
+routed wires gave setup -16.6 ps at SS on 3 endpoints (-23.4 ps in all: ``dsp_ready`` into ``dsp_tag[1]``,
+``dispatch.pick.all_prefix.request[22]`` and ``dsp_tag[9]``), hold +5.1 ps, no slew miss, and 2 router violations,
+M3 spacings of ``gnt_slot[21]`` to ``u_bank_3``'s outline at y 58.9 um. It did better than round 1 and left a
+miss, so the target would run round 3; round 3 and 4 did not run in this session, and the final stage, the stream
+and sign-off ran on round 2's database.

@@ -104,7 +104,7 @@ of OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench,mutants` and coverage at both levels, the four-state X check, the access strobe probe on the RTL, the bank's flow through global placement with its checks, and `signoff run --early` |
 | `make model` | the Murphi models, each under five minutes (not in CI) |
-| `make bank-gds`, `make top-gds` | each level to GDS (`bank-place`, `bank-clock-tree`, `bank-global-route`, `bank-detail-route`, `bank-final` and the `top-` ones stop earlier); a stage reruns only when the content of its inputs changes |
+| `make bank-gds`, `make top-gds` | each level to GDS (`bank-place`, `bank-clock-tree`, `bank-global-route`, `bank-detail-route`, `bank-final` and the `top-` ones, `top-timing-eco` among them, stop earlier); a stage reruns only when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks: scan flush, flat timing, utilization, SLVT share, clock tree and the summed IR drop, each also seen to fail on a planted input; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-flush`, `make xcheck`, `make access-probe`, `make coverage` | the gate-level scan flush, the four-state X check, the access strobe probe and the coverage run alone; `make xcheck-bad` and `make access-probe-bad` see the two checks fail on a planted input |
 | `make handoff` | the hand-off views in build/handoff/ (both levels' GDS, netlists, SPEF and SDC, the bank's LEF and Liberty), each read back by the tool that consumes it, with a MANIFEST; `HANDOFF_BUILD=FOLDER` hands off another build folder's results as they lie ([integration](doc/integration.rst)) |
