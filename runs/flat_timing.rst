@@ -900,3 +900,9 @@ the table above: every bank instance meets setup and hold at every port group an
 of setup at SS and +22.7 ps of hold), and the check fails on 6 rows of the top's own paths, setup -24.8 ps at SS in
 func (``dsp_ready`` into ``dispatch.pick.all_prefix.request[32]``) and hold -5.3 ps at FF in func and shift (the input
 ``cmp_key[8]`` into ``completion.spare_key[8]``).
+
+Release 1.5's top (runs/release_1_5.rst, the timing ECO's second round; ``make flat-timing`` on sign-off's netlists
+and parasitics, 908 s) is not in the table above either: the check passes, every bank instance and the top's own
+paths meeting setup and hold at every port group, corner and mode; worst setup +1.2 ps at SS in func (``dsp_ready``
+into ``dispatch.pick.all_prefix.request[32]``), worst hold +1.7 ps at FF (the input ``cmp_key[157]`` into
+``completion.spare_key[157]``).

@@ -238,6 +238,18 @@ every figure that touches it is an estimate.
      - top: 22 router violations, 6 DRC markers, 4 LVS shorts; IR 0.86%; port skew 41.9 ps at SS
      - 338 hold cells from the clock repair; 48,051 top cells placed; 694, 126 and 33 cells changed in the
        routing ECO's three rounds
+   * - :doc:`release_1_5`
+     - the top's timing ECO on release 1.4's routing ECO database, two rounds by the stage's commands (d766174,
+       a9f96c1), then the final stage, the stream, sign-off at the top and the own checks, step by step; the bank's
+       sign-off on release 1.4's bank
+     - bank +28.9, SIGNOFF PASS; top -17.8 in sign-off (func, SS, 4 endpoints), SIGNOFF FAIL (slack, routing open);
+       flat +1.2
+     - top -27.9 in sign-off
+     - bank +4.9 (FF); top +5.1 (FF); flat +1.7 (FF)
+     - not read (every signal net routed again from the guides)
+     - top: 2 router violations, 0 DRC markers, 0 LVS shorts; IR 0.86%; port skew 41.2 ps at SS; clock slew 56.6
+       ps at TT
+     - 114 and 26 cells changed in the two rounds; 48,615 top cells placed
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
        no final stage or sign-off on it

@@ -112,3 +112,94 @@ routed wires gave setup -16.6 ps at SS on 3 endpoints (-23.4 ps in all: ``dsp_re
 M3 spacings of ``gnt_slot[21]`` to ``u_bank_3``'s outline at y 58.9 um. It did better than round 1 and left a
 miss, so the target would run round 3; round 3 and 4 did not run in this session, and the final stage, the stream
 and sign-off ran on round 2's database.
+
+Sign-off
+--------
+
+The final stage (FINAL_FROM=timing_eco) and the stream ran by their commands at a9f96c1 (the final stage's stamp
+names the timing ECO's, which the stopped third round did not write), then ``signoff run signoff/txs_top.toml -j 12
+--record`` (20:20 to 20:55 UTC), which renewed runs/signoff.csv from this run's figures (the file is committed from
+it). The bank's ``signoff run`` (``-j 3 --record``, 16:00 to 16:26 UTC) ran on release 1.4's bank, unchanged, and
+left runs/signoff.csv's bank figures as they were.
+
+- ``txs_bank``: SIGNOFF PASS, 28 passed; setup +28.9 ps at SS, hold +4.9 ps at FF, 45.35 mW.
+- ``txs_top``: SIGNOFF FAIL, 23 passed; open: ``slack`` and ``routing`` on their pending rows; failed:
+  ``electrical``, ``clocks``, ``drc`` and ``lvs``, each only on release 1.4's pending row ("nothing fails under
+  the pending row"), removed since.
+
+  - ``slack``: setup -17.8 ps at SS on 4 of 21,862 endpoints, -27.9 ps in all, every one from ``dsp_ready``:
+    into ``dispatch.pick.all_prefix.request[32]`` (-17.8) and ``[22]`` (-2.4), ``dsp_tag[1]`` (-7.0) and
+    ``dsp_tag[9]`` (-0.7); +102.7 ps at TT, +163.3 ps at FF. Hold +15.9 ps at SS, +12.0 ps at TT, +5.1 ps at FF.
+  - ``electrical``: no slew or capacitance miss at any corner (worst slew 288.8 ps at SS, ``_47245_/A1``).
+  - ``clocks``: clock slew 56.6 ps at TT (``completion.release_key[132]``), within 60; port skew 41.2 ps at SS,
+    33.8 at TT, 30.1 at FF; mean arrival 655.1 ps at SS.
+  - ``routing``: 2 M3 spacing violations of ``gnt_slot[21]`` to ``u_bank_3``'s outline at (540.5, 58.9) and
+    (560.7, 58.9) um; no short, no open.
+  - ``drc``: no marker in the judged rules on the deck's sample (215 of 1,071 windows); ``lvs``: no short, no open.
+  - ``equiv``, ``rtl``, ``crossings``, ``gatesim``, ``bench``, ``coverage``, ``mutants`` (29 of 30, 18 of 20),
+    ``ir`` (0.860% VDD, 0.695% VSS) and ``power`` (387.4 mW) pass.
+
+The project's own checks ran as ``make signoff`` runs them (``make -k scan-flush-bank scan-flush scan-flush-bad
+flat-timing checks checks-bad``, 20:55 to 21:19 UTC) and all passed, each planted input failing as it should:
+
+- Scan flush at both levels (2 chains of 1,119 in the bank, 16 of 1,692 or 1,693 at the top).
+- Flat timing (sign-off's netlists and parasitics, six sessions, 908 s): worst setup +1.2 ps at SS
+  (``dsp_ready`` into ``dispatch.pick.all_prefix.request[32]``), worst hold +1.7 ps at FF (``cmp_key[157]`` into
+  ``completion.spare_key[157]``). Flat timing counts the input budgets from the register nearest the mean of the
+  whole design, banks included, whose clock arrives earlier than the top's own mean (638.9 against 655.1 ps at
+  SS), which is why the top alone misses the same path by 17.8 ps.
+- Clock tree: the top's port registers within 54.4 ps of the mean at SS alone (limit 55.6), 41.3 ps flat at TT;
+  the bank's within 19.2 ps. Utilization (the top's own cells and taps 25.0% of the core less the bank outlines),
+  SLVT share (the top 4.0% of its 48,615 cells), the IR sum (1.615%) and the bank master check pass.
+
+The routed top is drawn in doc/images/txs_top_release_1_5.png (``flow/scripts/draw_stage.tcl`` on the final
+database, downscaled).
+
+Against 7f35d2d's layout, row by row
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the top
+     - 7f35d2d (runs/release_1_3.rst)
+     - release 1.4
+     - release 1.5
+   * - setup at SS, sign-off
+     - +0.8 ps
+     - -46.8 ps, 5 endpoints
+     - -17.8 ps, 4 endpoints (worse than 7f35d2d)
+   * - slew, sign-off
+     - within the limit
+     - 322.5 ps on 9 pins at FF
+     - within the limit
+   * - flat timing
+     - setup met; hold -0.5 ps at FF
+     - setup -24.8 ps; hold -5.3 ps
+     - setup +1.2 ps; hold +1.7 ps
+   * - clock slew at TT
+     - 68.4 ps on 2 pins
+     - 81.1 ps on 2 pins
+     - 56.6 ps, within 60
+   * - routing violations
+     - 16
+     - 22
+     - 2
+   * - LVS shorts
+     - 1
+     - 4
+     - 0
+   * - port skew at SS
+     - 69.0 ps
+     - 41.9 ps
+     - 41.2 ps
+   * - DRC markers on the sample
+     - 8
+     - 6
+     - 0
+
+Every row but setup at SS at the top alone is now no worse than 7f35d2d's. What is left: the input paths from
+``dsp_ready`` into the pick, where the repairs find nothing more without pin swaps and the capture registers' clock
+stands about 110 ps before the budgets' register with the derates. Left alone in this run: the routing ECO still
+swaps pins and starts no round on setup; the timing ECO's third and fourth rounds, which ``make signoff`` would run,
+did not run; and the own check of the top's port registers passes by 1.2 ps.

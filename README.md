@@ -7,36 +7,36 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The routed top of release 1.4: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_release_1_4.png)
+![The routed top of release 1.5: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_release_1_5.png)
 
-Release 1.4's top at its detailed route: [doc/images/txs_top_15e7cd1_detail_route.png](doc/images/txs_top_15e7cd1_detail_route.png). The routed top of 7f35d2d: [doc/images/txs_top_7f35d2d.png](doc/images/txs_top_7f35d2d.png). The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0a49d5b.png). The routed top of dce249d: [doc/images/txs_top_dce249d.png](doc/images/txs_top_dce249d.png). Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
+Release 1.4's routed top: [doc/images/txs_top_release_1_4.png](doc/images/txs_top_release_1_4.png). Release 1.4's top at its detailed route: [doc/images/txs_top_15e7cd1_detail_route.png](doc/images/txs_top_15e7cd1_detail_route.png). The routed top of 7f35d2d: [doc/images/txs_top_7f35d2d.png](doc/images/txs_top_7f35d2d.png). The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0a49d5b.png). The routed top of dce249d: [doc/images/txs_top_dce249d.png](doc/images/txs_top_dce249d.png). Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
 
 ## Status
 
-The design is not signed off. The bank is (SIGNOFF PASS); the top fails sign-off on setup at SS by 46.8 ps
-and on slew at 9 pins at FF. The latest run is [release 1.4](runs/release_1_4.rst): `make signoff` of the RTL
-with the configuration engine's edge synchronizer (f37d0d5: the access strobe, which enables the register writes
-and counter clears, takes the configuration reset through a two-flop synchronizer, so that a reset asserted in
-any phase of a transfer lets the write take effect once or not at all), built from a fresh clone at 94ef39c. Its
-routing ECO stopped in the global route; it then ran to its end at a5a3e10 on the same detailed route, which
-gives the ECO's global route the routing stage's overflow options, and the final stage, the stream, sign-off at
-both levels and the own checks ran one by one.
+The design is not signed off. The bank is (SIGNOFF PASS); the top fails sign-off on setup at SS by 17.8 ps.
+The latest run is [release 1.5](runs/release_1_5.rst): the top's timing ECO (`flow/txs_top/timing_eco.tcl`,
+after the routing ECO) on the routing ECO database of [release 1.4](runs/release_1_4.rst), the `make signoff`
+of the RTL with the configuration engine's edge synchronizer (f37d0d5). The ECO's first round ran at d766174 and
+its second at a9f96c1, each by the command that make runs; `make signoff` would go on to a third round, which did
+not run. The final stage, the stream, sign-off at the top and the own checks then ran one by one; the bank's
+sign-off ran on release 1.4's bank, unchanged.
 
 - The bank gives SIGNOFF PASS (28 passed): setup +28.9 ps at SS, hold +4.9 ps at FF, 45.35 mW, 14,629 cells
   at synthesis; DRC, LVS and routing clean.
-- The top gives SIGNOFF FAIL (23 passed). The checks that judge the change pass on the routed netlist (`equiv`,
-  `rtl`, `crossings`, `structure`, `gatesim`, `bench`, `coverage`, `mutants`), and so do hold at every corner
-  (+4.5 ps at FF), port skew (41.9 ps at SS against 55.6), IR (0.860%) and power.
-- The top's misses: setup -46.8 ps at SS on 5 endpoints of the pick (`dsp_ready` into
-  `dispatch.pick.all_prefix.request[32]`, and the pick into `dsp_tag`), where the routing ECO's three rounds
-  read their repairs 44 to 57 ps too well and the pick's registers take their clock over about 110 ps; slew
-  322.5 ps against 320 at 9 test-enable pins of slot-entry clock gates at FF; clock slew 81.1 ps at TT on 2
-  pins; 22 routing violations, 15 of them with 4 LVS shorts at one spot of the spine (x 563 um) beside the
-  global route's overflow column; 6 DRC markers.
-- Flat timing: every bank instance meets setup and hold at every port group and corner; the top's own paths miss
-  setup by 24.8 ps at SS and hold by 5.3 ps at FF (`cmp_key[8]`). Own checks: scan flush (both levels),
-  utilization (top 25.0%), SLVT (top 3.9% of cells), the IR sum (1.616%) and the bank master check pass; the
-  clock tree check fails (a port register 61.6 ps from the mean at SS on the top alone, against 55.6 ps).
+- The top gives SIGNOFF FAIL (23 passed): `slack` and `routing` open on their pending rows, and `electrical`,
+  `clocks`, `drc` and `lvs` failing only on release 1.4's rows, which nothing fails under now and which are gone
+  from signoff/pending. `equiv`, `rtl`, `crossings`, `gatesim`, `bench`, `coverage` and `mutants` pass on the
+  routed netlist; hold +5.1 ps at FF; slew and capacitance within the limits at every corner; clock slew 56.6 ps
+  at TT; port skew 41.2 ps at SS; no DRC marker in the judged rules on the deck's sample; no LVS short; IR
+  0.860%; 387.4 mW.
+- The top's misses: setup -17.8 ps at SS on 4 endpoints, each from the dispatch input `dsp_ready` (into
+  `dispatch.pick.all_prefix.request[32]` and `[22]` and into `dsp_tag[1]` and `[9]`), whose capture registers take
+  the clock about 110 ps before the input budgets' register with the derates; 2 routing violations (M3 spacing of
+  `gnt_slot[21]` to `u_bank_3`'s outline).
+- Flat timing passes: setup +1.2 ps at SS, hold +1.7 ps at FF, every bank instance and the top's own paths, since
+  flat timing counts the input budgets from the register nearest the mean of the whole design. Own checks: scan
+  flush (both levels), utilization (top 25.0%), SLVT (top 4.0% of cells), clock tree (top port registers within
+  54.4 ps of the mean at SS alone, 41.3 ps flat), the IR sum (1.615%) and the bank master check pass.
 - The routed top is drawn above.
 
 Every figure that touches the register-file macros rests on their typical-only model and is an estimate.
@@ -44,18 +44,18 @@ Every figure that touches the register-file macros rests on their typical-only m
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +28.9 ps in sign-off (func, SS), SIGNOFF PASS; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | -46.8 ps in sign-off (func, SS: `dsp_ready` into the pick, 5 endpoints; unmet); flat: the top's own paths -24.8 ps, every bank instance meets setup at every port group | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.9 ps (FF); top +4.5 ps (FF), +15.3 ps (SS), shift as func; flat: every bank port group met, the top's own input cmp_key[8] -5.3 ps (FF; unmet) | [release 1.4](runs/release_1_4.rst), top at a5a3e10 |
+| engine clock at SS, top | 1,111 ps | -17.8 ps in sign-off (func, SS: `dsp_ready` into the pick and `dsp_tag`, 4 endpoints; unmet); flat: +1.2 ps, every bank instance and the top's own paths met | [release 1.5](runs/release_1_5.rst), timing ECO at a9f96c1; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.9 ps (FF); top +5.1 ps (FF), +15.9 ps (SS), shift as func; flat: +1.7 ps (FF, `cmp_key[157]`), every bank port group met | [release 1.5](runs/release_1_5.rst), timing ECO at a9f96c1 |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | routed top 3.9% of its cells (3.2% of their area), bank 0% (PASS) | `make check-vt-share`, [release 1.4](runs/release_1_4.rst), top at a5a3e10 |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.756%; top 0.860%; sum 1.616% PASS (`make check-ir-total`); estimates | [release 1.4](runs/release_1_4.rst), top at a5a3e10 |
-| power, bank | none stated | 45.35 mW, most of it the register files at their Liberty view's 4.97 mW each (estimate); top 387.3 mW with its eight banks | [release 1.4](runs/release_1_4.rst), top at a5a3e10 |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | bank: clock slew 34.8 ps at TT, port registers within 19.2 ps of the mean at SS; top: 81.1 ps of clock slew at TT on 2 pins (unmet), port registers within 41.9 ps of the mean at SS in sign-off (61.6 ps in the own check, unmet), mean arrival 654.0 ps, skew 133.5 ps | [release 1.4](runs/release_1_4.rst), top at a5a3e10 |
+| SLVT share | at most 25% | routed top 4.0% of its cells (3.3% of their area), bank 0% (PASS) | `make check-vt-share`, [release 1.5](runs/release_1_5.rst) |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.756%; top 0.860%; sum 1.615% PASS (`make check-ir-total`); estimates | [release 1.5](runs/release_1_5.rst) |
+| power, bank | none stated | 45.35 mW, most of it the register files at their Liberty view's 4.97 mW each (estimate); top 387.4 mW with its eight banks | [release 1.5](runs/release_1_5.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | bank: clock slew 34.8 ps at TT, port registers within 19.2 ps of the mean at SS; top: clock slew 56.6 ps at TT, port registers within 41.2 ps of the mean at SS in sign-off (54.4 ps in the own check), mean arrival 655.1 ps, skew 118.2 ps | [release 1.5](runs/release_1_5.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,692 or 1,693 through the banks; both flushed at gate level on the routed netlists | `make scan-flush`, [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
@@ -73,11 +73,9 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, each with its figure in signoff/pending, all at the top, on the build of release 1.4: setup at SS
-(-46.8 ps) and slew at 9 pins at FF (322.5 ps); clock slew on 2 pins (81.1 ps); 22 routing violations, 6 DRC
-markers and 4 LVS shorts, most at one spot of the spine; the own clock-tree check (61.6 ps on the top) and flat
-timing (the top's own paths, -24.8 ps of setup at SS and -5.3 ps of hold at FF). The bank's ports were rebudgeted
-once ([first make signoff](runs/release_1.rst)).
+Open, each with its figure in signoff/pending, both at the top, on the build of release 1.5: setup at SS (-17.8 ps
+on 4 endpoints from `dsp_ready`) and 2 routing violations. The bank's ports were rebudgeted once
+([first make signoff](runs/release_1.rst)).
 A final ECO for the top (`make top-final-eco`, outside the chain and CI; it runs at commit 4e91c6f on the routed
 top of 7f35d2d) brought the port registers to -41.7 to +15.6 ps
 of the mean at SS and the west pins' router violations from 12 to 3 on its routed wires, but missed setup and
@@ -87,7 +85,8 @@ The RTL is frozen but for the completion port's skid buffer, the stops' kept slo
 counter's last-select form, the window's grant predecode and the configuration engine's edge synchronizer, each
 with its reason in the run record or the commit. The
 target `make signoff` last ran to its end from a fresh clone of 7f35d2d; for release 1.4 it stopped in the top's
-routing ECO and its later steps ran one by one at a5a3e10, and for release 1.0 its layout targets ran from a fresh
+routing ECO and its later steps ran one by one at a5a3e10, and release 1.5's timing ECO rounds and later steps ran
+one by one on that build, and for release 1.0 its layout targets ran from a fresh
 clone and its sign-off steps by hand.
 
 ## Tools
