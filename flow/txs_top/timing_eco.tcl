@@ -114,6 +114,29 @@ if {$split_loads} {
   reread_extracted
 }
 
+# ---- input captures' clock --------------------------------------------------------------------------------------------
+
+# a register that captures a data input near a setup miss and is clocked before the mean arrival gets a delay buffer
+# at its clock pin, up to three in a chain, while its own paths keep the repairs' setup margin and it stays within
+# the trim's aim of the mean (flow/txs_top/final_eco_trims.tcl). An input's budget counts from the register nearest
+# the mean with the late derate, and its capture takes the early one with no common path credited: after round 2
+# on release 1.4's routed top, dsp_ready reached the pick's request[32] at -17.8 ps, clocked 33.5 ps before the mean
+# by clknet_leaf_114_clk_regs, with +90.1 ps on the register's own paths (runs/release_1_6.rst). The repairs then
+# mend the hold that the later clock costs
+set capture_margin 15.0
+set captures {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set delayed [eco_delay_input_captures $capture_margin 25.0 30.0 25.0 $clock_buffer_master \
+    clkbuf_eco_capture_${round}_$pass]
+  if {![dict size $delayed]} break
+  reread_extracted
+  dict for {pin count} $delayed {
+    dict incr captures $pin $count
+  }
+}
+puts "timing_eco: [dict size $captures] input captures' clock delayed, [tcl::mathop::+ 0 {*}[dict values $captures]]\
+  buffers"
+
 # hold at the input registers with a margin: each register whose hold from an input is under it is held, in this
 # session alone, to that much more hold uncertainty at its clock pin
 set input_hold_margin 10.0
