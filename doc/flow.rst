@@ -76,8 +76,9 @@ Stages
    * - timing ECO (top)
      - ``flow/txs_top/timing_eco.tcl``
      - ``timing_eco.odb``, ``timing_eco.spef``
-     - mends clock pins far out on the tree's upper nets and slew that the electrical repair leaves, repairs hold at
-       the input registers with a margin, repairs setup to a margin against the extracted wires, routes every signal
+     - mends clock pins far out on the tree's upper nets and slew that the electrical repair leaves, delays the
+       clock of early registers that capture inputs near a setup miss, repairs hold at the input registers with a
+       margin, repairs setup to a margin against the extracted wires, routes every signal
        net again, in rounds while the routed wires miss and each round does better (see Timing ECO)
    * - final ECO (top, a trial outside the chain)
      - ``flow/txs_top/final_eco.tcl``
@@ -516,6 +517,14 @@ hold at one input (runs/release_1_5.rst). In order:
   are read again after these steps, and the changed nets keep their estimates.
 - Before the repairs, every net takes its estimate from placement and then the extracted wires over it, so that a
   net that a repair changes is estimated, not left without parasitics as in the routing ECO.
+- Input captures' clock. An input's budget counts from the register nearest the mean arrival with the late derate,
+  and its capture register takes the clock with the early derate, with no common path credited. A register that
+  captures a data input within 15 ps of a setup miss while its clock comes before the mean at SS gets a ``BUFx4f``
+  beside its clock pin, up to three in a chain over three passes, timed again after each, as long as its own paths
+  keep the repairs' 25 ps of setup margin after another 25 ps (the most one buffer is taken to add) and its arrival
+  stays within the port registers' 30 ps aim of the mean. The repairs then mend the hold that the later clock
+  costs. After round 2 on release 1.4's routed top, ``dsp_ready`` reached ``dispatch.pick.all_prefix.request[32]``
+  at -17.8 ps, its clock 30.3 ps before the mean and its own paths at +90.1 ps (runs/release_1_6.rst).
 - Hold at the inputs with a 10 ps margin, as in the final ECO below, for flat timing's budgets.
 - The routing ECO's repairs and margins (setup 25 ps over zero, hold 5 ps, slew 20% under the limit), setup with
   ten passes and no pin swaps, the port nets held and their cells given back their masters, and legalization with
@@ -531,7 +540,7 @@ hold at one input (runs/release_1_5.rst). In order:
 - The round's database is saved, extracted and timed at the three corners. It becomes the stage's
   (``timing_eco.odb``) when its worst setup and hold misses and slew misses add up better than the last round's,
   or, alike there, with fewer router violations. Another round starts from the stage's database while a miss
-  stands and the last round did better, up to four.
+  stands, a router violation among them, and the last round did better, up to four.
 
 Final ECO (top)
 ---------------

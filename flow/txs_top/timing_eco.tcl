@@ -171,7 +171,30 @@ set changed [eco_legalize $masters]
 set rerouted [eco_destroy_all [eco_moved_cells $masters $places]]
 puts "timing_eco: round $round, [llength $changed] new or resized cells, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+# while the router works, a strip of M3 obstruction 40 nm high lies along each bank's upper and lower edges outside
+# its outline: the router put the M3 line end of a via on the first M2 track beside u_bank_3's upper edge, 15 nm
+# from the outline, which it then reads as a spacing violation to the bank and does not mend (gnt_slot[21] in round
+# 2, _04252_ in round 3; runs/release_1_6.rst). The strips go once the route is done
+set edge_layer [[ord::get_db_tech] findLayer M3]
+set edge_strips {}
+set die [$top getDieArea]
+foreach inst [$top getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < [$die yMax]} {
+    lappend edge_strips [odb::dbObstruction_create $top $edge_layer [$box xMin] [$box yMax] [$box xMax] \
+      [expr {[$box yMax] + 40 * $dbu / 1000}]]
+  }
+  if {[$box yMin] > [$die yMin]} {
+    lappend edge_strips [odb::dbObstruction_create $top $edge_layer [$box xMin] [expr {[$box yMin] - 40 * $dbu / 1000}] \
+      [$box xMax] [$box yMin]]
+  }
+}
+puts "timing_eco: [llength $edge_strips] M3 strips along the banks' edges while routing"
 eco_detailed_route $out/timing_eco_round.drc.rpt {-droute_end_iter 12}
+foreach strip $edge_strips {
+  odb::dbObstruction_destroy $strip
+}
 
 # ---- the result -------------------------------------------------------------------------------------------------------
 
@@ -199,6 +222,10 @@ if {$setup < 0} {
 if {$slew > 0} {
   lappend misses "$slew slew misses"
 }
+# a router violation is a miss too: another round routes every signal net again
+if {$violations > 0} {
+  lappend misses "$violations router violations"
+}
 # timing first, then the router's violations
 set score [list [expr {min($setup, 0) + min($hold, 0) - $slew}] [expr {-$violations}]]
 set best_file $out/timing_eco.best
@@ -210,8 +237,8 @@ if {$round > 1} {
   set better [expr {[lindex $score 0] > [lindex $best 0] \
     || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1])}]
 }
-puts "timing_eco: round $round on the routed wires: [expr {[llength $misses] ? [join $misses {, }] : {no timing miss}}],\
-  $violations router violations, [expr {$better ? {kept} : {no better than the last round, dropped}}]"
+puts "timing_eco: round $round on the routed wires: [expr {[llength $misses] ? [join $misses {, }] : {no miss}}],\
+  [expr {$better ? {kept} : {no better than the last round, dropped}}]"
 if {$better} {
   foreach suffix {odb v spef drc.rpt} {
     file rename -force $out/timing_eco_round.$suffix $out/timing_eco.$suffix
@@ -220,6 +247,9 @@ if {$better} {
   puts $handle $score
   close $handle
 }
+# the last round leaves a mark for the target's loop; the handle is closed by name, since "close [open ...]" stopped
+# the first round that reached here with "invalid command name file4"
 if {!$better || [llength $misses] == 0} {
-  close [open $out/timing_eco.done w]
+  set handle [open $out/timing_eco.done w]
+  close $handle
 }
