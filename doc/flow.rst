@@ -80,6 +80,11 @@ Stages
        clock of early registers that capture inputs near a setup miss, repairs hold at the input registers with a
        margin, repairs setup to a margin against the extracted wires, routes every signal
        net again, in rounds while the routed wires miss and each round does better (see Timing ECO)
+   * - routing fix (top, a trial outside the chain)
+     - ``flow/txs_top/route_fix.tcl``
+     - ``route_fix.odb``
+     - routes again, alone, the nets that the timing ECO's router report names, with M3 strips along the banks'
+       edges while the router works; no cell changes (see Routing fix)
    * - final ECO (top, a trial outside the chain)
      - ``flow/txs_top/final_eco.tcl``
      - ``final_eco.odb``, ``final_eco.spef``
@@ -99,7 +104,9 @@ Stages
 
 The stages from the clock tree on are the same at both levels (``late_stages`` in ``mk/flow.mk``); the top adds the
 bank's LEF and GDS to the stream. The final stage can fill the database of a later ECO stage that a level names
-(``FINAL_FROM``): the top's is the timing ECO's. The top's final ECO is another such stage, a trial run by hand
+(``FINAL_FROM``): the top's is the timing ECO's. The routing fix after it is a trial run by hand
+(``make top-route-fix``) and outside the chain, since its router stopped at DRT-0206 (see Routing fix). The top's
+final ECO is another such stage, a trial run by hand
 (``make top-final-eco``) and outside the chain, since its second round left setup at -91.7 ps (see Final ECO).
 
 The top reads the bank as an abstract written from the routed bank by ``flow/txs_top/bank_views.tcl``: a LEF, and a
@@ -541,6 +548,23 @@ hold at one input (runs/release_1_5.rst). In order:
   (``timing_eco.odb``) when its worst setup and hold misses and slew misses add up better than the last round's,
   or, alike there, with fewer router violations. Another round starts from the stage's database while a miss
   stands, a router violation among them, and the last round did better, up to four.
+
+Routing fix (top)
+-----------------
+
+This stage is a trial and stays outside the chain. ``flow/txs_top/route_fix.tcl`` runs after the timing ECO, on
+its database. It reads the nets that the timing ECO's
+router report names as sources of its violations, destroys their wires, lets the incremental global route route
+them again, and runs the detailed router with twelve passes, while 40 nm strips of M3 obstruction lie along each
+bank's upper and lower edges outside its outline; the strips go before the database is saved. No cell is added,
+resized or moved. The router put the M3 line end of a via on the first M2 track above ``u_bank_3``, 15 nm from its
+outline, and did not mend the spacing that it then read (``gnt_slot[21]`` in the timing ECO's round 2,
+``_04252_`` in round 3); with the strips, round 4's line ends kept to the second track (runs/release_1_6.rst). A
+violation against a strip is left out of the count, since the strips are gone from the saved database; the top has
+no obstruction of its own. The timing ECO's rounds route with the same strips. On release 1.6's routed top the fix routed ``_04252_``,
+``ing_key[38]`` and ``ing_key[63]`` again; the router moved the neighbouring west-edge port nets ``ing_key[30]``,
+``[32]`` and ``[40]``, could not join them again and stopped at DRT-0206 (checkConnectivity) after its fourth pass,
+with 2 violations left, as every partial reroute of the top has since dce249d.
 
 Final ECO (top)
 ---------------

@@ -93,6 +93,16 @@ $(TOP_OUT)/timing_eco.odb: $(TOP_OUT)/route_eco.odb FORCE
 		test -e $(TOP_OUT)/timing_eco.done && break; done'
 
 
+# the routing fix after the timing ECO, a trial outside the chain (make top-route-fix): the nets of the timing ECO's last
+# router violations routed again alone, no cell changed (flow/txs_top/route_fix.tcl). On release 1.6's routed top the
+# router broke three neighbouring port nets and stopped at DRT-0206 (runs/release_1_6.rst), so the final stage still
+# fills the timing ECO's database
+$(TOP_OUT)/route_fix.odb: $(TOP_OUT)/timing_eco.odb FORCE
+	@$(STAMP) $(TOP_OUT)/route_fix.stamp --log $(TOP_OUT)/route_fix.log \
+		--inputs flow/$(TOP)/route_fix.tcl flow/lib/eco_routes.tcl $(TOP_OPENROAD_LIB) $(TOP_VIEW_FILES) \
+		$(TOP_OUT)/timing_eco.stamp --settings "$(TOOL_VERSIONS)" --outputs $@ \
+		-- $(TOP_RUN) flow/$(TOP)/route_fix.tcl
+
 # the top's final ECO on the routed database, a trial outside the chain (make top-final-eco): the port registers'
 # clock trimmed to the mean arrival, clock slew at the leaves, hold margin at the inputs, the west edge's pins
 # cleared, then the whole die routed again; up to two more rounds repair what its routed wires still miss. Its second
@@ -105,11 +115,12 @@ $(TOP_OUT)/final_eco.odb: $(TOP_OUT)/route_eco.odb FORCE
 		$(TOP_OUT)/route_eco.stamp --settings "$(TOOL_VERSIONS)" --outputs $@ $(TOP_OUT)/final_eco.spef \
 		-- sh -c 'for round in 1 2 3; do ECO_ROUND=$$round $(TOP_RUN) flow/$(TOP)/final_eco.tcl || exit 1; done'
 
-.PHONY: top-clock-tree top-global-route top-detail-route top-timing-eco top-final-eco top-final top-gds
+.PHONY: top-clock-tree top-global-route top-detail-route top-timing-eco top-route-fix top-final-eco top-final top-gds
 top-clock-tree: $(TOP_OUT)/clock_tree.odb
 top-global-route: $(TOP_OUT)/global_route.odb
 top-detail-route: $(TOP_OUT)/detail_route.odb
 top-timing-eco: $(TOP_OUT)/timing_eco.odb
+top-route-fix: $(TOP_OUT)/route_fix.odb
 top-final-eco: $(TOP_OUT)/final_eco.odb
 top-final: $(TOP_OUT)/final.odb
 top-gds: $(TOP_OUT)/final.gds

@@ -7,8 +7,16 @@ proc eco_violation_count {report} {
     error "eco: no router report $report"
   }
   set handle [open $report]
-  set count [regexp -all -line {violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
+  # a violation against an obstruction is one against the strips along the banks' edges, which go once the route is
+  # done (eco_bank_edge_strips); the top has no obstruction of its own
+  set count 0
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:[^\n]*obstruction:} $entry]} {
+      incr count
+    }
+  }
   return $count
 }
 
@@ -266,4 +274,49 @@ proc eco_delay_input_captures {margin setup_margin aim step master tag} {
     dict incr delayed [get_full_name $clock_pin]
   }
   return $delayed
+}
+
+# a strip of M3 obstruction 40 nm high along each hardened block's upper and lower edges, outside its outline, for the
+# router to keep the line ends of its vias off the first M2 track there; returns the strips, which the caller destroys
+# once the route is done
+proc eco_bank_edge_strips {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M3]
+  set die [$block getDieArea]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < [$die yMax]} {
+      lappend strips [odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] \
+        [expr {[$box yMax] + 40 * $dbu / 1000}]]
+    }
+    if {[$box yMin] > [$die yMin]} {
+      lappend strips [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - 40 * $dbu / 1000}] \
+        [$box xMax] [$box yMin]]
+    }
+  }
+  return $strips
+}
+
+# the nets that a detailed router's report names as sources of its violations
+proc eco_violation_nets {report} {
+  if {![file exists $report]} {
+    error "eco: no router report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    # by words, not as a list, which would drop the backslashes of an escaped name
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        dict set nets [string range $source 4 end] 1
+      }
+    }
+  }
+  return [dict keys $nets]
 }

@@ -175,21 +175,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10
 # its outline: the router put the M3 line end of a via on the first M2 track beside u_bank_3's upper edge, 15 nm
 # from the outline, which it then reads as a spacing violation to the bank and does not mend (gnt_slot[21] in round
 # 2, _04252_ in round 3; runs/release_1_6.rst). The strips go once the route is done
-set edge_layer [[ord::get_db_tech] findLayer M3]
-set edge_strips {}
-set die [$top getDieArea]
-foreach inst [$top getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] < [$die yMax]} {
-    lappend edge_strips [odb::dbObstruction_create $top $edge_layer [$box xMin] [$box yMax] [$box xMax] \
-      [expr {[$box yMax] + 40 * $dbu / 1000}]]
-  }
-  if {[$box yMin] > [$die yMin]} {
-    lappend edge_strips [odb::dbObstruction_create $top $edge_layer [$box xMin] [expr {[$box yMin] - 40 * $dbu / 1000}] \
-      [$box xMax] [$box yMin]]
-  }
-}
+set edge_strips [eco_bank_edge_strips]
 puts "timing_eco: [llength $edge_strips] M3 strips along the banks' edges while routing"
 eco_detailed_route $out/timing_eco_round.drc.rpt {-droute_end_iter 12}
 foreach strip $edge_strips {
