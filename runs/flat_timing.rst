@@ -906,3 +906,9 @@ and parasitics, 908 s) is not in the table above either: the check passes, every
 paths meeting setup and hold at every port group, corner and mode; worst setup +1.2 ps at SS in func (``dsp_ready``
 into ``dispatch.pick.all_prefix.request[32]``), worst hold +1.7 ps at FF (the input ``cmp_key[157]`` into
 ``completion.spare_key[157]``).
+
+Release 1.6's top (runs/release_1_6.rst, the timing ECO's third round; ``make flat-timing`` on sign-off's netlists
+and parasitics, 763 s) is not in the table above either: the check passes, every bank instance and the top's own
+paths meeting setup and hold at every port group, corner and mode; worst setup +17.5 ps at SS in func
+(``register_file.ring_tail[1]`` into ``window.snapshot_tail_mask[32]``), worst hold +1.4 ps at FF (the input
+``cmp_key[40]`` into ``completion.spare_key[40]``).

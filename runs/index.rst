@@ -250,6 +250,17 @@ every figure that touches it is an estimate.
      - top: 2 router violations, 0 DRC markers, 0 LVS shorts; IR 0.86%; port skew 41.2 ps at SS; clock slew 56.6
        ps at TT
      - 114 and 26 cells changed in the two rounds; 48,615 top cells placed
+   * - :doc:`release_1_6`
+     - the top's timing ECO, rounds 3 (8d742cc) and 4 (49414a6, dropped) on release 1.5's database, by the
+       stage's commands, then the final stage, the stream, sign-off at the top and the own checks, step by step;
+       a routing fix of three nets (9fc18d2) stopped at DRT-0206
+     - bank +28.9, SIGNOFF PASS; top +4.1 in sign-off (func, SS), SIGNOFF OPEN (routing); flat +17.5
+     - 0 at both levels
+     - bank +4.9 (FF); top +1.7 (FF); flat +1.4 (FF)
+     - not read (every signal net routed again from the guides)
+     - top: 4 router violations (3 sign-off findings), 0 DRC markers, 0 LVS shorts; IR 0.86%; port skew 42.4 ps
+       at SS; clock slew 56.2 ps at TT
+     - 56 and 33 cells changed in rounds 3 and 4; 9 clock delay buffers on 7 input capture registers
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
        no final stage or sign-off on it

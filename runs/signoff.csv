@@ -15,16 +15,16 @@ txs_bank,timed_endpoints,10928
 txs_bank,wire_length_um,142917
 txs_top,bench_dispatches_per_kcycle,592
 txs_top,bench_round_trip_cycles,9
-txs_top,cell_area_um2,8354.84
+txs_top,cell_area_um2,8357.53
 txs_top,core_area_um2,102043
 txs_top,die_area_um2,102076
 txs_top,excepted_endpoints,1272
 txs_top,exceptions,21
-txs_top,hold_slack_ns,0.005054
+txs_top,hold_slack_ns,0.00167
 txs_top,max_delays_ns,30.222
 txs_top,period_ns,1.111
-txs_top,power_mw,387.359
-txs_top,setup_slack_ns,-0.017799
+txs_top,power_mw,387.394
+txs_top,setup_slack_ns,0.004064
 txs_top,synth_cells,33615
 txs_top,timed_endpoints,44973
-txs_top,wire_length_um,843171
+txs_top,wire_length_um,843226

@@ -7,36 +7,41 @@ all of its keys. The memory controllers' 512-bit record-read bus passes through 
 ASAP7 for a 900 MHz engine clock as a top level, `txs_top`, holding eight copies of one hardened bank
 partition, `txs_bank`, with eight 1R1W register-file macros in each bank (64 in all).
 
-![The routed top of release 1.5: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_release_1_5.png)
+![The routed top of release 1.6: two rows of four banks about the spine, record-bus strips at both ends](doc/images/txs_top_release_1_6.png)
 
-Release 1.4's routed top: [doc/images/txs_top_release_1_4.png](doc/images/txs_top_release_1_4.png). Release 1.4's top at its detailed route: [doc/images/txs_top_15e7cd1_detail_route.png](doc/images/txs_top_15e7cd1_detail_route.png). The routed top of 7f35d2d: [doc/images/txs_top_7f35d2d.png](doc/images/txs_top_7f35d2d.png). The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0a49d5b.png). The routed top of dce249d: [doc/images/txs_top_dce249d.png](doc/images/txs_top_dce249d.png). Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
+Release 1.5's routed top: [doc/images/txs_top_release_1_5.png](doc/images/txs_top_release_1_5.png). Release 1.4's routed top: [doc/images/txs_top_release_1_4.png](doc/images/txs_top_release_1_4.png). Release 1.4's top at its detailed route: [doc/images/txs_top_15e7cd1_detail_route.png](doc/images/txs_top_15e7cd1_detail_route.png). The routed top of 7f35d2d: [doc/images/txs_top_7f35d2d.png](doc/images/txs_top_7f35d2d.png). The routed top of 0a49d5b: [doc/images/txs_top_0a49d5b.png](doc/images/txs_top_0a49d5b.png). The routed top of dce249d: [doc/images/txs_top_dce249d.png](doc/images/txs_top_dce249d.png). Release 1.0's routed top: [doc/images/txs_top_release.png](doc/images/txs_top_release.png). The bank alone, placed and routed: [doc/images/txs_bank_placed.png](doc/images/txs_bank_placed.png), [doc/images/txs_bank_routed.png](doc/images/txs_bank_routed.png).
 
 ## Status
 
-The design is not signed off. The bank is (SIGNOFF PASS); the top fails sign-off on setup at SS by 17.8 ps.
-The latest run is [release 1.5](runs/release_1_5.rst): the top's timing ECO (`flow/txs_top/timing_eco.tcl`,
-after the routing ECO) on the routing ECO database of [release 1.4](runs/release_1_4.rst), the `make signoff`
-of the RTL with the configuration engine's edge synchronizer (f37d0d5). The ECO's first round ran at d766174 and
-its second at a9f96c1, each by the command that make runs; `make signoff` would go on to a third round, which did
-not run. The final stage, the stream, sign-off at the top and the own checks then ran one by one; the bank's
-sign-off ran on release 1.4's bank, unchanged.
+The design is not signed off. The bank is (SIGNOFF PASS); the top meets timing at every corner and is open in sign-off
+on routing alone, with 3 findings. The latest run is [release 1.6](runs/release_1_6.rst): the third round of the
+top's timing ECO (`flow/txs_top/timing_eco.tcl`, after the routing ECO) on the database of release 1.5's second
+round, which [release 1.5](runs/release_1_5.rst) ran on the routing ECO database of
+[release 1.4](runs/release_1_4.rst), the `make signoff` of the RTL with the configuration engine's edge
+synchronizer (f37d0d5). The rounds ran one by one by the command that make runs: round 1 at d766174, round 2 at
+a9f96c1, round 3 at 8d742cc; round 4 (49414a6) did no better and was dropped. The final stage, the stream,
+sign-off at the top and the own checks then ran one by one; the bank's sign-off ran on release 1.4's bank,
+unchanged.
 
 - The bank gives SIGNOFF PASS (28 passed): setup +28.9 ps at SS, hold +4.9 ps at FF, 45.35 mW, 14,629 cells
   at synthesis; DRC, LVS and routing clean.
-- The top gives SIGNOFF FAIL (23 passed): `slack` and `routing` open on their pending rows, and `electrical`,
-  `clocks`, `drc` and `lvs` failing only on release 1.4's rows, which nothing fails under now and which are gone
-  from signoff/pending. `equiv`, `rtl`, `crossings`, `gatesim`, `bench`, `coverage` and `mutants` pass on the
-  routed netlist; hold +5.1 ps at FF; slew and capacitance within the limits at every corner; clock slew 56.6 ps
-  at TT; port skew 41.2 ps at SS; no DRC marker in the judged rules on the deck's sample; no LVS short; IR
-  0.860%; 387.4 mW.
-- The top's misses: setup -17.8 ps at SS on 4 endpoints, each from the dispatch input `dsp_ready` (into
-  `dispatch.pick.all_prefix.request[32]` and `[22]` and into `dsp_tag[1]` and `[9]`), whose capture registers take
-  the clock about 110 ps before the input budgets' register with the derates; 2 routing violations (M3 spacing of
-  `gnt_slot[21]` to `u_bank_3`'s outline).
-- Flat timing passes: setup +1.2 ps at SS, hold +1.7 ps at FF, every bank instance and the top's own paths, since
-  flat timing counts the input budgets from the register nearest the mean of the whole design. Own checks: scan
-  flush (both levels), utilization (top 25.0%), SLVT (top 4.0% of cells), clock tree (top port registers within
-  54.4 ps of the mean at SS alone, 41.3 ps flat), the IR sum (1.615%) and the bank master check pass.
+- The top gives SIGNOFF OPEN (28 passed; not signed off): `routing` open on its pending row, every other check
+  passing. Setup +4.1 ps at SS
+  (`dsp_ready` into `dsp_tag[1]`), hold +1.7 ps at FF; slew and capacitance within the limits at every corner;
+  clock slew 56.2 ps at TT; port skew 42.4 ps at SS; no DRC marker in the judged rules on the deck's sample; no LVS
+  short; IR 0.860%; 387.4 mW; `equiv`, `rtl`, `crossings`, `gatesim`, `bench`, `coverage` and `mutants` pass on
+  the routed netlist.
+- The timing ECO now delays the clock of a register that captures an input near a setup miss while clocked before
+  the mean arrival (doc/flow.rst, Timing ECO): on release 1.5's top the pick's registers that `dsp_ready` reaches
+  took the clock up to 30 ps before the mean, and the input budgets count from the register nearest it.
+- The top's misses: 3 routing findings, M3 spacing of `_04252_` to `u_bank_3`'s outline (line ends 15 nm from it)
+  and an M4 spacing between the ports `ing_key[38]` and `ing_key[63]` on the west edge. A routing fix of those nets
+  alone (`make top-route-fix`, a trial outside the chain and CI; it runs at commit 9fc18d2 on round 3's routed
+  top) stopped at DRT-0206.
+- Flat timing passes: setup +17.5 ps at SS, hold +1.4 ps at FF, every bank instance and the top's own paths. Own
+  checks: scan flush (both levels), utilization (top 25.0%), SLVT (top 4.1% of cells), clock tree (top port
+  registers within 53.9 ps of the mean at SS alone, limit 55.6), the IR sum (1.615%) and the bank master check
+  pass.
 - The routed top is drawn above.
 
 Every figure that touches the register-file macros rests on their typical-only model and is an estimate.
@@ -44,18 +49,18 @@ Every figure that touches the register-file macros rests on their typical-only m
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +28.9 ps in sign-off (func, SS), SIGNOFF PASS; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | -17.8 ps in sign-off (func, SS: `dsp_ready` into the pick and `dsp_tag`, 4 endpoints; unmet); flat: +1.2 ps, every bank instance and the top's own paths met | [release 1.5](runs/release_1_5.rst), timing ECO at a9f96c1; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.9 ps (FF); top +5.1 ps (FF), +15.9 ps (SS), shift as func; flat: +1.7 ps (FF, `cmp_key[157]`), every bank port group met | [release 1.5](runs/release_1_5.rst), timing ECO at a9f96c1 |
+| engine clock at SS, top | 1,111 ps | +4.1 ps in sign-off (func, SS: `dsp_ready` into `dsp_tag[1]`); flat: +17.5 ps, every bank instance and the top's own paths met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.9 ps (FF); top +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
 | four grants to one slot in one cycle | absorbed | absorbed (RTL assertion, bench case) | bench `+test=round_trip` |
 | cells, bank | planned 21,000 | 13,338 at synthesis, buffers and ties aside; 15,287 placed | [bank, second route](runs/bank_route_2.rst) |
 | cells, top without banks | planned 18,000 | 29,786 at first synthesis, buffers and ties aside | [plan](doc/plan.rst), size at first synthesis |
-| SLVT share | at most 25% | routed top 4.0% of its cells (3.3% of their area), bank 0% (PASS) | `make check-vt-share`, [release 1.5](runs/release_1_5.rst) |
-| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.756%; top 0.860%; sum 1.615% PASS (`make check-ir-total`); estimates | [release 1.5](runs/release_1_5.rst) |
-| power, bank | none stated | 45.35 mW, most of it the register files at their Liberty view's 4.97 mW each (estimate); top 387.4 mW with its eight banks | [release 1.5](runs/release_1_5.rst) |
-| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | bank: clock slew 34.8 ps at TT, port registers within 19.2 ps of the mean at SS; top: clock slew 56.6 ps at TT, port registers within 41.2 ps of the mean at SS in sign-off (54.4 ps in the own check), mean arrival 655.1 ps, skew 118.2 ps | [release 1.5](runs/release_1_5.rst) |
+| SLVT share | at most 25% | routed top 4.1% of its cells (3.4% of their area), bank 0% (PASS) | `make check-vt-share`, [release 1.6](runs/release_1_6.rst) |
+| static IR drop | 0.8% bank, 2.2% top, 3% summed | bank 0.756%; top 0.860%; sum 1.615% PASS (`make check-ir-total`); estimates | [release 1.6](runs/release_1_6.rst) |
+| power, bank | none stated | 45.35 mW, most of it the register files at their Liberty view's 4.97 mW each (estimate); top 387.4 mW with its eight banks | [release 1.6](runs/release_1_6.rst) |
+| clock tree, bank | sign-off: 60 ps slew at TT, port registers within 55.6 ps of the mean (5% of the period) | bank: clock slew 34.8 ps at TT, port registers within 19.2 ps of the mean at SS; top: clock slew 56.2 ps at TT, port registers within 42.4 ps of the mean at SS in sign-off (53.9 ps in the own check), mean arrival 654.8 ps, skew 117.0 ps | [release 1.6](runs/release_1_6.rst) |
 | floorplan | bank about 2.5:1 at 52%; channels at most 12 um | bank die 143.964 x 58.912 um (2.44:1), 54.1% of the core (band 51.7 to 54.5%); top die 627.804 x 162.592 um, own cells and taps 25.0% of the core less the banks (limit 45%, fifth route), channels 11.556 um, spine 44.704 um, end strips 8.64 um; outlines frozen with the RTL | [plan, RTL freeze](doc/plan.rst), [first make signoff](runs/release_1.rst) |
 | scan shift at 10 ns, full scan | every flop but synchronizers | bank: 2 chains of 1,119; top: 16 chains of 1,692 or 1,693 through the banks; both flushed at gate level on the routed netlists | `make scan-flush`, [make signoff of 0a49d5b](runs/release_1_2.rst), commit 0a49d5b |
 | coverage | 90% of lines and branches | 100% at both levels | `make coverage` |
@@ -73,8 +78,9 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, each with its figure in signoff/pending, both at the top, on the build of release 1.5: setup at SS (-17.8 ps
-on 4 endpoints from `dsp_ready`) and 2 routing violations. The bank's ports were rebudgeted once
+Open, with its figure in signoff/pending, at the top, on the build of release 1.6: 3 routing findings (M3 spacing
+of `_04252_` to `u_bank_3`'s outline; M4 spacing between the ports `ing_key[38]` and `ing_key[63]`). The bank's ports
+were rebudgeted once
 ([first make signoff](runs/release_1.rst)).
 A final ECO for the top (`make top-final-eco`, outside the chain and CI; it runs at commit 4e91c6f on the routed
 top of 7f35d2d) brought the port registers to -41.7 to +15.6 ps
@@ -85,8 +91,8 @@ The RTL is frozen but for the completion port's skid buffer, the stops' kept slo
 counter's last-select form, the window's grant predecode and the configuration engine's edge synchronizer, each
 with its reason in the run record or the commit. The
 target `make signoff` last ran to its end from a fresh clone of 7f35d2d; for release 1.4 it stopped in the top's
-routing ECO and its later steps ran one by one at a5a3e10, and release 1.5's timing ECO rounds and later steps ran
-one by one on that build, and for release 1.0 its layout targets ran from a fresh
+routing ECO and its later steps ran one by one at a5a3e10, and release 1.5's and release 1.6's timing ECO rounds
+and later steps ran one by one on that build, and for release 1.0 its layout targets ran from a fresh
 clone and its sign-off steps by hand.
 
 ## Tools
@@ -103,7 +109,7 @@ of OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make test` | the test command that CI runs: lock check, model tests, `signoff run --only lock,design,bench,mutants` and coverage at both levels, the four-state X check, the access strobe probe on the RTL, the bank's flow through global placement with its checks, and `signoff run --early` |
 | `make model` | the Murphi models, each under five minutes (not in CI) |
-| `make bank-gds`, `make top-gds` | each level to GDS (`bank-place`, `bank-clock-tree`, `bank-global-route`, `bank-detail-route`, `bank-final` and the `top-` ones, `top-timing-eco` among them, stop earlier); a stage reruns only when the content of its inputs changes |
+| `make bank-gds`, `make top-gds` | each level to GDS (`bank-place`, `bank-clock-tree`, `bank-global-route`, `bank-detail-route`, `bank-final` and the `top-` ones, `top-timing-eco` and `top-route-fix` among them, stop earlier); a stage reruns only when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks: scan flush, flat timing, utilization, SLVT share, clock tree and the summed IR drop, each also seen to fail on a planted input; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
 | `make scan-flush`, `make xcheck`, `make access-probe`, `make coverage` | the gate-level scan flush, the four-state X check, the access strobe probe and the coverage run alone; `make xcheck-bad` and `make access-probe-bad` see the two checks fail on a planted input |
 | `make handoff` | the hand-off views in build/handoff/ (both levels' GDS, netlists, SPEF and SDC, the bank's LEF and Liberty), each read back by the tool that consumes it, with a MANIFEST; `HANDOFF_BUILD=FOLDER` hands off another build folder's results as they lie ([integration](doc/integration.rst)) |
