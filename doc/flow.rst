@@ -529,14 +529,9 @@ hold at one input (runs/release_1_5.rst). In order:
   captures a data input within 15 ps of a setup miss while its clock comes before the mean at SS gets a ``BUFx4f``
   beside its clock pin, up to three in a chain over three passes, timed again after each, as long as its own paths
   keep the repairs' 25 ps of setup margin after another 25 ps (the most one buffer is taken to add) and its arrival
-  stays within the port registers' 30 ps aim of the mean. Where its own paths hold it back, the registers that end
-  those paths within 50 ps of zero take a buffer first, each on the same terms, and the register is judged again in
-  the next pass; it is left when one of them is a port, a hardened block's pin or a register that may not move. A
-  pick register sends its own paths through the prefix and the tag select into ``dsp_tag``, whose registers stand
-  near the mean with some 300 ps to spare on their paths to the ports: at the clock repair of a build of 4104974
-  from a clean checkout (runs/release_1_7.rst), ``dispatch.pick.all_prefix.request[7]`` took ``dsp_ready`` with
-  +15.8 ps, its clock 15.9 ps before the mean, and its own paths had +25.8 ps, into ``dsp_tag[13]``. The repairs
-  then mend the hold that the later clock costs.
+  stays within the port registers' 30 ps aim of the mean. The repairs then mend the hold that the later clock
+  costs. After round 2 on release 1.4's routed top, ``dsp_ready`` reached ``dispatch.pick.all_prefix.request[32]``
+  at -17.8 ps, its clock 30.3 ps before the mean and its own paths at +90.1 ps (runs/release_1_6.rst).
 - Hold at the inputs with a 10 ps margin, as in the final ECO below, for flat timing's budgets.
 - The routing ECO's repairs and margins (setup 25 ps over zero, hold 5 ps, slew 20% under the limit), setup with
   ten passes and no pin swaps, the port nets held and their cells given back their masters, and legalization with

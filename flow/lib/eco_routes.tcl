@@ -231,46 +231,17 @@ proc eco_detailed_route {report options} {
   }
 }
 
-# a register's clock arrival at the slow corner against the mean, in ps, and the worst setup slack of its own paths
-proc eco_register_standing {register mean} {
-  set clock_pin [get_pins -quiet "$register/CLK"]
-  if {[llength $clock_pin] != 1} {
-    return {}
-  }
-  set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
-  if {![dict exists $arrivals clk slow]} {
-    return {}
-  }
-  set own [sta::find_timing_paths -from $clock_pin -path_delay max]
-  set own_slack [expr {[llength $own] ? [[lindex $own 0] slack] * 1e12 : 1e6}]
-  return [list [expr {[dict get $arrivals clk slow] * 1e12 - $mean}] $own_slack]
-}
-
-# a buffer of the master at a register's clock pin, beside the register
-proc eco_delay_clock_pin {register master name} {
-  set clock_pin [get_pins "$register/CLK"]
-  set inst [sta::sta_to_db_inst [sta::find_instance $register]]
-  lassign [$inst getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $master -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-  [[$inst findITerm CLK] getNet] setSigType CLOCK
-  return [get_full_name $clock_pin]
-}
-
 # the registers that capture a data input within the margin of a setup miss, in ps, while their clock comes before the
 # mean arrival at the slow corner: a buffer of the master at each one's clock pin, beside it, where the register's own
 # paths keep the setup margin after the step and its arrival stays within the aim of the mean. The step is the most
-# that one buffer is taken to add at the slow corner. Where the register's own paths hold it back, the registers
-# that end those paths within the margin and the step take a buffer first, each on the same terms, and the register
-# itself is judged again in the caller's next pass. Returns the clock pins delayed and their number of buffers
+# that one buffer is taken to add at the slow corner. Returns the registers' clock pins and their number of buffers
 proc eco_delay_input_captures {margin setup_margin aim step master tag} {
   lassign [::clock_arrival::measure clk] name pins means
   if {![dict exists $means slow]} {
     error "eco: no mean arrival of clk at the slow corner"
   }
   set mean [expr {[dict get $means slow] * 1e12}]
-  # the paths first, by name: an inserted buffer or another search leaves the found paths stale
+  # the paths first, by name: an inserted buffer leaves the found paths stale
   set captures {}
   foreach path [sta::find_timing_paths -from [eco_data_ports [all_inputs]] -path_delay max -group_path_count 1000000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
@@ -279,66 +250,28 @@ proc eco_delay_input_captures {margin setup_margin aim step master tag} {
     dict set captures [get_full_name [$end instance]] [expr {[$path slack] * 1e12}]
   }
   set delayed {}
-  set count 0
   dict for {register slack} $captures {
-    if {[dict exists $delayed "$register/CLK"]} continue
-    set standing [eco_register_standing $register $mean]
-    if {![llength $standing]} continue
-    lassign $standing distance own_slack
-    set line [format "eco: %s captures at %+.1f ps from an input, %+.1f ps from the mean, its own paths at %+.1f ps" \
-      $register $slack $distance $own_slack]
-    if {$distance + $step > $aim} {
-      puts "$line: left"
+    set clock_pin [get_pins -quiet "$register/CLK"]
+    if {[llength $clock_pin] != 1} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk slow]} continue
+    set distance [expr {[dict get $arrivals clk slow] * 1e12 - $mean}]
+    set own [sta::find_timing_paths -from $clock_pin -path_delay max]
+    set own_slack [expr {[llength $own] ? [[lindex $own 0] slack] * 1e12 : 1e6}]
+    if {$distance + $step > $aim || $own_slack - $step < $setup_margin} {
+      puts [format "eco: %s captures at %+.1f ps from an input, %+.1f ps from the mean, its own paths at %+.1f ps: left" \
+        $register $slack $distance $own_slack]
       continue
     }
-    if {$own_slack - $step >= $setup_margin} {
-      dict incr delayed [eco_delay_clock_pin $register $master eco_${tag}_$count]
-      incr count
-      puts "$line: a delay buffer at its clock pin"
-      continue
-    }
-    # the ends of its own paths that hold it back, by name
-    set ends {}
-    set reason ""
-    foreach path [sta::find_timing_paths -from [get_pins "$register/CLK"] -path_delay max -group_path_count 1000000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max [expr {$setup_margin + $step}]] {
-      set end [$path pin]
-      if {[$end is_top_level_port] || [llength [get_pins -quiet "[get_full_name [$end instance]]/CLK"]] != 1} {
-        set reason "held back by [get_full_name $end], which has no clock pin to delay"
-        break
-      }
-      lappend ends [get_full_name [$end instance]]
-    }
-    set waiting {}
-    foreach end $ends {
-      if {$reason ne ""} break
-      if {[dict exists $delayed "$end/CLK"]} continue
-      set end_standing [eco_register_standing $end $mean]
-      if {![llength $end_standing]} {
-        set reason "held back by $end, whose clock arrival is not found"
-        break
-      }
-      lassign $end_standing end_distance end_own
-      if {$end_distance + $step > $aim || $end_own - $step < $setup_margin} {
-        set reason [format "held back by %s, %+.1f ps from the mean, its own paths at %+.1f ps" $end $end_distance \
-          $end_own]
-        break
-      }
-      lappend waiting $end
-    }
-    if {$reason ne ""} {
-      puts "$line: $reason: left"
-      continue
-    }
-    if {![llength $waiting]} {
-      puts "$line: the ends of its own paths take a delay buffer in this pass already"
-      continue
-    }
-    foreach end $waiting {
-      dict incr delayed [eco_delay_clock_pin $end $master eco_${tag}_$count]
-      incr count
-    }
-    puts "$line: [llength $waiting] registers at the ends of its own paths take a delay buffer first"
+    set inst [sta::sta_to_db_inst [sta::find_instance $register]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $master -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name eco_${tag}_[dict size $delayed] -net_name eco_${tag}_net_[dict size $delayed]
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    puts [format "eco: %s captures at %+.1f ps from an input, %+.1f ps from the mean, its own paths at %+.1f ps: a\
+      delay buffer at its clock pin" $register $slack $distance $own_slack]
+    dict incr delayed [get_full_name $clock_pin]
   }
   return $delayed
 }

@@ -121,9 +121,8 @@ if {$split_loads} {
 # the trim's aim of the mean (flow/txs_top/final_eco_trims.tcl). An input's budget counts from the register nearest
 # the mean with the late derate, and its capture takes the early one with no common path credited: after round 2
 # on release 1.4's routed top, dsp_ready reached the pick's request[32] at -17.8 ps, clocked 33.5 ps before the mean
-# by clknet_leaf_114_clk_regs, with +90.1 ps on the register's own paths (runs/release_1_6.rst). A pick register
-# whose own paths into dsp_tag hold it back has those registers delayed first, and is judged again in the next pass.
-# The repairs then mend the hold that the later clock costs
+# by clknet_leaf_114_clk_regs, with +90.1 ps on the register's own paths (runs/release_1_6.rst). The repairs then
+# mend the hold that the later clock costs
 set capture_margin 15.0
 set captures {}
 for {set pass 1} {$pass <= 3} {incr pass} {
