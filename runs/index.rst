@@ -261,6 +261,16 @@ every figure that touches it is an estimate.
      - top: 4 router violations (3 sign-off findings), 0 DRC markers, 0 LVS shorts; IR 0.86%; port skew 42.4 ps
        at SS; clock slew 56.2 ps at TT
      - 56 and 33 cells changed in rounds 3 and 4; 9 clock delay buffers on 7 input capture registers
+   * - :doc:`clean_4104974`
+     - ``make signoff`` of 4104974 from a clean checkout: to its end on two other machines; this project's rebuild
+       to the timing ECO, whose trial step (850dd81, reverted) ran two rounds
+     - bank +37.1, SIGNOFF PASS; top -17.1 in sign-off (func, SS, 3 endpoints), SIGNOFF FAIL (other machines);
+       rebuild: routing ECO -93.1, timing ECO round 1 -31.0 (routed wires)
+     - top -29.5 in sign-off (other machines)
+     - bank +4.8 (FF); rebuild: timing ECO round 1 -7.2 (routed wires)
+     - not read
+     - not reached in the rebuild
+     - 82 capture registers' clock delayed in the trial's round 1 (77 by 4104974's step)
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
        no final stage or sign-off on it

@@ -13,44 +13,39 @@ Release 1.5's routed top: [doc/images/txs_top_release_1_5.png](doc/images/txs_to
 
 ## Status
 
-The design is not signed off. The bank is (SIGNOFF PASS); the top meets timing at every corner and is open in sign-off
-on routing alone, with 3 findings. The latest run is [release 1.6](runs/release_1_6.rst): the third round of the
-top's timing ECO (`flow/txs_top/timing_eco.tcl`, after the routing ECO) on the database of release 1.5's second
-round, which [release 1.5](runs/release_1_5.rst) ran on the routing ECO database of
-[release 1.4](runs/release_1_4.rst), the `make signoff` of the RTL with the configuration engine's edge
-synchronizer (f37d0d5). The rounds ran one by one by the command that make runs: round 1 at d766174, round 2 at
-a9f96c1, round 3 at 8d742cc; round 4 (49414a6) did no better and was dropped. The final stage, the stream,
-sign-off at the top and the own checks then ran one by one; the bank's sign-off ran on release 1.4's bank,
-unchanged.
+The design is not signed off. `make signoff` from a clean checkout of 4104974, the flow as it stands, fails at the
+top on setup at SS: -17.1 ps from the dispatch input `dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 of
+21,862 endpoints, -29.5 ps in all. That figure is from two complete runs of the target on other machines; this
+project's own rebuild of 4104974 into an empty build folder reached the top's timing ECO and stopped there
+([make signoff of 4104974 from a clean checkout](runs/clean_4104974.rst)). The miss is listed in signoff/pending
+with its figure.
 
-- The bank gives SIGNOFF PASS (28 passed): setup +28.9 ps at SS, hold +4.9 ps at FF, 45.35 mW, 14,629 cells
-  at synthesis; DRC, LVS and routing clean.
-- The top gives SIGNOFF OPEN (28 passed; not signed off): `routing` open on its pending row, every other check
-  passing. Setup +4.1 ps at SS
-  (`dsp_ready` into `dsp_tag[1]`), hold +1.7 ps at FF; slew and capacitance within the limits at every corner;
-  clock slew 56.2 ps at TT; port skew 42.4 ps at SS; no DRC marker in the judged rules on the deck's sample; no LVS
-  short; IR 0.860%; 387.4 mW; `equiv`, `rtl`, `crossings`, `gatesim`, `bench`, `coverage` and `mutants` pass on
-  the routed netlist.
-- The timing ECO now delays the clock of a register that captures an input near a setup miss while clocked before
-  the mean arrival (doc/flow.rst, Timing ECO): on release 1.5's top the pick's registers that `dsp_ready` reaches
-  took the clock up to 30 ps before the mean, and the input budgets count from the register nearest it.
-- The top's misses: 3 routing findings, M3 spacing of `_04252_` to `u_bank_3`'s outline (line ends 15 nm from it)
-  and an M4 spacing between the ports `ing_key[38]` and `ing_key[63]` on the west edge. A routing fix of those nets
-  alone (`make top-route-fix`, a trial outside the chain and CI; it runs at commit 9fc18d2 on round 3's routed
-  top) stopped at DRT-0206.
-- Flat timing passes: setup +17.5 ps at SS, hold +1.4 ps at FF, every bank instance and the top's own paths. Own
-  checks: scan flush (both levels), utilization (top 25.0%), SLVT (top 4.1% of cells), clock tree (top port
-  registers within 53.9 ps of the mean at SS alone, limit 55.6), the IR sum (1.615%) and the bank master check
-  pass.
-- The routed top is drawn above.
+- The bank gives SIGNOFF PASS (29 passed) on the clean rebuild: setup +37.1 ps at SS, hold +4.8 ps at FF, 45.37 mW,
+  14,629 cells at synthesis; DRC, LVS and routing clean.
+- The top: on the clean rebuild the routing ECO left setup at -93.1 ps at SS (`route_eco.miss`), and the timing
+  ECO's first round -31.0 ps on its routed wires (at 850dd81, a step since reverted, which read the same -30.3 ps
+  after the repairs as 4104974's). The capture registers' clock may move only to the port registers' 30 ps aim of
+  the mean and while their own paths keep 25 ps; the pick's low slots have little room on their own paths into
+  `dsp_tag`, and `request[32]`'s data path behind the port buffer misses by more than its clock can take.
+- [Release 1.6](runs/release_1_6.rst) gave SIGNOFF OPEN at the top, setup +4.1 ps at SS and routing alone open, on
+  timing ECO rounds run by hand one by one at d766174, a9f96c1 and 8d742cc on databases that earlier rounds had
+  left. The committed flow runs every round from the routing ECO's database with one commit's code and does not give
+  that result; release 1.6's figures below are of that database, not of `make signoff`.
+- The top's other open item: routing findings (release 1.6: M3 spacing of `_04252_` to `u_bank_3`'s outline, M4
+  spacing between the ports `ing_key[38]` and `ing_key[63]` on the west edge). A routing fix of those nets alone
+  (`make top-route-fix`, a trial outside the chain and CI) stopped at DRT-0206.
+- On release 1.6's database flat timing passes (setup +17.5 ps at SS, hold +1.4 ps at FF) and so do the own checks:
+  scan flush (both levels), utilization (top 25.0%), SLVT (top 4.1% of cells), clock tree (top port registers within
+  53.9 ps of the mean at SS alone, limit 55.6), the IR sum (1.615%) and the bank master check.
+- The routed top of release 1.6 is drawn above.
 
 Every figure that touches the register-file macros rests on their typical-only model and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +28.9 ps in sign-off (func, SS), SIGNOFF PASS; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | +4.1 ps in sign-off (func, SS: `dsp_ready` into `dsp_tag[1]`); flat: +17.5 ps, every bank instance and the top's own paths met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.9 ps (FF); top +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +37.1 ps in sign-off (func, SS), SIGNOFF PASS, on the clean rebuild of 4104974 ([record](runs/clean_4104974.rst)); +28.9 ps on release 1.4's bank; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| engine clock at SS, top | 1,111 ps | -17.1 ps in `make signoff` of 4104974 from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints), a miss; release 1.6's hand-run rounds: +4.1 ps in sign-off (func, SS: `dsp_ready` into `dsp_tag[1]`); flat: +17.5 ps, every bank instance and the top's own paths met | [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.8 ps (FF) on the clean rebuild of 4104974; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -78,7 +73,8 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, with its figure in signoff/pending, at the top, on the build of release 1.6: 3 routing findings (M3 spacing
+Open, with its figure in signoff/pending, at the top: setup at SS from `dsp_ready` into the pick (-17.1 ps in
+`make signoff` of 4104974 from a clean checkout), and, on the build of release 1.6, 3 routing findings (M3 spacing
 of `_04252_` to `u_bank_3`'s outline; M4 spacing between the ports `ing_key[38]` and `ing_key[63]`). The bank's ports
 were rebudgeted once
 ([first make signoff](runs/release_1.rst)).
@@ -93,7 +89,8 @@ with its reason in the run record or the commit. The
 target `make signoff` last ran to its end from a fresh clone of 7f35d2d; for release 1.4 it stopped in the top's
 routing ECO and its later steps ran one by one at a5a3e10, and release 1.5's and release 1.6's timing ECO rounds
 and later steps ran one by one on that build, and for release 1.0 its layout targets ran from a fresh
-clone and its sign-off steps by hand.
+clone and its sign-off steps by hand. The target of 4104974 ran to its end from a clean checkout on two other
+machines and failed on the top's setup at SS (above); this project's rebuild of it stopped in the timing ECO.
 
 ## Tools
 
