@@ -127,7 +127,7 @@ the mean after round 1's two buffers, so that a third would pass the aim.
 
 The step gained nothing where the miss lies, since ``request[32]`` was left by the aim, not by its own paths, so
 it was reverted (849b0b0) and the flow stays as 4104974's. Its rounds could not reach the final stage and sign-off
-within the session.
+in the time this rebuild had.
 
 What stands
 -----------
