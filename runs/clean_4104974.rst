@@ -123,7 +123,9 @@ The top's timing ECO target ran with it on the rebuild's routing ECO database (f
      - setup -31.0 ps (``request[32]``; ``request[22]`` -14.2, ``dsp_tag[1]`` -11.4), hold -7.2 ps
 
 Round 2 (850dd81) read -19.1 ps at SS after its repairs, again at ``request[32]``, whose clock stood 7.9 ps after
-the mean after round 1's two buffers, so that a third would pass the aim.
+the mean after round 1's two buffers, so that a third would pass the aim. Its routed wires gave setup -22.8 ps
+(``request[32]``; ``dsp_tag[1]`` -20.5, ``dsp_tag[5]`` -19.1, ``request[15]`` -15.8) and hold +4.0 ps, and the round
+was kept. Round 3 had begun on the reverted code and was stopped at once, so the run has no third round.
 
 The step gained nothing where the miss lies, since ``request[32]`` was left by the aim, not by its own paths, so
 it was reverted (849b0b0) and the flow stays as 4104974's. Its rounds could not reach the final stage and sign-off

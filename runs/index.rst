@@ -265,9 +265,9 @@ every figure that touches it is an estimate.
      - ``make signoff`` of 4104974 from a clean checkout: to its end on two other machines; this project's rebuild
        to the timing ECO, whose trial step (850dd81, reverted) ran two rounds
      - bank +37.1, SIGNOFF PASS; top -17.1 in sign-off (func, SS, 3 endpoints), SIGNOFF FAIL (other machines);
-       rebuild: routing ECO -93.1, timing ECO round 1 -31.0 (routed wires)
+       rebuild: routing ECO -93.1, the trial's timing ECO rounds 1 and 2 -31.0 and -22.8 (routed wires)
      - top -29.5 in sign-off (other machines)
-     - bank +4.8 (FF); rebuild: timing ECO round 1 -7.2 (routed wires)
+     - bank +4.8 (FF); rebuild: the trial's rounds 1 and 2 -7.2 and +4.0 (routed wires)
      - not read
      - not reached in the rebuild
      - 82 capture registers' clock delayed in the trial's round 1 (77 by 4104974's step)

@@ -23,8 +23,8 @@ with its figure.
 - The bank gives SIGNOFF PASS (29 passed) on the clean rebuild: setup +37.1 ps at SS, hold +4.8 ps at FF, 45.37 mW,
   14,629 cells at synthesis; DRC, LVS and routing clean.
 - The top: on the clean rebuild the routing ECO left setup at -93.1 ps at SS (`route_eco.miss`), and the timing
-  ECO's first round -31.0 ps on its routed wires (at 850dd81, a step since reverted, which read the same -30.3 ps
-  after the repairs as 4104974's). The capture registers' clock may move only to the port registers' 30 ps aim of
+  ECO's first two rounds -31.0 and -22.8 ps on their routed wires (at 850dd81, a step since reverted, whose first
+  round read the same -30.3 ps after the repairs as 4104974's). The capture registers' clock may move only to the port registers' 30 ps aim of
   the mean and while their own paths keep 25 ps; the pick's low slots have little room on their own paths into
   `dsp_tag`, and `request[32]`'s data path behind the port buffer misses by more than its clock can take.
 - [Release 1.6](runs/release_1_6.rst) gave SIGNOFF OPEN at the top, setup +4.1 ps at SS and routing alone open, on
