@@ -1,18 +1,15 @@
 # the top's timing ECO, in rounds on the routing ECO's database and its extracted wires, before the final stage fills
-# it. The routing ECO stops its rounds at a setup miss and repairs the nets that it changes without parasitics: on
-# the routed top of the mended configuration engine its third round read +3.2 ps of setup where its routed wires gave
-# -46.4 ps (runs/release_1_5.rst). Here a changed net is estimated from its placement while every other net keeps its
-# extracted wires, and a round runs again while the extracted wires show a miss, setup too, as long as each round
-# does better than the one before; the best round's database is the stage's. Each round routes every signal net
-# again from the guides, as the routing ECO does: routed again alone, the changed nets and their neighbours stopped
-# the router here too, at DRT-0206 on two port nets after three passes that left 1,766 violations
-# (runs/release_1_5.rst). Before its repairs the first round mends what the routing ECO leaves alone:
-# - a register clock pin on a tree's upper net, far from its driver (clock slew at TT, 81.1 ps against 60 on the
-#   reset synchronizer copy that stood 66 um from the driver of clknet_4_2__leaf_clk_regs), gets a buffer beside it;
+# it. The routing ECO repairs the nets that it changes without parasitics, so its last round can read setup met where
+# the routed wires miss. Here a changed net is estimated from its placement while every other net keeps its
+# extracted wires, and a round runs again while the extracted wires show a miss, as long as each round does better
+# than the one before; the best round's database is the stage's. Each round routes every signal net again from the
+# guides, as the routing ECO does, because the changed nets routed again alone can stop the router at DRT-0206.
+# Before its repairs the first round mends what the routing ECO leaves alone:
+# - a register clock pin on a tree's upper net, far from its driver, gets a buffer beside it (clock slew at TT);
 # - a net whose loads still miss slew after the electrical repair has its farther loads moved behind a buffer of
-#   its driver's master (the slot entry gates' test enable, 72 loads on a BUFx16f, 322.5 ps against 320 at FF);
+#   its driver's master (a test enable of 72 loads on the strongest buffer);
 # - the inputs' hold is repaired with a margin, since flat timing counts each input's budget from the register
-#   nearest the mean of the whole design, banks included (cmp_key[8] -5.3 ps at FF flat, +4.5 ps at the top alone).
+#   nearest the mean of the whole design, banks included.
 source flow/lib/openroad.tcl
 source flow/lib/eco_routes.tcl
 set_thread_count $route_threads
@@ -97,10 +94,8 @@ if {$round == 1} {
 
 # ---- repairs ----------------------------------------------------------------------------------------------------------
 
-# insert_buffer estimates the wires of nets that it does not change: after the one clock buffer of the first round on
-# release 1.4's routed top, the session read setup at -30.0 ps and hold at -9.2 ps where the extracted wires had given
-# -46.8 and +4.5 ps, and the repairs then worked against that reading. The extracted wires are read again after each
-# such step; the nets that it changed keep their estimates
+# insert_buffer estimates the wires of nets that it does not change, and the repairs would then work against that
+# reading. The extracted wires are read again after each such step; the nets that it changed keep their estimates
 proc reread_extracted {} {
   global out source eco_corners
   foreach corner $eco_corners {
@@ -118,11 +113,9 @@ if {$split_loads} {
 
 # a register that captures a data input near a setup miss and is clocked before the mean arrival gets a delay buffer
 # at its clock pin, up to three in a chain, while its own paths keep the repairs' setup margin and it stays within
-# the trim's aim of the mean (flow/txs_top/final_eco_trims.tcl). An input's budget counts from the register nearest
-# the mean with the late derate, and its capture takes the early one with no common path credited: after round 2
-# on release 1.4's routed top, dsp_ready reached the pick's request[32] at -17.8 ps, clocked 33.5 ps before the mean
-# by clknet_leaf_114_clk_regs, with +90.1 ps on the register's own paths (runs/release_1_6.rst). The repairs then
-# mend the hold that the later clock costs
+# 30 ps of the mean arrival. An input's budget counts from the register nearest the mean with the late derate, and
+# its capture takes the early one with no common path credited, so a capture clocked early loses that difference.
+# The repairs then mend the hold that the later clock costs
 set capture_margin 15.0
 set captures {}
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -147,16 +140,32 @@ foreach {name clock_pin} $held_pins {
 }
 puts "timing_eco: [dict size $held_pins] input registers under $input_hold_margin ps of hold, held to the margin"
 
+# a first round that finds nothing to mend keeps the routing ECO's database as it is, since routing every net again
+# could only add router violations
+if {$round == 1 && $clock_buffers == 0 && !$split_loads && ![dict size $captures] && ![dict size $held_pins]} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set slew [sta::max_slew_violation_count]
+  set violations [eco_violation_count $out/route_eco.drc.rpt]
+  if {$setup >= 0 && $hold >= 0 && $slew == 0 && $violations == 0} {
+    foreach suffix {odb v spef drc.rpt} {
+      file copy -force $out/route_eco.$suffix $out/timing_eco.$suffix
+    }
+    puts [format "timing_eco: round 1 finds no miss (setup %.1f ps, hold %.1f ps) and nothing to mend,\
+      the routing ECO's database kept" $setup $hold]
+    set handle [open $out/timing_eco.done w]
+    close $handle
+    exit
+  }
+}
+
 # the routing ECO's repairs and margins (flow/txs_top/route_eco.tcl): slew 20% under the limit, setup 25 ps over
 # zero, hold 5 ps; the port nets take no repair buffers and the clock cells stay as they are
 hold_clock_cells
 hold_port_nets 1
 repair_design -slew_margin 20 -cap_margin 20
-# ten passes: with the routing ECO's four, the first rounds here stopped 16 to 25 ps short of the margin. No pin
-# swaps: a swapped pin is not in its net's extracted network, and the session reads the swap far too well. On the
-# first round's routed top the repairs swapped the inputs of _49381_ (AND4x2) and _49367_ (NOR2x2) on the path from
-# dsp_ready into the pick and read their delays at 65.8 and 13.2 ps, against 99.3 and 22.5 ps before; routed, the
-# swapped pins gave 99.3 and 22.5 ps again, and the path -31.2 ps where the session had read +12.8
+# ten passes, since the routing ECO's four stop short of the margin here. No pin swaps: a swapped pin is not in its
+# net's extracted network, so the session reads the swap far better than the routed wires give it
 repair_timing -setup -setup_margin 25 {*}$repair_timing_limits -max_passes 10 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 hold_port_nets 0
@@ -172,9 +181,9 @@ set rerouted [eco_destroy_all [eco_moved_cells $masters $places]]
 puts "timing_eco: round $round, [llength $changed] new or resized cells, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 # while the router works, a strip of M3 obstruction 40 nm high lies along each bank's upper and lower edges outside
-# its outline: the router put the M3 line end of a via on the first M2 track beside u_bank_3's upper edge, 15 nm
-# from the outline, which it then reads as a spacing violation to the bank and does not mend (gnt_slot[21] in round
-# 2, _04252_ in round 3; runs/release_1_6.rst). The strips go once the route is done
+# its outline. Without it the router can put the M3 line end of a via on the first M2 track beside a bank's edge,
+# 15 nm from the outline, which it then reads as a spacing violation to the bank and does not mend. The strips go
+# once the route is done
 set edge_strips [eco_bank_edge_strips]
 puts "timing_eco: [llength $edge_strips] M3 strips along the banks' edges while routing"
 eco_detailed_route $out/timing_eco_round.drc.rpt {-droute_end_iter 12}
