@@ -87,12 +87,15 @@ handled the same way. Bench runs are named by their plusargs.
      - the floorplan check in CI, placement check of the placed top, record bus ports at their row's
        bus height
    * - R10
-     - Slot 9 is loaded while ``dsp_ready`` is low and an older slot becomes ready. Replacing the payload
-       breaks valid/ready, and holding it dispatches the younger slot first with no rule given.
+     - Slot 9 is loaded while ``dsp_ready`` is low, slot 12 is loaded behind it, and an older slot
+       becomes ready. Replacing a loaded slot breaks valid/ready or loses it, and holding both
+       dispatches the younger slots first with no rule given.
      - minor
-     - The payload holds. The order is that of loading, stated in the interface specification and
-       the reference model.
-     - +test=backpressure, tests/test_model.py
+     - The payload holds, a slot loaded while it holds waits in the skid entry, and no slot is loaded
+       while the skid entry is full. The order is that of loading, stated in the interface
+       specification and the reference model.
+     - +test=backpressure (both entries full, then ``dsp_ready`` toggled edge by edge),
+       tests/test_model.py
    * - R11
      - A completion with three or four keys in one bank releases them one per cycle, so a dependent of
        the last one dispatches after 11 or 12 cycles and a random round-trip check fails.

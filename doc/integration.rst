@@ -89,8 +89,8 @@ delay of every functional port is 0 ps.
 
 Inside the block every input goes straight into a register and every output leaves a register,
 except ``ing_ready``, ``cmp_ready``, ``dsp_valid`` and ``rb_out_valid``, which are gated after their
-registers by the engine reset, ``cfg_ack``, which both resets gate, and ``dsp_ready``, which takes
-part in the load of the dispatch register as the valid/ready rule requires.
+registers by the engine reset, ``cfg_ack``, which both resets gate, and ``dsp_ready``, which enables
+the dispatch register and its skid entry as the valid/ready rule requires.
 
 Floorplan and power
 -------------------

@@ -39,7 +39,7 @@ cycles. Both may be asserted at any time, alone or together, in any phase of any
 ``cfg_clk`` may be stopped while the engine runs, also from power-up. Before the first transfer after it
 starts, ``cfg_rst_n`` must be held low for its minimum length with the clock running.
 
-The engine reset clears the ring, the pending counts, the dispatch register, the crossbar credits, all
+The engine reset clears the ring, the pending counts, both dispatch entries, the crossbar credits, all
 bank queues and pipelines and the register file. From the moment ``rst_n`` falls, before any clock
 edge, ``ing_ready``, ``cmp_ready``, ``dsp_valid`` and ``rb_out_valid`` are
 low, because they are gated after their registers by the asynchronously asserted reset. After release,
@@ -177,11 +177,24 @@ Dispatch (east)
      - out
      - tag given at the ingress port
 
-The dispatch register is loaded at an edge at which it is empty, or at which its content transfers,
-and ``CONTROL.DISPATCH_ENABLE`` is 1. It is loaded with the oldest slot, counting from the ring head,
-that is ready and not yet dispatched. The slot is marked dispatched when it is loaded. The payload then
-holds until it transfers, so a slot that becomes ready later is offered after it even if it is older.
-The dispatch order is the order of loading.
+The port has two entries: the dispatch register, whose content is the payload, and a skid entry behind
+it. A slot is loaded at every edge at which the skid entry is empty and ``CONTROL.DISPATCH_ENABLE`` is
+1, whatever ``dsp_ready`` is. It is the oldest slot, counting from the ring head, that is ready and not
+yet dispatched at that edge, and it is marked dispatched when it is loaded. At an edge at which the
+dispatch register is empty or its content transfers, the register takes the skid entry if that is
+full, and otherwise the slot loaded at that edge. At any other edge the loaded slot goes to the skid
+entry. No slot is loaded while the skid entry is full, including the edge at which it moves into the
+dispatch register. ``DISPATCH_ENABLE`` stops loading only, so a slot already in the skid entry still
+moves into the register.
+
+The payload holds until it transfers, and dispatches leave in the order of loading. A slot that becomes
+ready after another has been loaded is therefore offered after it even if it is older, and under
+backpressure this holds for the slots in both entries. For example, with the ring head at slot 0, slot 9
+in the dispatch register, slot 12 in the skid entry and ``dsp_ready`` low, slot 3 becomes ready and then
+slot 14. If ``dsp_ready`` is high from edge t, slot 9 transfers at t and slot 12 moves into the
+register, slot 12 transfers at t+1 and slot 3 is loaded straight into the register, and slot 3 transfers
+at t+2 while slot 14 is loaded. With ``dsp_ready`` high at every edge the skid entry stays empty, and
+each slot is offered from the edge at which it is loaded.
 
 Completion (east)
 -----------------
@@ -247,7 +260,7 @@ Latency
 Edges are counted from the edge at which the completion transfers (edge 0) to the edge at which the
 dependent transaction is loaded into the dispatch register. ``dsp_valid`` for it is high after that
 edge. The figures hold when the completion is checked at the edge after its transfer, the dependent is
-the head of each of its lists, the dispatch register is free, and no other operation meets it in a
+the head of each of its lists, both dispatch entries are free, and no other operation meets it in a
 bank.
 
 .. list-table::
@@ -352,8 +365,8 @@ Registers
 
 Addresses count 32-bit words. A read of an address not listed returns 0, and a write to it or to a
 read-only register is ignored. A ``STATUS`` read returns values at most two engine cycles old, a counter counts
-an event within three engine cycles of it, and a ``CONTROL`` write takes effect at the ingress and the
-dispatch register within three engine cycles of the access. Counters are 32 bits, wrap, and are cleared by a write of any value to
+an event within three engine cycles of it, and a ``CONTROL`` write takes effect at the ingress and at the
+loading of dispatches within three engine cycles of the access. Counters are 32 bits, wrap, and are cleared by a write of any value to
 their address. The engine reset clears every register to its reset value.
 
 .. list-table::

@@ -214,7 +214,9 @@ These points were not settled by the documents and were fixed for the models.
 - Message model: the bank takes its requests in any order between the two queues (a superset of the
   stated priority), and the walk goes first. Credits return in the step that frees the entry and
   grants reach the window in the step that makes them; a delay of either only removes behaviours. The
-  dispatch register is loaded and transferred in one step. Ingress sends all appends of one
+  dispatch register is loaded and transferred in one step, so the skid entry behind it and
+  ``dsp_ready`` are not modelled. The order of dispatch enters none of the checks, which are taken at
+  the grants. Ingress sends all appends of one
   transaction before it takes the next. Duplicate keys are merged before the model sees them, and a
   completion always covers the key mask.
 - Pipeline model: the stop counts a credit pulse in the edge it arrives, the fastest loop the

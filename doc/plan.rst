@@ -123,7 +123,7 @@ operation is issued at edge I.
    * - 9
      - 9
      - ``txs_dispatch`` (east)
-     - dispatch register
+     - dispatch register, or the skid entry while the dispatch register holds
      - oldest ready slot from the ring head (masked match, first-responder select), slot marked
        dispatched
 
@@ -149,6 +149,16 @@ completion before it. ``cmp_ready`` says that the spare is empty, so it depends 
 The slot, generation, key valid bits and status of the check register are loaded by enable on the
 ungated clock, since the 128-way select that they drive is the longest path of the check stage. The keys
 are loaded through a clock gate, and the spare through one that opens only when it takes a completion.
+
+The dispatch unit has two entries towards the east port, the dispatch register and a skid entry
+behind it. The load of a pick marks the slot dispatched in the window, and so reaches the waiting,
+dispatched and ready registers of all 128 slots and the payload. It therefore depends only on the pick
+and on the skid entry being empty, and not on ``dsp_ready``, which arrives 555 ps into the cycle.
+``dsp_ready`` reaches only the two entries' valid bits and the dispatch register's enable. The
+dispatch register takes the skid entry first, then a new pick, whenever it is empty or its content
+transfers, and a pick loaded while the register holds waits in the skid entry. With ``dsp_ready`` high
+the skid entry stays empty and a pick reaches the port at the edge of its load, as in the table above.
+The order of dispatch is the order of loading, as the interface specification (Dispatch) states.
 
 The reference model (``python3 -m model.txs_model``) steps these edges cycle by cycle at the level of
 the ports. Where the interface specification leaves the timing open (ingress to slot assignment, ring

@@ -26,8 +26,8 @@ strobe).
      - model of the ring, the lock lists and the counters, fed from the ports; every check on the
        ingress, dispatch and completion ports
    * - ``tb/txs_fabric.sv``
-     - engine fabric: takes dispatches under a ``dsp_ready`` policy and returns completions after a
-       delay, on request of a test, or with faults inserted
+     - engine fabric: takes dispatches under a ``dsp_ready`` policy or an edge-by-edge script, and
+       returns completions after a delay, on request of a test, or with faults inserted
    * - ``tb/txs_config_master.sv``
      - four-phase master on ``cfg_clk`` and the checks of the configuration port
    * - ``tb/txs_record_monitor.sv``
@@ -124,9 +124,13 @@ test has ended. The top level runs the twelve without them.
      - R3, third Murphi counterexample
      -
    * - ``+test=backpressure``
-     - an older slot becomes ready while a younger one waits in the dispatch register with
-       ``dsp_ready`` low, and the exact order of the following dispatches; ready slots collected
-       under backpressure leave oldest first; random ``dsp_ready`` with conflicts; in every bank six
+     - with ``dsp_ready`` low, a younger slot in the dispatch register and another in the skid entry
+       while an older slot becomes ready, and the exact order of the following dispatches; ready slots
+       collected under backpressure, of which the first waits in the skid entry and the rest leave
+       oldest first; both entries full while an older and two younger slots become ready, then
+       ``dsp_ready`` toggled edge by edge, with the payload checked before every edge (a slot loaded
+       into the skid entry while the register holds, none loaded while both are full, the skid entry
+       moving in at the transfer, order of loading); random ``dsp_ready`` with conflicts; in every bank six
        completions of four keys each, taken back to back, whose 24 releases each grant a pair of
        readers, so that the release queue fills and the release credits run out
      - R10, R13
@@ -321,13 +325,17 @@ bucket already has four keys with holders or waiters, and none of its own key, w
 and the later appends of that bank wait behind it. A transaction is ready in the model when all its
 appends are placed and it holds every key.
 
-*Dispatch.* Loading is seen when ``dsp_valid`` rises or stays high after a transfer. The loaded slot
-must hold a waiting transaction of that generation and tag, and that transaction must be ready in the
-model. Because the lists keep arrival order, this one check gives exclusion (no two conflicting
-transactions live at once) and order (the older of two conflicting transactions first). While
-``dsp_valid`` is high and ``dsp_ready`` low, the payload must hold and valid must not fall. A ready
-transaction must be loaded within 1,000 cycles in which the dispatch register could take it, so a lost
-grant ends the run.
+*Dispatch.* The load of the dispatch register is seen when ``dsp_valid`` rises or stays high after a
+transfer. The loaded slot must hold a waiting transaction of that generation and tag, and that
+transaction must be ready in the model. Because the lists keep arrival order, this one check gives
+exclusion (no two conflicting transactions live at once) and order (the older of two conflicting
+transactions first). The skid entry is not seen at the ports. A slot that enters the register at a
+transfer that ends a hold may have been picked at any edge of that hold, and the scoreboard records
+that range, while any other slot was picked at the edge that loads the register. While ``dsp_valid``
+is high and ``dsp_ready`` low, the payload must hold and valid must not fall. The skid entry is empty
+at every edge that follows one at which the dispatch register was empty or transferred, so the oldest
+ready slot is loaded there. A ready transaction must be loaded within 1,000 such edges, so a lost grant, or a pick
+lost from a full skid entry, ends the run.
 
 *Completion.* A completion is accepted in the model when its slot was loaded, the generation matches
 and ``cmp_key_valid`` covers the key mask. It then retires the slot, counts its status and releases the
@@ -518,7 +526,9 @@ What the bench does not check
   Latency figure or the order of loading.
 - The order of loading among ready transactions that do not conflict is checked exactly only in
   directed cases (``+test=backpressure``, ``+test=config``), since in random traffic the cycle at
-  which a transaction becomes ready inside the design is not known.
+  which a transaction becomes ready inside the design is not known. The edge at which a slot enters
+  the skid entry is not seen at the ports, and is judged only through the payload and order of the
+  dispatches that follow.
 - A release of a key that another transaction holds, and a release that finds a way with a count of
   zero, are outside the model; no run makes them.
 - Counter wrap at 32 bits and the scan ports are not exercised. ``test_mode`` is set to 1 only in
@@ -624,7 +634,10 @@ clears, still drops an unanswered request within a cycle, and the strobe still c
 edges, since ``armed`` is a register. The mutant differs only in letting the first access after a
 release come two engine cycles earlier, which reaches ``cfg_ack`` through its synchronizer at most one
 ``cfg_clk`` cycle earlier and only in some phases of the two clocks. No run of the bench checks that,
-and no test was written for it.
+and no test was written for it. ``signoff run signoff/txs_top.toml -j 4 --only
+lock,design,bench,mutants`` on the bench with the dispatch port's skid entry gave the same figures
+and the same three survivors in 613 s. Its one mutant in the dispatch unit (11, the skid entry's valid
+bit never set) was caught by ``+test=random +seed=7``.
 
 ``+bank_test=free_map`` catches the three mutants of the free map, which show only when all 512 nodes
 are linked in one bank at once.

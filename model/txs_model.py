@@ -332,6 +332,7 @@ class TxsModel:
         self.release_credits = [QUEUE_DEPTH] * BANKS
         self.transport = []
         self.dispatch = None
+        self.skid = None
         self.ing_ready = 0
         self.cmp_ready = 0
         self.ready = False
@@ -515,15 +516,29 @@ class TxsModel:
             self.count_up(DISPATCHES)
             self.log.append((edge, "dispatch", *self.dispatch))
             self.dispatch = None
-        if self.dispatch is not None or not self.control & 2:
-            return
-        for offset in range((tail - head) & 0xFF):
-            slot = (head + offset) & 0x7F
-            if self.state[slot] == WAITING and self.count[slot] == 0:
-                self.state[slot] = DISPATCHED
-                self.dispatch = (slot, self.generation[slot], self.tag[slot])
-                self.log.append((edge, "load", *self.dispatch))
-                return
+        free = self.dispatch is None
+
+        # a pick is loaded while the skid entry is empty, whatever dsp_ready does
+        picked = None
+        if self.skid is None and self.control & 2:
+            for offset in range((tail - head) & 0xFF):
+                slot = (head + offset) & 0x7F
+                if self.state[slot] == WAITING and self.count[slot] == 0:
+                    self.state[slot] = DISPATCHED
+                    picked = (slot, self.generation[slot], self.tag[slot])
+                    self.log.append((edge, "load", *picked))
+                    break
+
+        # the dispatch register takes the skid entry first, then the pick
+        if free and self.skid is not None:
+            self.dispatch = self.skid
+            self.skid = None
+            self.log.append((edge, "offer", *self.dispatch))
+        elif free and picked is not None:
+            self.dispatch = picked
+            self.log.append((edge, "offer", *self.dispatch))
+        elif picked is not None:
+            self.skid = picked
 
     def record_bus(self, inputs):
         self.record.append((inputs.rb_in_tag & 0xFF, inputs.rb_in_data) if inputs.rb_in_valid else None)

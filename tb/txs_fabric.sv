@@ -44,6 +44,9 @@ module txs_fabric
   int repeat_percent = 0;
   int gap_percent = 0;
 
+  // dsp_ready for the coming edges, ahead of ready_percent
+  bit ready_script [$];
+
   // state
   record_t records [int];
   outstanding_t outstanding [$];
@@ -241,7 +244,12 @@ module txs_fabric
       end
     end
 
-    dsp_ready <= #(DRIVE_DELAY) rng_percent(ready_percent);
+    if (ready_script.size() > 0) begin
+      dsp_ready <= #(DRIVE_DELAY) ready_script.pop_front();
+    end
+    else begin
+      dsp_ready <= #(DRIVE_DELAY) rng_percent(ready_percent);
+    end
 
     if (cmp_valid && !cmp_ready && completions.size() > 0 && !discard) begin
       // hold the offered completion

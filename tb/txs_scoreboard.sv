@@ -55,6 +55,8 @@ module txs_scoreboard
   // dispatch port tracking
   bit previous_valid = 0;
   bit previous_transfer = 0;
+  bit skid_candidate = 0;
+  longint hold_start = 0;
   bit [6:0] previous_slot = 0;
   bit previous_gen = 0;
   bit [14:0] previous_tag = 0;
@@ -320,7 +322,7 @@ module txs_scoreboard
     fill_ring();
   endfunction
 
-  function automatic void take_load(longint load_edge);
+  function automatic void take_load(longint load_edge, longint pick_earliest);
     txs_txn txn;
     txn = ring[dsp_slot];
     if (txn == null || txn.state != TX_WAITING || txn.gen != dsp_gen) begin
@@ -336,9 +338,11 @@ module txs_scoreboard
       fail($sformatf("dispatch of %s before it holds its keys: %s", txn.name(), blocker(txn)));
     end
     if (trace) begin
-      $display("TRACE %0d load %s", load_edge, txn.name());
+      $display("TRACE %0d load %s, picked at edge %0d to %0d", load_edge, txn.name(), pick_earliest,
+               load_edge);
     end
     txn.state = TX_LOADED;
+    txn.pick_earliest = pick_earliest;
     txn.load_cycle = load_edge;
   endfunction
 
@@ -445,6 +449,7 @@ module txs_scoreboard
     full_cycles = 0;
     previous_valid = 0;
     previous_transfer = 0;
+    skid_candidate = 0;
     dirty = 0;
   endfunction
 
@@ -497,6 +502,7 @@ module txs_scoreboard
       end
       previous_valid = 0;
       previous_transfer = 0;
+      skid_candidate = 0;
     end
     else begin
       // the banks sweep one row per edge after the release, and the ports stay closed meanwhile
@@ -524,7 +530,8 @@ module txs_scoreboard
         end
       end
 
-      // dispatch register, loaded at the previous edge or held
+      // dispatch register, loaded at the previous edge or held; a load at a transfer that ends a hold
+      // may take the skid entry, picked at any edge of that hold
       if (dsp_valid) begin
         if (previous_valid && !previous_transfer) begin
           if (dsp_slot != previous_slot || dsp_gen != previous_gen || dsp_tag != previous_tag) begin
@@ -533,7 +540,7 @@ module txs_scoreboard
           end
         end
         else begin
-          take_load(edge_index - 1);
+          take_load(edge_index - 1, skid_candidate ? hold_start : edge_index - 1);
         end
       end
       else if (previous_valid && !previous_transfer) begin
@@ -583,8 +590,9 @@ module txs_scoreboard
         full_reported = 1;
       end
 
-      // every ready transaction is loaded within a bound of free dispatch cycles
-      if (checking && dispatch_enabled && (!dsp_valid || dsp_ready)) begin
+      // every ready transaction is loaded within a bound of edges with the skid entry empty, which are
+      // those after an edge that left the dispatch register empty or took its content
+      if (checking && dispatch_enabled && (!previous_valid || previous_transfer)) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           txs_txn txn;
           txn = ring[slot];
@@ -599,6 +607,10 @@ module txs_scoreboard
         end
       end
 
+      if (dsp_valid && !dsp_ready && (!previous_valid || previous_transfer)) begin
+        hold_start = edge_index;
+      end
+      skid_candidate = previous_valid && !previous_transfer && dsp_valid && dsp_ready;
       previous_valid = dsp_valid;
       previous_transfer = dsp_valid && dsp_ready;
       previous_slot = dsp_slot;

@@ -2457,6 +2457,85 @@ module txs_tb;
     end
   endtask
 
+  // both dispatch entries full under backpressure while an older slot and two younger ones become
+  // ready, then dsp_ready toggled edge by edge
+  task automatic skid_entry_toggled();
+    bit [63:0] key;
+    int holder;
+    int older;
+    int first;
+    int second;
+    int third;
+    int fourth;
+    bit script [$];
+    int shown [$];
+    int expected [$];
+    int order [$];
+    int start;
+    u_fabric.auto_complete = 0;
+    key = make_key(6, 60);
+    holder = send_one(key, 1'b1);
+    wait_transferred(holder);
+    u_fabric.ready_percent = 0;
+    cycles(2);
+    older = send_one(key, 1'b1);
+    first = send_one(make_key(7, 61), 1'b1);
+    wait_loaded(first, 100);
+    second = send_one(make_key(0, 62), 1'b1);
+    wait_ingress_empty();
+    cycles(20);
+    third = send_one(make_key(1, 63), 1'b1);
+    fourth = send_one(make_key(2, 64), 1'b0);
+    wait_ingress_empty();
+    cycles(20);
+    complete(holder);
+    cycles(40);
+    if (!dsp_valid || dsp_tag != 15'(first)) begin
+      fail("the dispatch register did not hold under backpressure");
+    end
+    expect_waiting(second, "the dispatch register holds");
+
+    // the fabric drives one bit per edge from the next edge on; each cycle's dsp_ready and payload
+    // are checked before the edge that samples them (-1: dsp_valid low)
+    script = {1, 0, 0, 0, 1, 1, 0, 1, 0, 0, 1, 1};
+    shown = {first, second, second, second, second, older, third, third, fourth, fourth, fourth, -1};
+    start = u_scoreboard.transfer_log.size();
+    u_fabric.ready_script = script;
+    u_fabric.ready_percent = 100;
+    foreach (script[index]) begin
+      @(negedge clk);
+      if (dsp_ready != script[index]) begin
+        fail($sformatf("bench: dsp_ready %b in cycle %0d of the script, expected %b", dsp_ready, index,
+                       script[index]));
+      end
+      if (shown[index] < 0 && dsp_valid) begin
+        fail($sformatf("cycle %0d of the script: tag %0d offered, expected none", index, dsp_tag));
+      end
+      else if (shown[index] >= 0 && (!dsp_valid || dsp_tag != 15'(shown[index]))) begin
+        fail($sformatf("cycle %0d of the script: dsp_valid %b tag %0d, expected tag %0d", index,
+                       dsp_valid, dsp_tag, shown[index]));
+      end
+    end
+
+    expected = {first, second, older, third, fourth};
+    for (int index = start; index < u_scoreboard.transfer_log.size(); index++) begin
+      order.push_back(int'(u_scoreboard.transfer_log[index].tag));
+    end
+    if (order.size() != expected.size()) begin
+      fail($sformatf("%0d dispatches with dsp_ready toggled, expected %0d", order.size(),
+                     expected.size()));
+    end
+    else begin
+      foreach (expected[index]) begin
+        if (order[index] != expected[index]) begin
+          fail($sformatf("dispatch %0d with dsp_ready toggled is tag %0d, expected tag %0d", index,
+                         order[index], expected[index]));
+        end
+      end
+    end
+    drain();
+  endtask
+
   // backpressure
   task automatic test_backpressure();
     bit [63:0] key;
@@ -2491,7 +2570,8 @@ module txs_tb;
     foreach (younger[index]) begin
       wait_transferred(younger[index], 100);
     end
-    expected = {loaded, older, younger[0], younger[1]};
+    // younger[0] is ready before older and waits in the skid entry
+    expected = {loaded, younger[0], older, younger[1]};
     for (int index = start; index < u_scoreboard.transfer_log.size(); index++) begin
       order.push_back(int'(u_scoreboard.transfer_log[index].tag));
     end
@@ -2509,7 +2589,8 @@ module txs_tb;
     end
     drain();
 
-    // ready slots collected under backpressure leave oldest first
+    // under backpressure the first slot to become ready waits in the skid entry, and the others leave
+    // oldest first behind it
     u_fabric.auto_complete = 0;
     begin
       int blockers [$];
@@ -2542,7 +2623,7 @@ module txs_tb;
       foreach (waiting[index]) begin
         wait_transferred(waiting[index], 100);
       end
-      expected = {first, waiting[0], waiting[1], waiting[2], waiting[3]};
+      expected = {first, waiting[3], waiting[0], waiting[1], waiting[2]};
       order = {};
       for (int index = start; index < u_scoreboard.transfer_log.size(); index++) begin
         order.push_back(int'(u_scoreboard.transfer_log[index].tag));
@@ -2555,6 +2636,8 @@ module txs_tb;
       end
     end
     drain();
+
+    skid_entry_toggled();
 
     // random backpressure with conflicts
     hot_keys = {};

@@ -29,6 +29,7 @@ class Bench:
         self.accepted = []
         self.slot_of = {}
         self.tag_of = {}
+        self.picks = {}
         self.loads = {}
         self.dispatched = {}
         self.completed = {}
@@ -69,8 +70,18 @@ class Bench:
                 if name != "tag":
                     setattr(inputs, name, value)
         before = self.model.outputs(rst_n)
+        skid = self.model.skid
+        start = len(self.model.log)
         transfers = self.model.step(inputs)
         after = self.model.outputs()
+
+        # picks leave the window only while the skid entry is empty, and the skid entry goes first
+        picked = [event for event in self.model.log[start:] if event[1] == "load"]
+        for event in picked:
+            assert skid is None, f"pick of slot {event[2]} while the skid entry holds slot {skid[0]}"
+            self.picks[event[4]] = transfers.edge
+        if skid is not None and after.dsp_valid and (transfers.dispatch or not before.dsp_valid):
+            assert (after.dsp_slot, after.dsp_gen, after.dsp_tag) == skid
         if transfers.ingress:
             self.accepted.append(self.offers.popleft())
         if transfers.completion:
@@ -206,10 +217,89 @@ def test_backpressure_holds_payload():
     assert outputs.dsp_valid and outputs.dsp_tag == younger
     assert older not in bench.loads
     assert bench.model.count[1] == 0
+    assert bench.model.state[1] == "dispatched" and bench.model.skid[2] == older
     bench.dsp_ready = 1
     bench.run(5)
+    assert bench.picks[older] < bench.dispatched[younger]
     assert bench.loads[older] == bench.dispatched[younger]
     assert list(bench.loads) == [holder, younger, older]
+
+
+def skid_under_backpressure(bench):
+    # one slot in each entry while dsp_ready is low; then an older slot and a younger one become ready
+    key = key_at(1, 1)
+    holder = bench.offer((key,), write=1)
+    older = bench.offer((key,), write=1)
+    first = bench.offer((key_at(2, 2),), write=1)
+    bench.run_until(lambda: holder in bench.dispatched)
+    bench.dsp_ready = 0
+    bench.run_until(lambda: first in bench.loads)
+    second = bench.offer((key_at(3, 3),), write=1)
+    bench.run_until(lambda: second in bench.picks)
+    third = bench.offer((key_at(4, 4),), write=1)
+    bench.run(30)
+    bench.complete(holder)
+    bench.run(40)
+    assert bench.model.outputs().dsp_tag == first
+    assert bench.model.count[1] == 0 and bench.model.count[4] == 0
+    assert bench.model.state[1] == bench.model.state[4] == "waiting"
+    assert older not in bench.picks and third not in bench.picks
+
+    # dsp_ready rises, so the first transfer is at the next edge
+    edge = bench.model.edge + 1
+    bench.dsp_ready = 1
+    bench.run(6)
+    tags = [first, second, older, third]
+    assert list(bench.dispatched)[1:] == tags
+    assert [bench.dispatched[tag] - edge for tag in tags] == [0, 1, 2, 3]
+    assert [bench.loads[tag] - edge for tag in tags[1:]] == [0, 1, 2]
+    assert [bench.picks[tag] - edge for tag in tags[2:]] == [1, 2]
+    assert bench.loads[first] < bench.picks[second] < edge
+
+
+def test_skid_entry_while_the_register_holds():
+    # R10
+    skid_under_backpressure(Bench())
+
+
+def test_skid_check_fails_on_a_lost_skid_entry(monkeypatch):
+    from model import txs_model
+
+    def forget_skid(self, edge, head, tail, transferred):
+        self.skid = None
+        original(self, edge, head, tail, transferred)
+
+    original = txs_model.TxsModel.load_dispatch
+    monkeypatch.setattr(txs_model.TxsModel, "load_dispatch", forget_skid)
+    with pytest.raises(AssertionError):
+        skid_under_backpressure(Bench())
+
+
+def test_toggled_ready_keeps_the_order_of_loading():
+    generator = random.Random(5)
+    bench = Bench()
+    tags = [bench.offer(() if index % 3 == 0 else (key_at(index % 8, index % 5),), write=index % 2)
+            for index in range(200)]
+    held = 0
+    skid_loads = 0
+    requested = set()
+    for _ in range(6000):
+        bench.dsp_ready = int(generator.random() < 0.4)
+        before = bench.model.outputs()
+        skid = bench.model.skid
+        bench.step()
+        skid_loads += skid is None and bench.model.skid is not None
+        if before.dsp_valid and not bench.dsp_ready:
+            held += 1
+            after = bench.model.outputs()
+            assert after.dsp_valid and (after.dsp_slot, after.dsp_tag) == (before.dsp_slot, before.dsp_tag)
+        for tag, edge in bench.dispatched.items():
+            if tag not in requested and edge + 5 <= bench.model.edge:
+                bench.complete(tag)
+                requested.add(tag)
+    assert held > 200 and skid_loads > 50
+    assert len(bench.dispatched) == len(tags)
+    assert list(bench.picks) == list(bench.loads) == list(bench.dispatched)
 
 
 def test_completions_wait_in_the_skid_behind_releases():
@@ -612,4 +702,11 @@ def test_random_check_fails_on_a_broken_model(monkeypatch):
 
 
 def test_workload_rate():
-    assert workload(cycles=6000, warmup=1000) >= 500
+    def skid_unused(cycle, inputs, outputs, transfers, events):
+        assert model.skid is None
+        loads = [event[2:] for event in events if event[1] == "load"]
+        offers = [event[2:] for event in events if event[1] == "offer"]
+        assert loads == offers
+
+    model = TxsModel()
+    assert workload(cycles=6000, warmup=1000, model=model, observer=skid_unused) >= 500
