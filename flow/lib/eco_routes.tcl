@@ -231,11 +231,15 @@ proc eco_detailed_route {report options} {
   }
 }
 
-# the registers that capture a data input within the margin of a setup miss, in ps, while their clock comes before the
-# mean arrival at the slow corner: a buffer of the master at each one's clock pin, beside it, where the register's own
-# paths keep the setup margin after the step and its arrival stays within the aim of the mean. The step is the most
-# that one buffer is taken to add at the slow corner. Returns the registers' clock pins and their number of buffers
-proc eco_delay_input_captures {margin setup_margin aim step master tag} {
+# the registers that capture a path from the starts (the data inputs unless given) within the margin of a setup miss,
+# in ps, while their clock comes before the mean arrival at the slow corner: a buffer of the master at each one's
+# clock pin, beside it, where the register's own paths keep the setup margin after the step and its arrival stays
+# within the aim of the mean. The step is the most that one buffer is taken to add at the slow corner. A clock gate
+# is left, since its own paths are its branch's. Returns the registers' clock pins and their number of buffers
+proc eco_delay_captures {margin setup_margin aim step master tag {starts {}}} {
+  if {![llength $starts]} {
+    set starts [eco_data_ports [all_inputs]]
+  }
   lassign [::clock_arrival::measure clk] name pins means
   if {![dict exists $means slow]} {
     error "eco: no mean arrival of clk at the slow corner"
@@ -243,10 +247,12 @@ proc eco_delay_input_captures {margin setup_margin aim step master tag} {
   set mean [expr {[dict get $means slow] * 1e12}]
   # the paths first, by name: an inserted buffer leaves the found paths stale
   set captures {}
-  foreach path [sta::find_timing_paths -from [eco_data_ports [all_inputs]] -path_delay max -group_path_count 1000000 \
+  foreach path [sta::find_timing_paths -from $starts -path_delay max -group_path_count 1000000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
     set end [$path pin]
     if {[$end is_top_level_port]} continue
+    set end_master [[sta::sta_to_db_inst [$end instance]] getMaster]
+    if {![$end_master isSequential] || [string match ICG* [$end_master getName]]} continue
     dict set captures [get_full_name [$end instance]] [expr {[$path slack] * 1e12}]
   }
   set delayed {}
@@ -259,7 +265,7 @@ proc eco_delay_input_captures {margin setup_margin aim step master tag} {
     set own [sta::find_timing_paths -from $clock_pin -path_delay max]
     set own_slack [expr {[llength $own] ? [[lindex $own 0] slack] * 1e12 : 1e6}]
     if {$distance + $step > $aim || $own_slack - $step < $setup_margin} {
-      puts [format "eco: %s captures at %+.1f ps from an input, %+.1f ps from the mean, its own paths at %+.1f ps: left" \
+      puts [format "eco: %s captures at %+.1f ps, %+.1f ps from the mean, its own paths at %+.1f ps: left" \
         $register $slack $distance $own_slack]
       continue
     }
@@ -269,7 +275,7 @@ proc eco_delay_input_captures {margin setup_margin aim step master tag} {
     insert_buffer -buffer_cell $master -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}]] -buffer_name eco_${tag}_[dict size $delayed] -net_name eco_${tag}_net_[dict size $delayed]
     [[$inst findITerm CLK] getNet] setSigType CLOCK
-    puts [format "eco: %s captures at %+.1f ps from an input, %+.1f ps from the mean, its own paths at %+.1f ps: a\
+    puts [format "eco: %s captures at %+.1f ps, %+.1f ps from the mean, its own paths at %+.1f ps: a\
       delay buffer at its clock pin" $register $slack $distance $own_slack]
     dict incr delayed [get_full_name $clock_pin]
   }

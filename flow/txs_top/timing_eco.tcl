@@ -119,7 +119,7 @@ if {$split_loads} {
 set capture_margin 15.0
 set captures {}
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set delayed [eco_delay_input_captures $capture_margin 25.0 30.0 25.0 $clock_buffer_master \
+  set delayed [eco_delay_captures $capture_margin 25.0 30.0 25.0 $clock_buffer_master \
     clkbuf_eco_capture_${round}_$pass]
   if {![dict size $delayed]} break
   reread_extracted
@@ -129,6 +129,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "timing_eco: [dict size $captures] input captures' clock delayed, [tcl::mathop::+ 0 {*}[dict values $captures]]\
   buffers"
+
+# then the registers that capture a near miss from another register, on the same terms: a late launch, such as the
+# pick's slot registers into the dispatch payload, is met by the capture's clock where its own paths have room
+set register_captures {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set delayed [eco_delay_captures $capture_margin 25.0 30.0 25.0 $clock_buffer_master \
+    clkbuf_eco_register_${round}_$pass [all_registers -clock_pins]]
+  if {![dict size $delayed]} break
+  reread_extracted
+  dict for {pin count} $delayed {
+    dict incr captures $pin $count
+    dict incr register_captures $pin $count
+  }
+}
+puts "timing_eco: [dict size $register_captures] register captures' clock delayed,\
+  [tcl::mathop::+ 0 {*}[dict values $register_captures]] buffers"
 
 # hold at the input registers with a margin: each register whose hold from an input is under it is held, in this
 # session alone, to that much more hold uncertainty at its clock pin
