@@ -77,7 +77,7 @@ Stages
      - ``flow/txs_top/timing_eco.tcl``
      - ``timing_eco.odb``, ``timing_eco.spef``
      - mends clock pins far out on the tree's upper nets and slew that the electrical repair leaves, delays the
-       clock of early registers that capture inputs near a setup miss, repairs hold at the input registers with a
+       clock of early registers that capture inputs or registers near a setup miss, repairs hold at the input registers with a
        margin, repairs setup to a margin against the extracted wires, routes every signal
        net again, in rounds while the routed wires miss and each round does better (see Timing ECO)
    * - routing fix (top, a trial outside the chain)
@@ -509,9 +509,8 @@ Timing ECO (top)
 ``flow/txs_top/timing_eco.tcl`` runs after the routing ECO, on its database and extracted wires, at SS, TT and FF in
 one session, with the procedures of ``flow/lib/eco_routes.tcl``. The routing ECO leaves setup misses to sign-off,
 since its rounds start only on hold and slew, and its repairs read the nets that they change with no parasitics at
-all. On the routed top of release 1.4 it left -46.8 ps at SS on the dispatch input ``dsp_ready`` into the pick, slew
-at nine slot-entry gates' test enables at FF, clock slew at TT at a reset synchronizer copy, and, in flat timing,
-hold at one input (runs/release_1_5.rst). In order:
+all. It can also leave slew at the slot-entry gates' test enables, clock slew at TT at a register far out on an
+upper tree net, and, in flat timing, hold at an input. In order:
 
 - Clock pins on upper nets. A register whose clock pin hangs on a net that also feeds the tree's buffers, more than
   20 um from the net's driver, gets a ``BUFx4f`` of its own beside it (first round only). The leaves, gates and
@@ -530,16 +529,19 @@ hold at one input (runs/release_1_5.rst). In order:
   beside its clock pin, up to three in a chain over three passes, timed again after each, as long as its own paths
   keep the repairs' 25 ps of setup margin after another 25 ps (the most one buffer is taken to add) and its arrival
   stays within the port registers' 30 ps aim of the mean. The repairs then mend the hold that the later clock
-  costs. After round 2 on release 1.4's routed top, ``dsp_ready`` reached ``dispatch.pick.all_prefix.request[32]``
-  at -17.8 ps, its clock 30.3 ps before the mean and its own paths at +90.1 ps (runs/release_1_6.rst).
+  costs.
+- Register captures' clock. A register that captures a path from another register within 15 ps of a setup miss is
+  delayed on the same terms, so that a late launch is met by the capture's clock where the capture's own paths
+  have room. A clock gate is never delayed as a capture, since its own paths are those of its whole branch.
 - Hold at the inputs with a 10 ps margin, as in the final ECO below, for flat timing's budgets.
+- A first round that finds nothing to mend (no setup, hold or slew miss on the extracted wires, no router
+  violation in the routing ECO's report, and none of the steps above with work to do) keeps the routing ECO's
+  database as it is, since routing every net again could only add router violations.
 - The routing ECO's repairs and margins (setup 25 ps over zero, hold 5 ps, slew 20% under the limit), setup with
   ten passes and no pin swaps, the port nets held and their cells given back their masters, and legalization with
   every unchanged cell locked and the changed ones a site apart. A swapped pin is not in its net's extracted
-  network, and the session reads the swap far too well: a round swapped the inputs of ``_49381_`` (``AND4x2``) and
-  ``_49367_`` (``NOR2x2``) on the path from ``dsp_ready`` into the pick, whose routed wires gave 99.3 and 22.5 ps,
-  and a repair session on that routed top swapped them again and read 65.8 and 13.2 ps, the path +12.8 ps against
-  -31.2 ps routed. The routing ECO still swaps pins.
+  network, so the session reads the swap far better than the routed wires give it. The routing ECO still swaps
+  pins.
 - Every signal net is routed again from the guides, the clock nets keeping their wires unless a changed cell is on
   them, with twelve detailed routing passes. Routed again alone, the changed nets and their neighbours, with the
   nets of the last route's violations, stopped the router at DRT-0206 on ``ing_key_write[1]`` and ``dsp_tag[10]``

@@ -271,6 +271,15 @@ every figure that touches it is an estimate.
      - not read
      - not reached in the rebuild
      - 82 capture registers' clock delayed in the trial's round 1 (77 by 4104974's step)
+   * - :doc:`dispatch_skid`
+     - ``make signoff-layout`` of f89371e (the dispatch skid entry) into a new build folder, the bank's stages
+       up to date from the clean build of 4104974; stopped in the top's timing ECO at GRT-0703
+     - top: detailed placement -18.1, global route -82.7, routing ECO -14.4 (routed wires); no sign-off
+     - routing ECO -28.1 (its extracted wires)
+     - routing ECO -10.3 (routed wires)
+     - 103 at global route
+     - 26 router violations after the routing ECO (143 after the detailed route)
+     - 34,419 cells at synthesis with the banks
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;
        no final stage or sign-off on it

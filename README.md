@@ -13,27 +13,24 @@ Release 1.5's routed top: [doc/images/txs_top_release_1_5.png](doc/images/txs_to
 
 ## Status
 
-The design is not signed off. `make signoff` from a clean checkout of 4104974, the flow as it stands, fails at the
-top on setup at SS: -17.1 ps from the dispatch input `dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 of
-21,862 endpoints, -29.5 ps in all. That figure is from two complete runs of the target on other machines; this
-project's own rebuild of 4104974 into an empty build folder reached the top's timing ECO and stopped there
-([make signoff of 4104974 from a clean checkout](runs/clean_4104974.rst)). The miss is listed in signoff/pending
-with its figure.
+The design is not signed off. The dispatch port has a skid entry behind its dispatch register, so the load of a
+pick no longer depends on `dsp_ready` (interface specification, Dispatch), and `make signoff-layout`, the layout
+half of `make signoff`, ran f89371e's flow from a clone into a new build folder to the top's routing ECO, which left no path from `dsp_ready` among its misses
+([record](runs/dispatch_skid.rst)). The target then stopped in the top's timing ECO, whose first round failed in
+`repair_timing` with GRT-0703. No final stage, stream or sign-off ran on that layout.
 
-- The bank gives SIGNOFF PASS (29 passed) on the clean rebuild: setup +37.1 ps at SS, hold +4.8 ps at FF, 45.37 mW,
-  14,629 cells at synthesis; DRC, LVS and routing clean.
-- The top: on the clean rebuild the routing ECO left setup at -93.1 ps at SS (`route_eco.miss`), and the timing
-  ECO's first two rounds -31.0 and -22.8 ps on their routed wires (at 850dd81, a step since reverted, whose first
-  round read the same -30.3 ps after the repairs as 4104974's). The capture registers' clock may move only to the port registers' 30 ps aim of
-  the mean and while their own paths keep 25 ps; the pick's low slots have little room on their own paths into
-  `dsp_tag`, and `request[32]`'s data path behind the port buffer misses by more than its clock can take.
+- The top after the routing ECO's three rounds, on its routed wires at SS: setup -14.4 ps
+  (`window.snapshot_upper_local[15]` into `window.ring_head[5]`; `completion.held_slot[2]` into
+  `completion.lane_sent.lane_valid[3]` -9.4 ps), hold -10.3 ps, 29 slew misses and 26 router violations. The
+  clean build of 4104974 ended its routing ECO at -93.1 ps, on `dsp_ready` into the pick.
+- The bank gives SIGNOFF PASS (29 passed) on the clean build of 4104974, whose bank inputs f89371e leaves as they
+  are: setup +37.1 ps at SS, hold +4.8 ps at FF, 45.37 mW, 14,629 cells at synthesis; DRC, LVS and routing clean.
+- The last sign-off of the top is `make signoff` of 4104974 from a clean checkout: -17.1 ps of setup at SS from
+  `dsp_ready` into `dispatch.pick.all_prefix.request[7]` ([record](runs/clean_4104974.rst)), the path that the
+  skid entry removes. signoff/pending lists the top's setup at SS with the routing ECO's figure above.
 - [Release 1.6](runs/release_1_6.rst) gave SIGNOFF OPEN at the top, setup +4.1 ps at SS and routing alone open, on
   timing ECO rounds run by hand one by one at d766174, a9f96c1 and 8d742cc on databases that earlier rounds had
-  left. The committed flow runs every round from the routing ECO's database with one commit's code and does not give
-  that result; release 1.6's figures below are of that database, not of `make signoff`.
-- The top's other open item: routing findings (release 1.6: M3 spacing of `_04252_` to `u_bank_3`'s outline, M4
-  spacing between the ports `ing_key[38]` and `ing_key[63]` on the west edge). A routing fix of those nets alone
-  (`make top-route-fix`, a trial outside the chain and CI) stopped at DRT-0206.
+  left; `make signoff` does not build that layout, and its figures below are of that database.
 - On release 1.6's database flat timing passes (setup +17.5 ps at SS, hold +1.4 ps at FF) and so do the own checks:
   scan flush (both levels), utilization (top 25.0%), SLVT (top 4.1% of cells), clock tree (top port registers within
   53.9 ps of the mean at SS alone, limit 55.6), the IR sum (1.615%) and the bank master check.
@@ -44,8 +41,8 @@ Every figure that touches the register-file macros rests on their typical-only m
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +37.1 ps in sign-off (func, SS), SIGNOFF PASS, on the clean rebuild of 4104974 ([record](runs/clean_4104974.rst)); +28.9 ps on release 1.4's bank; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | -17.1 ps in `make signoff` of 4104974 from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints), a miss; release 1.6's hand-run rounds: +4.1 ps in sign-off (func, SS: `dsp_ready` into `dsp_tag[1]`); flat: +17.5 ps, every bank instance and the top's own paths met | [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.8 ps (FF) on the clean rebuild of 4104974; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
+| engine clock at SS, top | 1,111 ps | f89371e: -14.4 ps after the routing ECO on its routed wires (`window.ring_head[5]`), no sign-off run; 4104974: -17.1 ps in `make signoff` from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints); release 1.6's hand-run rounds: +4.1 ps in sign-off; flat: +17.5 ps on release 1.6 | [skid entry](runs/dispatch_skid.rst); [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.8 ps (FF) on the clean rebuild of 4104974; top at f89371e after the routing ECO -10.3 ps, no sign-off run; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -63,7 +60,7 @@ Every figure that touches the register-file macros rests on their typical-only m
 ## Closed and open
 
 Closed: interface specification, plan, bank chapter and review table (doc/); Python reference model
-(model/, 52 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
+(model/, 56 tests); Murphi models of the spine-bank messages and of the bank pipeline (`make model`,
 outside CI); RTL of both levels; the self-checking bench (twelve runs, two of which also test a second
 bank at its own ports); constraints in func and shift at both levels; the flow from synthesis to GDS at
 both levels; coverage, the four-state X check, the access strobe probe on the RTL and the gate-level scan flush.
@@ -73,24 +70,22 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, with its figure in signoff/pending, at the top: setup at SS from `dsp_ready` into the pick (-17.1 ps in
-`make signoff` of 4104974 from a clean checkout), and, on the build of release 1.6, 3 routing findings (M3 spacing
-of `_04252_` to `u_bank_3`'s outline; M4 spacing between the ports `ing_key[38]` and `ing_key[63]`). The bank's ports
-were rebudgeted once
-([first make signoff](runs/release_1.rst)).
-A final ECO for the top (`make top-final-eco`, outside the chain and CI; it runs at commit 4e91c6f on the routed
-top of 7f35d2d) brought the port registers to -41.7 to +15.6 ps
-of the mean at SS and the west pins' router violations from 12 to 3 on its routed wires, but missed setup and
-hold there, and its second round stopped at DRT-0206 and fell back to a full reroute at -91.7 ps of setup
-([trial](runs/top_final_eco.rst)); no sign-off ran on it.
-The RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers, the credit
-counter's last-select form, the window's grant predecode and the configuration engine's edge synchronizer, each
-with its reason in the run record or the commit. The
-target `make signoff` last ran to its end from a fresh clone of 7f35d2d; for release 1.4 it stopped in the top's
-routing ECO and its later steps ran one by one at a5a3e10, and release 1.5's and release 1.6's timing ECO rounds
-and later steps ran one by one on that build, and for release 1.0 its layout targets ran from a fresh
-clone and its sign-off steps by hand. The target of 4104974 ran to its end from a clean checkout on two other
-machines and failed on the top's setup at SS (above); this project's rebuild of it stopped in the timing ECO.
+Open, with its figure in signoff/pending, at the top: setup at SS (-14.4 ps after the routing ECO of f89371e, and
+the timing ECO that should mend it stopped at GRT-0703), and, on the build of release 1.6, 3 routing findings (M3
+spacing of `_04252_` to `u_bank_3`'s outline; M4 spacing between the ports `ing_key[38]` and `ing_key[63]`). The
+bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
+
+Two ECO scripts stay in the tree outside the chain and CI, for the layouts that they were written on:
+`make top-final-eco` (flow/txs_top/final_eco.tcl with its trims) runs at commit 4e91c6f on the routed top of
+7f35d2d ([trial](runs/top_final_eco.rst)), and `make top-route-fix` (flow/txs_top/route_fix.tcl) at commit
+9fc18d2 on release 1.6's timing ECO database ([release 1.6](runs/release_1_6.rst)). Neither is needed by the
+layout that `make signoff` builds now.
+
+The RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers, the credit counter's
+last-select form, the window's grant predecode, the configuration engine's edge synchronizer and the dispatch
+port's skid entry, each with its reason in the run record or the commit. The target `make signoff` last ran to
+its end from a clean checkout of 4104974 (top setup -17.1 ps at SS); at f89371e it stopped in the top's timing
+ECO (above).
 
 ## Tools
 
