@@ -31,7 +31,8 @@ if {$global_route_repairs} {
   # slew and load with a margin, since routed wires come out longer than the global route's
   hold_port_nets 1
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits
+  repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_limits \
+    {*}[expr {$global_route_incremental ? $incremental_repair_options : {}}]
   repair_timing -hold -hold_margin $hold_margin
   hold_port_nets 0
   detailed_placement

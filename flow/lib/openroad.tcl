@@ -7,6 +7,12 @@ set_thread_count 4
 if {![info exists repair_timing_limits]} {
   set repair_timing_limits {}
 }
+# setup repair while the global router is incremental never removes a buffer. OpenROAD then joins the routes of the
+# buffer's two nets, and on the platform's gcd example, routed, remove_buffers stopped there at GRT-0703 (no segment
+# connects to the pin position) for most buffers tried, with the routes from the database's guides or from a global
+# route in the same session; repair_timing with the unbuffer move stopped at RSZ-0074, and without it ran through.
+# Every stage that repairs between global_route -start_incremental and -end_incremental passes these options
+set incremental_repair_options {-skip_buffer_removal}
 
 proc read_views {} {
   foreach lef [kit_lefs] {

@@ -88,7 +88,7 @@ foreach inst [$top getInsts] {
 global_route -start_incremental
 hold_port_nets 1
 repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_eco_slew_margin
-repair_timing -setup -setup_margin $route_eco_setup_margin {*}$repair_timing_limits
+repair_timing -setup -setup_margin $route_eco_setup_margin {*}$repair_timing_limits {*}$incremental_repair_options
 # only the misses themselves, or the level's margin: every repair here costs a reroute of the whole die's markers
 repair_timing -hold -hold_margin $route_eco_hold_margin
 hold_port_nets 0

@@ -182,7 +182,8 @@ hold_port_nets 1
 repair_design -slew_margin 20 -cap_margin 20
 # ten passes, since the routing ECO's four stop short of the margin here. No pin swaps: a swapped pin is not in its
 # net's extracted network, so the session reads the swap far better than the routed wires give it
-repair_timing -setup -setup_margin 25 {*}$repair_timing_limits -max_passes 10 -skip_pin_swap
+repair_timing -setup -setup_margin 25 {*}$repair_timing_limits -max_passes 10 -skip_pin_swap \
+  {*}$incremental_repair_options
 repair_timing -hold -hold_margin 5
 hold_port_nets 0
 foreach {name clock_pin} $held_pins {
