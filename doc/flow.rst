@@ -431,6 +431,12 @@ rails, so that no decap metal comes near a routed wire.
 Routing ECO
 -----------
 
+Every stage that repairs setup while the global router is incremental (between ``global_route
+-start_incremental`` and ``-end_incremental``), the bank's global route, the routing ECO at both levels and the
+top's timing ECO, runs ``repair_timing`` with ``-skip_buffer_removal`` (``incremental_repair_options`` in
+``flow/lib/openroad.tcl``). Removing a buffer there makes OpenROAD's router join the routes of its two nets, and
+that join can stop the router at GRT-0703 or the resizer at RSZ-0074 (runs/clean_0032699.rst).
+
 ``flow/lib/route_eco.tcl`` mends the last misses on the routed database. It reads the SPEF that the detailed
 routing stage extracted after saving its database (extraction in the ECO's own session drops the router's patches,
 and a trial reroute then broke down with over 200,000 markers), repairs slew, setup and hold to zero or a level's
