@@ -45,9 +45,10 @@ both levels and the top's timing ECO. The top's global route repairs after a glo
 with the router not incremental and routes every net again after them, as before.
 
 What this leaves open: the buffering move failed on the gcd example in the incremental window (RSZ-0074) but has
-run in every routing ECO of the top and the bank so far; should it stop a stage, the stage fails, and the next
-mend is to repair outside the incremental window after a global route in the same session, as the stock flow's
-global route stage does.
+run in every routing ECO of the top and the bank so far; should it stop a stage, the stage fails. Without the unbuffer
+move the setup repair can no longer take out a buffer, a hold cell among them, that a path no longer needs; the
+routing ECO below shows what that costs on the top, and the section after it the arrangement that was tried in its
+place.
 
 The run
 -------
@@ -98,3 +99,43 @@ The top:
      - 2,218
      -
      - 143 violations
+   * - routing ECO, rounds 1 and 2 (the third ran at the session's end)
+     - about an hour each (seen from the log, not timed)
+     - routed wires: -322.0, -23.4, 10 slew misses, 448 router violations; -132.0, -23.7, 9 slew misses, 25
+       router violations
+     - -75.0, -15.4; -113.6, -15.6
+
+At global route the worst setup path ran from ``completion.held_slot[2]`` into
+``completion.lane_sent.lane_valid[3]`` (-110.3 ps), the worst hold from ``dispatch.slot_tag[1359]`` into
+``dispatch.slot_tag[1419]`` at FF (-97.5 ps). The routing ECO began at -158.1 ps setup and -57.8 ps hold on the
+detailed route's extracted wires and changed 2,698 cells in its first round. After that round the misses at SS lay
+on the completion keys' inputs: ``cmp_key[183]`` into ``completion.spare_key[183]`` at -321.6 ps, through a chain
+of six hold cells (``HB4xp67`` at 190 ps each on routed wires) in front of a capture register clocked 120 ps before
+the input budget's reference (750.7 against 870.4 ps of clock latency). After the second round (1,168 cells) the
+worst was ``cmp_key[206]`` into ``completion.hash[3].key_hash.key[14]`` (-131.6 ps on the session's reading, -132.0
+ps on the routed wires), and hold at ``cmp_key[203]`` (-20.7 ps). f89371e's run, whose setup repair could remove
+buffers, left -75.0 ps after its first round and -14.4 ps after its third; whether the unbuffer move is what
+removed such chains there is not shown by either run.
+
+Repairs outside the incremental window, tried
+---------------------------------------------
+
+The stock flow's global route stage repairs after a global route in the same session, with parasitics from the
+global routes and the router's window open only around legalization. On the routed gcd example that arrangement
+removed 30 buffers one by one and ran ``repair_timing`` with every move, the unbuffer move first, without an error,
+whether the router had taken the database's guides in an empty window or routed every net again, and the nets that
+the repairs changed were routed when the window closed. Written into the flow's routing ECO and tried by hand on
+this run's routed bank (the bank's global route stage with it gave the same figures as the run: setup +8.3 ps,
+hold +2.4 ps), it stopped at ``repair_design`` with RSZ-0074 (``load_slew3342/Y``, a route tree from the global
+routes reaches 42 of 49 pins), both with the guides taken from the database and after a global route of every net in
+the same session. The change was not committed; 0032699's arrangement stands.
+
+What was not run
+----------------
+
+The session's time ran out in the routing ECO's third round, and every run stopped with it. The top's timing ECO,
+so the question whether ``repair_timing`` now passes the point where f89371e's stopped at GRT-0703, its final stage,
+the stream, ``signoff run`` of the top, flat timing and the own checks did not run on 0032699. The bank's
+sign-off figures above are of a ``signoff run`` of its own on this build, not of ``make signoff``'s. A later
+session that finds this build folder can resume the same target at the same commit, which reruns the stopped stage
+and every stage after it.

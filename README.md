@@ -13,18 +13,20 @@ Release 1.5's routed top: [doc/images/txs_top_release_1_5.png](doc/images/txs_to
 
 ## Status
 
-The design is not signed off. The dispatch port has a skid entry behind its dispatch register, so the load of a
-pick no longer depends on `dsp_ready` (interface specification, Dispatch), and `make signoff-layout`, the layout
-half of `make signoff`, ran f89371e's flow from a clone into a new build folder to the top's routing ECO, which left no path from `dsp_ready` among its misses
-([record](runs/dispatch_skid.rst)). The target then stopped in the top's timing ECO, whose first round failed in
-`repair_timing` with GRT-0703. No final stage, stream or sign-off ran on that layout.
+The design is not signed off. The last layout that `make signoff` built to its end is 4104974's, whose top misses
+setup at SS in sign-off by 17.1 ps, from `dsp_ready` into the pick ([record](runs/clean_4104974.rst)). The dispatch
+port has a skid entry behind its dispatch register since 5848060, so the load of a pick no longer depends on
+`dsp_ready` (interface specification, Dispatch). Setup repair while the global router is incremental never
+removes a buffer since 0032699, since OpenROAD's router stops at GRT-0703 when it joins the two nets' routes there
+(doc/flow.rst, Routing ECO). `make signoff` of 0032699 from a clean checkout into an empty build folder
+([record](runs/clean_0032699.rst)) built the bank to GDS and the top to its routing ECO's third round before the
+session's time ran out; no timing ECO result, final stage, stream or sign-off of the top exists on this RTL.
 
-- The top after the routing ECO's three rounds, on its routed wires at SS: setup -14.4 ps
-  (`window.snapshot_upper_local[15]` into `window.ring_head[5]`; `completion.held_slot[2]` into
-  `completion.lane_sent.lane_valid[3]` -9.4 ps), hold -10.3 ps, 29 slew misses and 26 router violations. The
-  clean build of 4104974 ended its routing ECO at -93.1 ps, on `dsp_ready` into the pick.
-- The bank gives SIGNOFF PASS (29 passed) on the clean build of 4104974, whose bank inputs f89371e leaves as they
-  are: setup +37.1 ps at SS, hold +4.8 ps at FF, 45.37 mW, 14,629 cells at synthesis; DRC, LVS and routing clean.
+- The top after the routing ECO's second round, on its routed wires at SS: setup -132.0 ps (`cmp_key[206]` into
+  `completion.hash[3].key_hash.key[14]`, the completion keys' input captures), hold -23.7 ps, 9 slew misses and
+  25 router violations; its first round had left -322.0 ps on the same inputs' hold buffer chains.
+- The bank of that build gives SIGNOFF PASS (29 passed) in a sign-off run of its own: setup +25.0 ps at SS, hold
+  +4.4 ps at FF, 45.38 mW, 14,629 cells at synthesis.
 - The last sign-off of the top is `make signoff` of 4104974 from a clean checkout: -17.1 ps of setup at SS from
   `dsp_ready` into `dispatch.pick.all_prefix.request[7]` ([record](runs/clean_4104974.rst)), the path that the
   skid entry removes. signoff/pending lists the top's setup at SS with the routing ECO's figure above.
@@ -40,9 +42,9 @@ Every figure that touches the register-file macros rests on their typical-only m
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +37.1 ps in sign-off (func, SS), SIGNOFF PASS, on the clean rebuild of 4104974 ([record](runs/clean_4104974.rst)); +28.9 ps on release 1.4's bank; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | f89371e: -14.4 ps after the routing ECO on its routed wires (`window.ring_head[5]`), no sign-off run; 4104974: -17.1 ps in `make signoff` from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints); release 1.6's hand-run rounds: +4.1 ps in sign-off; flat: +17.5 ps on release 1.6 | [skid entry](runs/dispatch_skid.rst); [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.8 ps (FF) on the clean rebuild of 4104974; top at f89371e after the routing ECO -10.3 ps, no sign-off run; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
+| engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +25.0 ps in sign-off (func, SS), SIGNOFF PASS, on the bank of 0032699's clean build ([record](runs/clean_0032699.rst)); +37.1 ps and PASS on the clean rebuild of 4104974 ([record](runs/clean_4104974.rst)); +28.9 ps on release 1.4's bank; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
+| engine clock at SS, top | 1,111 ps | 0032699: -132.0 ps after the routing ECO's second round on its routed wires (`cmp_key[206]` into the completion's hash key), no sign-off run; f89371e: -14.4 ps after the routing ECO on its routed wires (`window.ring_head[5]`), no sign-off run; 4104974: -17.1 ps in `make signoff` from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints); release 1.6's hand-run rounds: +4.1 ps in sign-off; flat: +17.5 ps on release 1.6 | [clean 0032699](runs/clean_0032699.rst); [skid entry](runs/dispatch_skid.rst); [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.4 ps (FF) on 0032699's clean build, +4.8 ps on the clean rebuild of 4104974; top at 0032699 after the routing ECO's second round -23.7 ps, at f89371e after the routing ECO -10.3 ps, no sign-off run; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -70,8 +72,8 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, with its figure in signoff/pending, at the top: setup at SS (-14.4 ps after the routing ECO of f89371e, and
-the timing ECO that should mend it stopped at GRT-0703), and, on the build of release 1.6, 3 routing findings (M3
+Open, with its figure in signoff/pending, at the top: setup at SS (-132.0 ps after the second round of the routing
+ECO of 0032699's clean build, on its routed wires, with no timing ECO result yet), and, on the build of release 1.6, 3 routing findings (M3
 spacing of `_04252_` to `u_bank_3`'s outline; M4 spacing between the ports `ing_key[38]` and `ing_key[63]`). The
 bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
 
@@ -84,8 +86,8 @@ layout that `make signoff` builds now.
 The RTL is frozen but for the completion port's skid buffer, the stops' kept slot registers, the credit counter's
 last-select form, the window's grant predecode, the configuration engine's edge synchronizer and the dispatch
 port's skid entry, each with its reason in the run record or the commit. The target `make signoff` last ran to
-its end from a clean checkout of 4104974 (top setup -17.1 ps at SS); at f89371e it stopped in the top's timing
-ECO (above).
+its end from a clean checkout of 4104974 (top setup -17.1 ps at SS); from a clean checkout of 0032699 it reached
+the top's routing ECO (above).
 
 ## Tools
 
