@@ -99,11 +99,15 @@ The top:
      - 2,218
      -
      - 143 violations
-   * - routing ECO, rounds 1 and 2 (the third ran at the session's end)
-     - about an hour each (seen from the log, not timed)
+   * - routing ECO, three rounds
+     - 9,920
      - routed wires: -322.0, -23.4, 10 slew misses, 448 router violations; -132.0, -23.7, 9 slew misses, 25
-       router violations
-     - -75.0, -15.4; -113.6, -15.6
+       router violations; -60.1, -9.9, 11 slew misses, 32 router violations
+     - -75.0, -15.4; -113.6, -15.6; -14.4, -10.3
+   * - timing ECO, round 1 (its detailed route ran at the session's end)
+     -
+     - session's reading before it: -62.3, -9.9; after its repairs: +22.0, +5.0
+     - stopped at GRT-0703 in ``repair_timing -setup``
 
 At global route the worst setup path ran from ``completion.held_slot[2]`` into
 ``completion.lane_sent.lane_valid[3]`` (-110.3 ps), the worst hold from ``dispatch.slot_tag[1359]`` into
@@ -133,9 +137,11 @@ the same session. The change was not committed; 0032699's arrangement stands.
 What was not run
 ----------------
 
-The session's time ran out in the routing ECO's third round, and every run stopped with it. The top's timing ECO,
-so the question whether ``repair_timing`` now passes the point where f89371e's stopped at GRT-0703, its final stage,
-the stream, ``signoff run`` of the top, flat timing and the own checks did not run on 0032699. The bank's
+The timing ECO's first round gave one far clock pin a buffer (``engine_reset_sync.copied.copies[5].stage_3``,
+82.3 um from its driver), delayed no capture's clock, and passed ``repair_timing -setup`` and ``-hold``, where
+f89371e's run had stopped at GRT-0703: 402 new or resized cells, and the incremental router routed their nets. The
+session's time ran out in that round's detailed route, and every run stopped with it. The timing ECO's result on
+routed wires, its final stage, the stream, ``signoff run`` of the top, flat timing and the own checks did not run on 0032699. The bank's
 sign-off figures above are of a ``signoff run`` of its own on this build, not of ``make signoff``'s. A later
 session that finds this build folder can resume the same target at the same commit, which reruns the stopped stage
 and every stage after it.

@@ -282,12 +282,12 @@ every figure that touches it is an estimate.
      - 34,419 cells at synthesis with the banks
    * - :doc:`clean_0032699`
      - ``make signoff`` of 0032699 (repairs in the incremental router's window without buffer removal) from a
-       clean checkout into an empty build folder; stopped by the session's end in the top's routing ECO (third round)
-     - bank +25.0, SIGNOFF PASS (run of its own on the build); top: clock repair 0.0, global route -110.3, routing ECO round 2 -132.0 (routed wires); no sign-off of the top
+       clean checkout into an empty build folder; stopped by the session's end in the top's timing ECO, round 1's detailed route (its repairs passed)
+     - bank +25.0, SIGNOFF PASS (run of its own on the build); top: clock repair 0.0, global route -110.3, routing ECO -60.1 (routed wires); no sign-off of the top
      - bank 0; top: global route -5,369
-     - bank +4.4 (FF); top: global route -97.5, routing ECO round 2 -23.7 (routed wires)
+     - bank +4.4 (FF); top: global route -97.5, routing ECO -9.9 (routed wires)
      - 93 at global route
-     - 25 router violations after the detailed route; 25 after the routing ECO's second round
+     - 25 router violations after the detailed route; 32 after the routing ECO
      - 34,419 cells at synthesis with the banks
    * - :doc:`top_final_eco`
      - trial of the top's final ECO on 7f35d2d's routing ECO database (a copy of its build folder), by hand;

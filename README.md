@@ -19,12 +19,14 @@ port has a skid entry behind its dispatch register since 5848060, so the load of
 `dsp_ready` (interface specification, Dispatch). Setup repair while the global router is incremental never
 removes a buffer since 0032699, since OpenROAD's router stops at GRT-0703 when it joins the two nets' routes there
 (doc/flow.rst, Routing ECO). `make signoff` of 0032699 from a clean checkout into an empty build folder
-([record](runs/clean_0032699.rst)) built the bank to GDS and the top to its routing ECO's third round before the
-session's time ran out; no timing ECO result, final stage, stream or sign-off of the top exists on this RTL.
+([record](runs/clean_0032699.rst)) built the bank to GDS and the top into its timing ECO, whose first round passed the repairs where f89371e's had
+stopped at GRT-0703, before the session's time ran out; no timing ECO result on routed wires, final stage, stream
+or sign-off of the top exists on this RTL.
 
-- The top after the routing ECO's second round, on its routed wires at SS: setup -132.0 ps (`cmp_key[206]` into
-  `completion.hash[3].key_hash.key[14]`, the completion keys' input captures), hold -23.7 ps, 9 slew misses and
-  25 router violations; its first round had left -322.0 ps on the same inputs' hold buffer chains.
+- The top after the routing ECO's three rounds, on its routed wires at SS: setup -60.1 ps (the completion keys'
+  input captures, `cmp_key[157]` into `completion.hash[2].key_hash.key[29]`, and `completion.held_slot[2]` into
+  `completion.lane_sent.lane_valid[3]`), hold -9.9 ps, 11 slew misses and 32 router violations; its first round had
+  left -322.0 ps on those inputs' hold buffer chains.
 - The bank of that build gives SIGNOFF PASS (29 passed) in a sign-off run of its own: setup +25.0 ps at SS, hold
   +4.4 ps at FF, 45.38 mW, 14,629 cells at synthesis.
 - The last sign-off of the top is `make signoff` of 4104974 from a clean checkout: -17.1 ps of setup at SS from
@@ -43,8 +45,8 @@ Every figure that touches the register-file macros rests on their typical-only m
 | target | limit | measured | run |
 |---|---|---|---|
 | engine clock at SS, 5% OCV, 35 ps setup uncertainty, bank | 1,111 ps | +25.0 ps in sign-off (func, SS), SIGNOFF PASS, on the bank of 0032699's clean build ([record](runs/clean_0032699.rst)); +37.1 ps and PASS on the clean rebuild of 4104974 ([record](runs/clean_4104974.rst)); +28.9 ps on release 1.4's bank; +21.7 ps and PASS at the release bars on release 1.0 | [release 1.4](runs/release_1_4.rst), top at a5a3e10; [release 1.0](runs/release_1_0.rst), commit 7fc51ba |
-| engine clock at SS, top | 1,111 ps | 0032699: -132.0 ps after the routing ECO's second round on its routed wires (`cmp_key[206]` into the completion's hash key), no sign-off run; f89371e: -14.4 ps after the routing ECO on its routed wires (`window.ring_head[5]`), no sign-off run; 4104974: -17.1 ps in `make signoff` from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints); release 1.6's hand-run rounds: +4.1 ps in sign-off; flat: +17.5 ps on release 1.6 | [clean 0032699](runs/clean_0032699.rst); [skid entry](runs/dispatch_skid.rst); [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
-| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.4 ps (FF) on 0032699's clean build, +4.8 ps on the clean rebuild of 4104974; top at 0032699 after the routing ECO's second round -23.7 ps, at f89371e after the routing ECO -10.3 ps, no sign-off run; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
+| engine clock at SS, top | 1,111 ps | 0032699: -60.1 ps after the routing ECO on its routed wires (`cmp_key[157]` into the completion's hash key), no sign-off run; f89371e: -14.4 ps after the routing ECO on its routed wires (`window.ring_head[5]`), no sign-off run; 4104974: -17.1 ps in `make signoff` from a clean checkout (`dsp_ready` into `dispatch.pick.all_prefix.request[7]`, 3 endpoints); release 1.6's hand-run rounds: +4.1 ps in sign-off; flat: +17.5 ps on release 1.6 | [clean 0032699](runs/clean_0032699.rst); [skid entry](runs/dispatch_skid.rst); [clean 4104974](runs/clean_4104974.rst); [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc; [flat timing](runs/flat_timing.rst) |
+| hold, 8 ps uncertainty, every corner and mode | no negative slack | bank +4.4 ps (FF) on 0032699's clean build, +4.8 ps on the clean rebuild of 4104974; top at 0032699 after the routing ECO -9.9 ps, at f89371e after the routing ECO -10.3 ps, no sign-off run; top, release 1.6's hand-run rounds: +1.7 ps (FF), +8.1 ps (SS), shift as func; flat: +1.4 ps (FF, `cmp_key[40]`), every bank port group met | [release 1.6](runs/release_1_6.rst), timing ECO round 3 at 8d742cc |
 | completion to dependent dispatch, keys in distinct banks | at most 9 cycles | 9 | bench `+test=round_trip` |
 | sustained dispatches, four uniform keys | at least 500 per 1,000 cycles | 592 | bench `+test=workload`, [release 1.0](runs/release_1_0.rst) |
 | record-bus latency, every lane | equal, at most 7 | 6 on every lane | bench `+test=record_bus` |
@@ -72,8 +74,8 @@ level the top's tests and the bank tests at the bank's own ports, all runs of th
 catch 27 of 30 (bar 26) and 18 of 20 (bar 14), which a release counts as well. The survivors are listed
 with their reasons in doc/verification.rst (Mutants).
 
-Open, with its figure in signoff/pending, at the top: setup at SS (-132.0 ps after the second round of the routing
-ECO of 0032699's clean build, on its routed wires, with no timing ECO result yet), and, on the build of release 1.6, 3 routing findings (M3
+Open, with its figure in signoff/pending, at the top: setup at SS (-60.1 ps after the routing ECO of 0032699's
+clean build, on its routed wires, with no timing ECO result yet), and, on the build of release 1.6, 3 routing findings (M3
 spacing of `_04252_` to `u_bank_3`'s outline; M4 spacing between the ports `ing_key[38]` and `ing_key[63]`). The
 bank's ports were rebudgeted once ([first make signoff](runs/release_1.rst)).
 
@@ -87,7 +89,7 @@ The RTL is frozen but for the completion port's skid buffer, the stops' kept slo
 last-select form, the window's grant predecode, the configuration engine's edge synchronizer and the dispatch
 port's skid entry, each with its reason in the run record or the commit. The target `make signoff` last ran to
 its end from a clean checkout of 4104974 (top setup -17.1 ps at SS); from a clean checkout of 0032699 it reached
-the top's routing ECO (above).
+the top's timing ECO (above).
 
 ## Tools
 
